@@ -1,0 +1,313 @@
+Oswestry-TM specification
+=========================
+
+Oswestry-TM is the per-flow traffic manager of one 400G port. Descriptors arrive from the classifier, each flow is looked up in a hashed flow table, and every descriptor is either given a departure time in a 512-slot calendar or dropped. The egress buffer reader receives descriptors from the calendar when their slot comes up, and drops return the buffer handle. The block runs at 800 MHz (``clk``, 1.25 ns) in ASAP7 and is built in two levels. The flow-state slice ``otm_slice`` is hardened once and placed four times (``u_slice0`` to ``u_slice3``), and ``otm_top`` holds everything else.
+
+What is seen at the ports and registers is defined in the interface specification, and this note does not repeat it. Here we describe how the design meets it, and we derive the main sizes and margins.
+
+Data flow
+---------
+
+A descriptor is registered at the west edge, checked, stamped with its arrival time and given a descriptor store index. The top then hashes its 5-tuple into a slice, a set and a tag, looks up its class parameters, and writes its payload into the store. A dispatch register in the band above the chosen slice hands it to that slice.
+
+The slice reads the flow's set, selects the newest copy of it, and computes either the guaranteed finish time or the best-effort rate estimate and early-drop decision. The result returns to the band, where the top computes the calendar slot (and, for best effort, the class finish time) and appends the descriptor to that slot. A drop at any point becomes a notice in the drop FIFO instead.
+
+The calendar walk sends one descriptor per cycle to the dequeue link while eligible descriptors wait. A four-phase register port on ``mgmt_clk`` sets rates, thresholds and slot width, and gives indirect access to the flow tables.
+
+The block sustains one enqueue and one dequeue per cycle. This includes a single flow at line rate, because a flow's state is forwarded between packets instead of being read back from the SRAM. At 800 M descriptors/s the block has a margin of 1.34 over the 595 Mpps of minimum-size packets on a 400G port.
+
+Units
+-----
+
+==========================  ==========  ===============================================================
+Unit                        Level       Contents
+==========================  ==========  ===============================================================
+``otm_top``                 top         ports, reset synchronizers, configuration and counters
+ingress                     top         descriptor register, field checks, arrival stamp, store
+                                        allocation, keyed hash, class parameter lookup, LFSR
+dispatch and result         top band    one dispatch register set and one result register set
+                                        per slice, placed above that slice
+finish                      top         slot computation, class finish time and its horizon test
+``otm_queue``               top         calendar, descriptor store, free list, walk, dequeue skid buffer
+drop FIFO                   top         32 notices, skid output
+``otm_class``               top         per-class state and the shared multiplier
+register port               top         handshake on ``mgmt_clk``, crossing, core-side register file
+``otm_slice``               slice       flow table in four banks, pipeline stages 3 to 8, write
+                                        queues, ager, table clear
+``otm_sram_256x128``        slice       wrapper of ``fakeram_256x128``
+``otm_clock_gate``          both        wrapper of the ICG cell, test enable on ``scan_en``
+==========================  ==========  ===============================================================
+
+Enqueue pipeline
+----------------
+
+An accepted descriptor never stalls. Back-pressure acts only at ``desc_ready``, so the latency from acceptance to the calendar is fixed and the four slices return at most one result per cycle between them. Cycle numbers below are pipeline cycles as the interface specification defines them (section Conventions).
+
+=====  ==============  ===================================================================
+Cycle  Place           Work
+=====  ==============  ===================================================================
+0      top, west       ``desc_data`` registered, fields checked, time stamped, walk start W
+                       sampled, free index taken or store full
+1      top, west       keyed hash, class parameters and over-quota test, random number,
+                       store payload write
+2      band            dispatch register above the target slice
+3      slice           input register
+4      slice           in-flight compare, then bank read or read suppression
+5      slice           SRAM data, newest-first select, way compare, hit or victim
+6      slice           products (length times reciprocal rate, early-drop products)
+7      slice           re-select, finish-time update with the horizon test beside it,
+                       rate estimate, drop decision
+8      slice           result register (drives ``res_``), write-back follows
+9      band            result register
+10     top             slot of D, class finish time and its horizon test, append registered
+11     top             calendar occupancy and tail read
+12     top             calendar write, or drop notice into the drop FIFO
+=====  ==============  ===================================================================
+
+Latency bound
+~~~~~~~~~~~~~
+
+The specification allows at most 16 cycles from acceptance to the calendar write or the drop notice. A descriptor accepted in cycle a enters pipeline cycle 0 in cycle a+1 and writes the calendar or the drop FIFO in pipeline cycle 12, at the end of cycle a+13. That is 13 cycles after the transfer, which leaves 3 cycles of the bound unused:
+
+=================================  ======
+Part                               Cycles
+=================================  ======
+ingress (pipeline cycles 0, 1)     2
+dispatch into the band (2)         1
+slice (3 to 8)                     6
+return into the band (9)           1
+finish and calendar (10 to 12)     3
+spare                              3
+total                              16
+=================================  ======
+
+The drop notice is offered on ``drop_valid`` one cycle after it enters the drop FIFO at the earliest. A descriptor that is dropped at the top for reasons 1 to 4 does not go to a slice, but it travels a delay line of the same length so that drop notices stay in acceptance order.
+
+Flow table
+----------
+
+Each slice holds 1,024 sets of two 64-bit ways. A set is one 128-bit word, and the four ``fakeram_256x128`` banks hold 256 sets each (bank from set bits 9:8, row from bits 7:0). A lookup reads one word and compares both ways. The entry layout is given in the interface specification, section Flow table.
+
+The banks are single-port and have no write mask, so every write carries the whole set. A packet therefore needs one read and one write of its bank. The pipeline avoids the read whenever the set is still in flight (see Stalls and bypasses), so a single flow at line rate reads its bank only once.
+
+Capacity
+~~~~~~~~
+
+The table holds 2,048 flows per slice and 8,192 in all when every set holds two flows. A third flow that hashes onto a full set can take a way only if that way can be evicted, which a backlogged guaranteed flow or a pinned flow cannot. With a random hash the number of flows in a set is close to Poisson, so the share of such flows that are refused (drop reason table full) rises well before the table is nominally full:
+
+===============================  ========================  =================  ==========================
+Non-evictable flows per slice    Mean flows per set        Expected held      Refused
+===============================  ========================  =================  ==========================
+256                              0.25                      254                0.9%
+512                              0.5                       495                3.3%
+1,024                            1.0                       918                10.4%
+2,048                            2.0                       1,494              27.1%
+===============================  ========================  =================  ==========================
+
+The held figure is 1,024 times the expected value of min(K, 2) for K Poisson with the mean given. Best-effort flows that are not pinned can always be evicted, so they only limit each other through early drop and aging. We therefore rate the table at about 1,000 concurrently backlogged guaranteed or pinned flows per slice (4,000 in all) for a refusal rate near 10%.
+
+Stalls and bypasses
+-------------------
+
+The slice pipeline never stalls. Every hazard on the flow state is resolved by read suppression and forwarding, and the only flow control is ``enq_ready``. Forwarding always carries the whole 128-bit set word (both ways and every field) and is keyed on the set, never on a flow or a field. Management table reads and writes and the ager are operations in the same pipeline and use the same paths.
+
+Counting by dispatch, an operation X meets the operations dispatched 1 to 4 cycles before it inside the pipeline, and older ones in the write queue or the bank. The rules below give each of them exactly one place where X picks it up.
+
+Stage 4, read suppression and queue capture
+  X compares its set with stages 5 to 8, the stage-9 register, the ager's lane and the bank's write queue. If the set is found anywhere, the bank is not read. X then captures the newest word for its set from the write queue, taking the word that the stage-9 register pushes into the queue in the same cycle ahead of the queue's own copy. If the set is not found, the bank is read.
+
+Stage 5, newest-first select
+  The word is taken from the first of these sources that holds the set: the stage-8 result register (the operation dispatched 3 cycles earlier), the stage-9 register (4 cycles earlier), the word captured at stage 4, and the SRAM data. Way compare, hit and victim choice are made on that word.
+
+Stage 7, re-select
+  Before the update, X takes the word again from the stage-8 register (dispatched 1 cycle earlier) or, failing that, from the stage-9 register (2 cycles earlier) if either holds its set, and redoes the hit and victim choice on it. This keeps the read, compare, forward and update loop inside one cycle. The early-drop products of stage 6 are not redone, which is why the early-drop rate estimate may miss the two most recent operations on the set (the interface specification, section Best-effort arithmetic).
+
+Write queue and coalescing
+  Stage 9 pushes every word, changed or not, into its bank's write queue. The queue writes one word to the bank in a cycle when stage 4 does not read that bank and the ager does not own it. A push for a set that is already queued replaces the queued word. This is correct only because every pushed word was computed from the newest state, so it already contains the queued update.
+
+``enq_ready``
+  ``enq_ready`` is registered and falls when a bank's queue might not take the requests already in flight. Up to four more requests can arrive after it falls. A bank can absorb a read and a write in every other cycle at most, so traffic that sends more than about half of its requests to different sets of one bank will see ``enq_ready`` fall. Traffic spread by the hash uses each bank on a quarter of the cycles.
+
+Ager lane
+  The ager owns one cycle in 256 of each bank, ahead of the write queue and behind packet reads. Its reserved cycles alternate between reading a row and writing it back, so it visits one row of each bank every 512 cycles. It starts on a set only if that set is not in flight anywhere (stages 3 to 9 and the queue). It then runs in a lane of its own with the same forwarding distances as a packet, later operations see its set as in flight, and its word enters the write queue, in the same cycle as a packet's word if need be. Because the ager owns its cycles, a line-rate flow that keeps its bank busy with writes cannot starve it.
+
+A table write from the register port replaces one way with the value given and keeps the other way. The top holds ``desc_ready`` low for three cycles around each table operation, so no descriptor is dispatched to a slice in the two cycles after it.
+
+Arithmetic
+----------
+
+The formulas are given in the interface specification, sections Guaranteed arithmetic and Best-effort arithmetic. The following choices shape the hardware.
+
+- The guaranteed update ``F = later(F, T) + P`` is the one loop that must close in a cycle. ``P`` is the length times the stored reciprocal rate, computed in stage 6 from the stage-5 word, so stage 7 holds only a comparison, a select and an add.
+- The horizon test sits beside that adder in stage 7 and compares the sum with the limit carried from pipeline cycle 0. A guaranteed drop writes back the unchanged word, so a flow that sends faster than its rate is cut at the horizon without pushing its finish time further ahead.
+- Early drop follows equation (6) of *Quality-of-Service Mechanisms for Flow-Based Routers* (Ko et al.). Both branches are compared as cross products against the random number, so no divider is built. The ends are decided before the products (keep at P_x = 0, drop at P_x = 1), and R_x is held at one LSB or more.
+- A best-effort descriptor is tested against the horizon at the top in pipeline cycle 10, after the slice has updated its rate estimate.
+- Each class has a quota of store entries. A full store drops at pipeline cycle 0 instead of back-pressuring the port.
+
+Time, wrap and aging
+--------------------
+
+Times are counted in ticks of 1/16 cycle (78.125 ps) modulo 2^26. Comparisons are made on the wrapped difference, so they are correct while the two times are less than 2^25 ticks apart, which is 2^21 cycles (2,097,152 cycles, 2.62 ms). Every stored time must therefore be refreshed or retired within 2^21 cycles.
+
+- A full ager sweep visits 256 rows of each bank at one row per 512 cycles, so it takes 256 x 512 = 131,072 cycles (164 us). About 16 sweeps fit into one half range.
+- An idle guaranteed flow is removed by the ager, or has F set to ``now`` if it is pinned, once it has been idle for ``IDLE`` windows. The time from going idle to being seen by the ager is at most ``IDLE`` windows plus one sweep, and this must stay below 2^21 cycles.
+- The best-effort window stamp has 11 bits, so ``IDLE`` plus the number of windows in a sweep must stay below 2,048 windows.
+- A class finish time F_x is refreshed to ``later(F_x, now)`` on every class visit, which comes every 2 x ``CLASSES`` cycles.
+
+With the reset ``WIN_SHIFT`` of 10 a window is 1,024 cycles and a sweep is 128 windows, so ``IDLE`` must be at most 1,919. Note that the reset value of ``IDLE`` is 2,047, so software must lower it before it relies on aging. ``WIN_SHIFT`` below 7 makes a sweep longer than 1,024 windows and leaves no usable ``IDLE``. Above 10 the 2^21-cycle rule binds first. At ``WIN_SHIFT`` 15, for example, a window is 32,768 cycles and ``IDLE`` must stay below 60. The time base can be loaded through ``TIME``, so wrap-around can be reached in a short run.
+
+Horizon
+~~~~~~~
+
+The horizon is 511 slots past the slot being served, not past real time. With slot width 2^s cycles the span is 511 x 2^s cycles, from 511 cycles (0.64 us) at s = 0 to 65,408 cycles (81.8 us) at s = 7. In ticks the largest span is 511 x 2^11 = 1,046,528, about 1/32 of the 2^25 half range, so a departure time can never alias into a near slot. Because the span counts from the walk, a walk that lags behind real time (``deq_ready`` low) never sees a far slot wrap into a near one. Note that a lagging walk shortens the horizon as seen from real time, so a lag drops descriptors rather than reorders them.
+
+Top memories
+------------
+
+The twelve ``fakeregfile_128x64`` macros run both ports on ``clk``.
+
+===================================  ======  =============================================================
+Use                                  Macros  Accesses per cycle
+===================================  ======  =============================================================
+descriptor store, 1,024 x 64         8       1 read (dequeue), up to 2 writes (payload, link into the
+                                             old tail), staged per macro
+calendar heads, 512 x 10, 4 a word   1       1 read (walk), 1 write (append to an empty slot)
+calendar tails, 512 x 10, 4 a word   1       1 read, 1 write (append)
+free list, 1,024 indices, 4 a word   2       1 pop (allocation), up to 2 pushes (dequeue, drop)
+===================================  ======  =============================================================
+
+A store word holds the handle (24 bits), length (14), class (4), guaranteed flag (1) and next index (10), which is 53 of its 64 bits.
+
+The calendar is a linked list per slot. The rules that keep every descriptor exactly once are these:
+
+- The payload write stores a null next index. The head and tail of the slot being served sit in flops, and an append to that slot is forwarded to them.
+- The walk ends a slot when the index it sends equals the tail flop, never on a null next index, because the link write for a new tail can still be staged.
+- Staged link writes are forwarded into the walk's read of the store.
+- The slot, tail and occupancy written in pipeline cycle 12 are bypassed to cycle 11, so appends to one slot in consecutive cycles chain correctly.
+- An append to a slot that has already ended starts a new list, in the slot being served.
+- After reset, indices are handed out by a counter until all 1,024 have been used once, so the free list needs no initial sweep.
+- Slot occupancy is a bitmap of 512 flops. The walk looks ahead for the next occupied slot, so one descriptor leaves every cycle across slot boundaries.
+
+Class state
+-----------
+
+``otm_class`` keeps the per-class values listed in the interface specification, section Class state. One shared multiplier updates P_x and S_x for one class on every visit, round-robin, and a visit comes every two cycles. N_x counts the created, evicted and aged events of all four slices. The class table is the only part of the design whose size grows with ``CLASSES`` (planned 8, accepted 4 to 16), because the class parameters travel with each descriptor and the slice pins do not depend on it.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.25 ns) clocks the links, the slices and all configuration registers. ``mgmt_clk`` (5 ns) is asynchronous to it and clocks only the register port's front end. In scan shift both clocks run at 10 ns with ``scan_en`` high.
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer on their own clock. Every functional flop takes a synchronous reset from its domain's synchronizer, or none, because the ASAP7 scan flops have no asynchronous reset. Only the reset synchronizers and the clock-domain synchronizers contain asynchronous-reset or unscanned flops. The slices take ``rst_n`` as the top's synchronous core reset, registered once more at the top.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_req`` crosses into ``clk`` through a two-flop synchronizer. Address, write flag and data cross as qualified data, held stable by the handshake while the request is high, and the acknowledge returns to ``mgmt_clk`` through a second synchronizer. No other signal crosses between the domains.
+
+Reset behavior
+~~~~~~~~~~~~~~
+
+The outcome of each reset at the ports is given in the interface specification, section Resets. The design achieves it as follows:
+
+- ``desc_ready`` is gated by the core reset synchronizer's output, so it falls combinationally with ``rst_n``, before any synchronous-reset flop has cleared. It stays low until the slices' table clear has ended.
+- The table clear writes zeros to every row of all four banks of a slice in parallel, which takes 256 cycles. The calendar, store, free list and class state need no sweep.
+- A register request seen during the core reset or the clear is held until the clear ends and then performed from its beginning.
+- The management reset clears only the port logic. Its synchronized state is carried into ``clk``, where the core side starts no access while it is asserted and returns to idle once it has ended and ``reg_req`` has been seen low.
+
+Test and clock gating
+---------------------
+
+Clock gates are ICG cells behind ``otm_clock_gate``, with the test enable tied to ``scan_en``. They are placed on wide register groups with load enables, such as the write queue entries, so that idle banks draw no clock power.
+
+Scan flops are swapped in after the floorplan and stitched by location after global placement. Each slice has four chains. At the top, chain k (0 to 3) runs through the band and then through chain k of slices 0 to 3 in turn, with a lockup latch at every level boundary. Chain 4 holds the ``mgmt_clk`` flops. The plan's estimate is about 3,900 scan flops per slice, so a ``clk`` chain holds about 4 x 975 slice flops plus its share of the band. This is to be replaced by the stitched count from runs/.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The four banks stand in a row along the south edge of the slice, mirrored in pairs so that their pins (west edge, M4) face two logic channels: S0 (MY), channel, S1, S2 (MY), channel, S3. The pipeline sits north of the banks, under the pins on the north edge. Signals and supplies use M1 to M5, and every pin is on M5.
+
+The outline is set for 54% utilization of standard cells and macros over the core. The figures below are the plan's estimate and will be replaced by the cell area of the first synthesis and placement recorded in runs/.
+
+=====================================================  =========  ============
+Item                                                   Count      Area (um2)
+=====================================================  =========  ============
+``fakeram_256x128``, 16.72 x 84.0 um                   4          5,618
+logic cells at 0.128 um2 on average                    22,000     2,816
+scan swap, DFFHQNx1 to SDFHx1 (+0.073 um2)             3,900      284
+hold buffers on bank inputs, BUFx2 (0.073 um2)         2,700      197
+total                                                             8,915
+=====================================================  =========  ============
+
+The hold buffers are counted at about five for each of the 138 inputs of a bank (552 inputs). At 54% the core needs 8,915 / 0.54 = 16,509 um2, a square of 128.5 um. The plan's first guess of 130 x 130 um gives 52.8% with this estimate, and 125 x 125 um would give 57%. Note that cell area grows during timing repair, so the outline is fixed only from the placed figure.
+
+Top
+~~~
+
+The four slices stand in a row along the south edge of the top, separated by channels of 12 um. With 130 um slices the row is 4 x 130 + 3 x 12 = 556 um, so the top is about 560 um wide with 2 um at each end. The width follows the measured slice outline in the same way.
+
+The band above the slices holds ingress, hash and drop return at the west end, the dispatch and result registers above each slice, class state and calendar in the middle, the descriptor store beside the calendar, and the dequeue skid buffer at the east end. The twelve macros (8.36 x 33.6 um each, 100 um in all) stand along the band's north edge in mirrored pairs. The band is about 55 um high, which is the macro height plus about 21 um of rows for the dispatch and result registers and the routes to the slice pins. The top is therefore about 560 x 185 um (0.104 mm2). The top's own logic (15,000 cells, about 1,900 um2) is small against the band, so the band's size is set by the macros and the slice row, not by cell area.
+
+Pins are placed by interface: the descriptor and drop links on the west edge, the dequeue link on the east edge, the register port with ``mgmt_clk`` and ``mgmt_rst_n`` on the south edge, and ``clk``, ``rst_n`` and scan on the north edge, with ``clk`` at the centre.
+
+Power grid
+~~~~~~~~~~
+
+The slices use M1 to M5 and have their supply pins on M5. The top routes signals on M1 to M7 and keeps M8 and M9 for supplies. The top's M6 straps join each slice's M5 straps. Supplies enter from bumps on a 50 um pitch, and each bump is modeled as feed points across a 16 um pad on the M9 straps.
+
+The specification allows a static drop of 3% per rail, which is 21 mV of the 0.7 V supply. Because the drops of the two levels add, it is split as 1% (7 mV) inside the slice and 2% (14 mV) at the top. The macros alone dissipate 4 x 4 x 5 mW = 80 mW in the slices and 12 x 3 mW = 36 mW at the top, 116 mW in all (166 mA at 0.7 V) over about 0.1 mm2, which is 1.2 W/mm2 before any logic power. The sign-off notes for the kit give 2.7% of drop at 1.6 W/mm2 with one feed point per bump, against 1.3% with feed points across the pad, which is why the pad is modeled. The split is revisited only with the slice's measured drop.
+
+Timing budgets
+--------------
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV, a setup uncertainty of 40 ps and a hold uncertainty of 10 ps. The SRAM macros have only typical views and carry a 10% derate. Port delays count from the mean clock arrival at the port registers, so clock insertion does not consume a port budget.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each link's budget is the share of its period that logic outside the block may use, in and out alike. The rest, less the setup uncertainty, is the block's.
+
+=====================  ==========  =======  =============  ============  ==================
+Interface              Clock       Outside  Outside (ps)   Inside (ps)   Less 40 ps (ps)
+=====================  ==========  =======  =============  ============  ==================
+descriptor link        clk         45%      562.5          687.5         647.5
+drop link              clk         40%      500            750           710
+dequeue link           clk         65%      812.5          437.5         397.5
+register port          mgmt_clk    50%      2,500          2,500         2,460
+scan, in shift         10 ns       50%      5,000          5,000         4,960
+=====================  ==========  =======  =============  ============  ==================
+
+The dequeue link leaves about 440 ps inside the block, because the buffer reader uses ``deq_data`` in the same cycle across the packet memory. ``deq_data`` and ``deq_valid`` therefore come straight from flops placed at the east edge, so the inside path is a clock-to-output and a short wire. ``deq_ready`` feeds only the skid buffer's enable. The drop link is built the same way. On the descriptor link ``desc_data`` goes straight into flops, and ``desc_ready`` passes through only the reset gating and registered terms.
+
+Inside the block the slice boundary is registered on both sides. The dispatch register (pipeline cycle 2) sits in the band directly above its slice and the slice registers its input in cycle 3, and the slice's result register (cycle 8) is registered again in the band (cycle 9). Each crossing is therefore a flop, a wire of a few tens of microns and a flop.
+
+Size
+----
+
+The plan's estimate is about 22,000 cells per slice and 15,000 at the top, 103,000 in all with ``CLASSES`` at 8. ``CLASSES`` is set after the first synthesis to come nearest that total. SLVT cells may be at most 25% of the cells at each level. The measured counts stand in runs/.
+
+Throughput figures
+------------------
+
+The workload run prints two figures, and both must reach 1000:
+
+- ``FIGURE enqueue_per_kcycle N``, the descriptors accepted per 1,000 cycles while ``desc_valid`` is held high.
+- ``FIGURE dequeue_per_kcycle N``, the descriptors sent per 1,000 cycles while an eligible descriptor waits and ``deq_ready`` is high.
+
+Only runs with sustained traffic print them. The workload run also gives the activity for power analysis.
+
+Protocol models
+---------------
+
+Two Murphi models check the two protocols whose ordering rules the block depends on, at the smallest size at which requests collide. ``make model`` runs both outside CI.
+
+Register port model
+  The four-phase handshake as messages between the management side, the two synchronizers and the core side, with arbitrary crossing delays. A message that a state does not expect is an error. Each reset is applied alone at any point. The model checks that every request is performed at most once, and exactly once before its acknowledge when no reset intervenes, that no access starts while the management reset is asserted, that a request pending during the core reset is performed after the clear from its beginning, and that no state deadlocks.
+
+Slice pipeline model
+  Stages 4 to 8, the stage-9 register and one bank's write queue, cycle by cycle, with two sets of two ways, packets and management writes on any set and way in any cycle, and the ager's slot. Each way holds a small version number in place of its fields. The model checks that every operation sees the state left by every earlier operation on its set, that updates to a flow keep their order, that coalescing loses no update, that the ager neither loses nor resurrects an entry, and that the queue always drains so that ``enq_ready`` rises again.
+
+The models leave out the arithmetic (the version numbers stand for the fields), the early-drop rate exception, the other three banks and slices, the table clear, the top's calendar and class state, and the real ager period (the model gives the ager a short period so that it meets traffic within a few cycles). Field widths and the 256-cycle ager spacing are covered by the testbench instead.
