@@ -1,0 +1,103 @@
+Oswestry-TM integration notes
+=============================
+
+Oswestry-TM is delivered as the hardened block ``otm_top``, which already contains the four flow-state slices. Chip integration places ``otm_top`` once per 400G port and connects its links, its register port, two clocks, two resets, scan and supplies. The slice views are delivered as well, because flat timing and LVS of the top need them.
+
+The ports, registers and behavior at the boundary are defined in the interface specification. The derivations of the outline, the grid and the port budgets are in the specification.
+
+Hand-off views
+--------------
+
+Both levels are delivered with the same set of views. Every view is rebuilt by the Makefile from a clean checkout, and the views are delivered at freeze and again after the kit-update ECO.
+
+===================  =====================================  =====================================  ===================================================
+View                 ``otm_slice``                          ``otm_top``                            Made from
+===================  =====================================  =====================================  ===================================================
+GDS                  slice layout                           top layout with the slice merged in    final routed database, streamed and merged with the
+                                                                                                   kit's cell layouts
+LEF                  abstract, pins on the north edge, M5   abstract, pins on all four edges       final routed database, written by the router
+Liberty              slow and fast                          slow and fast                          final routed database with extracted parasitics,
+                                                                                                   one corner per session
+netlist              routed Verilog                         routed Verilog, slice as a module      final routed database
+SPEF                 one file per corner                    one file per corner, slice excluded    extraction of the final routed database
+SDC                  ``func`` and ``shift``                 ``func`` and ``shift``                 the committed constraints, unchanged
+===================  =====================================  =====================================  ===================================================
+
+The corners are slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C). Setup is signed off at the slow corner and hold at both. Power and IR drop are analyzed at the typical corner (TT, 0.7 V, 25 C).
+
+Some points about the views need care:
+
+- The Liberty models are written from the functional constraints without their driving-cell lines. Otherwise the model counts the port driver (about 25 ps) into every arc and hides hold misses at the next level.
+- The memories are the kit's abstract macros (``fakeram_256x128`` in the slice, ``fakeregfile_128x64`` at the top). They have a LEF, a typical-only timing view and a simulation model, but no layout. The GDS holds them as empty cells of the same name, which must be replaced with the real memories. Every figure that depends on their timing carries a 10% derate and is an estimate.
+- For flat timing, the slice's netlist and SPEF are read once for each of the four instances (``u_slice0`` to ``u_slice3``) by instance path. The kit's notes report hold inside a block 4 to 6 ps worse flat than alone, so the slice must be closed with that much hold margin.
+
+Outline and pins
+----------------
+
+The top is about 560 x 185 um from the plan's estimate. The measured outline of the first placed top replaces this figure in runs/. Pins are on these edges:
+
+=================================================  =====================
+Group                                              Edge
+=================================================  =====================
+descriptor link, drop link                         west
+dequeue link                                       east
+register port, ``mgmt_clk``, ``mgmt_rst_n``        south
+``clk`` (centre), ``rst_n``, scan                  north
+supplies                                           M9 straps
+=================================================  =====================
+
+Signal pins are on the layers that the top's pin placement chooses, at most M7. The block routes signals on M1 to M7 and uses M8 and M9 for its own supply straps only.
+
+The slice placed four times
+---------------------------
+
+The four slices are one hardened layout, placed in a row along the south edge of the top with 12 um channels between them. Every slice pin is on its north edge, facing the band of top logic above it. All four share the same GDS, LEF, Liberty, netlist and SPEF, and none of them has a parameter override, so one set of views serves every instance. The slice has no pins to the chip. Its clock, reset and scan come from the top, so chip integration sees the slices only through the top's views.
+
+Clocks and resets
+-----------------
+
+==============  =========  =============================================================================
+Port            Period     Boundary
+==============  =========  =============================================================================
+``clk``         1.25 ns    core clock for all three links, the slices and the configuration registers
+``mgmt_clk``    5 ns       register port only, no phase relation to ``clk`` required
+``rst_n``       --         asserted asynchronously, released through a synchronizer on ``clk``
+``mgmt_rst_n``  --         asserted asynchronously, released through a synchronizer on ``mgmt_clk``
+==============  =========  =============================================================================
+
+In scan shift both clocks run at 10 ns and may come from one scan clock. No clock is divided or generated inside the block.
+
+Each reset needs its clock running, during the reset and for the release. The core reset also starts the 256-cycle table clear on ``clk``. The only timing paths from the reset pins are bounded by ``set_max_delay``, and ``rst_n`` reaches ``desc_ready`` through logic alone, because ``desc_ready`` must fall as soon as the reset is asserted. Chip timing must keep that path's bound.
+
+What a reset does at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exact rules are in the interface specification, section Resets. These are their consequences for the chip:
+
+- A core reset alone drops ``desc_ready`` at once and ``deq_valid`` and ``drop_valid`` at the next ``clk`` edge. Descriptors in flight are lost and their buffer handles are not returned on the drop link, so the buffer manager must reclaim every handle it has sent since its last known state.
+- After a core reset, ``desc_ready`` rises only after the synchronizer and the table clear, which is more than 256 ``clk`` cycles. The configuration registers return to their reset values, so software must write them again.
+- A register access during a core reset is held, not refused. Its acknowledge comes after the table clear, so the management processor must allow that latency.
+- A management reset alone leaves all traffic running. An access that is in progress loses its acknowledge, although it may already have been performed. After the reset ends, the master must lower ``reg_req`` before it starts again, and it should repeat the access, which is harmless because a repeated write gives the same result. A write to ``TIME`` is the exception, because a repeated load moves the time base again.
+
+Port budgets
+------------
+
+The outside share of each link's period is given in the specification, section Port budgets, and the block is signed off against it. Input delays count from the mean clock arrival at the block's port registers, and the minimum external delay is 0 ps, so hold at the block's inputs is checked with no help from outside logic. The block is timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, and chip-level drivers and loads must not be weaker or heavier.
+
+The dequeue link is the tight one, because the buffer reader uses ``deq_data`` in the same cycle and leaves the block the smallest share of the period. The block drives ``deq_data`` and ``deq_valid`` straight from flops at its east edge, and the buffer reader should sit east of the block.
+
+Supplies and power grid
+-----------------------
+
+The block has one supply and one ground (VDD and VSS), with no power domains. Its grid runs up to M9. M8 and M9 carry supplies only, and the chip's bumps connect to the M9 straps. The block was analyzed with bumps on a 50 um pitch, each fed across a 16 um pad on the M9 straps, and a chip connection with fewer or narrower feed points will see more drop.
+
+Inside the block, the top's M6 straps run across the slices and join each slice's M5 straps through vias where they cross. The slices have no supply pins above M5 and no grid of their own above it.
+
+The block's static IR drop limit is split between the slice and the top as the specification derives (section Power grid). The chip's own package and bump drop comes on top of it.
+
+Scan
+----
+
+There are five chains. Chains 0 to 3 are clocked by ``clk`` and each runs through the top's band and then through slices 0 to 3 in turn, with a lockup latch at every level boundary. Chain 4 holds the ``mgmt_clk`` flops. Scan flops are swapped in after the floorplan and stitched by location after global placement, so ``scan_out`` is 0 in the RTL and is connected only in the layout netlist. The stitched chain lengths are recorded in runs/.
+
+``scan_en`` selects shift in every scan flop and is the test enable of every clock gate, so gated registers shift too. It must be 0 in functional mode. Only two modes are constrained, functional and scan shift at 10 ns, so capture is timed only by the functional mode.
