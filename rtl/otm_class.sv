@@ -1,0 +1,367 @@
+// Per-class state, averages, early-drop probability and class spacing.
+module otm_class #(
+  parameter int CLASSES = 8
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            advance,
+  input  logic [21:0]     now_cycles,
+  input  logic [3:0]      qavg_shift,
+  input  logic [3:0]      ravg_shift,
+  input  logic [23:0]     qmax,
+
+  input  logic            alloc_valid,
+  input  logic [3:0]      alloc_class,
+
+  input  logic [3:0]      lookup_class,
+  output logic [15:0]     lookup_recip,
+  output logic [12:0]     lookup_pclass,
+  output logic [15:0]     lookup_rclass,
+  output logic [12:0]     lookup_nclass,
+  output logic [23:0]     lookup_spacing,
+  output logic            lookup_over_quota,
+
+  input  logic            admit_valid,
+  input  logic [3:0]      admit_class,
+  input  logic [13:0]     admit_length,
+  input  logic [3:0]      finish_class,
+  output logic [25:0]     finish_time,
+  input  logic            spacing_write,
+  input  logic [25:0]     spacing_time,
+
+  input  logic            sent_valid,
+  input  logic [3:0]      sent_class,
+  input  logic [13:0]     sent_length,
+  input  logic            free_valid,
+  input  logic [3:0]      free_class,
+
+  input  logic            created_valid,
+  input  logic [3:0]      created_class,
+  input  logic            evicted_valid,
+  input  logic [3:0]      evicted_class,
+  input  logic [3:0]      aged_valid,
+  input  logic [3:0][3:0] aged_class,
+
+  input  logic            reg_write,
+  input  logic [3:0]      reg_class,
+  input  logic [3:0]      reg_field,
+  input  logic [23:0]     reg_wdata,
+  output logic [31:0]     reg_rdata
+);
+
+  localparam logic [23:0] MIN_TH_RESET = 24'hFF_FFFF;
+  localparam logic [10:0] QUOTA_RESET  = 11'd1024;
+  localparam logic [12:0] P_ONE        = 13'd4096;
+  localparam logic [23:0] S_LIMIT      = 24'hFF_FFFF;
+
+  // STATE
+
+  logic [CLASSES-1:0][23:0] backlog;
+  logic [CLASSES-1:0][15:0] admitted;
+  logic [CLASSES-1:0][23:0] qavg;
+  logic [CLASSES-1:0][15:0] ravg;
+  logic [CLASSES-1:0][12:0] flows;
+  logic [CLASSES-1:0][10:0] stored;
+  logic [CLASSES-1:0][12:0] pclass;
+  logic [CLASSES-1:0][23:0] spacing;
+  logic [CLASSES-1:0][25:0] ftime;
+
+  logic [CLASSES-1:0][23:0] min_th;
+  logic [CLASSES-1:0][15:0] inv_span;
+  logic [CLASSES-1:0][15:0] inv_rate;
+  logic [CLASSES-1:0][15:0] grecip;
+  logic [CLASSES-1:0][10:0] quota;
+
+  // LOOKUP IN PIPELINE CYCLE 1
+
+  always_comb begin
+    lookup_recip      = '0;
+    lookup_pclass     = '0;
+    lookup_rclass     = '0;
+    lookup_nclass     = '0;
+    lookup_spacing    = '0;
+    lookup_over_quota = 1'b0;
+    for (int x = 0; x < CLASSES; x++)
+      if (lookup_class == 4'(x)) begin
+        lookup_recip      = grecip[x];
+        lookup_pclass     = pclass[x];
+        lookup_rclass     = ravg[x];
+        lookup_nclass     = flows[x];
+        lookup_spacing    = spacing[x];
+        lookup_over_quota = stored[x] > quota[x];
+      end
+  end
+
+  // VISIT SCHEDULE
+
+  logic       visit;
+  logic       visit_phase;
+  logic [3:0] visit_class;
+
+  assign visit = advance & !visit_phase;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      visit_phase <= 1'b0;
+      visit_class <= '0;
+    end else if (advance) begin
+      visit_phase <= !visit_phase;
+      if (visit)
+        visit_class <= (visit_class == 4'(CLASSES - 1)) ? 4'd0 : visit_class + 4'd1;
+    end
+
+  logic [23:0] visit_backlog;
+  logic [15:0] visit_admitted;
+  logic [23:0] visit_qavg;
+  logic [15:0] visit_ravg;
+  logic [25:0] visit_ftime;
+  logic [23:0] visit_min_th;
+  logic [15:0] visit_inv_span;
+  logic [15:0] visit_inv_rate;
+
+  always_comb begin
+    visit_backlog  = '0;
+    visit_admitted = '0;
+    visit_qavg     = '0;
+    visit_ravg     = '0;
+    visit_ftime    = '0;
+    visit_min_th   = '0;
+    visit_inv_span = '0;
+    visit_inv_rate = '0;
+    for (int x = 0; x < CLASSES; x++)
+      if (visit_class == 4'(x)) begin
+        visit_backlog  = backlog[x];
+        visit_admitted = admitted[x];
+        visit_qavg     = qavg[x];
+        visit_ravg     = ravg[x];
+        visit_ftime    = ftime[x];
+        visit_min_th   = min_th[x];
+        visit_inv_span = inv_span[x];
+        visit_inv_rate = inv_rate[x];
+      end
+  end
+
+  // Averages
+  logic signed [24:0] queue_error;
+  logic signed [24:0] queue_step;
+  logic [23:0]        qavg_next;
+  logic signed [16:0] rate_error;
+  logic signed [16:0] rate_step;
+  logic [15:0]        rate_sum;
+  logic [15:0]        ravg_next;
+
+  assign queue_error = $signed({1'b0, visit_backlog}) - $signed({1'b0, visit_qavg});
+  assign queue_step  = queue_error >>> qavg_shift;
+  assign qavg_next   = 24'($signed({1'b0, visit_qavg}) + queue_step);
+
+  assign rate_error = $signed({1'b0, visit_admitted}) - $signed({1'b0, visit_ravg});
+  assign rate_step  = rate_error >>> ravg_shift;
+  assign rate_sum   = 16'($signed({1'b0, visit_ravg}) + rate_step);
+  assign ravg_next  = (rate_sum == '0) ? 16'd1 : rate_sum;
+
+  // Class finish time follows real time
+  logic [25:0] now_ticks;
+  logic [25:0] visit_ftime_in;
+  logic [25:0] ftime_next;
+
+  assign now_ticks      = {now_cycles, 4'b0};
+  assign visit_ftime_in = (spacing_write && finish_class == visit_class) ? spacing_time : visit_ftime;
+  assign ftime_next     = (visit_ftime_in - now_ticks < 26'h200_0000) ? visit_ftime_in : now_ticks;
+
+  // SHARED MULTIPLIER
+
+  // Visit in cycle v: operands in v+1, P product in v+1 and written in v+2,
+  // S product in v+2 and written in v+3. Visits come every second cycle, so
+  // the two products never meet.
+  logic        multiply_p;
+  logic        multiply_s;
+  logic        write_s;
+  logic [23:0] p_operand;
+  logic [15:0] span_operand;
+  logic [23:0] s_operand;
+  logic [15:0] rate_operand;
+  logic [3:0]  operand_class;
+  logic [23:0] multiplicand;
+  logic [15:0] multiplier;
+  logic [39:0] full_product;
+  logic [31:0] product;             // full product without its low 8 bits
+  logic [3:0]  product_class;
+  logic [12:0] pclass_next;
+  logic [23:0] spacing_next;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      multiply_p <= 1'b0;
+      multiply_s <= 1'b0;
+      write_s    <= 1'b0;
+    end else begin
+      multiply_p <= visit;
+      multiply_s <= multiply_p;
+      write_s    <= multiply_s;
+    end
+
+  always_ff @(posedge clk)
+    if (visit) begin
+      p_operand     <= (visit_qavg > visit_min_th) ? visit_qavg - visit_min_th : 24'd0;
+      span_operand  <= visit_inv_span;
+      s_operand     <= (visit_qavg < qmax) ? visit_qavg : qmax;
+      rate_operand  <= visit_inv_rate;
+      operand_class <= visit_class;
+    end
+
+  assign multiplicand = multiply_p ? p_operand : s_operand;
+  assign multiplier   = multiply_p ? span_operand : rate_operand;
+  assign full_product = multiplicand * multiplier;
+
+  always_ff @(posedge clk) begin
+    product       <= full_product[39:8];
+    product_class <= operand_class;
+  end
+
+  assign pclass_next  = (product[31:4] > 28'(P_ONE)) ? P_ONE : product[16:4];
+  assign spacing_next = (product[31:24] != '0) ? S_LIMIT : product[23:0];
+
+  // SHARED SUMS
+
+  logic [23:0] admit_backlog;
+  logic [23:0] sent_backlog;
+  logic [15:0] admit_admitted;
+  logic [16:0] admitted_sum;
+  logic [23:0] backlog_after_admit;
+  logic [23:0] backlog_after_sent;
+  logic [15:0] admitted_after_admit;
+
+  always_comb begin
+    admit_backlog  = '0;
+    sent_backlog   = '0;
+    admit_admitted = '0;
+    finish_time    = '0;
+    for (int x = 0; x < CLASSES; x++) begin
+      if (admit_class == 4'(x)) begin
+        admit_backlog  = backlog[x];
+        admit_admitted = admitted[x];
+      end
+      if (sent_class == 4'(x))
+        sent_backlog = backlog[x];
+      if (finish_class == 4'(x))
+        finish_time = ftime[x];
+    end
+  end
+
+  assign backlog_after_admit  = admit_backlog + 24'(admit_length)
+                              - ((sent_valid && sent_class == admit_class) ? 24'(sent_length) : 24'd0);
+  assign backlog_after_sent   = sent_backlog - 24'(sent_length);
+  assign admitted_sum         = admit_admitted + 17'(admit_length);
+  assign admitted_after_admit = admitted_sum[16] ? 16'hFFFF : admitted_sum[15:0];
+
+  // PER-CLASS UPDATE
+
+  for (genvar x = 0; x < CLASSES; x++) begin : gen_class
+    logic       is_visit;
+    logic       is_admit;
+    logic       is_sent;
+    logic [2:0] removed;
+
+    assign is_visit = visit && visit_class == 4'(x);
+    assign is_admit = admit_valid && admit_class == 4'(x);
+    assign is_sent  = sent_valid && sent_class == 4'(x);
+
+    always_comb begin
+      removed = 3'(evicted_valid && evicted_class == 4'(x));
+      for (int s = 0; s < 4; s++)
+        removed = removed + 3'(aged_valid[s] && aged_class[s] == 4'(x));
+    end
+
+    always_ff @(posedge clk)
+      if (!rst_n) begin
+        backlog[x]  <= '0;
+        admitted[x] <= '0;
+        qavg[x]     <= '0;
+        ravg[x]     <= 16'd1;
+        flows[x]    <= '0;
+        stored[x]   <= '0;
+        pclass[x]   <= '0;
+        spacing[x]  <= '0;
+        ftime[x]    <= '0;
+      end else begin
+        if (is_admit)
+          backlog[x] <= backlog_after_admit;
+        else if (is_sent)
+          backlog[x] <= backlog_after_sent;
+
+        if (is_visit)
+          admitted[x] <= is_admit ? 16'(admit_length) : 16'd0;
+        else if (is_admit)
+          admitted[x] <= admitted_after_admit;
+
+        if (is_visit) begin
+          qavg[x] <= qavg_next;
+          ravg[x] <= ravg_next;
+        end
+
+        if (is_visit)
+          ftime[x] <= ftime_next;
+        else if (spacing_write && finish_class == 4'(x))
+          ftime[x] <= spacing_time;
+
+        flows[x] <= flows[x] + 13'(created_valid && created_class == 4'(x)) - 13'(removed);
+
+        stored[x] <= stored[x] + 11'(alloc_valid && alloc_class == 4'(x))
+                   - 11'(free_valid && free_class == 4'(x)) - 11'(is_sent);
+
+        if (multiply_s && product_class == 4'(x))
+          pclass[x] <= pclass_next;
+
+        if (write_s && product_class == 4'(x))
+          spacing[x] <= spacing_next;
+      end
+
+    // Management registers
+    always_ff @(posedge clk)
+      if (!rst_n) begin
+        min_th[x]   <= MIN_TH_RESET;
+        inv_span[x] <= '0;
+        inv_rate[x] <= '0;
+        grecip[x]   <= '0;
+        quota[x]    <= QUOTA_RESET;
+      end else if (reg_write && reg_class == 4'(x)) begin
+        case (reg_field)
+          4'd0: min_th[x]   <= reg_wdata[23:0];
+          4'd1: inv_span[x] <= reg_wdata[15:0];
+          4'd2: inv_rate[x] <= reg_wdata[15:0];
+          4'd3: grecip[x]   <= reg_wdata[15:0];
+          4'd4: quota[x]    <= reg_wdata[10:0];
+          default: ;
+        endcase
+      end
+  end
+
+  // REGISTER READ
+
+  always_comb begin
+    reg_rdata = '0;
+    for (int x = 0; x < CLASSES; x++)
+      if (reg_class == 4'(x))
+        case (reg_field)
+          4'd0:  reg_rdata = 32'(min_th[x]);
+          4'd1:  reg_rdata = 32'(inv_span[x]);
+          4'd2:  reg_rdata = 32'(inv_rate[x]);
+          4'd3:  reg_rdata = 32'(grecip[x]);
+          4'd4:  reg_rdata = 32'(quota[x]);
+          4'd5:  reg_rdata = 32'(qavg[x]);
+          4'd6:  reg_rdata = 32'(ravg[x]);
+          4'd7:  reg_rdata = 32'(flows[x]);
+          4'd8:  reg_rdata = 32'(backlog[x]);
+          4'd9:  reg_rdata = 32'(stored[x]);
+          4'd10: reg_rdata = 32'(pclass[x]);
+          4'd11: reg_rdata = 32'(ftime[x]);
+          default: ;
+        endcase
+  end
+
+  // ASSERTIONS
+
+  backlog_never_short: assert property (@(posedge clk) disable iff (!rst_n)
+    !(sent_valid && !(admit_valid && admit_class == sent_class) && sent_backlog < 24'(sent_length)));
+
+endmodule
