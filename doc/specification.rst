@@ -20,22 +20,30 @@ Units
 -----
 
 ==========================  ==========  ===============================================================
-Unit                        Level       Contents
+Module                      Level       Contents
 ==========================  ==========  ===============================================================
-``otm_top``                 top         ports, reset synchronizers, configuration and counters
-ingress                     top         descriptor register, field checks, arrival stamp, store
-                                        allocation, keyed hash, class parameter lookup, LFSR
-dispatch and result         top band    one dispatch register set and one result register set
-                                        per slice, placed above that slice
-finish                      top         slot computation, class finish time and its horizon test
+``otm_top``                 top         ports, reset synchronizers, unit instances
+``otm_ingress``             top         pipeline cycles 0 and 1: descriptor register, field checks,
+                                        arrival stamp, store allocation, class parameters and quota
+                                        test, LFSR, store payload write
+``otm_hash``                top         keyed Toeplitz hash of the 5-tuple
+``otm_dispatch``            top band    dispatch registers above each slice, table operation
+                                        insertion, side line for descriptors dropped at the top
+``otm_result``              top band    result registers of pipeline cycle 9 and their merge with the
+                                        side line
+``otm_finish``              top         pipeline cycles 10 to 12: slot of D, class finish time and its
+                                        horizon test, drop notices
 ``otm_queue``               top         calendar, descriptor store, free list, walk, dequeue skid buffer
-drop FIFO                   top         32 notices, skid output
+``otm_drop_fifo``           top         32 drop notices, skid output, credit behind ``desc_ready``
 ``otm_class``               top         per-class state and the shared multiplier
-register port               top         handshake on ``mgmt_clk``, crossing, core-side register file
-``otm_slice``               slice       flow table in four banks, pipeline stages 3 to 8, write
+``otm_reg_port``            top         register port handshake on ``mgmt_clk``
+``otm_regfile``             top         core-side registers, counters, time base, indirect table access
+``otm_slice``               slice       flow table in four banks, pipeline cycles 3 to 8, write
                                         queues, ager, table clear
 ``otm_sram_256x128``        slice       wrapper of ``fakeram_256x128``
 ``otm_clock_gate``          both        wrapper of the ICG cell, test enable on ``scan_en``
+``otm_reset_sync``          top         reset synchronizer, asynchronous assertion
+``otm_sync``                top         two-flop synchronizer
 ==========================  ==========  ===============================================================
 
 Enqueue pipeline
@@ -81,7 +89,7 @@ spare                              3
 total                              16
 =================================  ======
 
-The drop notice is offered on ``drop_valid`` one cycle after it enters the drop FIFO at the earliest. A descriptor that is dropped at the top for reasons 1 to 4 does not go to a slice, but it travels a delay line of the same length so that drop notices stay in acceptance order.
+The drop notice is offered on ``drop_valid`` one cycle after it enters the drop FIFO at the earliest. A descriptor that is dropped at the top for reasons 1 to 4 does not go to a slice. It travels a side line of the same length instead, so that drop notices stay in acceptance order and the result merge never sees a slice result and a top drop in one cycle.
 
 Flow table
 ----------
