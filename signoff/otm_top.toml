@@ -1,0 +1,29 @@
+include = "signoff/otm_top.limits.toml"
+design = "designs/otm_top.json"
+
+[files]
+synth = "build/otm_top/synth.v"
+def = "build/otm_top/final.def"
+gds = "build/otm_top/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/otm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/otm_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
