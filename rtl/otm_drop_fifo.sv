@@ -75,8 +75,14 @@ module otm_drop_fifo #(
   logic [23:0] skid_handle;
   logic [23:0] pop_handle;
 
-  assign transfer   = drop_valid & drop_ready;
-  assign pop_handle = entry[read_ptr];
+  assign transfer = drop_valid & drop_ready;
+
+  always_comb begin
+    pop_handle = '0;
+    for (int i = 0; i < STORE; i++)
+      if (read_ptr == PW'(i))
+        pop_handle = entry[i];
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin

@@ -63,7 +63,6 @@ module otm_regfile (
   localparam logic [7:0] ADDR_FT_DATA_HI = 8'h12;
   localparam logic [7:0] ADDR_FT_CMD     = 8'h13;
   localparam logic [7:0] ADDR_DROPS1     = 8'h21;
-  localparam logic [7:0] ADDR_DROPS7     = 8'h27;
   localparam logic [7:0] ADDR_ACCEPTED   = 8'h30;
   localparam logic [7:0] ADDR_SENT       = 8'h31;
 
@@ -293,8 +292,9 @@ module otm_regfile (
         ADDR_SENT:
           read_data = sent;
         default:
-          if (offset >= ADDR_DROPS1 && offset <= ADDR_DROPS7)
-            read_data = drops[offset[2:0] - 3'd1];
+          for (int r = 0; r < 7; r++)
+            if (offset == ADDR_DROPS1 + 8'(r))
+              read_data = drops[r];
       endcase
   end
 
