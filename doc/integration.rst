@@ -8,7 +8,7 @@ The ports, registers and behavior at the boundary are defined in the interface s
 Hand-off views
 --------------
 
-Both levels are delivered with the same set of views. Every view is rebuilt by the Makefile from a clean checkout, and the views are delivered at freeze and again after the kit-update ECO.
+Both levels are delivered with the same set of views, at freeze and again after the kit-update ECO. The Makefile is to rebuild every view from a clean checkout, and the target that does so is not written yet.
 
 ===================  =====================================  =====================================  ===================================================
 View                 ``otm_slice``                          ``otm_top``                            Made from
