@@ -310,7 +310,7 @@ Only runs with sustained traffic print them. The workload run also gives the act
 Protocol models
 ---------------
 
-Two Murphi models check the two protocols whose ordering rules the block depends on, at the smallest size at which requests collide. ``make model`` runs both outside CI.
+Two Murphi models check the two protocols whose ordering rules the block depends on, at the smallest size at which requests collide. ``make model`` runs both outside CI. No run of either model is recorded yet, so this section gives what they are built to check, and their findings will be added with the decisions they lead to.
 
 Register port model
   The four-phase handshake as messages between the management side, the two synchronizers and the core side, with arbitrary crossing delays. A message that a state does not expect is an error. Each reset is applied alone at any point. The model checks that every request is performed at most once, and exactly once before its acknowledge when no reset intervenes, that no access starts while the management reset is asserted, that a request pending during the core reset is performed after the clear from its beginning, and that no state deadlocks.
