@@ -1,0 +1,802 @@
+// Flow-state slice: flow table, finish times, rate estimates and early drop.
+module otm_slice (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         enq_ready,
+  input  logic         enq_valid,
+  input  logic [1:0]   enq_op,
+  input  logic [9:0]   enq_index,
+  input  logic [9:0]   enq_set,
+  input  logic [13:0]  enq_tag,
+  input  logic         enq_way,
+  input  logic [63:0]  enq_wdata,
+  input  logic [13:0]  enq_length,
+  input  logic [3:0]   enq_class,
+  input  logic         enq_guaranteed,
+  input  logic [25:0]  enq_time,
+  input  logic [25:0]  enq_walk,
+  input  logic [15:0]  enq_recip,
+  input  logic [12:0]  enq_pclass,
+  input  logic [15:0]  enq_rclass,
+  input  logic [12:0]  enq_nclass,
+  input  logic [11:0]  enq_random,
+  input  logic [21:0]  cfg_now,
+  input  logic [2:0]   cfg_slot_shift,
+  input  logic [3:0]   cfg_win_shift,
+  input  logic [2:0]   cfg_c1_shift,
+  input  logic [10:0]  cfg_idle,
+  output logic         res_valid,
+  output logic [1:0]   res_op,
+  output logic [9:0]   res_index,
+  output logic         res_drop,
+  output logic [2:0]   res_reason,
+  output logic [25:0]  res_finish,
+  output logic [3:0]   res_class,
+  output logic [13:0]  res_length,
+  output logic         res_guaranteed,
+  output logic         res_created,
+  output logic         res_evicted,
+  output logic [3:0]   res_evicted_class,
+  output logic         res_aged,
+  output logic [3:0]   res_aged_class,
+  output logic [63:0]  res_rdata,
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out
+);
+
+  localparam int QUEUE_LIMIT = 11;   // 16 pool entries less five unseen requests
+
+  assign scan_out = 4'd0;
+
+  // Declared ahead of use
+  logic         s4_valid;
+  logic [9:0]   s4_set;
+  logic         s5_valid;
+  logic [9:0]   s5_set;
+  logic [4:0]   s5_entry;
+  logic         s6_valid;
+  logic [9:0]   s6_set;
+  logic [4:0]   s6_entry;
+  logic         s7_valid;
+  logic [9:0]   s7_set;
+  logic [4:0]   s7_entry;
+  logic         s8_valid;
+  logic [9:0]   s8_set;
+  logic [4:0]   s8_entry;
+  logic [127:0] s8_word;
+  logic         s9_valid;
+  logic [9:0]   s9_set;
+  logic [4:0]   s9_entry;
+  logic [127:0] s9_word;
+  logic [9:4]   ager_stage;
+  logic [9:0]   ager_set;
+  logic [127:0] ager_word;
+  logic         clearing;
+  logic         ager_start;
+  logic [15:0]  s6_rate;
+  logic         s7_early_drop;
+
+  // TABLE CLEAR
+  logic [7:0] clear_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_row <= '0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 8'd1;
+      if (clear_row == 8'd255) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  // STAGE 3
+  logic         s3_valid;
+  logic [1:0]   s3_op;
+  logic [9:0]   s3_index;
+  logic [9:0]   s3_set;
+  logic [13:0]  s3_tag;
+  logic         s3_way;
+  logic [63:0]  s3_wdata;
+  logic [13:0]  s3_length;
+  logic [3:0]   s3_class;
+  logic         s3_guaranteed;
+  logic [25:0]  s3_time;
+  logic [25:0]  s3_walk;
+  logic [15:0]  s3_recip;
+  logic [12:0]  s3_pclass;
+  logic [15:0]  s3_rclass;
+  logic [12:0]  s3_nclass;
+  logic [11:0]  s3_random;
+  logic         s3_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= enq_valid;
+    end
+  end
+
+  otm_clock_gate u_gate_s3 (
+    .clk       (clk),
+    .enable    (enq_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_op <= enq_op;
+    s3_index <= enq_index;
+    s3_set <= enq_set;
+    s3_tag <= enq_tag;
+    s3_way <= enq_way;
+    s3_wdata <= enq_wdata;
+    s3_length <= enq_length;
+    s3_class <= enq_class;
+    s3_guaranteed <= enq_guaranteed;
+    s3_time <= enq_time;
+    s3_walk <= enq_walk;
+    s3_recip <= enq_recip;
+    s3_pclass <= enq_pclass;
+    s3_rclass <= enq_rclass;
+    s3_nclass <= enq_nclass;
+    s3_random <= enq_random;
+  end
+
+  logic [16:0] lookup3_match;
+  logic        lookup3_data;
+  logic        s3_head;
+  logic        s3_reads;
+  logic [10:0] s3_window;
+
+  // A request that finds no entry for its set, and none being allocated in
+  // stage 4, may take a new queue entry.
+  assign s3_head = s3_valid & ~|lookup3_match & ~(s4_valid & (s4_set == s3_set));
+
+  // Bank read of the next cycle, used to keep the ager off that bank
+  assign s3_reads = s3_valid & ~lookup3_data
+                  & ~(s6_valid & (s6_set == s3_set))
+                  & ~(s7_valid & (s7_set == s3_set))
+                  & ~(s8_valid & (s8_set == s3_set))
+                  & ~(s9_valid & (s9_set == s3_set));
+
+  assign s3_window = 11'(s3_time[25:4] >> cfg_win_shift);
+
+  // AGER START
+  logic [9:0] ager_candidate;
+  logic       ager_candidate_valid;
+  logic       ager_candidate_queued;
+  logic       ager_entry_free;
+  logic       ager_blocked;
+  logic       ager_starving;
+
+  assign ager_blocked = clearing
+                      | ~ager_entry_free
+                      | ager_candidate_queued
+                      | (s3_valid & (s3_set == ager_candidate))
+                      | (s4_valid & (s4_set == ager_candidate))
+                      | (s5_valid & (s5_set == ager_candidate))
+                      | (s6_valid & (s6_set == ager_candidate))
+                      | (s7_valid & (s7_set == ager_candidate))
+                      | (s8_valid & (s8_set == ager_candidate))
+                      | (s9_valid & (s9_set == ager_candidate))
+                      | (s3_reads & (s3_set[9:8] == ager_candidate[9:8]));
+
+  // STAGE 4
+  logic [1:0]   s4_op;
+  logic [9:0]   s4_index;
+  logic [13:0]  s4_tag;
+  logic         s4_way;
+  logic [63:0]  s4_wdata;
+  logic [13:0]  s4_length;
+  logic [3:0]   s4_class;
+  logic         s4_guaranteed;
+  logic [25:0]  s4_time;
+  logic [25:0]  s4_walk;
+  logic [15:0]  s4_recip;
+  logic [12:0]  s4_pclass;
+  logic [15:0]  s4_rclass;
+  logic [12:0]  s4_nclass;
+  logic [11:0]  s4_random;
+  logic [10:0]  s4_window;
+  logic         s4_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  otm_clock_gate u_gate_s4 (
+    .clk       (clk),
+    .enable    (s3_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_op <= s3_op;
+    s4_index <= s3_index;
+    s4_set <= s3_set;
+    s4_tag <= s3_tag;
+    s4_way <= s3_way;
+    s4_wdata <= s3_wdata;
+    s4_length <= s3_length;
+    s4_class <= s3_class;
+    s4_guaranteed <= s3_guaranteed;
+    s4_time <= s3_time;
+    s4_walk <= s3_walk;
+    s4_recip <= s3_recip;
+    s4_pclass <= s3_pclass;
+    s4_rclass <= s3_rclass;
+    s4_nclass <= s3_nclass;
+    s4_random <= s3_random;
+    s4_window <= s3_window;
+  end
+
+  logic        lookup4_data;
+  logic        lookup4_head;
+  logic [4:0]  lookup4_entry;
+  logic        flight3;
+  logic        flight4;
+  logic        flight5;
+  logic        ager3;
+  logic        ager4;
+  logic        ager5;
+  logic        s4_read;
+  logic [25:0] s4_service;
+
+  // Requests three to five cycles ahead on the same set
+  assign flight3 = s7_valid & (s7_set == s4_set);
+  assign flight4 = s8_valid & (s8_set == s4_set);
+  assign flight5 = s9_valid & (s9_set == s4_set);
+  assign ager3 = ager_stage[7] & (ager_set == s4_set);
+  assign ager4 = ager_stage[8] & (ager_set == s4_set);
+  assign ager5 = ager_stage[9] & (ager_set == s4_set);
+
+  // The bank is read unless a newer word waits in the queue or arrives in
+  // stage 5 by forwarding. Requests one or two cycles ahead do not suppress
+  // the read, because stage 5 needs the word from before them.
+  assign s4_read = s4_valid & ~(lookup4_data | flight3 | flight4 | flight5 | ager3 | ager4 | ager5);
+
+  otm_slice_service u_service_class (
+    .length  (s4_length),
+    .recip   (s4_recip),
+    .service (s4_service)
+  );
+
+  otm_slice_early_drop u_early_drop (
+    .clk      (clk),
+    .pclass   (s4_pclass),
+    .rclass   (s4_rclass),
+    .nclass   (s4_nclass),
+    .random   (s4_random),
+    .rate     (s6_rate),
+    .c1_shift (cfg_c1_shift),
+    .drop     (s7_early_drop)
+  );
+
+  // BANKS
+  logic [3:0]   bank_read;
+  logic [3:0]   bank_drain;
+  logic [3:0]   bank_enable;
+  logic [3:0]   bank_write;
+  logic [7:0]   bank_address    [4];
+  logic [127:0] bank_write_data [4];
+  logic [127:0] bank_read_data  [4];
+  logic         drain_valid;
+  logic [9:0]   drain_set;
+  logic [127:0] drain_word;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic packet_read;
+    logic ager_read;
+
+    assign packet_read = s4_read & (s4_set[9:8] == 2'(b));
+    assign ager_read = ager_stage[4] & (ager_set[9:8] == 2'(b));
+    assign bank_read[b] = packet_read | ager_read;
+    assign bank_drain[b] = drain_valid & (drain_set[9:8] == 2'(b));
+    assign bank_enable[b] = clearing | bank_read[b] | bank_drain[b];
+    assign bank_write[b] = clearing | bank_drain[b];
+
+    always_comb begin
+      if (clearing) begin
+        bank_address[b] = clear_row;
+      end else if (packet_read) begin
+        bank_address[b] = s4_set[7:0];
+      end else if (ager_read) begin
+        bank_address[b] = ager_set[7:0];
+      end else begin
+        bank_address[b] = drain_set[7:0];
+      end
+    end
+
+    assign bank_write_data[b] = clearing ? 128'd0 : drain_word;
+
+    otm_sram_256x128 u_bank (
+      .clk        (clk),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (bank_write_data[b]),
+      .read_data  (bank_read_data[b])
+    );
+  end
+
+  // STAGE 5
+  logic [1:0]   s5_op;
+  logic [9:0]   s5_index;
+  logic [13:0]  s5_tag;
+  logic         s5_way;
+  logic [63:0]  s5_wdata;
+  logic [13:0]  s5_length;
+  logic [3:0]   s5_class;
+  logic         s5_guaranteed;
+  logic [25:0]  s5_time;
+  logic [25:0]  s5_walk;
+  logic [15:0]  s5_recip;
+  logic [10:0]  s5_window;
+  logic [25:0]  s5_service;
+  logic         s5_read;
+  logic         s5_from_s8;
+  logic         s5_from_s9;
+  logic         s5_from_ager;
+  logic         s5_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  otm_clock_gate u_gate_s5 (
+    .clk       (clk),
+    .enable    (s4_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_op <= s4_op;
+    s5_index <= s4_index;
+    s5_set <= s4_set;
+    s5_tag <= s4_tag;
+    s5_way <= s4_way;
+    s5_wdata <= s4_wdata;
+    s5_length <= s4_length;
+    s5_class <= s4_class;
+    s5_guaranteed <= s4_guaranteed;
+    s5_time <= s4_time;
+    s5_walk <= s4_walk;
+    s5_recip <= s4_recip;
+    s5_window <= s4_window;
+    s5_service <= s4_service;
+    s5_entry <= lookup4_entry;
+    s5_read <= s4_read;
+    s5_from_s8 <= flight3;
+    s5_from_s9 <= flight4 & ~ager3;
+    s5_from_ager <= (ager3 & ~flight3) | (ager4 & ~flight3 & ~flight4);
+  end
+
+  // Newest word: three cycles ahead, four cycles ahead, queue, bank
+  logic         queue_has_data;
+  logic [127:0] queue_word;
+  logic [127:0] s5_word;
+  logic [1:0]   s5_hit;
+  logic         s5_hit_any;
+  logic [15:0]  s5_hit_recip;
+  logic [15:0]  s5_hit_rate;
+
+  always_comb begin
+    if (s5_from_s8) begin
+      s5_word = s8_word;
+    end else if (s5_from_ager) begin
+      s5_word = ager_word;
+    end else if (s5_from_s9) begin
+      s5_word = s9_word;
+    end else if (queue_has_data) begin
+      s5_word = queue_word;
+    end else begin
+      s5_word = bank_read_data[s5_set[9:8]];
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      s5_hit[w] = s5_word[64*w + 63]
+                & (s5_word[64*w + 62] == s5_guaranteed)
+                & (s5_word[64*w + 58 +: 4] == s5_class)
+                & (s5_word[64*w + 44 +: 14] == s5_tag);
+    end
+  end
+
+  assign s5_hit_any = |s5_hit;
+  assign s5_hit_recip = s5_hit[0] ? s5_word[16:1] : s5_word[80:65];
+  assign s5_hit_rate = s5_hit[0] ? s5_word[42:27] : s5_word[106:91];
+
+  // STAGE 6
+  logic [1:0]   s6_op;
+  logic [9:0]   s6_index;
+  logic [13:0]  s6_tag;
+  logic         s6_way;
+  logic [63:0]  s6_wdata;
+  logic [13:0]  s6_length;
+  logic [3:0]   s6_class;
+  logic         s6_guaranteed;
+  logic [25:0]  s6_time;
+  logic [25:0]  s6_walk;
+  logic [15:0]  s6_recip;
+  logic [10:0]  s6_window;
+  logic [25:0]  s6_service;
+  logic [25:0]  s6_to_walk;
+  logic [127:0] s6_word;
+  logic         s6_early_hit;
+  logic [15:0]  s6_early_recip;
+  logic         s6_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
+    end
+  end
+
+  otm_clock_gate u_gate_s6 (
+    .clk       (clk),
+    .enable    (s5_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
+    s6_op <= s5_op;
+    s6_index <= s5_index;
+    s6_set <= s5_set;
+    s6_tag <= s5_tag;
+    s6_way <= s5_way;
+    s6_wdata <= s5_wdata;
+    s6_length <= s5_length;
+    s6_class <= s5_class;
+    s6_guaranteed <= s5_guaranteed;
+    s6_time <= s5_time;
+    s6_walk <= s5_walk;
+    s6_recip <= s5_recip;
+    s6_window <= s5_window;
+    s6_service <= s5_service;
+    s6_to_walk <= s5_time - s5_walk;
+    s6_word <= s5_word;
+    s6_entry <= s5_entry;
+    s6_early_hit <= s5_hit_any;
+    s6_early_recip <= s5_hit_recip;
+    s6_rate <= s5_hit_any ? s5_hit_rate : 16'd0;
+  end
+
+  logic [25:0] s6_service_entry;
+  logic [25:0] s6_span;
+  logic [26:0] s6_margin_entry;
+  logic [26:0] s6_margin_class;
+  logic [25:0] s6_new_finish;
+  logic        s6_new_horizon;
+  logic        s6_from_s8;
+  logic        s6_from_s9;
+  logic        s6_from_ager;
+
+  otm_slice_service u_service_entry (
+    .length  (s6_length),
+    .recip   (s6_early_recip),
+    .service (s6_service_entry)
+  );
+
+  assign s6_span = 26'd511 << (3'd4 + 3'(cfg_slot_shift));
+  assign s6_margin_entry = {1'b0, s6_span} - {1'b0, s6_service_entry};
+  assign s6_margin_class = {1'b0, s6_span} - {1'b0, s6_service};
+  assign s6_new_finish = s6_time + s6_service;
+  assign s6_new_horizon = s6_margin_class[26] | (s6_to_walk >= s6_margin_class[25:0]);
+
+  // Requests one and two cycles ahead on the same set
+  assign s6_from_s8 = s7_valid & (s7_set == s6_set);
+  assign s6_from_ager = ~s6_from_s8 & ((ager_stage[7] | ager_stage[8]) & (ager_set == s6_set));
+  assign s6_from_s9 = ~s6_from_s8 & ~s6_from_ager & s8_valid & (s8_set == s6_set);
+
+  // STAGE 7
+  logic [1:0]   s7_op;
+  logic [9:0]   s7_index;
+  logic [13:0]  s7_tag;
+  logic         s7_way;
+  logic [63:0]  s7_wdata;
+  logic [13:0]  s7_length;
+  logic [3:0]   s7_class;
+  logic         s7_guaranteed;
+  logic [25:0]  s7_time;
+  logic [25:0]  s7_walk;
+  logic [15:0]  s7_recip;
+  logic [10:0]  s7_window;
+  logic [25:0]  s7_service;
+  logic [25:0]  s7_service_entry;
+  logic [26:0]  s7_margin_entry;
+  logic [26:0]  s7_margin_class;
+  logic [25:0]  s7_to_walk;
+  logic [25:0]  s7_new_finish;
+  logic         s7_new_horizon;
+  logic [127:0] s7_word;
+  logic         s7_early_hit;
+  logic [15:0]  s7_early_recip;
+  logic         s7_from_s8;
+  logic         s7_from_s9;
+  logic         s7_from_ager;
+  logic         s7_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s7_valid <= 1'b0;
+    end else begin
+      s7_valid <= s6_valid;
+    end
+  end
+
+  otm_clock_gate u_gate_s7 (
+    .clk       (clk),
+    .enable    (s6_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s7_clk)
+  );
+
+  always_ff @(posedge s7_clk) begin
+    s7_op <= s6_op;
+    s7_index <= s6_index;
+    s7_set <= s6_set;
+    s7_tag <= s6_tag;
+    s7_way <= s6_way;
+    s7_wdata <= s6_wdata;
+    s7_length <= s6_length;
+    s7_class <= s6_class;
+    s7_guaranteed <= s6_guaranteed;
+    s7_time <= s6_time;
+    s7_walk <= s6_walk;
+    s7_recip <= s6_recip;
+    s7_window <= s6_window;
+    s7_service <= s6_service;
+    s7_service_entry <= s6_service_entry;
+    s7_margin_entry <= s6_margin_entry;
+    s7_margin_class <= s6_margin_class;
+    s7_to_walk <= s6_to_walk;
+    s7_new_finish <= s6_new_finish;
+    s7_new_horizon <= s6_new_horizon;
+    s7_word <= s6_word;
+    s7_entry <= s6_entry;
+    s7_early_hit <= s6_early_hit;
+    s7_early_recip <= s6_early_recip;
+    s7_from_s8 <= s6_from_s8;
+    s7_from_s9 <= s6_from_s9;
+    s7_from_ager <= s6_from_ager;
+  end
+
+  // Newest word: one cycle ahead, two cycles ahead, own
+  logic [127:0] s7_current;
+
+  always_comb begin
+    if (s7_from_s8) begin
+      s7_current = s8_word;
+    end else if (s7_from_ager) begin
+      s7_current = ager_word;
+    end else if (s7_from_s9) begin
+      s7_current = s9_word;
+    end else begin
+      s7_current = s7_word;
+    end
+  end
+
+  logic [127:0] s7_word_next;
+  logic         s7_drop;
+  logic [2:0]   s7_reason;
+  logic [25:0]  s7_finish;
+  logic         s7_created;
+  logic         s7_evicted;
+  logic [3:0]   s7_evicted_class;
+  logic [63:0]  s7_read_data;
+
+  otm_slice_update u_update (
+    .word            (s7_current),
+    .op              (s7_op),
+    .way             (s7_way),
+    .write_data      (s7_wdata),
+    .tag             (s7_tag),
+    .class_id        (s7_class),
+    .guaranteed      (s7_guaranteed),
+    .length          (s7_length),
+    .arrival         (s7_time),
+    .walk            (s7_walk),
+    .window          (s7_window),
+    .class_recip     (s7_recip),
+    .early_hit       (s7_early_hit),
+    .early_recip     (s7_early_recip),
+    .service_entry   (s7_service_entry),
+    .service_class   (s7_service),
+    .margin_entry    (s7_margin_entry),
+    .margin_class    (s7_margin_class),
+    .arrival_to_walk (s7_to_walk),
+    .new_finish      (s7_new_finish),
+    .new_horizon     (s7_new_horizon),
+    .early_drop      (s7_early_drop),
+    .word_next       (s7_word_next),
+    .drop            (s7_drop),
+    .reason          (s7_reason),
+    .finish          (s7_finish),
+    .created         (s7_created),
+    .evicted         (s7_evicted),
+    .evicted_class   (s7_evicted_class),
+    .read_data       (s7_read_data)
+  );
+
+  // STAGE 8
+  logic s8_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s8_valid <= 1'b0;
+    end else begin
+      s8_valid <= s7_valid;
+    end
+  end
+
+  otm_clock_gate u_gate_s8 (
+    .clk       (clk),
+    .enable    (s7_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s8_clk)
+  );
+
+  always_ff @(posedge s8_clk) begin
+    res_op <= s7_op;
+    res_index <= s7_index;
+    res_drop <= s7_drop;
+    res_reason <= s7_reason;
+    res_finish <= s7_finish;
+    res_class <= s7_class;
+    res_length <= s7_length;
+    res_guaranteed <= s7_guaranteed;
+    res_evicted_class <= s7_evicted_class;
+    res_rdata <= s7_read_data;
+    s8_set <= s7_set;
+    s8_entry <= s7_entry;
+    s8_word <= s7_word_next;
+  end
+
+  // Events count only with a valid result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_created <= 1'b0;
+      res_evicted <= 1'b0;
+    end else begin
+      res_created <= s7_valid & s7_created;
+      res_evicted <= s7_valid & s7_evicted;
+    end
+  end
+
+  assign res_valid = s8_valid;
+
+  // STAGE 9
+  logic s9_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s9_valid <= 1'b0;
+    end else begin
+      s9_valid <= s8_valid;
+    end
+  end
+
+  otm_clock_gate u_gate_s9 (
+    .clk       (clk),
+    .enable    (s8_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s9_clk)
+  );
+
+  always_ff @(posedge s9_clk) begin
+    s9_set <= s8_set;
+    s9_entry <= s8_entry;
+    s9_word <= s8_word;
+  end
+
+  // WRITE QUEUE
+  logic         ager_load;
+  logic [127:0] ager_load_word;
+  logic [4:0]   pool_used;
+
+  otm_slice_queue u_queue (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .lookup3_valid         (s3_valid),
+    .lookup3_set           (s3_set),
+    .lookup3_match         (lookup3_match),
+    .lookup3_data          (lookup3_data),
+    .lookup4_valid         (s4_valid),
+    .lookup4_set           (s4_set),
+    .lookup4_data          (lookup4_data),
+    .lookup4_head          (lookup4_head),
+    .lookup4_entry         (lookup4_entry),
+    .hold_valid            ({s9_valid, s8_valid, s7_valid, s6_valid, s5_valid}),
+    .hold_entry            ({s9_entry, s8_entry, s7_entry, s6_entry, s5_entry}),
+    .push_valid            (s9_valid),
+    .push_entry            (s9_entry),
+    .push_word             (s9_word),
+    .ager_claim            (ager_start),
+    .ager_set              (ager_candidate),
+    .ager_active           (|ager_stage),
+    .ager_load             (ager_load),
+    .ager_word             (ager_load_word),
+    .ager_done             (ager_stage[9]),
+    .ager_entry_free       (ager_entry_free),
+    .ager_entry_word       (ager_word),
+    .ager_candidate        (ager_candidate),
+    .ager_candidate_queued (ager_candidate_queued),
+    .read_entry            (s5_entry),
+    .read_has_data         (queue_has_data),
+    .read_word             (queue_word),
+    .bank_busy             (bank_read),
+    .drain_valid           (drain_valid),
+    .drain_set             (drain_set),
+    .drain_word            (drain_word),
+    .pool_used             (pool_used)
+  );
+
+  // AGER
+  assign ager_start = ager_candidate_valid & ~ager_blocked;
+
+  otm_slice_ager u_ager (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enable          (~clearing),
+    .cfg_now         (cfg_now),
+    .cfg_win_shift   (cfg_win_shift),
+    .cfg_idle        (cfg_idle),
+    .candidate_set   (ager_candidate),
+    .candidate_valid (ager_candidate_valid),
+    .blocked         (ager_blocked),
+    .starving        (ager_starving),
+    .stage           (ager_stage),
+    .visit_set       (ager_set),
+    .bank_word       (bank_read_data[ager_set[9:8]]),
+    .entry_word      (ager_word),
+    .entry_load      (ager_load),
+    .entry_load_word (ager_load_word),
+    .aged            (res_aged),
+    .aged_class      (res_aged_class)
+  );
+
+  // REQUEST READY
+  // Counts every pool entry that is held or may still be claimed by a
+  // request already in stages 3 and 4 or on the pins this cycle.
+  logic [6:0] queue_claims;
+
+  assign queue_claims = 7'(pool_used) + 7'(lookup4_head) + 7'(s3_head) + 7'(enq_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_ready <= 1'b0;
+    end else begin
+      enq_ready <= ~clearing & ~ager_starving & (queue_claims <= 7'(QUEUE_LIMIT));
+    end
+  end
+
+  // ASSERTIONS
+  stage5_has_word: assert property (@(posedge clk) disable iff (!rst_n)
+    !s5_valid || s5_from_s8 || s5_from_s9 || s5_from_ager || queue_has_data || s5_read);
+
+  head_reads_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    !lookup4_head || s4_read);
+
+  ager_alone_on_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    !ager_stage[4] || !s4_read || s4_set[9:8] != ager_set[9:8]);
+
+endmodule
