@@ -16,16 +16,14 @@ Conventions
 Clocks and resets
 -----------------
 
-=============  ======  ==========================================================
-Port           Period  Notes
-=============  ======  ==========================================================
-``clk``        1.25 ns core clock, all links and the slices
-``mgmt_clk``   5 ns    register port only, asynchronous to ``clk``
-``rst_n``      --      core reset, active low, asserted asynchronously, released
-                       through a two-stage synchronizer on ``clk``
-``mgmt_rst_n`` --      register port reset, active low, released through a
-                       two-stage synchronizer on ``mgmt_clk``
-=============  ======  ==========================================================
+.. csv-table::
+   :header: Port, Period, Notes
+   :widths: 15, 10, 60
+
+   ``clk``, 1.25 ns, "core clock, all links and the slices"
+   ``mgmt_clk``, 5 ns, "register port only, asynchronous to ``clk``"
+   ``rst_n``, --, "core reset, active low, asserted asynchronously, released through a two-stage synchronizer on ``clk``"
+   ``mgmt_rst_n``, --, "register port reset, active low, released through a two-stage synchronizer on ``mgmt_clk``"
 
 In scan shift mode (``scan_en`` high) both clocks run at 10 ns.
 
@@ -82,7 +80,7 @@ Bits 103:0 form the 5-tuple that identifies the flow, together with the class an
 Drop reasons
 ------------
 
-Every accepted descriptor is either admitted or dropped with exactly one reason, the first that applies in this order. Each reason has a counter.
+Every accepted descriptor is either admitted or dropped with exactly one reason, the first that applies in the table's order, except that a best-effort descriptor is tested for early drop (7) before the horizon (6), because its horizon test is made at the top after the slice. Each reason has a counter.
 
 ====  ==============  ===============================================================
 Code  Name            Condition
@@ -174,7 +172,7 @@ Creation. On a miss the flow is created in the lowest-numbered invalid way. If b
 
 A new guaranteed flow starts with F treated as equal to the arrival time and takes its class's ``GRECIP``. A new best-effort flow starts with r = 0, bytes = 0 and the current window as its stamp. New entries are not pinned.
 
-Aging. Each slice visits one set of each bank every 512 cycles (a full sweep takes 131,072 cycles) when that bank is not being read for a packet. A valid way is idle when, for a guaranteed flow, F is at least ``IDLE`` windows behind ``now``, or, for a best-effort flow, its stamp is at least ``IDLE`` windows behind the current window. An idle way that is not pinned is removed and reported as aged. An idle pinned way keeps its entry and has F set to ``now``. ``IDLE`` must stay below 2,048 minus the number of windows in a sweep. Aging is ordered with packet operations like any other table operation, but its exact cycle depends on traffic.
+Aging. Each slice visits one set of each bank every 512 cycles (a full sweep takes 131,072 cycles) when that bank is not being read for a packet. A valid way is idle when, for a guaranteed flow, F is at least ``IDLE`` windows behind ``now``, or, for a best-effort flow, its stamp is at least ``IDLE`` windows behind the current window. An idle way that is not pinned is removed and reported as aged. An idle pinned way keeps its entry and has F set to ``now``. ``IDLE`` must stay below 2,048 minus the number of windows in a sweep (128 at the reset ``WIN_SHIFT`` of 10), and ``IDLE << WIN_SHIFT`` plus a sweep must stay below 2^21 cycles, the range of wrapped finish-time comparison. ``WIN_SHIFT`` from 7 to 10 leaves room for both. Aging is ordered with packet operations like any other table operation, but its exact cycle depends on traffic.
 
 Guaranteed arithmetic
 ---------------------
@@ -255,41 +253,36 @@ Register map
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Classes at or above ``CLASSES`` read 0 and ignore writes. RO registers ignore writes. Every register returns to its reset value on a core reset.
 
-=============  =====  =====  ============  ========================================================
-Address        Name   Mode   Reset         Fields
-=============  =====  =====  ============  ========================================================
-0x000          ID     RO     0x4F544D01    block identifier and version
-0x001          CONFIG RW     0x00033A00    [2:0] SLOT_SHIFT, [7:4] unused, [11:8] WIN_SHIFT,
-                                           [15:12] QAVG_SHIFT, [19:16] RAVG_SHIFT,
-                                           [22:20] C1_SHIFT
-0x002          IDLE   RW     0x000007FF    [10:0] idle time in windows
-0x003          QMAX   RW     0x00FFFFFF    [23:0] backlog limit for class spacing
-0x004          TIME   RW     0             [21:0] time base in cycles; a write loads it
-0x005          STATUS RO     --            [0] ready (table clear finished), [26:16] free
-                                           store indices
-0x008-0x00C    HASH_KEY0-4   RW  below     hash key words (0x6D5A56DA, 0x255B0EC2,
-                                           0x4167253D, 0x43A38FB0, 0x000000D0)
-0x010          FT_ADDR RW    0             [9:0] set, [11:10] slice, [12] way
-0x011          FT_DATA_LO RW 0             entry bits 31:0, written before a table
-                                           write, holding the entry after a table read
-0x012          FT_DATA_HI RW 0             entry bits 63:32
-0x013          FT_CMD WO     --            write 1: read the entry, 2: write the entry
-0x021-0x027    DROPS  RO     0             drop count for reason 1 to 7 (wraps)
-0x030          ACCEPTED RO   0             descriptors accepted (wraps)
-0x031          SENT   RO     0             descriptors sent (wraps)
-0x100+16x+0    MIN_TH RW     0x00FFFFFF    [23:0] early-drop lower threshold in bytes
-0x100+16x+1    INV_SPAN RW   0             [15:0] 4096 * 4096 / (max_th - min_th)
-0x100+16x+2    INV_RATE RW   0             [15:0] spacing ticks per byte of backlog, times 256
-0x100+16x+3    GRECIP RW     0             [15:0] reciprocal rate for new guaranteed flows
-0x100+16x+4    QUOTA  RW     0x00000400    [10:0] store entries for best effort
-0x100+16x+5    Q_AVG  RO     0             [23:0] Q_x
-0x100+16x+6    R_AVG  RO     1             [15:0] R_x
-0x100+16x+7    FLOWS  RO     0             [12:0] N_x
-0x100+16x+8    BACKLOG RO    0             [23:0] B_x
-0x100+16x+9    STORED RO     0             [10:0] store count
-0x100+16x+10   P_CLASS RO    0             [12:0] P_x
-0x100+16x+11   F_CLASS RO    0             [25:0] F_x
-=============  =====  =====  ============  ========================================================
+.. csv-table::
+   :header: Address, Name, Mode, Reset, Fields
+   :widths: 14, 14, 6, 16, 50
+
+   "0x000", "ID", "RO", "0x4F544D01", "block identifier and version"
+   "0x001", "CONFIG", "RW", "0x00033A00", "[2:0] SLOT_SHIFT, [11:8] WIN_SHIFT, [15:12] QAVG_SHIFT, [19:16] RAVG_SHIFT, [22:20] C1_SHIFT"
+   "0x002", "IDLE", "RW", "0x00000400", "[10:0] idle time in windows"
+   "0x003", "QMAX", "RW", "0x00FFFFFF", "[23:0] backlog limit for class spacing"
+   "0x004", "TIME", "RW", "0", "[21:0] time base in cycles; a write loads it"
+   "0x005", "STATUS", "RO", "--", "[0] ready (table clear finished), [26:16] free store indices"
+   "0x008 to 0x00C", "HASH_KEY0 to HASH_KEY4", "RW", "0x6D5A56DA, 0x255B0EC2, 0x4167253D, 0x43A38FB0, 0x000000D0", "hash key words; HASH_KEY4 keeps bits 7:0"
+   "0x010", "FT_ADDR", "RW", "0", "[9:0] set, [11:10] slice, [12] way"
+   "0x011", "FT_DATA_LO", "RW", "0", "entry bits 31:0, written before a table write, holding the entry after a table read"
+   "0x012", "FT_DATA_HI", "RW", "0", "entry bits 63:32"
+   "0x013", "FT_CMD", "WO", "--", "write 1: read the entry, 2: write the entry; reads 0"
+   "0x021 to 0x027", "DROPS", "RO", "0", "drop count for reason 1 to 7 (wraps)"
+   "0x030", "ACCEPTED", "RO", "0", "descriptors accepted (wraps)"
+   "0x031", "SENT", "RO", "0", "descriptors sent (wraps)"
+   "0x100 + 16x + 0", "MIN_TH", "RW", "0x00FFFFFF", "[23:0] early-drop lower threshold in bytes"
+   "0x100 + 16x + 1", "INV_SPAN", "RW", "0", "[15:0] 4096 * 4096 / (max_th - min_th)"
+   "0x100 + 16x + 2", "INV_RATE", "RW", "0", "[15:0] spacing ticks per byte of backlog, times 256"
+   "0x100 + 16x + 3", "GRECIP", "RW", "0", "[15:0] reciprocal rate for new guaranteed flows"
+   "0x100 + 16x + 4", "QUOTA", "RW", "0x00000400", "[10:0] store entries for best effort"
+   "0x100 + 16x + 5", "Q_AVG", "RO", "0", "[23:0] Q_x"
+   "0x100 + 16x + 6", "R_AVG", "RO", "1", "[15:0] R_x"
+   "0x100 + 16x + 7", "FLOWS", "RO", "0", "[12:0] N_x"
+   "0x100 + 16x + 8", "BACKLOG", "RO", "0", "[23:0] B_x"
+   "0x100 + 16x + 9", "STORED", "RO", "0", "[10:0] store count"
+   "0x100 + 16x + 10", "P_CLASS", "RO", "0", "[12:0] P_x"
+   "0x100 + 16x + 11", "F_CLASS", "RO", "0", "[25:0] F_x"
 
 The averages are kept with these widths: Q_x and B_x 24 bits, A_x and R_x 16 bits (A_x saturates), N_x 13 bits, S_x 24 bits.
 

@@ -162,7 +162,7 @@ module otm_regfile (
       qavg_shift   <= 4'd3;
       ravg_shift   <= 4'd3;
       c1_shift     <= 3'd0;
-      idle_windows <= 11'h7FF;
+      idle_windows <= 11'h400;
       qmax         <= 24'hFF_FFFF;
       hash_key     <= HASH_KEY_RESET;
       table_slice  <= '0;
