@@ -1,0 +1,99 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+OTM_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD_EXE ?= $(shell command -v openroad)
+FLOW_CORES ?= 4
+
+SLICE_NETLIST ?= $(OTM_ROOT)/build/otm_slice/synth.v
+SLICE_SDC ?= $(OTM_ROOT)/constraints/otm_slice.sdc
+TOP_NETLIST ?= $(OTM_ROOT)/build/otm_top/synth.v
+TOP_SDC ?= $(OTM_ROOT)/constraints/otm_top.sdc
+
+SLICE_WORK := $(OTM_ROOT)/build/otm_slice/flow
+TOP_WORK := $(OTM_ROOT)/build/otm_top/flow
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/otm_slice/base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/otm_top/base
+SLICE_VIEWS := $(OTM_ROOT)/build/otm_slice/views
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command
+# line. SDF* and ICG* stay usable: the scan swap brings SDFH cells in and the
+# resizer may size them. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' OTM_ROOT=$(OTM_ROOT)
+ORFS_SLICE = $(ORFS) WORK_HOME=$(SLICE_WORK) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk \
+  CHECK_SDC_FILE=$(SLICE_SDC)
+ORFS_TOP = $(ORFS) WORK_HOME=$(TOP_WORK) DESIGN_CONFIG=$(FLOW_DIR)/otm_top/config.mk \
+  CHECK_SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS)
+
+SLICE_SCRIPTS := $(FLOW_DIR)/otm_slice/config.mk $(FLOW_DIR)/macros_slice.tcl $(FLOW_DIR)/pins_slice.tcl \
+  $(FLOW_DIR)/pdn_slice.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
+TOP_SCRIPTS := $(FLOW_DIR)/otm_top/config.mk $(FLOW_DIR)/macros_top.tcl $(FLOW_DIR)/pins_top.tcl \
+  $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
+
+.PHONY: floorplan-slice place-slice detail-place-slice views-slice floorplan-top place-top \
+  pictures check-floorplan check-floorplan-selftest
+
+# SLICE
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_SCRIPTS)
+	$(ORFS_SLICE) do-1_synth do-floorplan
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
+	$(ORFS_SLICE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(SLICE_RESULTS)/3_3_place_gp.def $(OTM_ROOT)/build/otm_slice/placed.def
+	cp $(SLICE_RESULTS)/3_3_place_gp.v $(OTM_ROOT)/build/otm_slice/placed.v
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/report_place.tcl
+	$(ORFS_SLICE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_SLICE) RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_6_report run
+	cp $(SLICE_RESULTS)/3_place.def $(OTM_ROOT)/build/otm_slice/detail_placed.def
+
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+
+# CI stops here, after the placement gate.
+place-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
+
+detail-place-slice: $(SLICE_RESULTS)/3_place.odb
+
+# SLICE VIEWS
+# One session a corner, from an SDC without set_driving_cell, so that each
+# timing view keeps its own clock-to-output and no driver cell is counted in.
+$(SLICE_VIEWS)/otm_slice.lef: $(SLICE_RESULTS)/3_place.odb $(FLOW_DIR)/views_slice.tcl
+	mkdir -p $(SLICE_VIEWS)
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/otm_slice_views.sdc
+	for corner in slow fast; do \
+	  $(ORFS_SLICE) CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_VIEWS)/otm_slice_views.sdc \
+	    RUN_SCRIPT=$(FLOW_DIR)/views_slice.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+views-slice: $(SLICE_VIEWS)/otm_slice.lef
+
+# TOP
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SCRIPTS) \
+    $(SLICE_VIEWS)/otm_slice.lef
+	$(ORFS_TOP) do-1_synth do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(ORFS_TOP) do-place
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+
+place-top: $(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,54 @@
+OTM_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = otm_slice
+export DESIGN_NICKNAME = otm_slice
+
+# INPUTS
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# FLOORPLAN
+# Area at the first synthesis (um2):
+#   standard cells, 20,377 of them                  3,140.0
+#   scan swap, 4,947 flops at +0.0729 (SDFH)          360.6
+#   hold buffers, 5 BUFx2 on each of 552 bank inputs  201.2
+#   taps, about 2,300 at 0.0292                        67.1
+#   four banks, 16.72 x 84.0                        5,617.9
+#   total                                           9,386.8
+# At 54% the core needs 17,383 um2. It is 131.868 x 131.76 (2,442 sites by
+# 488 rows), 17,375 um2. The south margin of 2.16 um puts the banks' M4 pins on
+# track and the rows on the site grid.
+export DIE_AREA = 0 0 134.028 136.08
+export CORE_AREA = 1.08 2.16 132.948 133.92
+export MACRO_PLACEMENT_TCL = $(OTM_ROOT)/flow/macros_slice.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export POST_FLOORPLAN_TCL = $(OTM_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(OTM_ROOT)/flow/pins_slice.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(OTM_ROOT)/flow/pdn_slice.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# SCAN
+export SCAN_CHAINS = clk 4
+export SCAN_EN_FREE = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OTM_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(OTM_ROOT)/flow/check_place.tcl
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
