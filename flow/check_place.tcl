@@ -1,0 +1,113 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+# CONSTRAINTS
+# The flow carries a rewritten copy of the SDC, from which anything that matched
+# nothing has already gone, so the source file is read again here and every
+# message it gives counts as a failure.
+sta::redirect_string_begin
+set sdc_error [catch {read_sdc $::env(CHECK_SDC_FILE)} sdc_result]
+set sdc_messages [sta::redirect_string_end]
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
+    lappend failures "sdc: $line"
+  }
+}
+if {$sdc_error} {
+  lappend failures "sdc: $sdc_result"
+}
+
+# UNCONSTRAINED PATHS
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+# A cell output that drives nothing is an endpoint of the graph as well, but
+# no check, so only output ports and cell inputs count.
+set unconstrained {}
+foreach pin [sta::endpoints] {
+  set check [expr {[get_property $pin is_port] || [get_property $pin direction] == "input"}]
+  if {$check && [get_property $pin slack_max] == "INF"} {
+    lappend unconstrained [get_full_name $pin]
+  }
+}
+# An input that drives nothing has no slack either, and is not counted.
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set loads [llength [[[$block findBTerm $name] getNet] getITerms]]
+  if {$loads > 0 && [lsearch -exact $clock_ports $name] < 0 && [get_property $port slack_max] == "INF"} {
+    lappend unconstrained $name
+  }
+}
+foreach name [lrange $unconstrained 0 19] {
+  lappend failures "unconstrained: $name"
+}
+if {[llength $unconstrained] > 20} {
+  lappend failures "unconstrained: [expr {[llength $unconstrained] - 20}] more"
+}
+
+# MACROS
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    lappend failures "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getId] >= [$second getId]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+        [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend failures "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+
+# SUPPLIES
+# Standard cells are not on rows yet, so only the grid, the macros and the taps
+# are held to it here.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    if {[catch {check_power_grid -net [$net getName] -floorplanning} message]} {
+      lappend failures "supply [$net getName]: $message"
+    }
+  }
+}
+
+# VERDICT
+# Every finding is printed, then the step fails, so the flow stops here.
+foreach failure $failures {
+  puts "CHECK FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  utl::error FLW 931 "[llength $failures] placement gate failures"
+}
+utl::info FLW 932 "placement gate passed: SDC clean, every endpoint constrained, [llength $macros] macros legal, supplies connected"
+
+# HAND-OFF
+write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/3_3_place_gp.v
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
