@@ -464,6 +464,6 @@ module otm_calendar (
 
   assert property (@(posedge clk) disable iff (!rst_n) !(walk_end && late_start && late_slot == walk_slot));
   assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_count == 3'd4 && !walk_pop));
-  assert property (@(posedge clk) disable iff (!rst_n) late_start |-> !occupancy[late_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) !late_start || !occupancy[late_slot]);
 
 endmodule

@@ -17,14 +17,14 @@ module otm_dequeue (
   output logic [9:0]  release_index
 );
 
-  localparam int Depth = 3;
+  localparam int Depth = 4;
 
   // BACKING BUFFER
 
   logic [61:0] entry [Depth];          // {index, slot, payload}
   logic [1:0]  head;
   logic [1:0]  tail;
-  logic [1:0]  count;
+  logic [2:0]  count;
   logic [61:0] item;
 
   assign item = {item_index, item_slot, item_payload};
@@ -40,7 +40,7 @@ module otm_dequeue (
 
   // deq_ready only decides whether the output register reloads.
   assign out_load    = !out_valid | deq_ready;
-  assign from_buffer = count != 2'd0;
+  assign from_buffer = count != 3'd0;
   assign buffer_pop  = out_load & from_buffer;
   assign buffer_push = item_valid & (from_buffer | !out_load);
 
@@ -70,18 +70,14 @@ module otm_dequeue (
       tail  <= '0;
       count <= '0;
     end else begin
-      if (buffer_pop) begin
-        head <= (head == 2'(Depth - 1)) ? 2'd0 : head + 2'd1;
-      end
-      if (buffer_push) begin
-        tail <= (tail == 2'(Depth - 1)) ? 2'd0 : tail + 2'd1;
-      end
-      count <= count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+      head  <= head + {1'b0, buffer_pop};
+      tail  <= tail + {1'b0, buffer_push};
+      count <= count + {2'b0, buffer_push} - {2'b0, buffer_pop};
     end
   end
 
   // Room for Depth + 1 descriptors, counting the one arriving now.
-  assign item_credit = {1'b0, count} + {2'b0, out_valid} + {2'b0, item_valid} <= 3'(Depth);
+  assign item_credit = count + {2'b0, out_valid} + {2'b0, item_valid} <= 3'(Depth);
 
   // LINK
 
@@ -105,6 +101,6 @@ module otm_dequeue (
 
   // INVARIANTS
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(buffer_push && !buffer_pop && count == 2'(Depth)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(buffer_push && !buffer_pop && count == 3'(Depth)));
 
 endmodule

@@ -183,7 +183,7 @@ module otm_free_list (
 
   assign fresh_left = fresh_done ? 11'd0 : 11'd1024 - fresh;
 
-  assert property (@(posedge clk) disable iff (!rst_n) alloc_take |-> free_available);
+  assert property (@(posedge clk) disable iff (!rst_n) !alloc_take || free_available);
   assert property (@(posedge clk) disable iff (!rst_n) ring_count <= 11'd1024);
   assert property (@(posedge clk) disable iff (!rst_n)
     free_count == fresh_left + ring_count + {10'b0, inflight} + {8'b0, prefetch_count});

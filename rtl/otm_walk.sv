@@ -237,8 +237,8 @@ module otm_walk (
 
   // INVARIANTS
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({reading, pending, waiting, ended}));
-  assert property (@(posedge clk) disable iff (!rst_n) new_here |-> ended);
-  assert property (@(posedge clk) disable iff (!rst_n) move_head |-> !have_next);
+  assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, reading} + {1'b0, pending} + {1'b0, waiting} + {1'b0, ended}) <= 2'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) !new_here || ended);
+  assert property (@(posedge clk) disable iff (!rst_n) !(move_head && have_next));
 
 endmodule
