@@ -6,6 +6,7 @@ module otm_calendar (
   input  logic [9:0]  append_index,
   input  logic [8:0]  append_slot,
   input  logic [8:0]  walk_slot,       // slot being served
+  input  logic [8:0]  now_slot,        // slot of the time base
   input  logic [8:0]  origin_slot,     // slot served in the append's pipeline cycle 0
   input  logic [9:0]  origin_advance,  // slots walked since then, at most 512
   input  logic        walk_end,        // the served slot is emptied
@@ -33,7 +34,9 @@ module otm_calendar (
   // PIPELINE CYCLE 11
 
   // A slot that the walk passed since the descriptor's pipeline cycle 0 is
-  // behind it, and the append goes into the slot being served instead.
+  // behind it, and the append goes into the slot of now instead. Sending it
+  // to the slot being served would let a stream of late appends hold the walk
+  // in that slot while real time runs away from it.
   logic [8:0] origin_offset;
   logic       behind;
   logic [8:0] target;
@@ -42,10 +45,10 @@ module otm_calendar (
 
   assign origin_offset   = append_slot - origin_slot;
   assign behind          = {1'b0, origin_offset} < origin_advance;
-  assign target          = behind ? walk_slot : append_slot;
+  assign target          = behind ? now_slot : append_slot;
   assign early_valid     = append_valid;
-  assign early_offset    = behind ? 9'd0 : append_slot - walk_slot;
-  assign target_occupied = behind ? occupancy[walk_slot] : occupancy[append_slot];
+  assign early_offset    = target - walk_slot;
+  assign target_occupied = behind ? occupancy[now_slot] : occupancy[append_slot];
 
   // The append in cycle 12 has not reached the banks or the bitmap yet.
   logic [8:0] late_slot;

@@ -68,6 +68,10 @@ module otm_queue (
   logic [8:0] cover_offset;
   logic       calendar_empty;
 
+  logic [8:0] now_slot;
+
+  assign now_slot = 9'(now_cycles >> slot_shift);
+
   otm_calendar u_calendar (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -75,6 +79,7 @@ module otm_queue (
     .append_index   (append_index),
     .append_slot    (append_slot),
     .walk_slot      (walk_slot),
+    .now_slot       (now_slot),
     .origin_slot    (origin_slot),
     .origin_advance (origin_advance),
     .walk_end       (walk_end),
