@@ -1,0 +1,58 @@
+OTM_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SLICE_VIEWS ?= $(OTM_ROOT)/build/otm_slice/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = otm_top
+export DESIGN_NICKNAME = otm_top
+
+# INPUTS
+# The slice enters as a hardened block, by the abstract and the per-corner
+# timing views written from its placed database.
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/otm_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_VIEWS)/otm_slice_slow.lib
+
+# CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(SLICE_VIEWS)/otm_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(SLICE_VIEWS)/otm_slice_fast.lib
+
+# FLOORPLAN
+# Width: four slices of 134.028 um, three channels of 10.692 um and margins of
+# 0.864 um, 569.916 um. The slice pitch of 144.72 um is a multiple of 0.432 um,
+# so every slice lands on the site grid and on the M5 tracks of its pins.
+# Height: the slices (136.08 um) on a 2.16 um margin, a band of 48.6 um for the
+# top's logic and register files, and 2.16 um above, 189.0 um. The band holds
+# about 10,200 um2 (5,640 of cells, 570 of scan swap, 630 of hold buffers on
+# the register file inputs and 3,370 of register files) in 27,650 um2, which
+# leaves room for the buffers on wires that run the length of the band.
+export DIE_AREA = 0 0 569.916 189.0
+export CORE_AREA = 0.864 2.16 569.052 186.84
+export MACRO_PLACEMENT_TCL = $(OTM_ROOT)/flow/macros_top.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(OTM_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(OTM_ROOT)/flow/pins_top.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PDN_TCL = $(OTM_ROOT)/flow/pdn_top.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+export SCAN_CHAINS = clk 4 mgmt_clk 1
+export SCAN_BLOCK_MASTER = otm_slice
+export SCAN_EN_FREE = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OTM_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(OTM_ROOT)/flow/check_place.tcl
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100

@@ -1,0 +1,37 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M8 and M9 carry supplies only. The M9 straps take the bumps, so they are the
+# top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between these straps break the cut spacing rules of
+# the deck, so their pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICE GRID
+# Each slice has its supply pins on its M5 straps, which the core grid's M6
+# straps cross.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells otm_slice -orient R0 -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M5 M6}
+
+# REGISTER FILE GRID
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid regfiles -layers {M4 M5}
