@@ -4,18 +4,20 @@ set failures {}
 
 # CONSTRAINTS
 # The flow carries a rewritten copy of the SDC, from which anything that matched
-# nothing has already gone, so the source file is read again here and every
-# message it gives counts as a failure.
-sta::redirect_string_begin
-set sdc_error [catch {read_sdc $::env(CHECK_SDC_FILE)} sdc_result]
-set sdc_messages [sta::redirect_string_end]
-foreach line [split $sdc_messages "\n"] {
-  if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
-    lappend failures "sdc: $line"
+# nothing has already gone. The source file is therefore read again, into a
+# fresh session on this netlist, and every message it gives is a failure.
+write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/3_3_place_gp.v
+set ::env(CHECK_NETLIST) $::env(RESULTS_DIR)/3_3_place_gp.v
+set checker [file join [file dirname [info script]] check_sdc.tcl]
+if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash $checker 2>@1} sdc_messages]} {
+  foreach line [split $sdc_messages "\n"] {
+    if {[string match "SDC *" $line]} {
+      lappend failures "sdc: [string range $line 4 end]"
+    }
   }
-}
-if {$sdc_error} {
-  lappend failures "sdc: $sdc_result"
+  if {[llength $failures] == 0} {
+    lappend failures "sdc: the check did not run: [lindex [split $sdc_messages \n] end]"
+  }
 }
 
 # UNCONSTRAINED PATHS
@@ -25,11 +27,13 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-# A cell output that drives nothing is an endpoint of the graph as well, but
-# no check, so only output ports and cell inputs count.
+# A cell output that drives nothing is an endpoint of the graph as well, and so
+# is a clock pin without arcs (the register files' wclk). Neither is a check, so
+# only output ports and data inputs count.
 set unconstrained {}
 foreach pin [sta::endpoints] {
-  set check [expr {[get_property $pin is_port] || [get_property $pin direction] == "input"}]
+  set check [expr {[get_property $pin is_port] ||
+    ([get_property $pin direction] == "input" && ![get_property $pin is_clock])}]
   if {$check && [get_property $pin slack_max] == "INF"} {
     lappend unconstrained [get_full_name $pin]
   }
@@ -109,5 +113,4 @@ if {[llength $failures] > 0} {
 utl::info FLW 932 "placement gate passed: SDC clean, every endpoint constrained, [llength $macros] macros legal, supplies connected"
 
 # HAND-OFF
-write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/3_3_place_gp.v
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

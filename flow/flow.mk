@@ -29,8 +29,8 @@ ORFS_TOP = $(ORFS) WORK_HOME=$(TOP_WORK) DESIGN_CONFIG=$(FLOW_DIR)/otm_top/confi
   CHECK_SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS)
 
 SLICE_SCRIPTS := $(FLOW_DIR)/otm_slice/config.mk $(FLOW_DIR)/macros_slice.tcl $(FLOW_DIR)/pins_slice.tcl \
-  $(FLOW_DIR)/pdn_slice.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
-TOP_SCRIPTS := $(FLOW_DIR)/otm_top/config.mk $(FLOW_DIR)/macros_top.tcl $(FLOW_DIR)/pins_top.tcl \
+  $(FLOW_DIR)/pdn_slice.tcl $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
+TOP_SCRIPTS := $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/otm_top/config.mk $(FLOW_DIR)/macros_top.tcl $(FLOW_DIR)/pins_top.tcl \
   $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
 
 .PHONY: floorplan-slice place-slice detail-place-slice views-slice floorplan-top place-top \
@@ -91,8 +91,11 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yo
     $(SLICE_VIEWS)/otm_slice.lef
 	$(ORFS_TOP) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_DIR)/report_place.tcl
 	$(ORFS_TOP) do-place
+	$(ORFS_TOP) RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_6_report run
+	cp $(TOP_RESULTS)/3_3_place_gp.v $(OTM_ROOT)/build/otm_top/placed_gp.v
+	cp $(TOP_RESULTS)/3_place.def $(OTM_ROOT)/build/otm_top/placed.def
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 

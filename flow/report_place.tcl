@@ -30,14 +30,22 @@ puts $out [format "macro_area_um2    %.1f" $macro_area]
 puts $out [format "utilization_pct   %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # TIMING PER CORNER
-foreach corner $::env(CORNERS) {
-  puts $out [format "setup_wns_%s_ps   %.1f" $corner [sta::worst_slack -max -corner $corner]]
-  puts $out [format "setup_tns_%s_ps   %.1f" $corner [sta::total_negative_slack -max -corner $corner]]
-  puts $out [format "hold_wns_%s_ps    %.1f" $corner [sta::worst_slack -min -corner $corner]]
+# The flow leaves scan_en free, so its own figures include scan_en at the core
+# period. Functional mode holds it low, as sign-off does, and the worst paths
+# are taken there.
+proc report_corners {out mode} {
+  foreach corner $::env(CORNERS) {
+    puts $out [format "%s_setup_wns_%s_ps  %.1f" $mode $corner [sta::worst_slack -max -corner $corner]]
+    puts $out [format "%s_setup_tns_%s_ps  %.1f" $mode $corner [sta::total_negative_slack -max -corner $corner]]
+    puts $out [format "%s_hold_wns_%s_ps   %.1f" $mode $corner [sta::worst_slack -min -corner $corner]]
+  }
 }
+report_corners $out flow
+set_case_analysis 0 [get_ports scan_en]
+report_corners $out func
 
 # WORST PATHS
-puts $out "\nworst setup paths at slow (slack ps, start, end, start and end location um)"
+puts $out "\nworst functional setup paths at slow (slack ps, start, end, start and end location um)"
 set ends {}
 foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
   set start [get_full_name [$path startpoint]]

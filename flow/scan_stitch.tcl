@@ -40,28 +40,35 @@ proc output_net {block iterm name} {
   return $net
 }
 
+# A net left without loads goes, with the tie cells and buffers that drove only
+# it, back to the first net that still has other loads.
 proc remove_if_dangling {net} {
   if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
     return
   }
-  set loads 0
   set drivers {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
+    if {![$iterm isOutputSignal]} {
+      return
     }
-  }
-  if {$loads > 0} {
-    return
-  }
-  foreach inst $drivers {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
+    lappend drivers [$iterm getInst]
   }
   odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_if_dangling $input
+    }
+  }
 }
 
 # Within a chain the flops are taken row band by row band, alternating in x.
@@ -155,8 +162,8 @@ foreach {clock_port count} $::env(SCAN_CHAINS) {
       incr length
     }
 
+    set index 0
     if {$clock_port == [lindex $::env(SCAN_CHAINS) 0]} {
-      set index 0
       foreach hard_block $hard_blocks {
         set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$index"]
         [$lockup findITerm D] connect $previous
@@ -178,7 +185,7 @@ foreach {clock_port count} $::env(SCAN_CHAINS) {
     $scan_out disconnect
     remove_if_dangling $old_net
     $scan_out connect $previous
-    utl::info FLW 912 "scan chain $chain on $clock_port: $length flops, [llength $hard_blocks] blocks"
+    utl::info FLW 912 "scan chain $chain on $clock_port: $length flops, $index blocks"
     incr chain
   }
 }
