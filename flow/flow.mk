@@ -100,3 +100,40 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_DIR)/report_pl
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 place-top: $(TOP_RESULTS)/3_place.odb
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(OPENROAD_EXE) -exit -no_init -no_splash $(OTM_ROOT)/scripts/check_floorplan.tcl
+SLICE_CHECK = CHECK_LEVEL=otm_slice CHECK_CONFIG=$(FLOW_DIR)/otm_slice/config.mk \
+  CHECK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef"
+TOP_CHECK = CHECK_LEVEL=otm_top CHECK_CONFIG=$(FLOW_DIR)/otm_top/config.mk \
+  CHECK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/otm_slice.lef"
+
+check-floorplan: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	$(SLICE_CHECK) CHECK_DEF=$(SLICE_RESULTS)/3_place.def $(CHECK_FLOORPLAN)
+	$(TOP_CHECK) CHECK_DEF=$(TOP_RESULTS)/3_place.def $(CHECK_FLOORPLAN)
+
+# The first slice pin is moved to the west edge, which the check must refuse.
+check-floorplan-selftest: $(SLICE_RESULTS)/3_place.odb
+	awk '/^PINS/ {pins = 1} pins && !moved && /PLACED/ {sub(/PLACED \( [0-9-]+ [0-9-]+ \) [A-Z]+/, "PLACED ( 0 60000 ) E"); moved = 1} {print}' \
+	  $(SLICE_RESULTS)/3_place.def > $(OTM_ROOT)/build/otm_slice/bad_pin.def
+	! $(SLICE_CHECK) CHECK_DEF=$(OTM_ROOT)/build/otm_slice/bad_pin.def $(CHECK_FLOORPLAN) \
+	  > $(OTM_ROOT)/build/otm_slice/bad_pin.log 2>&1
+	grep "CHECK FAIL pin" $(OTM_ROOT)/build/otm_slice/bad_pin.log
+
+# PICTURES
+# The router's databases are not readable by OpenROAD itself, so the pictures
+# are drawn from the placed DEF files.
+PICTURE_EXE ?= openroad
+PICTURES := $(OTM_ROOT)/build/pictures
+
+pictures: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  PICTURE_DEF=$(SLICE_RESULTS)/3_place.def PICTURE_FILE=$(PICTURES)/otm_slice_placed.png \
+	  $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/otm_slice.lef" \
+	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_FILE=$(PICTURES)/otm_top_placed.png \
+	  $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl

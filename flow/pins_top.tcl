@@ -28,5 +28,5 @@ set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names [get_ports
 set_io_pin_constraint -region bottom:$middle_west-$middle_east -pin_names [get_ports {reg_* mgmt_clk mgmt_rst_n}]
 
 # CLOCK, RESET AND SCAN
-set_io_pin_constraint -region top:[expr {$centre - 10}]-[expr {$centre + 10}] -pin_names [get_ports {clk rst_n}]
+set_io_pin_constraint -region top:[expr {$centre - 5}]-[expr {$centre + 5}] -pin_names [get_ports {clk rst_n}]
 set_io_pin_constraint -region top:* -pin_names [get_ports {scan_*}]
