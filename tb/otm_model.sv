@@ -1,0 +1,1467 @@
+package otm_model_pkg;
+
+  // ARITHMETIC
+
+  localparam bit [25:0] HALF_WRAP = 26'h2000000;
+
+  function automatic bit [25:0] later(bit [25:0] x, bit [25:0] y);
+    bit [25:0] diff;
+    diff = x - y;
+    return (diff < HALF_WRAP) ? x : y;
+  endfunction
+
+  function automatic bit is_ahead(bit [25:0] x, bit [25:0] y);
+    bit [25:0] diff;
+    diff = x - y;
+    return diff != 0 && diff < HALF_WRAP;
+  endfunction
+
+  function automatic bit [31:0] toeplitz(bit [135:0] key, bit [103:0] tuple);
+    bit [31:0] result;
+    result = 0;
+    for (int j = 0; j < 104; j++)
+      if (tuple[j]) result ^= key[j + 1 +: 32];
+    return result;
+  endfunction
+
+  // Reciprocal layout as in the flow entry: exponent 15:12, mantissa 11:0.
+  function automatic longint rate_product(bit [13:0] length, bit [15:0] recip);
+    longint product;
+    product = (longint'(length) * longint'(recip[11:0])) << recip[15:12];
+    product = product >> 12;
+    if (product > 64'd33554432) product = 64'd33554432;
+    return product;
+  endfunction
+
+  function automatic bit early_drop(longint p_class, longint r_class, longint n_class,
+                                    longint rate, int c1_shift, longint u);
+    longint m;
+    m = (rate * n_class) << c1_shift;
+    if (p_class == 0) return 0;
+    if (p_class >= 4096) return 1;
+    if (p_class * (r_class + m) < 4096 * r_class) return u * r_class < p_class * m;
+    return (4096 - p_class) * r_class < (4096 - u) * m;
+  endfunction
+
+  function automatic bit [31:0] lfsr_next(bit [31:0] value);
+    return value[0] ? ((value >> 1) ^ 32'h80200003) : (value >> 1);
+  endfunction
+
+  function automatic bit [10:0] window_of(bit [25:0] t, int win_shift);
+    bit [21:0] cycles;
+    cycles = t[25:4];
+    return 11'(cycles >> win_shift);
+  endfunction
+
+  // Best-effort entry fields after an admitted packet of window w.
+  function automatic bit [63:0] rate_update(bit [63:0] entry, bit [13:0] length, bit [10:0] w);
+    bit [15:0] rate;
+    bit [15:0] bytes;
+    bit [10:0] gap;
+    int unsigned sum;
+    rate = entry[42:27];
+    bytes = entry[26:11];
+    gap = w - entry[10:0];
+    if (gap == 0) begin
+      sum = bytes + length;
+      bytes = (sum > 65535) ? 16'hFFFF : 16'(sum);
+    end else begin
+      sum = (rate + bytes) >> 1;
+      if (gap >= 17) sum = 0;
+      else sum = sum >> (gap - 1);
+      rate = 16'(sum);
+      bytes = 16'(length);
+    end
+    entry[42:27] = rate;
+    entry[26:11] = bytes;
+    entry[10:0] = w;
+    return entry;
+  endfunction
+
+  // STIMULUS RANDOM NUMBERS
+
+  // xorshift64*, kept in the bench so that every simulator draws the same traffic
+  class otm_random;
+    bit [63:0] state;
+
+    function new(int seed);
+      state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+      for (int i = 0; i < 8; i++) void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return 32'((state * 64'h2545F4914F6CDD1D) >> 32);
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % 32'(limit));
+    endfunction
+
+    function bit [103:0] tuple();
+      return {next(), next(), 16'(next()), 16'(next()), 8'(next())};
+    endfunction
+  endclass
+
+  // DESCRIPTOR RECORD
+
+  localparam int IN_PIPE = 0;
+  localparam int DROPPED = 1;
+  localparam int QUEUED = 2;
+  localparam int SENT = 3;
+  localparam int NOTICED = 4;
+  localparam int LOST = 5;
+
+  class otm_desc;
+    int seq;
+    longint accepted;
+    bit [159:0] data;
+    bit [23:0] handle;
+    bit [13:0] length;
+    bit [3:0] class_id;
+    bit guaranteed;
+    int state;
+    int reason;
+    bit has_index;
+    bit [25:0] arrival;
+    longint walk_lo;
+    longint walk_hi;
+    longint p_class;
+    longint r_class;
+    int n_lo;
+    int n_hi;
+    longint s_class;
+    bit [11:0] random;
+    bit [15:0] grecip;
+    int slice;
+    int set;
+    bit [13:0] tag;
+    int flow_key;
+    bit slice_admitted;
+    bit [25:0] departure;
+    bit [25:0] departure_alt;
+    longint slot_exact;
+    longint slot_lo;
+    longint slot_hi;
+    bit slot_checked;
+    longint appended;
+    longint eligible_figure;
+    longint eligible_walk;
+    longint noticed;
+    bit drop_alone;
+    function new();
+      state = IN_PIPE;
+      reason = 0;
+      has_index = 0;
+      slice_admitted = 0;
+      slot_checked = 1;
+      noticed = -1;
+      drop_alone = 0;
+    endfunction
+  endclass
+
+  // REFERENCE MODEL
+
+  localparam int HISTORY = 16384;
+  localparam int LAG = 40;
+  localparam int WALK_JITTER = 3;
+  localparam int FIGURE_LATENCY = 4;
+  localparam int WALK_SLACK = 8;
+
+  typedef struct {
+    int unsigned addr;
+    bit [31:0] data;
+    longint first;
+    longint last;
+    bit matched;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit has_range;
+    bit [31:0] seen_min;
+    bit [31:0] seen_max;
+  } read_check_t;
+
+  typedef struct {
+    int unsigned addr;
+    bit [31:0] data;
+    longint first;
+    longint last;
+    bit done;
+  } write_t;
+
+  typedef struct {
+    longint cycle;
+    int slice;
+    int set;
+    bit [127:0] word;
+  } op_history_t;
+
+  typedef struct {
+    longint cycle;
+    int class_id;
+    int delta;
+    bit high_side;
+  } flow_event_t;
+
+  class otm_model;
+    string label;
+    int errors;
+    int shown;
+    int classes;
+
+    // port history, indexed by cycle
+    bit ev_accept[HISTORY];
+    bit [159:0] ev_data[HISTORY];
+    bit ev_deq[HISTORY];
+    bit [63:0] ev_word[HISTORY];
+    bit ev_drop[HISTORY];
+    bit [23:0] ev_handle[HISTORY];
+    bit ev_desc_ready[HISTORY];
+    bit ev_deq_ready[HISTORY];
+    bit ev_drop_ready[HISTORY];
+    bit ev_deq_valid[HISTORY];
+    bit ev_drop_valid[HISTORY];
+    longint recorded;
+    longint model_cycle;
+
+    // descriptors
+    otm_desc descs[int];
+    int handle_seq[bit [23:0]];
+    int next_seq;
+    int max_noticed_seq;
+    longint last_drop_idle;
+    otm_desc pipe[$];
+    otm_desc drop_expect[$];
+    int flow_queue[int][$];
+
+    // resets
+    bit running;
+    longint t0;
+    longint reset_cycle;
+    bit reset_pending;
+    longint lost_total;
+
+    // time and configuration
+    longint now_abs;
+    longint time_offset;
+    bit time_fuzzy;
+    bit [31:0] lfsr;
+    bit [31:0] cfg_config;
+    bit [31:0] cfg_idle;
+    bit [31:0] cfg_qmax;
+    bit [31:0] cfg_hash[5];
+    bit [31:0] ft_addr;
+    bit [31:0] ft_lo;
+    bit [31:0] ft_hi;
+    bit [31:0] cls_min_th[16];
+    bit [31:0] cls_inv_span[16];
+    bit [31:0] cls_inv_rate[16];
+    bit [31:0] cls_grecip[16];
+    bit [31:0] cls_quota[16];
+
+    // class state
+    longint backlog[16];
+    longint admitted_bytes[16];
+    longint q_avg[16];
+    longint r_avg[16];
+    int n_lo[16];
+    int n_hi[16];
+    bit flows_uncertain[16];
+    longint stored[16];
+    longint p_class[16];
+    longint s_class[16];
+    bit [25:0] f_class[16];
+    longint p_next[16];
+    longint p_when[16];
+    longint s_next[16];
+    longint s_when[16];
+    flow_event_t flow_events[$];
+
+    // store
+    longint held;
+    int freed_at[16];
+    longint held_release;
+    longint stored_release[16];
+
+    // flow table
+    bit [63:0] flow_table[4][1024][2];
+    op_history_t op_history[$];
+
+    // calendar
+    int pend_exact[longint];
+    int pend_loose;
+    longint last_sent_slot;
+    int figure_events[longint];
+    int walk_events[longint];
+    int figure_waiting;
+    int walk_waiting;
+
+    // counters, with history for reads in flight
+    longint cnt_accepted;
+    longint cnt_sent;
+    longint cnt_drops[8];
+    longint hist_accepted[HISTORY];
+    longint hist_sent[HISTORY];
+    longint hist_drops[8][HISTORY];
+    longint hist_held[HISTORY];
+
+    // register traffic
+    read_check_t reads[$];
+    write_t writes[$];
+    bit table_op_pending;
+    bit [31:0] table_op_cmd;
+    longint table_op_first;
+
+    // figures
+    longint figure_from;
+    longint figure_to;
+    bit figure_on;
+    longint figure_cycles;
+    longint figure_sent;
+    longint outstanding;
+    longint admitted_total;
+    longint dropped_total;
+    longint reason_total[8];
+    longint table_ops;
+    longint decisions[3][4][3][3][2];
+
+    function new(string name);
+      label = name;
+      errors = 0;
+      shown = 0;
+      classes = 8;
+      recorded = -1;
+      model_cycle = 0;
+      next_seq = 0;
+      max_noticed_seq = -1;
+      last_drop_idle = -1;
+      running = 0;
+      t0 = -1;
+      reset_pending = 0;
+      reset_cycle = -1;
+      lost_total = 0;
+      figure_on = 0;
+      figure_from = -1;
+      figure_to = -1;
+      figure_cycles = 0;
+      figure_sent = 0;
+      table_op_pending = 0;
+      for (int i = 0; i < HISTORY; i++) begin
+        ev_accept[i] = 0;
+        ev_deq[i] = 0;
+        ev_drop[i] = 0;
+        ev_desc_ready[i] = 0;
+        ev_deq_ready[i] = 0;
+        ev_drop_ready[i] = 0;
+        ev_deq_valid[i] = 0;
+        ev_drop_valid[i] = 0;
+      end
+      reset_state();
+    endfunction
+
+    function void fail(longint cycle, string text);
+      errors++;
+      if (shown < 40) begin
+        shown++;
+        $display("MISMATCH %s cycle %0d (T0+%0d): %s", label, cycle, cycle - t0, text);
+      end
+    endfunction
+
+    function void reset_state();
+      now_abs = 0;
+      time_offset = 0;
+      time_fuzzy = 0;
+      lfsr = 1;
+      cfg_config = 32'h00033A00;
+      cfg_idle = 32'h400;
+      cfg_qmax = 32'hFFFFFF;
+      cfg_hash[0] = 32'h6D5A56DA;
+      cfg_hash[1] = 32'h255B0EC2;
+      cfg_hash[2] = 32'h4167253D;
+      cfg_hash[3] = 32'h43A38FB0;
+      cfg_hash[4] = 32'h000000D0;
+      ft_addr = 0;
+      ft_lo = 0;
+      ft_hi = 0;
+      for (int x = 0; x < 16; x++) begin
+        cls_min_th[x] = 32'hFFFFFF;
+        cls_inv_span[x] = 0;
+        cls_inv_rate[x] = 0;
+        cls_grecip[x] = 0;
+        cls_quota[x] = 32'h400;
+        backlog[x] = 0;
+        admitted_bytes[x] = 0;
+        q_avg[x] = 0;
+        r_avg[x] = 1;
+        n_lo[x] = 0;
+        n_hi[x] = 0;
+        flows_uncertain[x] = 0;
+        stored[x] = 0;
+        p_class[x] = 0;
+        s_class[x] = 0;
+        f_class[x] = 0;
+        p_when[x] = -1;
+        s_when[x] = -1;
+      end
+      flow_events.delete();
+      held = 0;
+      for (int i = 0; i < 16; i++) freed_at[i] = 0;
+      for (int s = 0; s < 4; s++)
+        for (int r = 0; r < 1024; r++) begin
+          flow_table[s][r][0] = 0;
+          flow_table[s][r][1] = 0;
+        end
+      op_history.delete();
+      pend_exact.delete();
+      pend_loose = 0;
+      last_sent_slot = 0;
+      figure_events.delete();
+      walk_events.delete();
+      figure_waiting = 0;
+      walk_waiting = 0;
+      cnt_accepted = 0;
+      cnt_sent = 0;
+      for (int r = 0; r < 8; r++) cnt_drops[r] = 0;
+      pipe.delete();
+      flow_queue.delete();
+    endfunction
+
+    // CONFIGURATION FIELDS
+
+    function int slot_shift();
+      return int'(cfg_config[2:0]);
+    endfunction
+
+    function int win_shift();
+      return int'(cfg_config[11:8]);
+    endfunction
+
+    function int qavg_shift();
+      return int'(cfg_config[15:12]);
+    endfunction
+
+    function int ravg_shift();
+      return int'(cfg_config[19:16]);
+    endfunction
+
+    function int c1_shift();
+      return int'(cfg_config[22:20]);
+    endfunction
+
+    function bit [135:0] hash_key();
+      return {cfg_hash[4][7:0], cfg_hash[3], cfg_hash[2], cfg_hash[1], cfg_hash[0]};
+    endfunction
+
+    function bit [25:0] now_ticks();
+      return 26'(now_abs * 16);
+    endfunction
+
+    function longint span();
+      return longint'(511) << (4 + slot_shift());
+    endfunction
+
+    // Absolute (unwrapped) tick value of a wrapped time near now.
+    function longint unwrap(bit [25:0] t);
+      bit [25:0] diff;
+      longint offset;
+      diff = t - now_ticks();
+      offset = (diff >= HALF_WRAP) ? longint'(diff) - 64'd67108864 : longint'(diff);
+      return now_abs * 16 + offset;
+    endfunction
+
+    function longint slot_of_abs(longint ticks);
+      return ticks >>> (4 + slot_shift());
+    endfunction
+
+    function longint cycle_of_slot(longint slot);
+      return t0 + (slot << slot_shift()) - time_offset;
+    endfunction
+
+    // PORT HISTORY
+
+    function void record(longint cycle, bit accept, bit [159:0] data, bit deq, bit [63:0] word,
+                         bit drop, bit [23:0] handle, bit desc_ready, bit deq_ready,
+                         bit drop_ready, bit deq_valid, bit drop_valid);
+      int i;
+      otm_desc d;
+      i = int'(cycle % HISTORY);
+      recorded = cycle;
+      ev_accept[i] = accept;
+      ev_data[i] = data;
+      ev_deq[i] = deq;
+      ev_word[i] = word;
+      ev_drop[i] = drop;
+      ev_handle[i] = handle;
+      ev_desc_ready[i] = desc_ready;
+      ev_deq_ready[i] = deq_ready;
+      ev_drop_ready[i] = drop_ready;
+      ev_deq_valid[i] = deq_valid;
+      ev_drop_valid[i] = drop_valid;
+      if (accept) begin
+        d = new();
+        d.seq = next_seq++;
+        d.accepted = cycle;
+        d.data = data;
+        d.handle = data[127:104];
+        d.length = data[141:128];
+        d.class_id = data[145:142];
+        d.guaranteed = data[146];
+        descs[d.seq] = d;
+        if (handle_seq.exists(d.handle)) fail(cycle, $sformatf("bench reused handle %06h", d.handle));
+        handle_seq[d.handle] = d.seq;
+      end
+      if (drop && handle_seq.exists(handle) && descs.exists(handle_seq[handle])) begin
+        d = descs[handle_seq[handle]];
+        if (d.noticed < 0) d.noticed = cycle;
+        if (d.seq > max_noticed_seq) max_noticed_seq = d.seq;
+      end
+      if (!drop_valid) last_drop_idle = cycle;
+    endfunction
+
+    // Whether the DUT dropped d: 1 seen, 0 not dropped, -1 not yet known.
+    function int drop_seen(otm_desc d);
+      if (d.noticed >= 0) return 1;
+      if (max_noticed_seq > d.seq) return 0;
+      if (last_drop_idle >= d.accepted + 20) return 0;
+      return -1;
+    endfunction
+
+    function bit settled(longint cycle);
+      foreach (pipe[i])
+        if (drop_seen(pipe[i]) < 0) return 0;
+      return 1;
+    endfunction
+
+    // Step the model as far as the port history allows.
+    function void advance();
+      while (model_cycle + LAG <= recorded) begin
+        if (running && !settled(model_cycle) && model_cycle + HISTORY - 64 > recorded) break;
+        step(model_cycle);
+        model_cycle++;
+      end
+    endfunction
+
+    // REGISTER PORT
+
+    function void core_reset(longint cycle);
+      reset_pending = 1;
+      reset_cycle = cycle;
+    endfunction
+
+    function void start(longint cycle);
+      t0 = cycle;
+    endfunction
+
+    function void write_started(int unsigned addr, bit [31:0] data, longint first);
+      write_t w;
+      w.addr = addr;
+      w.data = data;
+      w.first = first;
+      w.last = -1;
+      w.done = 0;
+      writes.push_back(w);
+    endfunction
+
+    function void write_acked(longint last);
+      foreach (writes[i])
+        if (writes[i].last < 0) begin
+          writes[i].last = last;
+          break;
+        end
+    endfunction
+
+    // A request cut by the management reset; the bench reads the register back afterwards.
+    function void write_abandoned();
+      foreach (writes[i])
+        if (writes[i].last < 0) begin
+          writes.delete(i);
+          break;
+        end
+    endfunction
+
+    function void force_register(int unsigned addr, bit [31:0] data);
+      apply_write(addr, data, model_cycle);
+    endfunction
+
+    function void read_done(int unsigned addr, bit [31:0] data, longint first, longint last);
+      read_check_t r;
+      r.addr = addr;
+      r.data = data;
+      r.first = first;
+      r.last = last;
+      r.matched = 0;
+      r.has_range = 0;
+      r.seen_min = 32'hFFFFFFFF;
+      r.seen_max = 0;
+      reads.push_back(r);
+    endfunction
+
+    function bit class_register(int unsigned addr, output int class_id, output int field);
+      if (addr < 12'h100 || addr > 12'h1FF) return 0;
+      class_id = int'((addr - 12'h100) >> 4);
+      field = int'(addr & 15);
+      return 1;
+    endfunction
+
+    function void apply_write(int unsigned addr, bit [31:0] data, longint cycle);
+      int class_id;
+      int field;
+      case (addr)
+        12'h001: cfg_config = data & 32'h007FFF07;
+        12'h002: cfg_idle = data & 32'h7FF;
+        12'h003: cfg_qmax = data & 32'hFFFFFF;
+        12'h004: begin
+          longint target;
+          longint current;
+          target = longint'(data & 32'h3FFFFF);
+          current = now_abs & 64'h3FFFFF;
+          time_offset += (target - current) & 64'h3FFFFF;
+          now_abs += (target - current) & 64'h3FFFFF;
+          time_fuzzy = 1;
+        end
+        12'h008, 12'h009, 12'h00A, 12'h00B: cfg_hash[addr - 12'h008] = data;
+        12'h00C: cfg_hash[4] = data & 32'hFF;
+        12'h010: ft_addr = data & 32'h1FFF;
+        12'h011: ft_lo = data;
+        12'h012: ft_hi = data;
+        default: begin
+          if (class_register(addr, class_id, field) && class_id < classes) begin
+            case (field)
+              0: cls_min_th[class_id] = data & 32'hFFFFFF;
+              1: cls_inv_span[class_id] = data & 32'hFFFF;
+              2: cls_inv_rate[class_id] = data & 32'hFFFF;
+              3: cls_grecip[class_id] = data & 32'hFFFF;
+              4: cls_quota[class_id] = data & 32'h7FF;
+              default: ;
+            endcase
+          end
+        end
+      endcase
+    endfunction
+
+    function void table_op(longint cycle);
+      int slice;
+      int set;
+      int way;
+      bit [63:0] old_entry;
+      bit [63:0] new_entry;
+      op_history_t h;
+      slice = int'(ft_addr[11:10]);
+      set = int'(ft_addr[9:0]);
+      way = int'(ft_addr[12]);
+      table_ops++;
+      if (table_op_cmd == 1) begin
+        {ft_hi, ft_lo} = flow_table[slice][set][way];
+        return;
+      end
+      if (table_op_cmd != 2) return;
+      h.cycle = cycle;
+      h.slice = slice;
+      h.set = set;
+      h.word = {flow_table[slice][set][1], flow_table[slice][set][0]};
+      op_history.push_back(h);
+      old_entry = flow_table[slice][set][way];
+      new_entry = {ft_hi, ft_lo};
+      flow_table[slice][set][way] = new_entry;
+      // The interface note gives no flow count change for a table write.
+      if ((old_entry[63] || new_entry[63])
+          && !(old_entry[63] && new_entry[63] && old_entry[61:58] == new_entry[61:58])) begin
+        if (old_entry[63]) begin
+          flows_uncertain[old_entry[61:58]] = 1;
+          n_lo[old_entry[61:58]]--;
+        end
+        if (new_entry[63]) begin
+          flows_uncertain[new_entry[61:58]] = 1;
+          n_hi[new_entry[61:58]]++;
+        end
+      end
+    endfunction
+
+    // Register value in the cycle being stepped; has_range asks for a bounded check instead.
+    function bit [31:0] register_value(int unsigned addr);
+      int class_id;
+      int field;
+      case (addr)
+        12'h000: return 32'h4F544D01;
+        12'h001: return cfg_config;
+        12'h002: return cfg_idle;
+        12'h003: return cfg_qmax;
+        12'h004: return 32'(now_abs & 64'h3FFFFF);
+        12'h008, 12'h009, 12'h00A, 12'h00B, 12'h00C: return cfg_hash[addr - 12'h008];
+        12'h010: return ft_addr;
+        12'h011: return ft_lo;
+        12'h012: return ft_hi;
+        default: ;
+      endcase
+      if (class_register(addr, class_id, field)) begin
+        if (class_id >= classes) return 0;
+        case (field)
+          0: return cls_min_th[class_id];
+          1: return cls_inv_span[class_id];
+          2: return cls_inv_rate[class_id];
+          3: return cls_grecip[class_id];
+          4: return cls_quota[class_id];
+          5: return 32'(q_avg[class_id]);
+          6: return 32'(r_avg[class_id]);
+          8: return 32'(backlog[class_id]);
+          9: return 32'(stored[class_id]);
+          10: return 32'(p_class[class_id]);
+          11: return 32'(f_class[class_id]);
+          default: return 0;
+        endcase
+      end
+      return 0;
+    endfunction
+
+    function bit counter_register(int unsigned addr);
+      return (addr >= 12'h021 && addr <= 12'h027) || addr == 12'h030 || addr == 12'h031;
+    endfunction
+
+    function bit range_register(int unsigned addr);
+      int class_id;
+      int field;
+      if (addr == 12'h005) return 1;
+      if (class_register(addr, class_id, field) && class_id < classes && field == 7) return 1;
+      return 0;
+    endfunction
+
+    function longint counter_at(int unsigned addr, longint cycle);
+      int i;
+      i = int'(cycle % HISTORY);
+      if (addr == 12'h030) return hist_accepted[i];
+      if (addr == 12'h031) return hist_sent[i];
+      return hist_drops[addr - 12'h020][i];
+    endfunction
+
+    function void check_reads(longint cycle);
+      int class_id;
+      int field;
+      bit [31:0] value;
+      for (int i = 0; i < reads.size(); i++) begin
+        if (counter_register(reads[i].addr)) begin
+          longint low;
+          longint high;
+          longint lo_cycle;
+          longint hi_cycle;
+          if (reads[i].addr == 12'h030 || reads[i].addr == 12'h031) begin
+            lo_cycle = reads[i].first - 3;
+            hi_cycle = reads[i].last;
+          end else begin
+            lo_cycle = reads[i].first - 1;
+            hi_cycle = reads[i].last + 11;
+          end
+          if (cycle <= hi_cycle) continue;
+          low = (lo_cycle < t0) ? 0 : counter_at(reads[i].addr, lo_cycle);
+          high = counter_at(reads[i].addr, hi_cycle);
+          if (longint'(reads[i].data) < low || longint'(reads[i].data) > high)
+            fail(cycle, $sformatf("register %03h read %0d, expected %0d to %0d", reads[i].addr,
+                                  reads[i].data, low, high));
+          reads.delete(i);
+          i--;
+          continue;
+        end
+        if (cycle < reads[i].first - 2) continue;
+        if (reads[i].addr == 12'h005) begin
+          longint free_lo;
+          longint free_hi;
+          int recent;
+          recent = 0;
+          for (int k = 0; k < 9; k++) recent += freed_at[(cycle - k) % 16];
+          free_lo = 1024 - held - 1 - recent;
+          free_hi = 1024 - held + 1;
+          if (reads[i].data[0] == 1 && reads[i].data[26:16] >= free_lo && reads[i].data[26:16] <= free_hi
+              && (reads[i].data & 32'hF800FFFE) == 0)
+            reads[i].matched = 1;
+          if (free_lo < reads[i].seen_min) reads[i].seen_min = 32'(free_lo);
+          if (free_hi > reads[i].seen_max) reads[i].seen_max = 32'(free_hi);
+        end else if (class_register(reads[i].addr, class_id, field) && class_id < classes && field == 7) begin
+          if (flows_uncertain[class_id] || time_fuzzy) reads[i].matched = 1;
+          if (int'(reads[i].data) >= n_lo[class_id] && int'(reads[i].data) <= n_hi[class_id]) reads[i].matched = 1;
+          if (n_lo[class_id] < int'(reads[i].seen_min)) reads[i].seen_min = n_lo[class_id];
+          if (n_hi[class_id] > int'(reads[i].seen_max)) reads[i].seen_max = n_hi[class_id];
+        end else begin
+          if (time_fuzzy && (reads[i].addr == 12'h004
+                             || (class_register(reads[i].addr, class_id, field) && field == 11)))
+            reads[i].matched = 1;
+          value = register_value(reads[i].addr);
+          if (value == reads[i].data) reads[i].matched = 1;
+          if (value < reads[i].seen_min) reads[i].seen_min = value;
+          if (value > reads[i].seen_max) reads[i].seen_max = value;
+        end
+        if (cycle >= reads[i].last + 1) begin
+          if (!reads[i].matched)
+            fail(cycle, $sformatf("register %03h read %08h, expected %08h to %08h in cycles %0d to %0d",
+                                  reads[i].addr, reads[i].data, reads[i].seen_min, reads[i].seen_max,
+                                  reads[i].first - t0, reads[i].last - t0));
+          reads.delete(i);
+          i--;
+        end
+      end
+    endfunction
+
+    // A table operation is placed three cycles after the first run of three
+    // cycles with desc_ready low that follows its request.
+    function void find_table_op(longint cycle);
+      longint gap;
+      if (!table_op_pending) return;
+      gap = cycle - 3;
+      if (gap < table_op_first) return;
+      for (longint k = gap; k < cycle; k++)
+        if (ev_desc_ready[k % HISTORY]) return;
+      table_op(cycle);
+      table_op_pending = 0;
+    endfunction
+
+    function void apply_writes(longint cycle);
+      for (int i = 0; i < writes.size(); i++) begin
+        if (writes[i].addr == 12'h013 && !writes[i].done && cycle >= writes[i].first) begin
+          if (table_op_pending) continue;
+          table_op_pending = 1;
+          table_op_cmd = writes[i].data;
+          table_op_first = writes[i].first;
+          writes[i].done = 1;
+        end
+        if (writes[i].last >= 0 && cycle >= writes[i].last) begin
+          if (writes[i].addr == 12'h013) begin
+            if (table_op_pending && table_op_first == writes[i].first) begin
+              fail(cycle, "table operation acknowledged without three cycles of desc_ready low");
+              table_op(cycle);
+              table_op_pending = 0;
+            end
+          end else begin
+            apply_write(writes[i].addr, writes[i].data, cycle);
+          end
+          writes.delete(i);
+          i--;
+        end
+      end
+    endfunction
+
+    // WALK BOUNDS
+
+    // Slot range that the walk can be serving in this cycle.
+    function void walk_range(output longint low, output longint high);
+      longint slot_now;
+      longint slot_past;
+      longint first_pending;
+      slot_now = slot_of_abs(now_abs * 16);
+      slot_past = slot_of_abs((now_abs - WALK_JITTER) * 16);
+      first_pending = slot_now;
+      if (pend_exact.first(first_pending)) begin
+        if (first_pending > slot_now) first_pending = slot_now;
+      end else begin
+        first_pending = slot_now;
+      end
+      high = first_pending;
+      if (pend_loose > 0) low = last_sent_slot;
+      else low = (slot_past < first_pending) ? slot_past : first_pending;
+      if (low < last_sent_slot) low = last_sent_slot;
+      if (low > high) low = high;
+      if (time_fuzzy) begin
+        low = low - 64;
+        high = high + 64;
+      end
+    endfunction
+
+    // Decide an outcome that the interface note leaves open by what the DUT did.
+    function bit follow_dut(otm_desc d, string what);
+      int seen;
+      seen = drop_seen(d);
+      if (seen < 0) begin
+        fail(model_cycle, $sformatf("handle %06h: %s undecided, drop link not settled", d.handle, what));
+        return 0;
+      end
+      return seen == 1;
+    endfunction
+
+    // CLASS STATE
+
+    function void visit(longint cycle, int x, ref longint next_q, ref longint next_r,
+                        ref bit [25:0] next_f);
+      longint diff;
+      longint q_used;
+      longint product;
+      diff = backlog[x] - q_avg[x];
+      next_q = q_avg[x] + (diff >>> qavg_shift());
+      diff = admitted_bytes[x] - r_avg[x];
+      next_r = r_avg[x] + (diff >>> ravg_shift());
+      if (next_r < 1) next_r = 1;
+      next_f = later(f_class[x], now_ticks());
+      product = ((q_avg[x] - longint'(cls_min_th[x])) * longint'(cls_inv_span[x])) >>> 12;
+      if (product < 0) product = 0;
+      if (product > 4096) product = 4096;
+      p_next[x] = product;
+      p_when[x] = cycle + 3;
+      q_used = (q_avg[x] < longint'(cfg_qmax)) ? q_avg[x] : longint'(cfg_qmax);
+      product = (q_used * longint'(cls_inv_rate[x])) >> 8;
+      if (product > 16777215) product = 16777215;
+      s_next[x] = product;
+      s_when[x] = cycle + 4;
+    endfunction
+
+    function void flow_event(longint cycle, int class_id, int delta);
+      flow_event_t e;
+      e.class_id = class_id;
+      e.delta = delta;
+      e.cycle = cycle;
+      e.high_side = (delta > 0);
+      flow_events.push_back(e);
+      e.cycle = cycle + 1;
+      e.high_side = (delta < 0);
+      flow_events.push_back(e);
+    endfunction
+
+    // FLOW TABLE
+
+    function bit [63:0] early_entry(otm_desc d, longint cycle, int way_hit, bit [127:0] word);
+      foreach (op_history[i])
+        if (op_history[i].slice == d.slice && op_history[i].set == d.set
+            && op_history[i].cycle >= cycle - 2 && op_history[i].cycle < cycle) begin
+          word = op_history[i].word;
+          break;
+        end
+      for (int w = 0; w < 2; w++)
+        if (word[64 * w + 63] && !word[64 * w + 62] && word[64 * w + 61 -: 4] == d.class_id
+            && word[64 * w + 57 -: 14] == d.tag)
+          return word[64 * w +: 64];
+      return 0;
+    endfunction
+
+    function void packet_op(otm_desc d, longint cycle);
+      bit [63:0] ways[2];
+      int hit;
+      int target;
+      bit [63:0] entry;
+      op_history_t h;
+      ways[0] = flow_table[d.slice][d.set][0];
+      ways[1] = flow_table[d.slice][d.set][1];
+      hit = -1;
+      for (int w = 0; w < 2; w++)
+        if (ways[w][63] && ways[w][62] == d.guaranteed && ways[w][61:58] == d.class_id
+            && ways[w][57:44] == d.tag)
+          hit = w;
+      target = hit;
+      if (hit < 0) begin
+        if (!ways[0][63]) target = 0;
+        else if (!ways[1][63]) target = 1;
+        else begin
+          for (int w = 1; w >= 0; w--)
+            if (!ways[w][43] && (!ways[w][62] || !is_ahead(ways[w][42:17], d.arrival)))
+              target = w;
+        end
+        if (target < 0) begin
+          d.reason = 5;
+          return;
+        end
+      end
+
+      h.cycle = cycle;
+      h.slice = d.slice;
+      h.set = d.set;
+      h.word = {ways[1], ways[0]};
+
+      if (d.guaranteed) begin
+        bit [25:0] finish;
+        bit [15:0] recip;
+        bit [25:0] base;
+        longint product;
+        longint low_test;
+        longint high_test;
+        bit drop_low;
+        bit drop_high;
+        finish = (hit >= 0) ? ways[hit][42:17] : d.arrival;
+        recip = (hit >= 0) ? ways[hit][16:1] : d.grecip;
+        product = rate_product(d.length, recip);
+        base = later(finish, d.arrival);
+        low_test = longint'(26'(base - 26'(d.walk_hi << (4 + slot_shift())))) + product;
+        high_test = longint'(26'(base - 26'(d.walk_lo << (4 + slot_shift())))) + product;
+        drop_low = low_test >= span();
+        drop_high = high_test >= span();
+        if (drop_low != drop_high) begin
+          if (follow_dut(d, "guaranteed horizon")) begin
+            d.reason = 6;
+            return;
+          end
+        end else if (drop_low) begin
+          d.reason = 6;
+          return;
+        end
+        d.departure = 26'(base + product);
+        d.departure_alt = d.departure;
+        if (hit < 0) begin
+          entry = 0;
+          entry[63] = 1;
+          entry[62] = 1;
+          entry[61:58] = d.class_id;
+          entry[57:44] = d.tag;
+          entry[16:1] = recip;
+        end else begin
+          entry = ways[hit];
+        end
+        entry[42:17] = d.departure;
+      end else begin
+        bit [63:0] seen_entry;
+        bit drop_lo;
+        bit drop_hi;
+        seen_entry = early_entry(d, cycle, hit, {ways[1], ways[0]});
+        drop_lo = early_drop(d.p_class, d.r_class, d.n_lo, longint'(seen_entry[42:27]), c1_shift(),
+                             longint'(d.random));
+        drop_hi = early_drop(d.p_class, d.r_class, d.n_hi, longint'(seen_entry[42:27]), c1_shift(),
+                             longint'(d.random));
+        cover_early(d, seen_entry[42:27], drop_lo);
+        if (drop_lo != drop_hi) begin
+          if (follow_dut(d, "early drop with the flow count in transition")) begin
+            d.reason = 7;
+            return;
+          end
+        end else if (drop_lo) begin
+          d.reason = 7;
+          return;
+        end
+        if (hit < 0) begin
+          entry = 0;
+          entry[63] = 1;
+          entry[61:58] = d.class_id;
+          entry[57:44] = d.tag;
+          entry[10:0] = window_of(d.arrival, win_shift());
+        end else begin
+          entry = ways[hit];
+        end
+        entry = rate_update(entry, d.length, window_of(d.arrival, win_shift()));
+      end
+
+      if (hit < 0) begin
+        if (ways[target][63]) flow_event(cycle + 7, int'(ways[target][61:58]), -1);
+        flow_event(cycle + 7, int'(d.class_id), 1);
+      end
+      op_history.push_back(h);
+      flow_table[d.slice][d.set][target] = entry;
+      d.slice_admitted = 1;
+    endfunction
+
+    // PIPELINE
+
+    function void stage(otm_desc d, int k, longint cycle, ref longint add_bytes[16],
+                        ref bit [25:0] spaced[16], ref bit spaced_valid[16]);
+      int x;
+      x = int'(d.class_id);
+      case (k)
+        0: begin
+          d.arrival = now_ticks();
+          walk_range(d.walk_lo, d.walk_hi);
+          if (x >= classes) d.reason = 1;
+          else if (d.length == 0) d.reason = 2;
+          else begin
+            int recent;
+            recent = 0;
+            for (int j = 1; j < 8; j++) recent += freed_at[(cycle - j) % 16];
+            if (held + recent < 1024) d.has_index = 1;
+            else if (held - freed_at[cycle % 16] - (ev_deq[cycle % HISTORY] ? 1 : 0) >= 1024) d.has_index = 0;
+            else d.has_index = !follow_dut(d, "store full within 8 cycles of a free");
+            if (d.has_index) begin
+              held++;
+              stored[x]++;
+            end else begin
+              d.reason = 3;
+            end
+          end
+        end
+        1: begin
+          if (d.reason != 0) return;
+          d.p_class = p_class[x];
+          d.r_class = r_avg[x];
+          d.n_lo = n_lo[x];
+          d.n_hi = n_hi[x];
+          d.s_class = s_class[x];
+          d.random = lfsr[11:0];
+          d.grecip = cls_grecip[x][15:0];
+          begin
+            bit [31:0] hash;
+            hash = toeplitz(hash_key(), d.data[103:0]);
+            d.slice = int'(hash[1:0]);
+            d.set = int'(hash[11:2]);
+            d.tag = hash[25:12];
+            d.flow_key = {d.slice[1:0], d.set[9:0], d.tag, d.class_id, d.guaranteed};
+          end
+          // the store count already holds this descriptor
+          if (!d.guaranteed && stored[x] > longint'(cls_quota[x])) d.reason = 4;
+        end
+        2: begin
+          if (d.reason != 0) return;
+          packet_op(d, cycle);
+        end
+        10: begin
+          if (d.reason != 0) return;
+          if (!d.guaranteed) begin
+            bit [25:0] target;
+            bit [25:0] with_visit;
+            longint low_test;
+            longint high_test;
+            bit drop_low;
+            bit drop_high;
+            target = 26'(d.arrival + 26'(d.s_class));
+            d.departure = later(f_class[x], target);
+            with_visit = later(later(f_class[x], now_ticks()), target);
+            d.departure_alt = with_visit;
+            low_test = longint'(26'(d.departure - 26'(d.walk_hi << (4 + slot_shift()))));
+            high_test = longint'(26'(d.departure - 26'(d.walk_lo << (4 + slot_shift()))));
+            drop_low = low_test >= span();
+            drop_high = high_test >= span();
+            if (drop_low != drop_high) begin
+              if (follow_dut(d, "best-effort horizon")) d.reason = 6;
+            end else if (drop_low) begin
+              d.reason = 6;
+            end
+            if (d.reason == 0) begin
+              spaced[x] = d.departure;
+              spaced_valid[x] = 1;
+            end
+          end
+          if (d.reason == 0) add_bytes[x] += d.length;
+        end
+        12: finish(d, cycle);
+        default: ;
+      endcase
+    endfunction
+
+    function void finish(otm_desc d, longint cycle);
+      int x;
+      x = int'(d.class_id);
+      if (d.reason != 0) begin
+        d.state = DROPPED;
+        cnt_drops[d.reason]++;
+        reason_total[d.reason]++;
+        dropped_total++;
+        d.drop_alone = (drop_expect.size() == 0);
+        drop_expect.push_back(d);
+        if (d.has_index) begin
+          held_release++;
+          stored_release[x]++;
+          freed_at[cycle % 16]++;
+        end
+        return;
+      end
+      begin
+        longint low;
+        longint high;
+        longint slot_d;
+        longint slot_alt;
+        longint slot_now;
+        walk_range(low, high);
+        slot_now = slot_of_abs(now_abs * 16);
+        slot_d = slot_of_abs(unwrap(d.departure));
+        slot_alt = slot_of_abs(unwrap(d.departure_alt));
+        if (slot_alt < slot_d) begin
+          longint t;
+          t = slot_d;
+          slot_d = slot_alt;
+          slot_alt = t;
+        end
+        d.slot_checked = !time_fuzzy;
+
+        // A slot behind the walk sends the descriptor to the slot of now instead.
+        if (slot_d >= high) begin
+          d.slot_exact = slot_d;
+          d.slot_lo = slot_d;
+          d.slot_hi = slot_alt;
+        end else if (slot_alt < low) begin
+          d.slot_exact = slot_now;
+          d.slot_lo = slot_of_abs((now_abs - 1) * 16);
+          d.slot_hi = slot_of_abs((now_abs + 1) * 16);
+        end else begin
+          d.slot_exact = -1;
+          d.slot_lo = slot_d;
+          d.slot_hi = slot_of_abs((now_abs + 1) * 16);
+        end
+        if (d.slot_exact >= 0) pend_exact[d.slot_exact] = pend_exact.exists(d.slot_exact) ? pend_exact[d.slot_exact] + 1 : 1;
+        else pend_loose++;
+        d.appended = cycle;
+        d.eligible_figure = cycle + 1;
+        if (d.slot_exact >= 0 && cycle_of_slot(d.slot_exact) > d.eligible_figure)
+          d.eligible_figure = cycle_of_slot(d.slot_exact);
+        d.eligible_walk = d.eligible_figure + WALK_SLACK;
+        d.eligible_figure += FIGURE_LATENCY;
+        if (time_fuzzy) d.eligible_walk = 64'h7FFFFFFFFFFF;
+        figure_events[d.eligible_figure] = figure_events.exists(d.eligible_figure) ?
+                                           figure_events[d.eligible_figure] + 1 : 1;
+        walk_events[d.eligible_walk] = walk_events.exists(d.eligible_walk) ?
+                                       walk_events[d.eligible_walk] + 1 : 1;
+      end
+      d.state = QUEUED;
+      admitted_total++;
+      flow_queue[d.flow_key].push_back(d.seq);
+    endfunction
+
+    // DEQUEUE AND DROP LINKS
+
+    function void dequeued(longint cycle, bit [63:0] word, ref longint removed_bytes[16]);
+      otm_desc d;
+      longint slot_now;
+      longint sent_slot;
+      bit [8:0] distance;
+      if (!handle_seq.exists(word[23:0]) || !descs.exists(handle_seq[word[23:0]])) begin
+        fail(cycle, $sformatf("dequeue of handle %06h that is unknown, lost or already gone", word[23:0]));
+        return;
+      end
+      d = descs[handle_seq[word[23:0]]];
+      if (d.state != QUEUED) begin
+        fail(cycle, $sformatf("dequeue of handle %06h in state %0d (reason %0d), accepted at T0+%0d",
+                              d.handle, d.state, d.reason, d.accepted - t0));
+        return;
+      end
+      if (word[37:24] != d.length || word[41:38] != d.class_id || word[42] != d.guaranteed
+          || word[63:52] != 0)
+        fail(cycle, $sformatf("dequeue word %016h does not carry length %0d class %0d flag %0d",
+                              word, d.length, d.class_id, d.guaranteed));
+      slot_now = slot_of_abs(now_abs * 16);
+      distance = 9'(slot_now) - word[51:43];
+      if (distance > 9'd300 && !time_fuzzy)
+        fail(cycle, $sformatf("handle %06h sent from slot %0d ahead of the time base slot %0d",
+                              d.handle, word[51:43], 9'(slot_now)));
+      sent_slot = slot_now - longint'(distance);
+      if (d.slot_checked && (sent_slot < d.slot_lo || sent_slot > d.slot_hi))
+        fail(cycle, $sformatf("handle %06h (D=%07h, %s) sent from slot %0d, expected slot %0d to %0d",
+                              d.handle, d.departure, d.guaranteed ? "guaranteed" : "best effort",
+                              word[51:43], 9'(d.slot_lo), 9'(d.slot_hi)));
+      if (flow_queue[d.flow_key].size() == 0 || flow_queue[d.flow_key][0] != d.seq)
+        fail(cycle, $sformatf("handle %06h left ahead of an earlier descriptor of its flow", d.handle));
+      foreach (flow_queue[d.flow_key][i])
+        if (flow_queue[d.flow_key][i] == d.seq) begin
+          flow_queue[d.flow_key].delete(i);
+          break;
+        end
+      if (flow_queue[d.flow_key].size() == 0) flow_queue.delete(d.flow_key);
+      if (sent_slot > last_sent_slot) last_sent_slot = sent_slot;
+      if (d.slot_exact >= 0) begin
+        pend_exact[d.slot_exact]--;
+        if (pend_exact[d.slot_exact] == 0) pend_exact.delete(d.slot_exact);
+      end else begin
+        pend_loose--;
+      end
+      if (d.eligible_figure <= cycle) figure_waiting--;
+      else figure_events[d.eligible_figure]--;
+      if (d.eligible_walk <= cycle) walk_waiting--;
+      else walk_events[d.eligible_walk]--;
+      removed_bytes[d.class_id] += d.length;
+      held_release++;
+      stored_release[d.class_id]++;
+      freed_at[cycle % 16]++;
+      cnt_sent++;
+      d.state = SENT;
+      descs.delete(d.seq);
+    endfunction
+
+    function void drop_noticed(longint cycle, bit [23:0] handle);
+      otm_desc d;
+      if (drop_expect.size() == 0) begin
+        fail(cycle, $sformatf("drop notice for handle %06h that the model did not drop", handle));
+        return;
+      end
+      d = drop_expect.pop_front();
+      if (d.handle != handle) begin
+        fail(cycle, $sformatf("drop notice for handle %06h, expected %06h (reason %0d)", handle,
+                              d.handle, d.reason));
+        return;
+      end
+      d.state = NOTICED;
+      descs.delete(d.seq);
+    endfunction
+
+    // Drop notice bound: the notice of a drop that found the link idle with
+    // drop_ready high is transferred within 16 cycles of acceptance.
+    function void check_drop_latency(longint cycle);
+      otm_desc d;
+      if (drop_expect.size() == 0) return;
+      d = drop_expect[0];
+      if (!d.drop_alone || cycle != d.accepted + 16) return;
+      for (longint k = d.accepted + 1; k <= cycle; k++)
+        if (!ev_drop_ready[k % HISTORY]) return;
+      fail(cycle, $sformatf("drop notice of handle %06h not on the drop link within 16 cycles", d.handle));
+    endfunction
+
+    // CYCLE STEP
+
+    function void step(longint cycle);
+      int i;
+      longint add_bytes[16];
+      longint removed_bytes[16];
+      bit [25:0] spaced[16];
+      bit spaced_valid[16];
+      longint next_q;
+      longint next_r;
+      bit [25:0] next_f;
+      int visit_class;
+
+      i = int'(cycle % HISTORY);
+
+      if (!running) begin
+        if (t0 < 0 || cycle < t0) begin
+          if (ev_accept[i] || ev_deq[i] || ev_drop[i])
+            fail(cycle, "transfer while the core is in reset or clearing");
+          return;
+        end
+        reset_state();
+        running = 1;
+        now_abs = cycle - t0;
+      end
+
+      // scheduled values
+      held_release = 0;
+      for (int x = 0; x < 16; x++) begin
+        stored_release[x] = 0;
+        add_bytes[x] = 0;
+        removed_bytes[x] = 0;
+        spaced_valid[x] = 0;
+        spaced[x] = 0;
+        if (p_when[x] == cycle) p_class[x] = p_next[x];
+        if (s_when[x] == cycle) s_class[x] = s_next[x];
+      end
+      for (int e = 0; e < flow_events.size(); e++)
+        if (flow_events[e].cycle == cycle) begin
+          if (flow_events[e].high_side) n_hi[flow_events[e].class_id] += flow_events[e].delta;
+          else n_lo[flow_events[e].class_id] += flow_events[e].delta;
+          flow_events.delete(e);
+          e--;
+        end
+      while (op_history.size() > 0 && op_history[0].cycle < cycle - 4) void'(op_history.pop_front());
+      if (figure_events.exists(cycle)) begin
+        figure_waiting += figure_events[cycle];
+        figure_events.delete(cycle);
+      end
+      if (walk_events.exists(cycle)) begin
+        walk_waiting += walk_events[cycle];
+        walk_events.delete(cycle);
+      end
+      apply_writes(cycle);
+      find_table_op(cycle);
+
+      // core reset cuts the cycle short after its link transfers
+      if (reset_pending && cycle == reset_cycle) begin
+        if (ev_accept[i]) fail(cycle, "descriptor accepted in the cycle in which rst_n fell");
+        if (ev_deq[i]) dequeued(cycle, ev_word[i], removed_bytes);
+        if (ev_drop[i]) drop_noticed(cycle, ev_handle[i]);
+        foreach (descs[s])
+          if (descs[s].state == IN_PIPE || descs[s].state == QUEUED || descs[s].state == DROPPED) begin
+            descs[s].state = LOST;
+            lost_total++;
+          end
+        descs.delete();
+        drop_expect.delete();
+        reads.delete();
+        running = 0;
+        reset_pending = 0;
+        t0 = -1;
+        return;
+      end
+
+      check_reads(cycle);
+
+      // visits
+      visit_class = -1;
+      if (((cycle - t0) % 2) == 0) begin
+        visit_class = int'(((cycle - t0) / 2) % classes);
+        visit(cycle, visit_class, next_q, next_r, next_f);
+      end
+
+      // pipeline
+      foreach (pipe[p]) stage(pipe[p], int'(cycle - pipe[p].accepted - 1), cycle, add_bytes, spaced,
+                              spaced_valid);
+      while (pipe.size() > 0 && cycle - pipe[0].accepted - 1 >= 12) void'(pipe.pop_front());
+
+      // figure and walk checks use the waiting counts of this cycle
+      figure_on = cycle >= figure_from && cycle < figure_to;
+      if (figure_on && figure_waiting > 0 && ev_deq_ready[i]) begin
+        figure_cycles++;
+        if (ev_deq[i]) figure_sent++;
+      end
+      if (walk_waiting > 0 && !ev_deq_valid[i]) begin
+        bit ready_run;
+        ready_run = 1;
+        for (longint k = cycle - WALK_SLACK; k <= cycle; k++)
+          if (!ev_deq_ready[k % HISTORY]) ready_run = 0;
+        if (ready_run) fail(cycle, "deq_valid low while a descriptor has been eligible for 8 cycles");
+      end
+
+      // link transfers
+      if (ev_deq[i]) dequeued(cycle, ev_word[i], removed_bytes);
+      if (ev_drop[i]) drop_noticed(cycle, ev_handle[i]);
+      check_drop_latency(cycle);
+
+      // acceptance
+      if (ev_accept[i]) begin
+        otm_desc d;
+        d = descs[handle_seq[ev_data[i][127:104]]];
+        pipe.push_back(d);
+        cnt_accepted++;
+      end
+
+      // class state for the next cycle
+      for (int x = 0; x < 16; x++) begin
+        longint sum;
+        backlog[x] = (backlog[x] + add_bytes[x] - removed_bytes[x]) & 64'hFFFFFF;
+        sum = admitted_bytes[x] + add_bytes[x];
+        if (x == visit_class) sum = add_bytes[x];
+        admitted_bytes[x] = (sum > 65535) ? 65535 : sum;
+        if (x == visit_class) begin
+          q_avg[x] = next_q & 64'hFFFFFF;
+          r_avg[x] = next_r & 64'hFFFF;
+          f_class[x] = next_f;
+        end
+        if (spaced_valid[x]) f_class[x] = later(f_class[x], spaced[x]);
+      end
+
+      held -= held_release;
+      for (int x = 0; x < 16; x++) stored[x] -= stored_release[x];
+      freed_at[(cycle + 1) % 16] = 0;
+      hist_held[i] = held;
+      hist_accepted[i] = cnt_accepted;
+      hist_sent[i] = cnt_sent;
+      for (int r = 0; r < 8; r++) hist_drops[r][i] = cnt_drops[r];
+      lfsr = lfsr_next(lfsr);
+      now_abs++;
+    endfunction
+
+    // Early-drop decisions by P_x, r, N_x and R_x at 0, 1, the top of range and between.
+    function void cover_early(otm_desc d, bit [15:0] rate, bit drop);
+      int p_bin;
+      int r_bin;
+      int n_bin;
+      int class_bin;
+      p_bin = (d.p_class == 0) ? 0 : (d.p_class >= 4096) ? 2 : 1;
+      r_bin = (rate == 0) ? 0 : (rate == 1) ? 1 : (rate == 16'hFFFF) ? 2 : 3;
+      n_bin = (d.n_lo == 0) ? 0 : (d.n_lo == 1) ? 1 : 2;
+      class_bin = (d.r_class == 1) ? 0 : (d.r_class == 65535) ? 2 : 1;
+      decisions[p_bin][r_bin][n_bin][class_bin][drop]++;
+    endfunction
+
+    function void report_coverage();
+      int hit;
+      int both;
+      hit = 0;
+      both = 0;
+      foreach (decisions[p, r, n, c, k]) if (decisions[p][r][n][c][k] != 0) hit++;
+      foreach (decisions[p, r, n, c]) if (decisions[p][r][n][c][0] != 0 && decisions[p][r][n][c][1] != 0) both++;
+      $display("MEASURE early drop: %0d of 216 bins hit, %0d of 108 combinations seen both kept and dropped", hit, both);
+      for (int p = 0; p < 3; p++)
+        for (int r = 0; r < 4; r++)
+          $display("MEASURE early drop P bin %0d r bin %0d: kept %0d dropped %0d", p, r,
+                   decisions[p][r][0][0][0] + decisions[p][r][0][1][0] + decisions[p][r][0][2][0] + decisions[p][r][1][0][0]
+                   + decisions[p][r][1][1][0] + decisions[p][r][1][2][0] + decisions[p][r][2][0][0] + decisions[p][r][2][1][0]
+                   + decisions[p][r][2][2][0],
+                   decisions[p][r][0][0][1] + decisions[p][r][0][1][1] + decisions[p][r][0][2][1] + decisions[p][r][1][0][1]
+                   + decisions[p][r][1][1][1] + decisions[p][r][1][2][1] + decisions[p][r][2][0][1] + decisions[p][r][2][1][1]
+                   + decisions[p][r][2][2][1]);
+    endfunction
+
+    function longint in_flight();
+      return longint'(descs.size());
+    endfunction
+
+    function bit idle();
+      return running && descs.size() == 0 && pipe.size() == 0 && model_cycle + LAG + 2 >= recorded;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,2 @@
+tb/otm_model.sv
+tb/otm_tb.sv

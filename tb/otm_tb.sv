@@ -1,0 +1,1459 @@
+`timescale 1ns / 1ps
+
+module otm_tb;
+  import otm_model_pkg::*;
+
+  // CLOCKS AND RESETS
+
+  real clk_period;
+  real mgmt_period;
+  real mgmt_phase;
+  logic clk;
+  logic mgmt_clk;
+  logic rst_n;
+  logic mgmt_rst_n;
+
+  // DUT PORTS
+
+  logic desc_valid;
+  logic desc_ready;
+  logic [159:0] desc_data;
+  logic drop_valid;
+  logic drop_ready;
+  logic [23:0] drop_handle;
+  logic deq_valid;
+  logic deq_ready;
+  logic [63:0] deq_data;
+  logic reg_req;
+  logic reg_ack;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic [4:0] scan_in;
+  logic [4:0] scan_out;
+
+  otm_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst_n(mgmt_rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .drop_valid(drop_valid),
+    .drop_ready(drop_ready),
+    .drop_handle(drop_handle),
+    .deq_valid(deq_valid),
+    .deq_ready(deq_ready),
+    .deq_data(deq_data),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // REGISTER ADDRESSES
+
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CONFIG = 12'h001;
+  localparam bit [11:0] ADDR_IDLE = 12'h002;
+  localparam bit [11:0] ADDR_QMAX = 12'h003;
+  localparam bit [11:0] ADDR_TIME = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h005;
+  localparam bit [11:0] ADDR_HASH_KEY0 = 12'h008;
+  localparam bit [11:0] ADDR_FT_ADDR = 12'h010;
+  localparam bit [11:0] ADDR_FT_DATA_LO = 12'h011;
+  localparam bit [11:0] ADDR_FT_DATA_HI = 12'h012;
+  localparam bit [11:0] ADDR_FT_CMD = 12'h013;
+  localparam bit [11:0] ADDR_DROPS = 12'h020;
+  localparam bit [11:0] ADDR_ACCEPTED = 12'h030;
+  localparam bit [11:0] ADDR_SENT = 12'h031;
+
+  localparam int MIN_TH = 0;
+  localparam int INV_SPAN = 1;
+  localparam int INV_RATE = 2;
+  localparam int GRECIP = 3;
+  localparam int QUOTA = 4;
+  localparam int Q_AVG = 5;
+  localparam int R_AVG = 6;
+  localparam int FLOWS = 7;
+  localparam int BACKLOG = 8;
+  localparam int STORED = 9;
+  localparam int P_CLASS = 10;
+  localparam int F_CLASS = 11;
+
+  localparam bit [31:0] CONFIG_RESET = 32'h00033A00;
+
+  function automatic bit [11:0] class_addr(int class_id, int field);
+    return 12'(12'h100 + 16 * class_id + field);
+  endfunction
+
+  function automatic bit [31:0] config_word(int slot, int window, int qavg, int ravg, int c1);
+    return (slot & 7) | ((window & 15) << 8) | ((qavg & 15) << 12) | ((ravg & 15) << 16) | ((c1 & 7) << 20);
+  endfunction
+
+  function automatic bit [15:0] recip(int mantissa, int exponent);
+    return {4'(exponent), 12'(mantissa)};
+  endfunction
+
+  // BENCH STATE
+
+  string test_name;
+  int seed;
+  otm_model model;
+  bit model_on;
+  longint cycle;
+  longint watchdog_limit;
+  bit waiting_t0;
+  longint t0_cycle;
+  longint core_reset_cycle;
+  int classes;
+  int bench_errors;
+  otm_random stimulus;
+  bit [135:0] bench_key;
+  bit [23:0] next_handle;
+
+  bit [159:0] send_data[$];
+  int send_gap[$];
+  int gap_left;
+  bit gap_loaded;
+
+  int deq_mode;
+  int deq_percent;
+  int drop_mode;
+  int drop_percent;
+
+  bit enq_measure;
+  longint enq_cycles;
+  longint enq_accepted;
+  longint deq_count;
+  longint drop_count;
+  bit [23:0] dropped_handles[bit [23:0]];
+  int epoch;                                  // core resets so far
+  int handle_epoch[bit [23:0]];
+  longint epoch_accepted[32];
+  longint epoch_sent[32];
+  longint epoch_dropped[32];
+
+  function automatic void bench_fail(string text);
+    bench_errors++;
+    if (bench_errors <= 40) $display("MISMATCH %s cycle %0d (T0+%0d): %s", test_name, cycle, cycle - t0_cycle, text);
+  endfunction
+
+  function automatic bit [31:0] random32();
+    return stimulus.next();
+  endfunction
+
+  function automatic int random_below(int limit);
+    return stimulus.below(limit);
+  endfunction
+
+  // CLOCK GENERATION
+
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int phase_ps;
+    mgmt_clk = 0;
+    if (!$value$plusargs("mgmt_period_ns=%f", mgmt_period)) mgmt_period = 5.0;
+    if (!$value$plusargs("mgmt_phase_ps=%d", phase_ps)) phase_ps = 1700;
+    mgmt_phase = phase_ps / 1000.0;
+    #(mgmt_phase);
+    forever #(mgmt_period / 2.0) mgmt_clk = ~mgmt_clk;
+  end
+
+  // LINK DRIVERS AND MONITOR
+
+  always @(posedge clk) begin
+    bit accept;
+    bit deq_take;
+    bit drop_take;
+    accept = (desc_valid === 1'b1) && (desc_ready === 1'b1);
+    deq_take = (deq_valid === 1'b1) && (deq_ready === 1'b1);
+    drop_take = (drop_valid === 1'b1) && (drop_ready === 1'b1);
+
+    if (waiting_t0 && rst_n === 1'b1 && desc_ready === 1'b1) begin
+      waiting_t0 = 0;
+      t0_cycle = cycle;
+      if (model_on) model.start(cycle);
+    end
+    if (waiting_t0 && cycle > core_reset_cycle) begin
+      if (deq_valid !== 1'b0 || drop_valid !== 1'b0)
+        bench_fail("deq_valid or drop_valid not low while the core is in reset or clearing");
+      if (rst_n === 1'b0 && desc_ready !== 1'b0) bench_fail("desc_ready not low while rst_n is low");
+    end
+
+    model.record(cycle, accept, desc_data, deq_take, deq_data, drop_take, drop_handle, desc_ready === 1'b1,
+                 deq_ready === 1'b1, drop_ready === 1'b1, deq_valid === 1'b1, drop_valid === 1'b1);
+    model.advance();
+    if (accept) begin
+      handle_epoch[desc_data[127:104]] = epoch;
+      epoch_accepted[epoch]++;
+    end
+    if (deq_take) begin
+      deq_count++;
+      if (handle_epoch.exists(deq_data[23:0])) begin
+        epoch_sent[handle_epoch[deq_data[23:0]]]++;
+        if (handle_epoch[deq_data[23:0]] != epoch) bench_fail("handle accepted before a core reset was dequeued after it");
+      end
+    end
+    if (drop_take) begin
+      drop_count++;
+      dropped_handles[drop_handle] = drop_handle;
+      if (handle_epoch.exists(drop_handle)) begin
+        epoch_dropped[handle_epoch[drop_handle]]++;
+        if (handle_epoch[drop_handle] != epoch) bench_fail("handle accepted before a core reset was dropped after it");
+      end
+    end
+
+    if (enq_measure && desc_valid === 1'b1) begin
+      enq_cycles++;
+      if (accept) enq_accepted++;
+    end
+
+    if (accept || desc_valid !== 1'b1) begin
+      if (send_data.size() > 0) begin
+        if (!gap_loaded) begin
+          gap_left = send_gap[0];
+          gap_loaded = 1;
+        end
+        if (gap_left > 0) begin
+          gap_left--;
+          desc_valid <= 1'b0;
+        end else begin
+          desc_valid <= 1'b1;
+          desc_data <= send_data.pop_front();
+          void'(send_gap.pop_front());
+          gap_loaded = 0;
+        end
+      end else begin
+        desc_valid <= 1'b0;
+      end
+    end
+
+    case (deq_mode)
+      0: deq_ready <= 1'b1;
+      1: deq_ready <= random_below(100) < deq_percent;
+      default: deq_ready <= 1'b0;
+    endcase
+    case (drop_mode)
+      0: drop_ready <= 1'b1;
+      1: drop_ready <= random_below(100) < drop_percent;
+      default: drop_ready <= 1'b0;
+    endcase
+
+    if (cycle > watchdog_limit) begin
+      $display("MISMATCH %s: watchdog expired at cycle %0d", test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    cycle++;
+  end
+
+  // REGISTER MASTER
+
+  bit [11:0] port_addr;
+  bit port_write;
+  bit [31:0] port_data;
+  bit port_checked;
+  bit [31:0] port_result;
+  int port_requested;
+  int port_served;
+
+  // One process performs every access, so the handshake is not repeated at each call.
+  initial begin : register_master
+    longint first;
+    int wait_count;
+    port_requested = 0;
+    port_served = 0;
+    forever begin
+      wait (port_requested != port_served);
+      @(posedge mgmt_clk);
+      reg_addr <= port_addr;
+      reg_write <= port_write;
+      reg_wdata <= port_data;
+      reg_req <= 1'b1;
+      first = cycle;
+      if (model_on && port_write && port_checked) model.write_started(port_addr, port_data, first);
+      wait_count = 0;
+      do begin
+        @(posedge mgmt_clk);
+        wait_count++;
+      end while (reg_ack !== 1'b1 && wait_count < 4000);
+      if (wait_count >= 4000) bench_fail($sformatf("no acknowledge for register %03h", port_addr));
+      port_result = reg_rdata;
+      if (model_on && port_checked) begin
+        if (port_write) model.write_acked(cycle);
+        else model.read_done(port_addr, port_result, first, cycle);
+      end
+      reg_req <= 1'b0;
+      wait_count = 0;
+      do begin
+        @(posedge mgmt_clk);
+        wait_count++;
+      end while (reg_ack !== 1'b0 && wait_count < 4000);
+      if (wait_count >= 4000) bench_fail($sformatf("acknowledge of register %03h never fell", port_addr));
+      port_served++;
+    end
+  end
+
+  task automatic reg_access(input bit write, input bit [11:0] addr, input bit [31:0] data,
+                            output bit [31:0] rdata, input bit checked);
+    port_addr = addr;
+    port_write = write;
+    port_data = data;
+    port_checked = checked;
+    port_requested++;
+    wait (port_served == port_requested);
+    rdata = port_result;
+  endtask
+
+  task automatic reg_write_word(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    reg_access(1, addr, data, unused, 1);
+  endtask
+
+  task automatic reg_read_word(input bit [11:0] addr, output bit [31:0] data);
+    reg_access(0, addr, 0, data, 1);
+  endtask
+
+  task automatic reg_read_raw(input bit [11:0] addr, output bit [31:0] data);
+    reg_access(0, addr, 0, data, 0);
+  endtask
+
+  task automatic reg_check(input bit [11:0] addr, input bit [31:0] expected);
+    bit [31:0] value;
+    reg_read_word(addr, value);
+    if (value !== expected) bench_fail($sformatf("register %03h read %08h, expected %08h", addr, value, expected));
+  endtask
+
+  task automatic class_setup(int class_id, bit [31:0] min_th, bit [31:0] inv_span, bit [31:0] inv_rate,
+                             bit [31:0] grecip, bit [31:0] quota);
+    reg_write_word(class_addr(class_id, MIN_TH), min_th);
+    reg_write_word(class_addr(class_id, INV_SPAN), inv_span);
+    reg_write_word(class_addr(class_id, INV_RATE), inv_rate);
+    reg_write_word(class_addr(class_id, GRECIP), grecip);
+    reg_write_word(class_addr(class_id, QUOTA), quota);
+  endtask
+
+  task automatic write_hash_key(bit [135:0] key);
+    reg_write_word(ADDR_HASH_KEY0, key[31:0]);
+    reg_write_word(ADDR_HASH_KEY0 + 1, key[63:32]);
+    reg_write_word(ADDR_HASH_KEY0 + 2, key[95:64]);
+    reg_write_word(ADDR_HASH_KEY0 + 3, key[127:96]);
+    reg_write_word(ADDR_HASH_KEY0 + 4, {24'd0, key[135:128]});
+    bench_key = key;
+  endtask
+
+  task automatic table_write(int slice, int set, int way, bit [63:0] entry);
+    reg_write_word(ADDR_FT_ADDR, {19'd0, 1'(way), 2'(slice), 10'(set)});
+    reg_write_word(ADDR_FT_DATA_LO, entry[31:0]);
+    reg_write_word(ADDR_FT_DATA_HI, entry[63:32]);
+    reg_write_word(ADDR_FT_CMD, 2);
+  endtask
+
+  task automatic table_read(int slice, int set, int way, output bit [63:0] entry);
+    reg_write_word(ADDR_FT_ADDR, {19'd0, 1'(way), 2'(slice), 10'(set)});
+    reg_write_word(ADDR_FT_CMD, 1);
+    reg_read_word(ADDR_FT_DATA_LO, entry[31:0]);
+    reg_read_word(ADDR_FT_DATA_HI, entry[63:32]);
+  endtask
+
+  // RESET SEQUENCES
+
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    waiting_t0 = 1;
+    epoch++;
+    if (model_on) model.core_reset(cycle);
+    #0.001;
+    if (desc_ready !== 1'b0) bench_fail("desc_ready did not fall with rst_n");
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(clk_period * 0.61);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_t0();
+    int count;
+    count = 0;
+    while (waiting_t0 && count < 5000) begin
+      @(posedge clk);
+      count++;
+    end
+    if (waiting_t0) bench_fail("desc_ready never rose after the core reset");
+    @(posedge clk);
+  endtask
+
+  // Class count from R_AVG, which reads 1 from reset for a valid class and 0 above CLASSES.
+  task automatic discover_classes();
+    bit [31:0] value;
+    int low;
+    int high;
+    int middle;
+    reg_read_raw(class_addr(0, R_AVG), value);
+    if (value != 1) bench_fail($sformatf("R_AVG of class 0 reads %08h after reset", value));
+    low = 1;
+    high = 16;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      reg_read_raw(class_addr(middle - 1, R_AVG), value);
+      if (value == 1) low = middle;
+      else high = middle - 1;
+    end
+    classes = low;
+  endtask
+
+  task automatic begin_test(bit [31:0] config_value);
+    rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    core_reset_cycle = 0;
+    waiting_t0 = 1;
+    repeat (3) @(posedge mgmt_clk);
+    #(mgmt_period * 0.3);
+    mgmt_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    core_reset_release();
+    wait_t0();
+    discover_classes();
+    model.classes = classes;
+    $display("TEST %s seed %0d classes %0d clk %0.3f ns mgmt_clk %0.3f ns phase %0.3f ns", test_name, seed,
+             classes, clk_period, mgmt_period, mgmt_phase);
+
+    // The configuration is written while the core clears, so the walk starts with its slot width.
+    model_on = 1;
+    core_reset_assert();
+    fork
+      begin
+        repeat (2) @(posedge mgmt_clk);
+        if (config_value != CONFIG_RESET) reg_write_word(ADDR_CONFIG, config_value);
+      end
+      begin
+        repeat (8) @(posedge clk);
+        core_reset_release();
+      end
+    join
+    wait_t0();
+  endtask
+
+  // TRAFFIC
+
+  function automatic bit [103:0] random_tuple();
+    return stimulus.tuple();
+  endfunction
+
+  function automatic bit [159:0] make_desc(bit [103:0] tuple, int length, int class_id, bit guaranteed);
+    bit [159:0] d;
+    d[103:0] = tuple;
+    d[127:104] = next_handle;
+    next_handle++;
+    d[141:128] = 14'(length);
+    d[145:142] = 4'(class_id);
+    d[146] = guaranteed;
+    d[159:147] = 13'(random32());
+    return d;
+  endfunction
+
+  function automatic void send(bit [159:0] d, int gap);
+    send_data.push_back(d);
+    send_gap.push_back(gap);
+  endfunction
+
+  function automatic bit [31:0] flow_hash(bit [103:0] tuple);
+    return toeplitz(bench_key, tuple);
+  endfunction
+
+  // A tuple whose hash selects the given slice and set, with a tag not yet used there.
+  function automatic bit [103:0] tuple_in_set(int slice, int set, ref bit [13:0] used_tags[$]);
+    bit [103:0] tuple;
+    bit [31:0] hash;
+    bit fresh;
+    for (int attempt = 0; attempt < 200000; attempt++) begin
+      tuple = random_tuple();
+      hash = flow_hash(tuple);
+      if (hash[1:0] != 2'(slice) || hash[11:2] != 10'(set)) continue;
+      fresh = 1;
+      foreach (used_tags[i]) if (used_tags[i] == hash[25:12]) fresh = 0;
+      if (!fresh) continue;
+      used_tags.push_back(hash[25:12]);
+      return tuple;
+    end
+    bench_fail("no tuple found for the requested set");
+    return 0;
+  endfunction
+
+  function automatic bit [103:0] tuple_in_slice(int slice, int avoid_set);
+    bit [103:0] tuple;
+    bit [31:0] hash;
+    for (int attempt = 0; attempt < 10000; attempt++) begin
+      tuple = random_tuple();
+      hash = flow_hash(tuple);
+      if (hash[1:0] == 2'(slice) && hash[11:2] != 10'(avoid_set)) return tuple;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_sent();
+    while (send_data.size() > 0 || desc_valid === 1'b1) @(posedge clk);
+  endtask
+
+  task automatic wait_drain(int limit);
+    int count;
+    wait_sent();
+    count = 0;
+    while (!model.idle() && count < limit) begin
+      @(posedge clk);
+      count++;
+    end
+    if (!model.idle())
+      bench_fail($sformatf("traffic did not drain: %0d descriptors outstanding", model.in_flight()));
+    repeat (LAG + 4) @(posedge clk);
+  endtask
+
+  task automatic run_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // MODEL SELF-TEST
+
+  task automatic self_test();
+    bit [135:0] key;
+    bit [103:0] tuple;
+    bit [63:0] entry;
+    int failures;
+    bit [31:0] value;
+    failures = 0;
+    key = {8'hD0, 32'h43A38FB0, 32'h4167253D, 32'h255B0EC2, 32'h6D5A56DA};
+    tuple = 0;
+    tuple[0] = 1;
+    if (toeplitz(key, tuple) != 32'h36AD2B6D) failures++;
+    tuple = 0;
+    tuple[103] = 1;
+    if (toeplitz(key, tuple) != 32'hD043A38F) failures++;
+    tuple[0] = 1;
+    if (toeplitz(key, tuple) != 32'hE6EE88E2) failures++;
+    tuple = 0;
+    tuple[31] = 1;
+    if (toeplitz(key, tuple) != 32'h255B0EC2) failures++;
+    if (rate_product(64, recip(2048, 1)) != 64) failures++;
+    if (rate_product(1000, recip(3277, 3)) != 6400) failures++;
+    if (rate_product(16383, recip(4095, 15)) != 33554432) failures++;
+    if (later(26'd5, 26'h3FFFFFD) != 26'd5) failures++;
+    if (later(26'h3FFFFFD, 26'd5) != 26'd5) failures++;
+    if (later(26'd100, 26'd40) != 26'd100) failures++;
+    if (is_ahead(26'd7, 26'd7)) failures++;
+    if (!is_ahead(26'd2, 26'h3FFFFFF)) failures++;
+    if (early_drop(0, 100, 5, 10, 0, 0) != 0) failures++;
+    if (early_drop(4096, 1, 0, 0, 0, 4095) != 1) failures++;
+    if (early_drop(2048, 100, 5, 10, 0, 1023) != 1) failures++;
+    if (early_drop(2048, 100, 5, 10, 0, 1024) != 0) failures++;
+    if (early_drop(2048, 100, 5, 30, 0, 2730) != 1) failures++;
+    if (early_drop(2048, 100, 5, 30, 0, 2731) != 0) failures++;
+    if (early_drop(1, 1, 0, 0, 0, 0) != 0) failures++;
+    if (early_drop(2048, 100, 5, 5, 1, 1023) != 1) failures++;
+    value = lfsr_next(1);
+    if (value != 32'h80200003) failures++;
+    value = lfsr_next(value);
+    if (value != 32'hC0300002) failures++;
+    if (lfsr_next(value) != 32'h60180001) failures++;
+    entry = 0;
+    entry[42:27] = 100;
+    entry[26:11] = 300;
+    entry[10:0] = 5;
+    if (rate_update(entry, 64, 5) != {entry[63:43], 16'd100, 16'd364, 11'd5}) failures++;
+    if (rate_update(entry, 64, 6) != {entry[63:43], 16'd200, 16'd64, 11'd6}) failures++;
+    if (rate_update(entry, 64, 8) != {entry[63:43], 16'd50, 16'd64, 11'd8}) failures++;
+    if (rate_update(entry, 64, 22) != {entry[63:43], 16'd0, 16'd64, 11'd22}) failures++;
+    entry[26:11] = 16'hFFF0;
+    if (rate_update(entry, 64, 5) != {entry[63:43], 16'd100, 16'hFFFF, 11'd5}) failures++;
+    if (window_of(26'(16 * 1024 * 3 + 5), 10) != 3) failures++;
+    if (failures != 0) bench_fail($sformatf("model self-test: %0d hand-computed values differ", failures));
+  endtask
+
+  // FINAL CHECKS
+
+  task automatic final_checks();
+    bit [31:0] value;
+    reg_read_word(ADDR_STATUS, value);
+    if (value[0] !== 1'b1 || value[26:16] !== 11'd1024)
+      bench_fail($sformatf("STATUS reads %08h after the drain, expected ready and 1024 free", value));
+    reg_read_word(ADDR_ACCEPTED, value);
+    reg_read_word(ADDR_SENT, value);
+    for (int r = 1; r <= 7; r++) reg_read_word(ADDR_DROPS + 12'(r), value);
+    for (int x = 0; x < classes; x++) begin
+      reg_read_word(class_addr(x, FLOWS), value);
+      reg_read_word(class_addr(x, BACKLOG), value);
+      reg_read_word(class_addr(x, STORED), value);
+      reg_read_word(class_addr(x, Q_AVG), value);
+      reg_read_word(class_addr(x, R_AVG), value);
+      reg_read_word(class_addr(x, P_CLASS), value);
+    end
+  endtask
+
+  task automatic end_test();
+    int total;
+    wait_drain(40000);
+    final_checks();
+    repeat (LAG + 40) @(posedge clk);
+    while (model.reads.size() > 0) @(posedge clk);
+    total = bench_errors + model.errors;
+    $display("RESULT %s accepted %0d admitted %0d dropped %0d (reasons %0d %0d %0d %0d %0d %0d %0d) sent %0d lost %0d",
+             test_name, model.next_seq, model.admitted_total, model.dropped_total, model.reason_total[1],
+             model.reason_total[2], model.reason_total[3], model.reason_total[4], model.reason_total[5],
+             model.reason_total[6], model.reason_total[7], deq_count, model.lost_total);
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0) $display("BENCH PASS");
+    else begin
+      $display("MISMATCH count %0d (bench %0d, model %0d)", total, bench_errors, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic int figure(longint part, longint whole);
+    if (whole == 0) return 0;
+    return int'((part * 1000 + whole / 2) / whole);
+  endfunction
+
+  task automatic print_figures(bit required);
+    int enqueue;
+    int dequeue;
+    enqueue = figure(enq_accepted, enq_cycles);
+    dequeue = figure(model.figure_sent, model.figure_cycles);
+    $display("FIGURE enqueue_per_kcycle %0d", enqueue);
+    $display("FIGURE dequeue_per_kcycle %0d", dequeue);
+    $display("MEASURE enqueue %0d of %0d cycles, dequeue %0d of %0d cycles", enq_accepted, enq_cycles,
+             model.figure_sent, model.figure_cycles);
+    if (required && (enqueue < 1000 || dequeue < 1000))
+      bench_fail($sformatf("throughput below one descriptor a cycle: enqueue %0d, dequeue %0d", enqueue, dequeue));
+  endtask
+
+  // RESTART WITH A NEW CONFIGURATION
+
+  task automatic restart(bit [31:0] config_value);
+    core_reset_assert();
+    fork
+      begin
+        repeat (2) @(posedge mgmt_clk);
+        if (config_value != CONFIG_RESET) reg_write_word(ADDR_CONFIG, config_value);
+      end
+      begin
+        repeat (8) @(posedge clk);
+        core_reset_release();
+      end
+    join
+    wait_t0();
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    bit [103:0] guaranteed_flows[48];
+    bit [103:0] effort_flows[160];
+    int effort_class[160];
+    int pick;
+    int flow;
+    begin_test(config_word(1, 7, 2, 2, 1));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
+    for (int x = 2; x < classes; x++)
+      case (x % 3)
+        0: class_setup(x, 24'hFFFFFF, 0, 64, 0, 1024);
+        1: class_setup(x, 1500, 400, 16, 0, 256);
+        default: class_setup(x, 3000, 2000, 0, 0, 48);
+      endcase
+    foreach (guaranteed_flows[f]) guaranteed_flows[f] = random_tuple();
+    foreach (effort_flows[f]) begin
+      effort_flows[f] = random_tuple();
+      effort_class[f] = 2 + f % (classes - 2);
+    end
+
+    // Four heavy guaranteed flows run a little over their rate and meet the horizon.
+    for (int i = 0; i < 30000; i++) begin
+      pick = random_below(1000);
+      if (pick < 15 && classes < 16)
+        send(make_desc(random_tuple(), 64 + random_below(200), classes + random_below(16 - classes), 1'(pick)), 0);
+      else if (pick < 25) begin
+        flow = random_below(160);
+        send(make_desc(effort_flows[flow], 0, effort_class[flow], 0), 0);
+      end else if (pick < 80)
+        send(make_desc(guaranteed_flows[random_below(4)], 1200 + random_below(300), 0, 1), 0);
+      else if (pick < 380) begin
+        flow = 4 + random_below(44);
+        send(make_desc(guaranteed_flows[flow], 64 + random_below(1437), flow % 2, 1), 0);
+      end else begin
+        flow = random_below(160);
+        send(make_desc(effort_flows[flow], 64 + random_below(1437), effort_class[flow], 0), 0);
+      end
+    end
+    enq_measure = 1;
+    model.figure_from = cycle;
+    wait_sent();
+    enq_measure = 0;
+    model.figure_to = cycle;
+    wait_drain(40000);
+    print_figures(1);
+  endtask
+
+  // SINGLE FLOW AT LINE RATE
+
+  task automatic test_single_flow();
+    bit [103:0] flow;
+    begin_test(CONFIG_RESET);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(1024, 0), 1024);
+    flow = random_tuple();
+
+    // 64-byte descriptors take 16 ticks, so F stays within a cycle or two of now.
+    for (int i = 0; i < 20000; i++) send(make_desc(flow, 48 + random_below(33), 0, 1), 0);
+    enq_measure = 1;
+    model.figure_from = cycle;
+    wait_sent();
+    enq_measure = 0;
+    model.figure_to = cycle;
+    wait_drain(20000);
+    print_figures(1);
+  endtask
+
+  // CALENDAR APPENDS
+
+  task automatic test_calendar();
+    bit [103:0] effort_flows[4];
+    bit [103:0] guaranteed_flows[256];
+    begin_test(CONFIG_RESET);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(1966, 2), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
+    foreach (effort_flows[f]) effort_flows[f] = random_tuple();
+    foreach (guaranteed_flows[f]) guaranteed_flows[f] = random_tuple();
+
+    // best effort at now, appended to the slot being served every 1, 2 and 3 cycles
+    for (int gap = 0; gap < 3; gap++)
+      for (int i = 0; i < 1500; i++) send(make_desc(effort_flows[random_below(4)], 64 + random_below(64), 1, 0), gap);
+
+    // guaranteed about 12 cycles ahead, so that slot(D) is just left, served or next at the append
+    for (int gap = 0; gap < 3; gap++)
+      for (int i = 0; i < 1200; i++) send(make_desc(guaranteed_flows[i % 64], 90 + random_below(21), 0, 1), gap);
+
+    // both kinds mixed
+    for (int i = 0; i < 3000; i++)
+      if (random_below(2) == 0) send(make_desc(effort_flows[random_below(4)], 64, 1, 0), random_below(3));
+      else send(make_desc(guaranteed_flows[i % 64], 90 + random_below(21), 0, 1), random_below(2));
+    wait_drain(20000);
+
+    // Eight-cycle slots: consecutive descriptors 200 cycles ahead share one future slot.
+    restart(config_word(3, 10, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 6), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
+    for (int gap = 0; gap < 3; gap++)
+      for (int i = 0; i < 1024; i++)
+        if (i % 4 == 3) send(make_desc(effort_flows[random_below(4)], 64, 1, 0), gap);
+        else send(make_desc(guaranteed_flows[i % 256], 100, 0, 1), gap);
+    wait_drain(20000);
+  endtask
+
+  // FORWARDING
+
+  task automatic test_forwarding();
+    bit [103:0] flow_a;
+    bit [103:0] flow_b;
+    bit [103:0] flow_c;
+    bit [103:0] flow_d;
+    bit [103:0] flow_e;
+    bit [103:0] flow_f;
+    bit [103:0] flow_g;
+    bit [13:0] tags[$];
+    bit [31:0] hash_a;
+    bit [31:0] hash;
+    bit [63:0] entry;
+    begin_test(config_word(0, 7, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(3200, 3), 1024);
+    class_setup(1, 0, 8000, 0, 0, 1024);
+    class_setup(2, 24'hFFFFFF, 0, 0, 0, 1024);
+    flow_a = random_tuple();
+    hash_a = flow_hash(flow_a);
+    flow_b = tuple_in_slice(int'(hash_a[1:0]), int'(hash_a[11:2]));
+
+    // A, then up to five packets of B in the same slice, then A again
+    for (int round = 0; round < 30; round++)
+      for (int distance = 1; distance <= 6; distance++) begin
+        send(make_desc(flow_a, 64, 0, 1), 70);
+        for (int k = 1; k < distance; k++) send(make_desc(flow_b, 64, 0, 1), 0);
+        send(make_desc(flow_a, 64, 0, 1), 0);
+      end
+
+    // two flows in the two ways of one set, back to back
+    flow_c = random_tuple();
+    hash = flow_hash(flow_c);
+    tags.push_back(hash[25:12]);
+    flow_d = tuple_in_set(int'(hash[1:0]), int'(hash[11:2]), tags);
+    for (int round = 0; round < 40; round++) begin
+      send(make_desc(flow_c, 64, 0, 1), 60);
+      send(make_desc(flow_d, 64, 0, 1), 0);
+      send(make_desc(flow_c, 64, 0, 1), 0);
+      send(make_desc(flow_d, 64, 0, 1), 0);
+    end
+    flow_f = random_tuple();
+    hash = flow_hash(flow_f);
+    tags.delete();
+    tags.push_back(hash[25:12]);
+    flow_g = tuple_in_set(int'(hash[1:0]), int'(hash[11:2]), tags);
+    for (int i = 0; i < 400; i++) send(make_desc((i % 2) ? flow_g : flow_f, 64 + random_below(1000), 2, 0), 0);
+    wait_drain(20000);
+    for (int way = 0; way < 2; way++) table_read(int'(hash[1:0]), int'(hash[11:2]), way, entry);
+
+    // packets of A while management rewrites its entry with a pinned rate
+    for (int i = 0; i < 240; i++) send(make_desc(flow_a, 64, 0, 1), 3);
+    run_cycles(300);
+    entry = 0;
+    entry[63] = 1;
+    entry[62] = 1;
+    entry[61:58] = 0;
+    entry[57:44] = hash_a[25:12];
+    entry[43] = 1;
+    entry[16:1] = recip(2048, 1);
+    table_write(int'(hash_a[1:0]), int'(hash_a[11:2]), 0, entry);
+    wait_drain(20000);
+    table_read(int'(hash_a[1:0]), int'(hash_a[11:2]), 0, entry);
+
+    // one best-effort flow at line rate
+    flow_e = random_tuple();
+    hash = flow_hash(flow_e);
+    for (int i = 0; i < 3000; i++) send(make_desc(flow_e, 64 + random_below(1437), 1, 0), 0);
+    wait_drain(20000);
+    for (int way = 0; way < 2; way++) table_read(int'(hash[1:0]), int'(hash[11:2]), way, entry);
+  endtask
+
+  // HORIZON
+
+  task automatic test_horizon();
+    bit [103:0] flow;
+    bit [23:0] first_handle;
+    int dropped;
+    begin_test(CONFIG_RESET);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
+    flow = random_tuple();
+
+    // twice the reservation: 64 bytes take two cycles and one arrives every cycle
+    for (int i = 0; i < 2500; i++) send(make_desc(flow, 64, 0, 1), 0);
+
+    // exactly the reservation
+    for (int i = 0; i < 1000; i++) send(make_desc(flow, 64, 0, 1), 1);
+    first_handle = next_handle;
+    for (int i = 0; i < 1500; i++) send(make_desc(flow, 64, 0, 1), 1);
+    wait_sent();
+    dropped = 0;
+    for (int i = 0; i < 1500; i++)
+      if (dropped_handles.exists(24'(first_handle + i))) dropped++;
+    $display("MEASURE horizon: %0d of the last 1500 descriptors at the reserved rate dropped", dropped);
+    if (dropped > 15) bench_fail($sformatf("%0d drops at exactly the reserved rate", dropped));
+
+    // the same with deq_ready low for 100 slots
+    for (int i = 0; i < 1500; i++) send(make_desc(flow, 64, 0, 1), 1);
+    run_cycles(600);
+    deq_mode = 2;
+    run_cycles(100);
+    deq_mode = 0;
+    wait_drain(20000);
+  endtask
+
+  // EVICTION
+
+  task automatic test_eviction();
+    bit [103:0] flow_a;
+    bit [103:0] flow_b;
+    bit [103:0] flow_c;
+    bit [103:0] flow_d;
+    bit [13:0] tags[$];
+    bit [31:0] hash;
+    bit [63:0] entry;
+    int slice;
+    int set;
+    begin_test(CONFIG_RESET);
+    write_hash_key({8'(random32()), random32(), random32(), random32(), random32()});
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(3277, 3), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
+    flow_a = random_tuple();
+    hash = flow_hash(flow_a);
+    slice = int'(hash[1:0]);
+    set = int'(hash[11:2]);
+    tags.push_back(hash[25:12]);
+    flow_b = tuple_in_set(slice, set, tags);
+    flow_c = tuple_in_set(slice, set, tags);
+    flow_d = tuple_in_set(slice, set, tags);
+
+    // A and B fill the set with finish times 400 and more cycles ahead
+    for (int i = 0; i < 3; i++) send(make_desc(flow_a, 1000, 0, 1), 0);
+    send(make_desc(flow_b, 1000, 0, 1), 0);
+
+    // C and D find no way that may be evicted
+    for (int i = 0; i < 5; i++) send(make_desc(flow_c, 1000, 0, 1), 10);
+    for (int i = 0; i < 3; i++) send(make_desc(flow_d, 500, 1, 0), 10);
+    wait_sent();
+
+    // B's finish time passes first, so C takes way 1 while A still waits
+    run_cycles(500);
+    send(make_desc(flow_c, 1000, 0, 1), 0);
+    send(make_desc(flow_a, 1000, 0, 1), 0);
+    send(make_desc(flow_b, 1000, 0, 1), 4);
+    wait_sent();
+    run_cycles(1800);
+
+    // Way 1 is pinned by management; D then evicts A from way 0 and A evicts D.
+    for (int way = 0; way < 2; way++) table_read(slice, set, way, entry);
+    table_read(slice, set, 1, entry);
+    entry[43] = 1;
+    table_write(slice, set, 1, entry);
+    send(make_desc(flow_d, 500, 1, 0), 0);
+    send(make_desc(flow_a, 1000, 0, 1), 5);
+    send(make_desc(flow_d, 500, 1, 0), 5);
+    send(make_desc(flow_b, 1000, 0, 1), 5);
+    wait_drain(20000);
+    for (int way = 0; way < 2; way++) table_read(slice, set, way, entry);
+  endtask
+
+  // RESETS
+
+  task automatic mgmt_reset_pulse(int low_cycles);
+    @(posedge mgmt_clk);
+    #(mgmt_period * 0.45);
+    mgmt_rst_n = 1'b0;
+    @(posedge mgmt_clk);
+    @(posedge mgmt_clk);
+    if (reg_ack !== 1'b0) bench_fail("reg_ack not low after the first mgmt_clk edge of the management reset");
+    repeat (low_cycles) begin
+      @(posedge mgmt_clk);
+      if (reg_ack !== 1'b0) bench_fail("reg_ack high during the management reset");
+    end
+    #(mgmt_period * 0.3);
+    mgmt_rst_n = 1'b1;
+  endtask
+
+  task automatic test_resets();
+    bit [103:0] flows[16];
+    bit [31:0] value;
+    longint lost_before;
+    begin_test(CONFIG_RESET);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 16, 0, 1024);
+    foreach (flows[f]) flows[f] = random_tuple();
+
+    // core reset mid-cycle with desc_valid high and both links back-pressured
+    deq_mode = 1;
+    deq_percent = 70;
+    drop_mode = 1;
+    drop_percent = 60;
+    for (int i = 0; i < 4000; i++) begin
+      int f;
+      f = random_below(16);
+      send(make_desc(flows[f], (random_below(20) == 0) ? 0 : 64 + random_below(900), f % 2, 1'(f < 8)), 0);
+    end
+    run_cycles(1500);
+    while (desc_valid !== 1'b1) @(posedge clk);
+    lost_before = model.lost_total;
+    core_reset_assert();
+    deq_mode = 0;
+    drop_mode = 0;
+
+    // a write pending through the reset and the table clear
+    fork
+      begin
+        repeat (2) @(posedge mgmt_clk);
+        reg_write_word(ADDR_QMAX, 32'h00123456);
+      end
+      begin
+        run_cycles(24);
+        core_reset_release();
+      end
+    join
+    wait_t0();
+    reg_check(ADDR_QMAX, 32'h00123456);
+    run_cycles(2 * LAG);
+    $display("ACCOUNT before the reset: accepted %0d, sent %0d, dropped %0d, lost in flight %0d",
+             epoch_accepted[epoch - 1], epoch_sent[epoch - 1], epoch_dropped[epoch - 1],
+             model.lost_total - lost_before);
+    if (epoch_accepted[epoch - 1] != epoch_sent[epoch - 1] + epoch_dropped[epoch - 1] + model.lost_total - lost_before)
+      bench_fail("accepted differs from sent plus dropped plus lost across the core reset");
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 16, 0, 1024);
+    for (int i = 0; i < 3000; i++) begin
+      int f;
+      f = random_below(16);
+      send(make_desc(flows[f], 64 + random_below(900), f % 2, 1'(f < 8)), random_below(2));
+    end
+
+    // management reset with a write request already high: performed or not, never acknowledged
+    @(posedge mgmt_clk);
+    reg_addr <= ADDR_IDLE;
+    reg_write <= 1'b1;
+    reg_wdata <= 32'h2AA;
+    reg_req <= 1'b1;
+    mgmt_reset_pulse(6);
+    repeat (20) begin
+      @(posedge mgmt_clk);
+      if (reg_ack !== 1'b0) bench_fail("request acknowledged before reg_req was seen low after the management reset");
+    end
+    reg_req <= 1'b0;
+    repeat (4) @(posedge mgmt_clk);
+    reg_read_raw(ADDR_IDLE, value);
+    if (value != 32'h400 && value != 32'h2AA) bench_fail($sformatf("IDLE reads %08h after the cut write", value));
+    model.force_register(ADDR_IDLE, value);
+
+    // request raised while the management reset is asserted: never performed
+    @(posedge mgmt_clk);
+    #(mgmt_period * 0.45);
+    mgmt_rst_n = 1'b0;
+    @(posedge mgmt_clk);
+    reg_addr <= ADDR_QMAX;
+    reg_write <= 1'b1;
+    reg_wdata <= 32'h00000777;
+    reg_req <= 1'b1;
+    repeat (6) @(posedge mgmt_clk);
+    #(mgmt_period * 0.3);
+    mgmt_rst_n = 1'b1;
+    repeat (20) begin
+      @(posedge mgmt_clk);
+      if (reg_ack !== 1'b0) bench_fail("request raised during the management reset was acknowledged");
+    end
+    reg_req <= 1'b0;
+    repeat (4) @(posedge mgmt_clk);
+    reg_check(ADDR_QMAX, 32'h00123456);
+
+    // access in the first mgmt_clk cycle after the management reset ends
+    mgmt_reset_pulse(4);
+    reg_write_word(ADDR_QMAX, 32'h00ABCDEF);
+    reg_check(ADDR_QMAX, 32'h00ABCDEF);
+    wait_drain(20000);
+
+    // access in the first clk cycle after the core reset ends
+    core_reset_assert();
+    run_cycles(12);
+    fork
+      reg_write_word(ADDR_IDLE, 32'h00000345);
+      begin
+        @(posedge mgmt_clk);
+        #0.2;
+        rst_n = 1'b1;
+      end
+    join
+    wait_t0();
+    reg_check(ADDR_IDLE, 32'h00000345);
+    reg_check(ADDR_ACCEPTED, 0);
+    for (int i = 0; i < 500; i++) send(make_desc(flows[random_below(16)], 64, 0, 1), 0);
+    wait_drain(20000);
+  endtask
+
+  // TIME BASE WRAP
+
+  task automatic wrap_traffic(bit [103:0] flow, bit [103:0] effort, int count);
+    for (int i = 0; i < count; i++) begin
+      send(make_desc(flow, 64, 0, 1), 3);
+      send(make_desc(effort, 64 + random_below(500), 1, 0), 0);
+    end
+  endtask
+
+  task automatic test_wrap();
+    bit [103:0] flow;
+    bit [103:0] idle_flow;
+    bit [103:0] effort;
+    bit [103:0] idle_effort;
+    bit [31:0] value;
+    longint written;
+    begin_test(CONFIG_RESET);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 32, 0, 1024);
+    class_setup(2, 24'hFFFFFF, 0, 32, 0, 1024);
+    flow = random_tuple();
+    idle_flow = random_tuple();
+    effort = random_tuple();
+    idle_effort = random_tuple();
+
+    wrap_traffic(flow, effort, 300);
+    send(make_desc(idle_flow, 64, 0, 1), 0);
+    send(make_desc(idle_effort, 64, 2, 0), 0);
+    wait_drain(20000);
+
+    // load near half-wrap and run across it
+    written = (1 << 21) - 3000;
+    reg_write_word(ADDR_TIME, 32'(written));
+    reg_read_raw(ADDR_TIME, value);
+    if (((longint'(value) - written) & 64'h3FFFFF) > 200)
+      bench_fail($sformatf("TIME reads %0d just after loading %0d", value, written));
+    run_cycles(100);
+    wrap_traffic(flow, effort, 200);
+    send(make_desc(idle_flow, 64, 0, 1), 0);
+    wrap_traffic(flow, effort, 600);
+    wait_drain(20000);
+
+    // load near the full wrap; the idle class resumes after both loads
+    written = (1 << 22) - 4000;
+    reg_write_word(ADDR_TIME, 32'(written));
+    run_cycles(100);
+    send(make_desc(idle_flow, 64, 0, 1), 0);
+    send(make_desc(idle_effort, 64, 2, 0), 0);
+    wrap_traffic(flow, effort, 1200);
+    send(make_desc(idle_effort, 64, 2, 0), 0);
+    wait_drain(20000);
+    reg_read_raw(ADDR_DROPS + 6, value);
+    if (value != 0) bench_fail($sformatf("%0d horizon drops across the time base wrap", value));
+  endtask
+
+  // STORE QUOTA AND STORE FULL
+
+  task automatic test_quota();
+    bit [103:0] burst;
+    bit [103:0] conforming;
+    bit [103:0] effort[8];
+    bit [23:0] conforming_handles[$];
+    bit [159:0] d;
+    int lost;
+    begin_test(CONFIG_RESET);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 2), 1024);
+    class_setup(2, 24'hFFFFFF, 0, 256, 0, 24);
+    burst = random_tuple();
+    conforming = random_tuple();
+    foreach (effort[f]) effort[f] = random_tuple();
+
+    // a burst at line rate against a quarter of it, a conforming flow, and best effort over quota
+    for (int i = 0; i < 6000; i++)
+      if (i % 10 == 0) begin
+        d = make_desc(conforming, 64, 1, 1);
+        conforming_handles.push_back(d[127:104]);
+        send(d, 0);
+      end else if (i % 5 == 0) send(make_desc(effort[random_below(8)], 64 + random_below(1437), 2, 0), 0);
+      else send(make_desc(burst, 64, 0, 1), 0);
+    enq_measure = 1;
+    wait_sent();
+    enq_measure = 0;
+    wait_drain(20000);
+    lost = 0;
+    foreach (conforming_handles[i]) if (dropped_handles.exists(conforming_handles[i])) lost++;
+    $display("MEASURE quota: conforming flow lost %0d of %0d", lost, conforming_handles.size());
+    if (lost != 0) bench_fail("the conforming flow lost descriptors beside the burst");
+    print_figures(0);
+    if (figure(enq_accepted, enq_cycles) < 1000) bench_fail("desc_ready fell during the burst");
+
+    // Eight-cycle slots let a flow at twice its rate fill the store before the horizon.
+    restart(config_word(3, 10, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 2), 1024);
+    enq_cycles = 0;
+    enq_accepted = 0;
+    for (int i = 0; i < 5000; i++)
+      if (i % 10 == 0) send(make_desc(conforming, 64, 1, 1), 0);
+      else send(make_desc(burst, 64, 0, 1), 0);
+    enq_measure = 1;
+    wait_sent();
+    enq_measure = 0;
+    $display("MEASURE store full: enqueue %0d per 1000 cycles", figure(enq_accepted, enq_cycles));
+    if (figure(enq_accepted, enq_cycles) < 1000) bench_fail("desc_ready fell while the store was full");
+    wait_drain(40000);
+  endtask
+
+  // EARLY DROP
+
+  task automatic early_drop_round(int c1_shift, int packets);
+    bit [103:0] flows[3][64];
+    bit [31:0] hash;
+    bit [63:0] entry;
+    bit [63:0] other;
+    int rates[3];
+    int class_id;
+    int flow;
+    restart(config_word(7, 10, 0, 0, c1_shift));
+    class_setup(1, 0, 0, 0, 0, 1024);
+    class_setup(2, 0, 300, 0, 0, 1024);
+    class_setup(3, 0, 16'hFFFF, 0, 0, 1024);
+    foreach (flows[c, f]) flows[c][f] = random_tuple();
+
+    // create the flows while the dequeue link is held, so the backlog only grows
+    deq_mode = 2;
+    for (int f = 0; f < 64; f++)
+      for (int c = 0; c < 3; c++)
+        if (c != 0 || f == 0) send(make_desc(flows[c][f], 64, c + 1, 0), 0);
+    wait_sent();
+    run_cycles(LAG);
+
+    // rate estimates 0, 1 and 65535 written into flows of every class
+    rates[0] = 0;
+    rates[1] = 1;
+    rates[2] = 65535;
+    for (int c = 0; c < 3; c++)
+      for (int f = 0; f < 3; f++) begin
+        hash = flow_hash(flows[c][f]);
+        table_read(int'(hash[1:0]), int'(hash[11:2]), 0, entry);
+        table_read(int'(hash[1:0]), int'(hash[11:2]), 1, other);
+        if (other[63] && other[57:44] == hash[25:12] && other[61:58] == 4'(c + 1)) begin
+          other[42:27] = 16'(rates[f]);
+          other[26:11] = 0;
+          table_write(int'(hash[1:0]), int'(hash[11:2]), 1, other);
+        end else if (entry[63] && entry[57:44] == hash[25:12] && entry[61:58] == 4'(c + 1)) begin
+          entry[42:27] = 16'(rates[f]);
+          entry[26:11] = 0;
+          table_write(int'(hash[1:0]), int'(hash[11:2]), 0, entry);
+        end
+      end
+
+    for (int i = 0; i < packets; i++) begin
+      class_id = random_below(3);
+      flow = (random_below(2) == 0) ? random_below(3) : random_below(64);
+      if (class_id == 0) flow = 0;
+      send(make_desc(flows[class_id][flow], (random_below(4) == 0) ? 16383 : 64 + random_below(200), class_id + 1, 0),
+           random_below(3));
+    end
+    wait_sent();
+    run_cycles(200);
+    deq_mode = 0;
+    wait_drain(20000);
+  endtask
+
+  task automatic test_early_drop();
+    begin_test(CONFIG_RESET);
+    early_drop_round(0, 700);
+    early_drop_round(7, 700);
+    early_drop_round(3, 700);
+    model.report_coverage();
+  endtask
+
+  // BACK-PRESSURE
+
+  task automatic test_backpressure();
+    bit [103:0] flows[64];
+    int f;
+    begin_test(config_word(1, 7, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
+    class_setup(1, 2000, 800, 8, 0, 1024);
+    class_setup(2, 24'hFFFFFF, 0, 32, 0, 64);
+    foreach (flows[i]) flows[i] = random_tuple();
+    deq_mode = 1;
+    deq_percent = 55;
+    drop_mode = 1;
+    drop_percent = 35;
+    for (int i = 0; i < 9000; i++) begin
+      f = random_below(64);
+      if (random_below(10) == 0) send(make_desc(flows[f], 0, 1, 0), random_below(2));
+      else send(make_desc(flows[f], 64 + random_below(1400), f % 3, 1'(f % 3 == 0)), random_below(2));
+    end
+    run_cycles(3000);
+    drop_mode = 2;
+    run_cycles(300);
+    drop_mode = 1;
+    run_cycles(1000);
+    deq_mode = 2;
+    run_cycles(400);
+    deq_mode = 1;
+    wait_sent();
+    run_cycles(500);
+    deq_mode = 0;
+    drop_mode = 0;
+    wait_drain(20000);
+  endtask
+
+  // REGISTERS
+
+  task automatic read_all_registers();
+    bit [31:0] value;
+    for (int a = 0; a < 12'h40; a++) if (a != ADDR_FT_CMD) reg_read_word(12'(a), value);
+    for (int x = 0; x < 16; x++)
+      for (int field = 0; field < 16; field++) reg_read_word(class_addr(x, field), value);
+  endtask
+
+  task automatic pattern_register(bit [11:0] addr, bit [31:0] restore);
+    bit [31:0] value;
+    reg_write_word(addr, 32'hFFFFFFFF);
+    reg_read_word(addr, value);
+    reg_write_word(addr, 32'h00000000);
+    reg_read_word(addr, value);
+    reg_write_word(addr, 32'hA5A5A5A5);
+    reg_read_word(addr, value);
+    reg_write_word(addr, 32'h5A5A5A5A);
+    reg_read_word(addr, value);
+    reg_write_word(addr, restore);
+    reg_read_word(addr, value);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [63:0] entry;
+    bit [103:0] flow_a;
+    bit [103:0] flow_b;
+    bit [103:0] flow_c;
+    bit [13:0] tags[$];
+    bit [31:0] hash;
+    bit [11:0] unmapped[$];
+    begin_test(CONFIG_RESET);
+
+    // reset values
+    reg_check(ADDR_ID, 32'h4F544D01);
+    reg_check(ADDR_CONFIG, CONFIG_RESET);
+    reg_check(ADDR_IDLE, 32'h400);
+    reg_check(ADDR_QMAX, 32'hFFFFFF);
+    reg_check(ADDR_HASH_KEY0, 32'h6D5A56DA);
+    reg_check(ADDR_HASH_KEY0 + 4, 32'hD0);
+    reg_check(ADDR_STATUS, 32'h04000001);
+    reg_check(class_addr(0, MIN_TH), 32'hFFFFFF);
+    reg_check(class_addr(0, QUOTA), 32'h400);
+    reg_check(class_addr(classes - 1, R_AVG), 1);
+    read_all_registers();
+    unmapped = '{12'h006, 12'h007, 12'h00D, 12'h00E, 12'h00F, 12'h014, 12'h01F, 12'h020, 12'h028, 12'h02F,
+                 12'h032, 12'h0FF, 12'h10C, 12'h10F, 12'h200, 12'h5A5, 12'hFFF};
+    foreach (unmapped[i]) reg_read_word(unmapped[i], value);
+
+    // read and write of every RW register that traffic does not depend on
+    pattern_register(ADDR_IDLE, 32'h400);
+    pattern_register(ADDR_QMAX, 32'hFFFFFF);
+    for (int k = 0; k < 5; k++) pattern_register(ADDR_HASH_KEY0 + 12'(k), bench_key[32 * k +: 32]);
+    pattern_register(ADDR_FT_ADDR, 0);
+    pattern_register(ADDR_FT_DATA_LO, 0);
+    pattern_register(ADDR_FT_DATA_HI, 0);
+    for (int x = 0; x < 16; x++) begin
+      pattern_register(class_addr(x, MIN_TH), 32'hFFFFFF);
+      pattern_register(class_addr(x, INV_SPAN), 0);
+      pattern_register(class_addr(x, INV_RATE), 0);
+      pattern_register(class_addr(x, GRECIP), 0);
+      pattern_register(class_addr(x, QUOTA), 32'h400);
+    end
+
+    // RO registers, unmapped addresses and classes at or above CLASSES ignore writes
+    reg_write_word(ADDR_ID, 32'hFFFFFFFF);
+    reg_write_word(ADDR_STATUS, 32'hFFFFFFFF);
+    reg_write_word(ADDR_ACCEPTED, 32'hFFFFFFFF);
+    reg_write_word(ADDR_SENT, 32'hFFFFFFFF);
+    for (int r = 1; r <= 7; r++) reg_write_word(ADDR_DROPS + 12'(r), 32'hFFFFFFFF);
+    for (int x = 0; x < 16; x++)
+      for (int field = 5; field < 16; field++) reg_write_word(class_addr(x, field), 32'hFFFFFFFF);
+    foreach (unmapped[i]) reg_write_word(unmapped[i], 32'hFFFFFFFF);
+    read_all_registers();
+    foreach (unmapped[i]) reg_read_word(unmapped[i], value);
+
+    // one of each drop reason, then the counters
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(4095, 15), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, 0, 0);
+    class_setup(2, 0, 16'hFFFF, 0, recip(3277, 3), 1024);
+    class_setup(3, 24'hFFFFFF, 0, 0, recip(3277, 3), 1024);
+    flow_a = random_tuple();
+    hash = flow_hash(flow_a);
+    tags.push_back(hash[25:12]);
+    flow_b = tuple_in_set(int'(hash[1:0]), int'(hash[11:2]), tags);
+    flow_c = tuple_in_set(int'(hash[1:0]), int'(hash[11:2]), tags);
+    if (classes < 16) for (int i = 0; i < 5; i++) send(make_desc(random_tuple(), 100, 15, 0), 2);
+    for (int i = 0; i < 5; i++) send(make_desc(random_tuple(), 0, 2, 0), 2);
+    for (int i = 0; i < 6; i++) send(make_desc(random_tuple(), 100, 1, 0), 2);
+    send(make_desc(flow_a, 1000, 3, 1), 0);
+    send(make_desc(flow_b, 1000, 3, 1), 0);
+    for (int i = 0; i < 4; i++) send(make_desc(flow_c, 1000, 3, 1), 2);
+    for (int i = 0; i < 4; i++) send(make_desc(random_tuple(), 16000, 0, 1), 2);
+    for (int i = 0; i < 5; i++) send(make_desc(random_tuple(), 1000, 2, 1), 0);
+    run_cycles(60);
+    for (int i = 0; i < 20; i++) send(make_desc(random_tuple(), 500, 2, 0), 1);
+    for (int i = 0; i < 20; i++) send(make_desc(random_tuple(), 500, 4'(i % classes), 1'(i % 2)), 1);
+    wait_sent();
+    run_cycles(40);
+    for (int r = 1; r <= 7; r++) reg_read_word(ADDR_DROPS + 12'(r), value);
+    reg_read_word(ADDR_ACCEPTED, value);
+    wait_drain(20000);
+    for (int r = 1; r <= 7; r++) reg_read_word(ADDR_DROPS + 12'(r), value);
+    reg_read_word(ADDR_ACCEPTED, value);
+    reg_read_word(ADDR_SENT, value);
+
+    // table access through the register port
+    entry = 64'hC5A5_5A5A_1234_5678;
+    table_write(2, 77, 1, entry);
+    table_read(2, 77, 1, entry);
+    table_read(2, 77, 0, entry);
+    reg_read_word(ADDR_FT_CMD, value);
+
+    // configuration and time base last, since they move the walk
+    pattern_register(ADDR_CONFIG, CONFIG_RESET);
+    reg_write_word(ADDR_TIME, 32'h0012345);
+    reg_read_raw(ADDR_TIME, value);
+    if (((longint'(value) - 64'h12345) & 64'h3FFFFF) > 200)
+      bench_fail($sformatf("TIME reads %06h just after loading 012345", value));
+    reg_write_word(ADDR_TIME, 32'hFFFFFFFF);
+    reg_read_raw(ADDR_TIME, value);
+    if (value > 32'h3FFFFF || ((longint'(value) - 64'h3FFFFF) & 64'h3FFFFF) > 200)
+      bench_fail($sformatf("TIME reads %08h just after loading all ones", value));
+  endtask
+
+  // MAIN
+
+  initial begin
+    bench_errors = 0;
+    model_on = 0;
+    cycle = 0;
+    watchdog_limit = 200000;
+    waiting_t0 = 0;
+    t0_cycle = 0;
+    core_reset_cycle = 0;
+    classes = 8;
+    gap_left = 0;
+    gap_loaded = 0;
+    deq_mode = 0;
+    deq_percent = 100;
+    drop_mode = 0;
+    drop_percent = 100;
+    enq_measure = 0;
+    enq_cycles = 0;
+    enq_accepted = 0;
+    epoch = 0;
+    for (int e = 0; e < 32; e++) begin
+      epoch_accepted[e] = 0;
+      epoch_sent[e] = 0;
+      epoch_dropped[e] = 0;
+    end
+    deq_count = 0;
+    drop_count = 0;
+    bench_key = {8'hD0, 32'h43A38FB0, 32'h4167253D, 32'h255B0EC2, 32'h6D5A56DA};
+    rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    desc_valid = 1'b0;
+    desc_data = 0;
+    drop_ready = 1'b1;
+    deq_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    scan_en = 1'b0;
+    scan_in = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    stimulus = new(seed);
+    next_handle = 24'(random32());
+    model = new(test_name);
+    self_test();
+
+    case (test_name)
+      "workload": test_workload();
+      "single_flow": test_single_flow();
+      "calendar": test_calendar();
+      "forwarding": test_forwarding();
+      "horizon": test_horizon();
+      "eviction": test_eviction();
+      "resets": test_resets();
+      "wrap": test_wrap();
+      "quota": test_quota();
+      "early_drop": test_early_drop();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_test();
+  end
+
+endmodule

@@ -1,0 +1,46 @@
+TB_BUILD := $(BUILD)/tb
+TB_BINARY := $(TB_BUILD)/obj/otm_tb
+TB_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
+TB_SOURCES := $(shell cat tb/rtl.f) $(shell cat tb/otm_tb.f)
+TB_PERIOD := +period_ns=1.25
+TB_SEED ?= 1
+
+# RUNS
+TB_TESTS := workload single_flow calendar forwarding horizon eviction resets wrap quota early_drop backpressure registers
+TB_ARGS_forwarding := +mgmt_phase_ps=900
+TB_ARGS_resets := +mgmt_period_ns=5.03
+TB_ARGS_wrap := +mgmt_phase_ps=400
+TB_ARGS_backpressure := +seed=3 +mgmt_period_ns=4.97
+TB_ARGS_registers := +mgmt_phase_ps=3100
+
+.PHONY: tb-lint tb-build tb-run tb-fourstate $(TB_TESTS:%=tb-run-%) $(TB_TESTS:%=tb-fourstate-%)
+
+tb-lint:
+	verilator --lint-only --timing -Wno-fatal --top-module otm_tb $(TB_MODELS) $(TB_SOURCES)
+
+tb-build: $(TB_BINARY)
+
+$(TB_BINARY): $(TB_MODELS) $(TB_SOURCES) tb/rtl.f tb/otm_tb.f
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module otm_tb \
+	  -Mdir $(TB_BUILD)/obj -o otm_tb $(addprefix $(CURDIR)/,$(TB_MODELS) $(TB_SOURCES)) > $(TB_BUILD)/build.log 2>&1 \
+	  || { tail -n 20 $(TB_BUILD)/build.log; exit 1; }
+
+# Each run passes only when its last line is BENCH PASS.
+tb-run: $(TB_TESTS:%=tb-run-%)
+
+$(TB_TESTS:%=tb-run-%): tb-run-%: $(TB_BINARY)
+	$(TB_BINARY) +test=$* $(TB_ARGS_$*) $(TB_PERIOD) > $(TB_BUILD)/$*.log 2>&1; \
+	  grep -h "^FIGURE\|^MEASURE\|^MISMATCH" $(TB_BUILD)/$*.log | head -n 20; \
+	  tail -n 1 $(TB_BUILD)/$*.log | grep -qx "BENCH PASS" && echo "$*: pass" || { echo "$*: FAIL"; exit 1; }
+
+# Four-state runs in the simulator named in the tools include.
+$(TB_BUILD)/fourstate.f: $(TB_MODELS) tb/rtl.f tb/otm_tb.f
+	@mkdir -p $(TB_BUILD)
+	printf '%s\n' $(addprefix $(CURDIR)/,$(TB_MODELS) $(TB_SOURCES)) > $@
+
+tb-fourstate: $(TB_TESTS:%=tb-fourstate-%)
+
+$(TB_TESTS:%=tb-fourstate-%): tb-fourstate-%: $(TB_BUILD)/fourstate.f
+	cd $(TB_BUILD) && $(SIM_FOURSTATE) $(SIM_FOURSTATE_ARGS) +test=$* $(TB_ARGS_$*) $(TB_PERIOD) > fourstate_$*.log 2>&1; \
+	  tail -n 1 fourstate_$*.log | grep -qx "BENCH PASS" && echo "$*: pass" || { echo "$*: FAIL"; exit 1; }
