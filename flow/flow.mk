@@ -137,3 +137,20 @@ pictures: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/otm_slice.lef" \
 	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_FILE=$(PICTURES)/otm_top_placed.png \
 	  $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl
+
+# PLACEMENT GATE SELF-TEST
+# The slice is placed again with one constraint that names a port the slice
+# does not have. The gate must stop the flow on it.
+GATE_WORK := $(OTM_ROOT)/build/otm_slice/gate_selftest
+GATE_RESULTS := $(GATE_WORK)/results/asap7/otm_slice/base
+
+place-gate-selftest: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	rm -rf $(GATE_WORK)
+	mkdir -p $(GATE_RESULTS)
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(GATE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(GATE_WORK)/bad.sdc
+	echo 'set_input_delay 0 -clock clk [get_ports enq_missing]' >> $(GATE_WORK)/bad.sdc
+	cp $(GATE_WORK)/bad.sdc $(GATE_RESULTS)/1_2_yosys.sdc
+	! $(ORFS_SLICE) WORK_HOME=$(GATE_WORK) CHECK_SDC_FILE=$(GATE_WORK)/bad.sdc \
+	  do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(GATE_WORK)/run.log 2>&1
+	grep "CHECK FAIL sdc" $(GATE_WORK)/run.log
