@@ -2,29 +2,33 @@
 module otm_calendar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [2:0]  slot_shift,
   input  logic        append_valid,    // pipeline cycle 11
   input  logic [9:0]  append_index,
   input  logic [8:0]  append_slot,
   input  logic [8:0]  walk_slot,       // slot being served
   input  logic [8:0]  now_slot,        // slot of the time base
+  input  logic [8:0]  now_offset,      // started slots past the walk
   input  logic [8:0]  origin_slot,     // slot served in the append's pipeline cycle 0
   input  logic [9:0]  origin_advance,  // slots walked since then, at most 512
   input  logic        walk_end,        // the served slot is emptied
-  input  logic        walk_pop,        // the walk moves to the queue head
-  output logic        early_valid,     // append in pipeline cycle 11
-  output logic [8:0]  early_offset,    // its slot after redirection, past walk_slot
+  input  logic        move_head,       // the walk moves to the queue head
+  input  logic        move_late,       // the walk moves to the list started now
+  input  logic        move_jump,       // the walk moves to the slot of now
   output logic        late_valid,      // append in pipeline cycle 12
   output logic        late_new,        // it starts a list
   output logic [8:0]  late_offset,
   output logic [9:0]  late_index,
   output logic [9:0]  late_tail,       // old tail that it is linked behind
+  output logic        late_ahead,      // it starts a list past the walk, within cover
   output logic        ahead_valid,     // next occupied slot past the walk
-  output logic        ahead_ready,     // its head is known
-  output logic [8:0]  ahead_slot,
+  output logic [8:0]  ahead_offset,
   output logic [9:0]  ahead_head,
-  output logic [8:0]  cover_offset,    // every occupied slot up to here is queued
+  output logic [8:0]  cover_offset,    // every occupied slot up to here is known
   output logic        calendar_empty
 );
+
+  localparam int Depth = 4;            // look-ahead entries
 
   // OCCUPANCY
 
@@ -33,45 +37,79 @@ module otm_calendar (
 
   // PIPELINE CYCLE 11
 
-  // A slot that the walk passed since the descriptor's pipeline cycle 0 is
-  // behind it, and the append goes into the slot of now instead. Sending it
-  // to the slot being served would let a stream of late appends hold the walk
-  // in that slot while real time runs away from it.
-  logic [8:0] origin_offset;
-  logic       behind;
-  logic [8:0] target;
-  logic       target_occupied;
-  logic       bypass;
+  // A slot is behind when the walk, after its move in this cycle, has passed
+  // it since the descriptor's pipeline cycle 0. The behind test is made for
+  // every possible move and picked by the walk's late decision, so that the
+  // walk never waits for an append that it might step over.
+  logic [8:0]  origin_offset;
+  logic [9:0]  distance;               // slots past the walk now, negative when passed
+  logic        passed;
+  logic        behind_stay;
+  logic        behind_head;
+  logic        behind_late;
+  logic        behind_jump;
+  logic        behind;
+  logic [8:0]  target;
 
-  assign origin_offset   = append_slot - origin_slot;
-  assign behind          = {1'b0, origin_offset} < origin_advance;
-  assign target          = behind ? now_slot : append_slot;
-  assign early_valid     = append_valid;
-  assign early_offset    = target - walk_slot;
-  assign target_occupied = behind ? occupancy[now_slot] : occupancy[append_slot];
+  assign origin_offset = append_slot - origin_slot;
+  assign distance      = {1'b0, origin_offset} - origin_advance;
+  assign passed        = distance[9];
+  assign behind_stay   = passed;
+  assign behind_head   = passed || distance[8:0] < ahead_offset;
+  assign behind_late   = passed || distance[8:0] < late_offset;
+  assign behind_jump   = passed || distance[8:0] < now_offset;
 
-  // The append in cycle 12 has not reached the banks or the bitmap yet.
+  always_comb begin
+    behind = behind_stay;
+    if (move_head) begin
+      behind = behind_head;
+    end else if (move_late) begin
+      behind = behind_late;
+    end else if (move_jump) begin
+      behind = behind_jump;
+    end
+  end
+
+  assign target = behind ? now_slot : append_slot;
+
+  // The slot that the walk closes in this cycle is still marked.
   logic [8:0] late_slot;
+  logic       append_here;
+  logic       now_here;
+  logic       append_occupied;
+  logic       now_occupied;
+  logic       append_bypass;
+  logic       now_bypass;
+  logic       target_occupied;
 
-  assign bypass = late_valid && late_slot == target;
+  assign append_here     = append_slot == walk_slot;
+  assign now_here        = now_slot == walk_slot;
+  assign append_occupied = occupancy[append_slot] & !(walk_end & append_here);
+  assign now_occupied    = occupancy[now_slot] & !(walk_end & now_here);
+  assign append_bypass   = late_valid && late_slot == append_slot;
+  assign now_bypass      = late_valid && late_slot == now_slot;
+  assign target_occupied = behind ? (now_occupied | now_bypass) : (append_occupied | append_bypass);
 
   logic       late_bypass;
   logic [9:0] late_bypass_tail;
 
+  // Reset, so that no unknown from power-up reaches the walk's decisions.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late_valid <= 1'b0;
+      late_valid       <= 1'b0;
+      late_slot        <= '0;
+      late_index       <= '0;
+      late_new         <= 1'b0;
+      late_bypass      <= 1'b0;
+      late_bypass_tail <= '0;
     end else begin
-      late_valid <= append_valid;
+      late_valid       <= append_valid;
+      late_slot        <= target;
+      late_index       <= append_index;
+      late_new         <= !target_occupied;
+      late_bypass      <= behind ? now_bypass : append_bypass;
+      late_bypass_tail <= late_index;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    late_slot        <= target;
-    late_index       <= append_index;
-    late_new         <= !(target_occupied | bypass);
-    late_bypass      <= bypass;
-    late_bypass_tail <= late_index;
   end
 
   // HEAD AND TAIL BANKS
@@ -149,29 +187,16 @@ module otm_calendar (
     end
   end
 
-  // SCANNER
+  // SEARCH
 
-  // The scanner finds the next occupied slot after scan_position in
-  // circular order. Its result is checked a cycle later, because a search
-  // that wrapped past the walk found nothing new.
+  // The search finds the next occupied slot after scan_position in circular
+  // order, including a list started in this cycle. A result that wrapped
+  // past the walk is new only if it lies between scan_position and the walk.
   logic [8:0]  scan_position;
-  logic [63:0] search_groups;
-  logic [7:0]  own_byte;
-  logic [7:0]  own_above;
-  logic        own_hit;
-  logic [2:0]  own_bit;
-  logic [63:0] groups_after;
-  logic [63:0] groups_before;
-  logic        after_hit;
-  logic [5:0]  after_group;
-  logic        before_hit;
-  logic [5:0]  before_group;
-  logic [5:0]  found_group;
-  logic [7:0]  found_byte;
-  logic        found_bit_hit;
-  logic [2:0]  found_bit;
   logic        found_any;
   logic [8:0]  found_slot;
+  logic        found_above;            // found_slot is above scan_position
+  logic        found_good;
 
   function automatic logic [3:0] lowest8(input logic [7:0] bits);
     lowest8 = 4'b0;
@@ -195,10 +220,17 @@ module otm_calendar (
   endfunction
 
   always_comb begin
-    logic [3:0] own;
-    logic [6:0] after;
-    logic [6:0] wrapped;
-    logic [3:0] in_group;
+    logic [63:0] search_groups;
+    logic [7:0]  own_byte;
+    logic [7:0]  own_above;
+    logic [3:0]  own;
+    logic [63:0] groups_after;
+    logic [63:0] groups_before;
+    logic [6:0]  after;
+    logic [6:0]  wrapped;
+    logic [5:0]  found_group;
+    logic [7:0]  found_byte;
+    logic [3:0]  in_group;
 
     search_groups = group_occupied;
     own_byte      = occupancy[8*scan_position[8:3] +: 8];
@@ -212,204 +244,183 @@ module otm_calendar (
     for (int i = 0; i < 8; i++) begin
       own_above[i] = own_byte[i] && i > scan_position[2:0];
     end
-    own     = lowest8(own_above);
-    own_hit = own[3];
-    own_bit = own[2:0];
+    own = lowest8(own_above);
 
     for (int g = 0; g < 64; g++) begin
       groups_after[g]  = search_groups[g] && g > scan_position[8:3];
       groups_before[g] = search_groups[g] && g <= scan_position[8:3];
     end
-    after        = lowest64(groups_after);
-    wrapped      = lowest64(groups_before);
-    after_hit    = after[6];
-    after_group  = after[5:0];
-    before_hit   = wrapped[6];
-    before_group = wrapped[5:0];
-    found_group  = after_hit ? after_group : before_group;
+    after       = lowest64(groups_after);
+    wrapped     = lowest64(groups_before);
+    found_group = after[6] ? after[5:0] : wrapped[5:0];
 
     found_byte = occupancy[8*found_group +: 8];
     if (late_start && late_slot[8:3] == found_group) begin
       found_byte[late_slot[2:0]] = 1'b1;
     end
-    in_group      = lowest8(found_byte);
-    found_bit_hit = in_group[3];
-    found_bit     = in_group[2:0];
+    in_group = lowest8(found_byte);
 
-    found_any  = own_hit | ((after_hit | before_hit) & found_bit_hit);
-    found_slot = own_hit ? {scan_position[8:3], own_bit} : {found_group, found_bit};
+    found_any   = own[3] | ((after[6] | wrapped[6]) & in_group[3]);
+    found_slot  = own[3] ? {scan_position[8:3], own[2:0]} : {found_group, in_group[2:0]};
+    found_above = own[3] | after[6];
   end
 
-  // Search result, checked in the next cycle
+  always_comb begin
+    logic below_walk;
+    logic from_below_walk;
+    below_walk      = found_slot < walk_slot;
+    from_below_walk = scan_position < walk_slot;
+    found_good      = from_below_walk ? (found_above & below_walk) : (found_above | below_walk);
+  end
+
+  // CHECK
+
   logic       check_valid;
-  logic [8:0] check_slot;
-  logic [8:0] check_from;
-  logic [8:0] check_base;              // walk slot when the search ran
   logic       check_good;
-  logic [8:0] check_slot_offset;
-  logic [8:0] check_from_offset;
+  logic [8:0] check_slot;
+  logic [8:0] check_end;               // window end when the search ran
+  logic       check_bad;
+  logic       push;
 
-  // Offsets are taken from the walk slot of the search, because the slot
-  // that the walk has just left may still be marked in that search.
-  assign check_slot_offset = check_slot - check_base;
-  assign check_from_offset = check_from - check_base;
-  assign check_good        = check_slot_offset > check_from_offset;
+  assign check_bad = check_valid & !check_good;
+  assign push      = check_valid & check_good;
 
-  // Scan position as far as it is known to be good
-  logic [8:0] cover_position;
-  logic [8:0] cover_position_offset;
+  // COVER
 
-  assign cover_position        = (check_valid && !check_good) ? check_from : scan_position;
-  assign cover_position_offset = cover_position - walk_slot;
-  assign cover_offset          = cover_position_offset;
+  // Every occupied slot between the walk and the cover is in the queue. A
+  // pending search result covers the slots before it, and a search that
+  // wrapped covers the whole window of its own cycle.
+  logic       restart;
+  logic [8:0] cover_slot;
+  logic [8:0] cover_exact;
+
+  always_comb begin
+    cover_slot = scan_position;
+    if (check_valid) begin
+      cover_slot = check_good ? check_slot - 9'd1 : check_end;
+    end
+    if (restart) begin
+      cover_slot = walk_slot;
+    end
+  end
+
+  assign cover_exact = cover_slot - walk_slot;
+
+  // The walk sees the cover of the previous cycle to keep the subtraction
+  // off its move decision. The cover only shrinks on a truncation or a
+  // restart, and then the register takes the new value at once. A list
+  // started within the exact cover but past this one is queued instead of
+  // taken in the same cycle.
+  logic [8:0] cover_walk;
+  logic       late_within;
+
+  assign cover_offset = restart ? 9'd0 : cover_walk - walk_slot;
+  assign late_within  = late_start && late_offset != 9'd0 && late_offset <= cover_exact;
+  assign late_ahead   = late_start && late_offset != 9'd0 && late_offset <= cover_offset;
 
   // LOOK-AHEAD QUEUE
 
-  logic [3:0] queue_valid;
-  logic [3:0] queue_ready;
-  logic [8:0] queue_slot [4];
-  logic [9:0] queue_head [4];
-  logic [2:0] queue_count;
-
-  assign ahead_valid = queue_valid[0];
-  assign ahead_ready = queue_ready[0];
-  assign ahead_slot  = queue_slot[0];
-  assign ahead_head  = queue_head[0];
+  // Entries are ordered by distance from the walk. An entry pushed by the
+  // search gets its head from the heads bank in the next cycle, and that
+  // read data is used at once.
+  logic [Depth-1:0] queue_valid;
+  logic [Depth-1:0] queue_ready;
+  logic [8:0]       queue_slot [Depth];
+  logic [9:0]       queue_head [Depth];
+  logic [9:0]       queue_live [Depth];  // head, with this cycle's fill
+  logic [8:0]       queue_offset [Depth];
 
   always_comb begin
-    queue_count = '0;
-    for (int k = 0; k < 4; k++) begin
-      queue_count = queue_count + {2'b0, queue_valid[k]};
+    for (int k = 0; k < Depth; k++) begin
+      queue_live[k]   = queue_ready[k] ? queue_head[k] : head_word[16*queue_slot[k][1:0] +: 10];
+      queue_offset[k] = queue_slot[k] - walk_slot;
     end
   end
 
-  // A list started behind the scan position is inserted in slot order.
-  logic       insert;
-  logic [8:0] insert_offset;
+  assign ahead_valid  = queue_valid[0] & !restart;
+  assign ahead_offset = queue_offset[0];
+  assign ahead_head   = queue_live[0];
 
-  assign insert_offset = late_slot - walk_slot;
-  assign insert        = late_start && insert_offset != 9'd0 && insert_offset <= cover_position_offset;
+  // New order before the walk's pop: kept entries, the list started in
+  // cycle 12 in its place, then the search result. Whatever falls off the
+  // end is found again by the search.
+  logic             insert;
+  logic [Depth:0]   list_valid;
+  logic [8:0]       list_slot [Depth+2];
+  logic [9:0]       list_head [Depth+2];
+  logic             list_ready [Depth+2];
+  logic [Depth+1:0] order_valid;
+  logic             truncate;
+  logic [2:0]       order_count;
 
-  logic       search;
-  logic       push;
-
-  assign search = ({1'b0, queue_count} + {3'b0, check_valid}) <= 4'd2;
-  assign push   = check_valid & check_good;
-
-  // Head reads for queued slots
-  logic       fill_valid;
-  logic [8:0] fill_slot;
-  logic [9:0] fill_head;
-
-  assign head_read      = push;
-  assign head_read_slot = check_slot;
-  assign fill_head      = head_word[16*fill_slot[1:0] +: 10];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid <= 1'b0;
-    end else begin
-      fill_valid <= head_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fill_slot <= head_read_slot;
-  end
-
-  logic [3:0] queue_valid_next;
-  logic [3:0] queue_ready_next;
-  logic [8:0] queue_slot_next [4];
-  logic [9:0] queue_head_next [4];
-  logic       insert_truncated;
-  logic [8:0] insert_last;
+  assign insert = late_within;
 
   always_comb begin
-    logic [4:0] list_valid;
-    logic [4:0] list_ready;
-    logic [8:0] list_slot [5];
-    logic [9:0] list_head [5];
-    logic [2:0] list_count;
-    logic [4:0] keep;
-    logic [2:0] kept;
-    logic [5:0] final_valid;
-    logic [5:0] final_ready;
-    logic [8:0] final_slot [6];
-    logic [9:0] final_head [6];
+    logic [Depth-1:0] nearer;
+    logic [2:0]       place;
 
-    // Pop
-    for (int k = 0; k < 5; k++) begin
-      if (k < 3) begin
-        list_valid[k] = walk_pop ? queue_valid[k + 1] : queue_valid[k];
-        list_ready[k] = walk_pop ? queue_ready[k + 1] : queue_ready[k];
-        list_slot[k]  = walk_pop ? queue_slot[k + 1] : queue_slot[k];
-        list_head[k]  = walk_pop ? queue_head[k + 1] : queue_head[k];
-      end else if (k == 3) begin
-        list_valid[k] = walk_pop ? 1'b0 : queue_valid[k];
-        list_ready[k] = queue_ready[k];
-        list_slot[k]  = queue_slot[k];
-        list_head[k]  = queue_head[k];
-      end else begin
-        list_valid[k] = 1'b0;
-        list_ready[k] = 1'b0;
-        list_slot[k]  = '0;
-        list_head[k]  = '0;
+    for (int k = 0; k < Depth; k++) begin
+      nearer[k] = queue_valid[k] && queue_offset[k] < late_offset;
+    end
+    place = '0;
+    for (int k = 0; k < Depth; k++) begin
+      place = place + {2'b0, nearer[k]};
+    end
+
+    for (int k = 0; k < Depth + 2; k++) begin
+      order_valid[k] = 1'b0;
+      list_slot[k]   = '0;
+      list_head[k]   = '0;
+      list_ready[k]  = 1'b1;
+    end
+
+    for (int k = 0; k < Depth; k++) begin
+      logic [2:0] position;
+      position = (insert && !nearer[k]) ? 3'(k + 1) : 3'(k);
+      if (queue_valid[k]) begin
+        order_valid[position] = 1'b1;
+        list_slot[position]   = queue_slot[k];
+        list_head[position]   = queue_live[k];
       end
-    end
-
-    // Push the checked search result
-    list_count = '0;
-    for (int k = 0; k < 4; k++) begin
-      list_count = list_count + {2'b0, list_valid[k]};
-    end
-    if (push) begin
-      list_valid[list_count] = 1'b1;
-      list_ready[list_count] = 1'b0;
-      list_slot[list_count]  = check_slot;
-      list_head[list_count]  = '0;
-    end
-
-    // Insert, dropping every entry after the new list
-    for (int k = 0; k < 6; k++) begin
-      final_valid[k] = (k < 5) ? list_valid[k] : 1'b0;
-      final_ready[k] = (k < 5) ? list_ready[k] : 1'b0;
-      final_slot[k]  = (k < 5) ? list_slot[k] : 9'd0;
-      final_head[k]  = (k < 5) ? list_head[k] : 10'd0;
-    end
-    kept = '0;
-    for (int k = 0; k < 5; k++) begin
-      logic [8:0] offset;
-      offset  = list_slot[k] - walk_slot;
-      keep[k] = list_valid[k] && offset < insert_offset;
-      kept    = kept + {2'b0, keep[k]};
     end
     if (insert) begin
-      for (int k = 0; k < 6; k++) begin
-        if (k < 5 && keep[k]) begin
-          final_valid[k] = 1'b1;
-        end else if (k[2:0] == kept) begin
-          final_valid[k] = 1'b1;
-          final_ready[k] = 1'b1;
-          final_slot[k]  = late_slot;
-          final_head[k]  = late_index;
-        end else begin
-          final_valid[k] = 1'b0;
-        end
-      end
+      order_valid[place] = 1'b1;
+      list_slot[place]   = late_slot;
+      list_head[place]   = late_index;
     end
-    insert_truncated = kept >= 3'd4;
-    insert_last      = insert_truncated ? list_slot[3] : late_slot;
 
-    // Head fill
-    for (int k = 0; k < 4; k++) begin
-      queue_valid_next[k] = final_valid[k];
-      queue_ready_next[k] = final_ready[k];
-      queue_slot_next[k]  = final_slot[k];
-      queue_head_next[k]  = final_head[k];
-      if (fill_valid && final_valid[k] && !final_ready[k] && final_slot[k] == fill_slot) begin
-        queue_ready_next[k] = 1'b1;
-        queue_head_next[k]  = fill_head;
-      end
+    order_count = '0;
+    for (int k = 0; k < Depth; k++) begin
+      order_count = order_count + {2'b0, queue_valid[k]};
+    end
+    order_count = order_count + {2'b0, insert};
+    if (push) begin
+      order_valid[order_count] = 1'b1;
+      list_slot[order_count]   = check_slot;
+      list_ready[order_count]  = 1'b0;
+    end
+
+    list_valid = order_valid[Depth:0];
+    truncate   = list_valid[Depth] | order_valid[Depth+1];
+  end
+
+  // Pop after the new order, since the walk decides last.
+  logic             pop;
+  logic [Depth-1:0] queue_valid_next;
+  logic [Depth-1:0] queue_ready_next;
+  logic [8:0]       queue_slot_next [Depth];
+  logic [9:0]       queue_head_next [Depth];
+
+  assign pop = move_head | move_late;
+
+  always_comb begin
+    for (int k = 0; k < Depth; k++) begin
+      logic [2:0] source;
+      source = pop ? 3'(k + 1) : 3'(k);
+      queue_valid_next[k] = list_valid[source] & !restart;
+      queue_ready_next[k] = list_ready[source];
+      queue_slot_next[k]  = list_slot[source];
+      queue_head_next[k]  = list_head[source];
     end
   end
 
@@ -424,49 +435,85 @@ module otm_calendar (
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < Depth; k++) begin
       queue_slot[k] <= queue_slot_next[k];
       queue_head[k] <= queue_head_next[k];
     end
   end
 
+  assign head_read      = push;
+  assign head_read_slot = check_slot;
+
   // SCAN POSITION
 
-  logic [8:0] window_end;
+  // The search runs only while its result will find room in the queue.
+  logic [2:0] slot_shift_q [2];
+  logic       search;
 
-  assign window_end = walk_slot + 9'd510;
+  assign restart = slot_shift != slot_shift_q[0] || slot_shift_q[0] != slot_shift_q[1];
+  assign search  = !restart && !truncate && !check_bad && (order_count + {2'b0, push}) < 3'(Depth);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_shift_q[0] <= '0;
+      slot_shift_q[1] <= '0;
+    end else begin
+      slot_shift_q[0] <= slot_shift;
+      slot_shift_q[1] <= slot_shift_q[0];
+    end
+  end
+
+  logic [8:0] truncate_slot;
+
+  assign truncate_slot = pop ? list_slot[Depth] : list_slot[Depth-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_position <= '0;
       check_valid   <= 1'b0;
+      check_good    <= 1'b0;
+      check_slot    <= '0;
+      check_end     <= '0;
+      cover_walk    <= '0;
     end else begin
       check_valid <= 1'b0;
-      if (insert) begin
-        scan_position <= insert_last;
-      end else if (check_valid && !check_good) begin
-        // A list started now beyond the good position must still be found.
-        scan_position <= (late_start && insert_offset != 9'd0) ? check_from : window_end;
+      check_good  <= found_good;
+      check_slot  <= found_slot;
+      check_end   <= walk_slot + 9'd510;
+      cover_walk  <= cover_slot;
+      if (restart) begin
+        scan_position <= walk_slot;
+      end else if (truncate) begin
+        scan_position <= truncate_slot;
+        cover_walk    <= truncate_slot;
+      end else if (check_bad) begin
+        scan_position <= check_end;
       end else if (search) begin
-        scan_position <= found_any ? found_slot : window_end;
+        scan_position <= found_any ? found_slot : walk_slot + 9'd510;
         check_valid   <= found_any;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    check_slot <= found_slot;
-    check_from <= scan_position;
-    check_base <= walk_slot;
-  end
-
-  assign calendar_empty = group_occupied == 64'd0 && queue_valid == 4'd0 && !check_valid
+  assign calendar_empty = group_occupied == 64'd0 && queue_valid == '0 && !check_valid
                           && !late_valid && !append_valid;
 
   // INVARIANTS
 
+  logic fill_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= head_read;
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n) !(walk_end && late_start && late_slot == walk_slot));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_count == 3'd4 && !walk_pop));
   assert property (@(posedge clk) disable iff (!rst_n) !late_start || !occupancy[late_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) (queue_valid & ~queue_ready) == '0 || fill_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_read && late_start && late_slot == head_read_slot));
+  assert property (@(posedge clk) disable iff (!rst_n) !(move_late && !(insert && list_slot[0] == late_slot)));
 
 endmodule

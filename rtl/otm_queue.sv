@@ -50,50 +50,52 @@ module otm_queue (
   // CALENDAR
 
   logic [8:0] walk_slot;
+  logic [8:0] now_slot;
+  logic [8:0] now_offset;
   logic [8:0] origin_slot;
   logic [9:0] origin_advance;
   logic       walk_end;
-  logic       walk_pop;
-  logic       early_valid;
-  logic [8:0] early_offset;
+  logic       move_head;
+  logic       move_late;
+  logic       move_jump;
   logic       late_valid;
   logic       late_new;
   logic [8:0] late_offset;
   logic [9:0] late_index;
   logic [9:0] late_tail;
+  logic       late_ahead;
   logic       ahead_valid;
-  logic       ahead_ready;
-  logic [8:0] ahead_slot;
+  logic [8:0] ahead_offset;
   logic [9:0] ahead_head;
   logic [8:0] cover_offset;
   logic       calendar_empty;
-
-  logic [8:0] now_slot;
 
   assign now_slot = 9'(now_cycles >> slot_shift);
 
   otm_calendar u_calendar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .slot_shift     (slot_shift),
     .append_valid   (append_valid),
     .append_index   (append_index),
     .append_slot    (append_slot),
     .walk_slot      (walk_slot),
     .now_slot       (now_slot),
+    .now_offset     (now_offset),
     .origin_slot    (origin_slot),
     .origin_advance (origin_advance),
     .walk_end       (walk_end),
-    .walk_pop       (walk_pop),
-    .early_valid    (early_valid),
-    .early_offset   (early_offset),
+    .move_head      (move_head),
+    .move_late      (move_late),
+    .move_jump      (move_jump),
     .late_valid     (late_valid),
     .late_new       (late_new),
     .late_offset    (late_offset),
     .late_index     (late_index),
     .late_tail      (late_tail),
+    .late_ahead     (late_ahead),
     .ahead_valid    (ahead_valid),
-    .ahead_ready    (ahead_ready),
-    .ahead_slot     (ahead_slot),
+    .ahead_offset   (ahead_offset),
     .ahead_head     (ahead_head),
     .cover_offset   (cover_offset),
     .calendar_empty (calendar_empty)
@@ -118,20 +120,21 @@ module otm_queue (
     .slot_shift      (slot_shift),
     .walk_start      (walk_start),
     .walk_slot       (walk_slot),
+    .now_offset      (now_offset),
     .origin_slot     (origin_slot),
     .origin_advance  (origin_advance),
     .walk_end        (walk_end),
-    .walk_pop        (walk_pop),
-    .early_valid     (early_valid),
-    .early_offset    (early_offset),
+    .move_head       (move_head),
+    .move_late       (move_late),
+    .move_jump       (move_jump),
     .late_valid      (late_valid),
     .late_new        (late_new),
     .late_offset     (late_offset),
     .late_index      (late_index),
     .late_tail       (late_tail),
+    .late_ahead      (late_ahead),
     .ahead_valid     (ahead_valid),
-    .ahead_ready     (ahead_ready),
-    .ahead_slot      (ahead_slot),
+    .ahead_offset    (ahead_offset),
     .ahead_head      (ahead_head),
     .cover_offset    (cover_offset),
     .calendar_empty  (calendar_empty),

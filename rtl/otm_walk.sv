@@ -6,22 +6,23 @@ module otm_walk (
   input  logic [2:0]  slot_shift,
   output logic [25:0] walk_start,
   output logic [8:0]  walk_slot,
+  output logic [8:0]  now_offset,      // started slots reach this far past the walk
   output logic [8:0]  origin_slot,     // slot served eleven cycles ago
   output logic [9:0]  origin_advance,  // slots walked since then, at most 512
-  output logic        walk_end,
-  output logic        walk_pop,
-  input  logic        early_valid,
-  input  logic [8:0]  early_offset,
+  output logic        walk_end,        // the served slot is emptied
+  output logic        move_head,       // to the look-ahead head
+  output logic        move_late,       // to the list started in pipeline cycle 12
+  output logic        move_jump,       // to the slot of now
   input  logic        late_valid,
   input  logic        late_new,
   input  logic [8:0]  late_offset,
   input  logic [9:0]  late_index,
   input  logic [9:0]  late_tail,
+  input  logic        late_ahead,      // a list started past the walk, within cover
   input  logic        ahead_valid,
-  input  logic        ahead_ready,
-  input  logic [8:0]  ahead_slot,
+  input  logic [8:0]  ahead_offset,
   input  logic [9:0]  ahead_head,
-  input  logic [8:0]  cover_offset,
+  input  logic [8:0]  cover_offset,    // every occupied slot up to here is known
   input  logic        calendar_empty,
   output logic        read_valid,
   output logic [9:0]  read_index,
@@ -42,8 +43,6 @@ module otm_walk (
   logic [8:0]  reading_slot;
   logic        pending;                // next index known, no room downstream
   logic [9:0]  pending_index;
-  logic        waiting;                // last sent index has no successor yet
-  logic [9:0]  waiting_index;
   logic        ended;                  // served slot is empty and cleared
 
   assign walk_start = start;
@@ -54,42 +53,68 @@ module otm_walk (
 
   // REAL TIME
 
-  logic [21:0] lag_cycles;
   logic        ahead_of_now;
-  logic [21:0] lag_slots;
-  logic [8:0]  now_offset;             // started slots reach this far
   logic [21:0] now_slot_full;
 
-  assign lag_cycles    = now_cycles - start[25:4];
-  assign ahead_of_now  = lag_cycles[21];
-  assign lag_slots     = lag_cycles >> slot_shift;
-  assign now_offset    = ahead_of_now ? 9'd0 : (lag_slots >= 22'd510) ? 9'd510 : lag_slots[8:0];
+  assign ahead_of_now  = 22'(now_cycles - start[25:4]) >= 22'h200000;
   assign now_slot_full = now_cycles >> slot_shift;
+
+  // The started range is kept in a flop for the next cycle, taken from the
+  // time base plus one and the walk's step, to keep the subtraction off the
+  // move decision. A load of the time base makes it wrong for one cycle.
+  logic [21:0] lag_next_cycles;
+  logic [21:0] lag_next_slots;
+  logic [9:0]  lag_next_capped;
+  logic [8:0]  step;
+  logic        moving;
+  logic        snap;
+  logic [10:0] lag_after_step;
+  logic [8:0]  now_offset_next;
+
+  assign lag_next_cycles = now_cycles + 22'd1 - start[25:4];
+  assign lag_next_slots  = lag_next_cycles >> slot_shift;
+  assign lag_next_capped = (lag_next_slots >= 22'd1023) ? 10'd1023 : lag_next_slots[9:0];
+  assign lag_after_step  = {1'b0, lag_next_capped} - {2'b0, moving ? step : 9'd0};
+
+  always_comb begin
+    now_offset_next = lag_after_step[8:0];
+    if (lag_next_cycles[21] || lag_after_step[10] || snap) begin
+      now_offset_next = 9'd0;
+    end else if (lag_after_step >= 11'd510) begin
+      now_offset_next = 9'd510;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_offset <= '0;
+    end else begin
+      now_offset <= now_offset_next;
+    end
+  end
 
   // APPENDS TO THE SERVED SLOT
 
-  logic hold;
   logic new_here;
   logic link_here;
 
-  assign hold      = (early_valid && early_offset == 9'd0) || (late_valid && late_offset == 9'd0);
   assign new_here  = late_valid && late_new && late_offset == 9'd0;
   assign link_here = late_valid && !late_new && late_offset == 9'd0;
 
   // NEXT DESCRIPTOR
 
-  // A slot ends only when the last index sent has no successor in the
-  // store, in the staged writes or in an append of cycle 11 or 12.
+  // The calendar judges an append of pipeline cycle 11 against the walk's
+  // position after this cycle's move and takes a slot closed in this cycle
+  // as empty. Only the store, its staged links and the link of cycle 12 can
+  // therefore extend the served slot, and it closes without waiting.
   logic       have_next;
   logic [9:0] next_index;
   logic       drained;
-  logic [9:0] drained_index;
 
   always_comb begin
-    have_next     = 1'b0;
-    next_index    = read_next;
-    drained       = 1'b0;
-    drained_index = reading_index;
+    have_next  = 1'b0;
+    next_index = read_next;
+    drained    = 1'b0;
     if (reading) begin
       if (read_next_valid) begin
         have_next = 1'b1;
@@ -102,14 +127,6 @@ module otm_walk (
     end else if (pending) begin
       have_next  = 1'b1;
       next_index = pending_index;
-    end else if (waiting) begin
-      drained_index = waiting_index;
-      if (link_here && late_tail == waiting_index) begin
-        have_next  = 1'b1;
-        next_index = late_index;
-      end else begin
-        drained = 1'b1;
-      end
     end else if (ended && new_here) begin
       have_next  = 1'b1;
       next_index = late_index;
@@ -118,39 +135,28 @@ module otm_walk (
 
   // SLOT CHANGES
 
-  logic close;
   logic free;
-  logic [8:0] ahead_offset;
   logic head_started;
-  logic head_blocked;
+  logic late_started;
+  logic take_late;
   logic jump_open;
-  logic jump_blocked;
-  logic move_head;
-  logic move_jump;
-  logic snap;
 
-  assign close        = drained & !hold;
-  assign free         = close | (ended & !new_here);
-  assign ahead_offset = ahead_slot - slot;
-  assign head_started = ahead_valid && ahead_ready && ahead_offset <= now_offset;
+  assign free         = drained | (ended & !new_here);
+  assign head_started = ahead_valid && ahead_offset <= now_offset;
+  assign late_started = late_ahead && late_offset <= now_offset;
+  assign take_late    = late_started && (!head_started || late_offset < ahead_offset);
+  assign jump_open    = !head_started && !late_started && now_offset != 9'd0 && now_offset <= cover_offset;
 
-  // Never step over a slot that an append in flight is about to fill.
-  assign head_blocked = (early_valid && early_offset < ahead_offset)
-                        || (late_valid && late_offset < ahead_offset);
-  assign jump_open    = (!ahead_valid || ahead_offset > now_offset)
-                        && now_offset != 9'd0 && now_offset <= cover_offset;
-  assign jump_blocked = (early_valid && early_offset <= now_offset)
-                        || (late_valid && late_offset <= now_offset);
-
-  assign move_head = free & head_started & !head_blocked;
-  assign move_jump = free & !move_head & jump_open & !jump_blocked;
+  assign move_late = free & take_late;
+  assign move_head = free & head_started & !take_late;
+  assign move_jump = free & jump_open;
+  assign moving    = move_head | move_late | move_jump;
 
   // After the time base is loaded backwards the walk is ahead of real
   // time, and it returns to the slot of now once the calendar is empty.
-  assign snap = free & !move_head & ahead_of_now & calendar_empty;
+  assign snap = free & ahead_of_now & calendar_empty;
 
-  assign walk_end = close;
-  assign walk_pop = move_head;
+  assign walk_end = drained;
 
   // READ ISSUE
 
@@ -158,8 +164,8 @@ module otm_walk (
   logic [9:0] issue_index;
   logic       issue;
 
-  assign want        = have_next | move_head;
-  assign issue_index = move_head ? ahead_head : next_index;
+  assign want        = have_next | move_head | move_late;
+  assign issue_index = move_head ? ahead_head : move_late ? late_index : next_index;
   assign issue       = want & item_credit;
   assign read_valid  = issue;
   assign read_index  = issue_index;
@@ -168,43 +174,37 @@ module otm_walk (
     if (!rst_n) begin
       reading <= 1'b0;
       pending <= 1'b0;
-      waiting <= 1'b0;
       ended   <= 1'b1;
     end else begin
       reading <= issue;
       pending <= want & !item_credit;
-      waiting <= drained & !close;
-      ended   <= free & !move_head;
+      ended   <= free & !move_head & !move_late;
     end
   end
 
+  assign step = move_head ? ahead_offset : move_late ? late_offset : now_offset;
+
   always_ff @(posedge clk) begin
     reading_index <= issue_index;
-    reading_slot  <= move_head ? ahead_slot : slot;
+    reading_slot  <= slot + ((move_head | move_late) ? step : 9'd0);
     pending_index <= issue_index;
-    waiting_index <= drained_index;
   end
 
   // POSITION
 
-  logic [25:0] head_start;
-  logic [25:0] jump_start;
+  logic [25:0] step_start;
   logic [25:0] snap_start;
 
-  assign head_start = start + ({17'b0, ahead_offset} << (5'd4 + {2'b0, slot_shift}));
-  assign jump_start = start + ({17'b0, now_offset} << (5'd4 + {2'b0, slot_shift}));
+  assign step_start = start + ({17'b0, step} << (5'd4 + {2'b0, slot_shift}));
   assign snap_start = {now_slot_full << slot_shift, 4'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot  <= '0;
       start <= '0;
-    end else if (move_head) begin
-      slot  <= ahead_slot;
-      start <= head_start;
-    end else if (move_jump) begin
-      slot  <= slot + now_offset;
-      start <= jump_start;
+    end else if (moving) begin
+      slot  <= slot + step;
+      start <= step_start;
     end else if (snap) begin
       slot  <= now_slot_full[8:0];
       start <= snap_start;
@@ -237,8 +237,9 @@ module otm_walk (
 
   // INVARIANTS
 
-  assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, reading} + {1'b0, pending} + {1'b0, waiting} + {1'b0, ended}) <= 2'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, reading} + {1'b0, pending} + {1'b0, ended}) <= 2'd1);
   assert property (@(posedge clk) disable iff (!rst_n) !new_here || ended);
-  assert property (@(posedge clk) disable iff (!rst_n) !(move_head && have_next));
+  assert property (@(posedge clk) disable iff (!rst_n) !(link_here && (ended || drained)));
+  assert property (@(posedge clk) disable iff (!rst_n) !((move_head || move_late) && have_next));
 
 endmodule
