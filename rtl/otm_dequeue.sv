@@ -17,13 +17,13 @@ module otm_dequeue (
   output logic [9:0]  release_index
 );
 
-  localparam int Depth = 4;
+  localparam int Depth = 2;            // the read in flight and one more when deq_ready falls
 
   // BACKING BUFFER
 
   logic [61:0] entry [Depth];          // {index, slot, payload}
-  logic [1:0]  head;
-  logic [1:0]  tail;
+  logic        head;
+  logic        tail;
   logic [2:0]  count;
   logic [61:0] item;
 
@@ -70,8 +70,8 @@ module otm_dequeue (
       tail  <= '0;
       count <= '0;
     end else begin
-      head  <= head + {1'b0, buffer_pop};
-      tail  <= tail + {1'b0, buffer_push};
+      head  <= head ^ buffer_pop;
+      tail  <= tail ^ buffer_push;
       count <= count + {2'b0, buffer_push} - {2'b0, buffer_pop};
     end
   end
