@@ -23,7 +23,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' OTM_ROOT=$(OTM_ROOT)
-ORFS_SLICE = $(ORFS) WORK_HOME=$(SLICE_WORK) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk \
+ORFS_SLICE = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk WORK_HOME=$(SLICE_WORK) \
   CHECK_SDC_FILE=$(SLICE_SDC)
 ORFS_TOP = $(ORFS) WORK_HOME=$(TOP_WORK) DESIGN_CONFIG=$(FLOW_DIR)/otm_top/config.mk \
   CHECK_SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS)
@@ -34,7 +34,7 @@ TOP_SCRIPTS := $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/otm_top/config.mk $(FLOW_DI
   $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
 
 .PHONY: floorplan-slice place-slice detail-place-slice views-slice floorplan-top place-top \
-  pictures check-floorplan check-floorplan-selftest
+  pictures check-floorplan check-floorplan-selftest place-gate-selftest
 
 # SLICE
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
@@ -151,6 +151,6 @@ place-gate-selftest: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 	cp $(SLICE_SDC) $(GATE_WORK)/bad.sdc
 	echo 'set_input_delay 0 -clock clk [get_ports enq_missing]' >> $(GATE_WORK)/bad.sdc
 	cp $(GATE_WORK)/bad.sdc $(GATE_RESULTS)/1_2_yosys.sdc
-	! $(ORFS_SLICE) WORK_HOME=$(GATE_WORK) CHECK_SDC_FILE=$(GATE_WORK)/bad.sdc \
+	! $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk WORK_HOME=$(GATE_WORK) CHECK_SDC_FILE=$(GATE_WORK)/bad.sdc \
 	  do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(GATE_WORK)/run.log 2>&1
 	grep "CHECK FAIL sdc" $(GATE_WORK)/run.log

@@ -47,7 +47,9 @@ utl::info FLW 942 "slice channels [microns $channel] um wide"
 # Twelve register files stand along the north edge of the band in mirrored
 # pairs, with the pins of each pair (west edge, M4) facing a channel of logic.
 # From west to east: free list, store banks 0 to 3, calendar heads and tails,
-# store banks 4 to 7, centred over the middle of the die.
+# store banks 4 to 7. The cluster is centred at 60% of the width, toward the
+# walk and the dequeue link, which draw on the store and the calendar every
+# cycle. Centred on the die it gave the same WNS and 45% more TNS.
 set regfiles [instances_of $block fakeregfile_128x64]
 set free_list {}
 set calendar {}
@@ -78,7 +80,7 @@ set pair_channel [expr {int(16.2 * $dbu)}]
 set pair_width [expr {2 * $regfile_width + $pair_channel}]
 set cluster_width [expr {6 * $pair_width}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set x [expr {([$core xMin] + [$core xMax] - $cluster_width) / 2 / $site_width * $site_width}]
+set x [expr {(([$core xMin] + [$core xMax]) * 6 / 10 - $cluster_width / 2) / $site_width * $site_width}]
 
 # The M4 pins land on track when the origin is a multiple of 2.16 um.
 set pitch [expr {int(2.16 * $dbu)}]

@@ -45,29 +45,42 @@ set_case_analysis 0 [get_ports scan_en]
 report_corners $out func
 
 # WORST PATHS
-puts $out "\nworst functional setup paths at slow (slack ps, start, end, start and end location um)"
-set ends {}
-foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
-  set start [get_full_name [$path startpoint]]
-  set end [get_full_name [$path pin]]
-  set locations {}
-  foreach pin [list [$path startpoint] [$path pin]] {
-    set name [get_full_name $pin]
-    set instance [$block findInst [file dirname $name]]
-    if {[string first / $name] >= 0 && $instance != "NULL"} {
-      lassign [$instance getLocation] x y
-      lappend locations [format "(%.1f %.1f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    } else {
-      set term [$block findBTerm $name]
-      set box [$term getBBox]
-      lappend locations [format "(%.1f %.1f)" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    }
+# The worst path of each pair of start and end units, so that one wide bus does
+# not fill the list. Locations are the start and end cells (um).
+proc unit_of {name} {
+  set cell [lindex [split $name /] 0]
+  set dot [string last . $cell]
+  return [expr {$dot < 0 ? "(top)" : [string range $cell 0 [expr {$dot - 1}]]}]
+}
+
+proc location_of {block pin} {
+  set dbu [$block getDbUnitsPerMicron]
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    set box [[$block findBTerm $name] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  } else {
+    lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] x y
   }
-  puts $out [format "%8.1f  %s -> %s  %s" [sta::time_sta_ui [$path slack]] $start $end [join $locations " -> "]]
-  if {[llength $ends] >= 40} {
+  return [format "(%.1f %.1f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+set seen {}
+puts $out "\nworst functional setup path of each unit pair at slow (slack ps, start, end, locations um)"
+foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+  set start [$path startpoint]
+  set end [$path pin]
+  set key "[unit_of [get_full_name $start]] [unit_of [get_full_name $end]]"
+  if {[dict exists $seen $key]} {
+    continue
+  }
+  dict set seen $key 1
+  puts $out [format "%8.1f  %s -> %s  %s -> %s" [sta::time_sta_ui [$path slack]] \
+    [get_full_name $start] [get_full_name $end] [location_of $block $start] [location_of $block $end]]
+  if {[dict size $seen] >= 25} {
     break
   }
-  lappend ends $end
 }
 close $out
 
