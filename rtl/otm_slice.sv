@@ -77,6 +77,21 @@ module otm_slice (
   logic [15:0]  s6_rate;
   logic         s7_early_drop;
 
+  // CONFIGURATION
+  logic [21:0] config_now;
+  logic [2:0]  config_slot_shift;
+  logic [3:0]  config_win_shift;
+  logic [2:0]  config_c1_shift;
+  logic [10:0] config_idle;
+
+  always_ff @(posedge clk) begin
+    config_now <= cfg_now;
+    config_slot_shift <= cfg_slot_shift;
+    config_win_shift <= cfg_win_shift;
+    config_c1_shift <= cfg_c1_shift;
+    config_idle <= cfg_idle;
+  end
+
   // TABLE CLEAR
   logic [7:0] clear_row;
 
@@ -156,14 +171,17 @@ module otm_slice (
   // stage 4, may take a new queue entry.
   assign s3_head = s3_valid & ~|lookup3_match & ~(s4_valid & (s4_set == s3_set));
 
-  // Bank read of the next cycle, used to keep the ager off that bank
+  // The bank is read in stage 4 unless a newer word waits in the queue or
+  // arrives in stage 5 by forwarding. Requests one or two cycles ahead do
+  // not suppress the read, because stage 5 needs the word from before them.
   assign s3_reads = s3_valid & ~lookup3_data
                   & ~(s6_valid & (s6_set == s3_set))
                   & ~(s7_valid & (s7_set == s3_set))
                   & ~(s8_valid & (s8_set == s3_set))
-                  & ~(s9_valid & (s9_set == s3_set));
+                  & ~(s9_valid & (s9_set == s3_set))
+                  & ~((|ager_stage[9:6]) & (ager_set == s3_set));
 
-  assign s3_window = 11'(s3_time[25:4] >> cfg_win_shift);
+  assign s3_window = 11'(s3_time[25:4] >> config_win_shift);
 
   // AGER START
   logic [9:0] ager_candidate;
@@ -197,10 +215,6 @@ module otm_slice (
   logic [25:0]  s4_time;
   logic [25:0]  s4_walk;
   logic [15:0]  s4_recip;
-  logic [12:0]  s4_pclass;
-  logic [15:0]  s4_rclass;
-  logic [12:0]  s4_nclass;
-  logic [11:0]  s4_random;
   logic [10:0]  s4_window;
   logic         s4_clk;
 
@@ -232,14 +246,11 @@ module otm_slice (
     s4_time <= s3_time;
     s4_walk <= s3_walk;
     s4_recip <= s3_recip;
-    s4_pclass <= s3_pclass;
-    s4_rclass <= s3_rclass;
-    s4_nclass <= s3_nclass;
-    s4_random <= s3_random;
     s4_window <= s3_window;
   end
 
   logic        lookup4_data;
+  logic [127:0] lookup4_word;
   logic        lookup4_head;
   logic [4:0]  lookup4_entry;
   logic        flight3;
@@ -249,7 +260,6 @@ module otm_slice (
   logic        ager4;
   logic        ager5;
   logic        s4_read;
-  logic [25:0] s4_service;
 
   // Requests three to five cycles ahead on the same set
   assign flight3 = s7_valid & (s7_set == s4_set);
@@ -259,25 +269,29 @@ module otm_slice (
   assign ager4 = ager_stage[8] & (ager_set == s4_set);
   assign ager5 = ager_stage[9] & (ager_set == s4_set);
 
-  // The bank is read unless a newer word waits in the queue or arrives in
-  // stage 5 by forwarding. Requests one or two cycles ahead do not suppress
-  // the read, because stage 5 needs the word from before them.
-  assign s4_read = s4_valid & ~(lookup4_data | flight3 | flight4 | flight5 | ager3 | ager4 | ager5);
+  // The read decided in stage 3 keeps the bank pins off the compares here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_read <= 1'b0;
+    end else begin
+      s4_read <= s3_reads;
+    end
+  end
 
-  otm_slice_service u_service_class (
-    .length  (s4_length),
-    .recip   (s4_recip),
-    .service (s4_service)
-  );
+  logic [25:0] s4_product;
+
+  assign s4_product = s4_length * s4_recip[11:0];
+
+
 
   otm_slice_early_drop u_early_drop (
     .clk      (clk),
-    .pclass   (s4_pclass),
-    .rclass   (s4_rclass),
-    .nclass   (s4_nclass),
-    .random   (s4_random),
+    .pclass   (s3_pclass),
+    .rclass   (s3_rclass),
+    .nclass   (s3_nclass),
+    .random   (s3_random),
     .rate     (s6_rate),
-    .c1_shift (cfg_c1_shift),
+    .c1_shift (config_c1_shift),
     .drop     (s7_early_drop)
   );
 
@@ -341,11 +355,12 @@ module otm_slice (
   logic [25:0]  s5_walk;
   logic [15:0]  s5_recip;
   logic [10:0]  s5_window;
-  logic [25:0]  s5_service;
+  logic [25:0]  s5_product;
   logic         s5_read;
   logic         s5_from_s8;
-  logic         s5_from_s9;
   logic         s5_from_ager;
+  logic         s5_from_capture;
+  logic [127:0] s5_capture;
   logic         s5_clk;
 
   always_ff @(posedge clk) begin
@@ -377,21 +392,35 @@ module otm_slice (
     s5_walk <= s4_walk;
     s5_recip <= s4_recip;
     s5_window <= s4_window;
-    s5_service <= s4_service;
+    s5_product <= s4_product;
     s5_entry <= lookup4_entry;
     s5_read <= s4_read;
     s5_from_s8 <= flight3;
-    s5_from_s9 <= flight4 & ~ager3;
-    s5_from_ager <= (ager3 & ~flight3) | (ager4 & ~flight3 & ~flight4);
+    s5_from_ager <= ager3;
+    s5_from_capture <= flight4 | ager4 | flight5 | ager5 | lookup4_data;
   end
 
-  // Newest word: three cycles ahead, four cycles ahead, queue, bank
-  logic         queue_has_data;
-  logic [127:0] queue_word;
+  // Words four and five cycles ahead are final already, so they are taken
+  // here with the queued word. The one five ahead enters the queue at this
+  // edge and replaces the queued word.
+  always_ff @(posedge s5_clk) begin
+    if (flight4) begin
+      s5_capture <= s8_word;
+    end else if (ager4) begin
+      s5_capture <= ager_word;
+    end else if (flight5) begin
+      s5_capture <= s9_word;
+    end else if (ager5) begin
+      s5_capture <= ager_word;
+    end else begin
+      s5_capture <= lookup4_word;
+    end
+  end
+
+  // Newest word: three cycles ahead, captured, bank
   logic [127:0] s5_word;
   logic [1:0]   s5_hit;
   logic         s5_hit_any;
-  logic [15:0]  s5_hit_recip;
   logic [15:0]  s5_hit_rate;
 
   always_comb begin
@@ -399,10 +428,8 @@ module otm_slice (
       s5_word = s8_word;
     end else if (s5_from_ager) begin
       s5_word = ager_word;
-    end else if (s5_from_s9) begin
-      s5_word = s9_word;
-    end else if (queue_has_data) begin
-      s5_word = queue_word;
+    end else if (s5_from_capture) begin
+      s5_word = s5_capture;
     end else begin
       s5_word = bank_read_data[s5_set[9:8]];
     end
@@ -418,8 +445,22 @@ module otm_slice (
   end
 
   assign s5_hit_any = |s5_hit;
-  assign s5_hit_recip = s5_hit[0] ? s5_word[16:1] : s5_word[80:65];
+
   assign s5_hit_rate = s5_hit[0] ? s5_word[42:27] : s5_word[106:91];
+
+  logic [19:0] span;
+  logic [25:0] s5_service;
+  logic [26:0] s5_margin;
+
+  assign span = 20'd511 << (4'd4 + 4'(config_slot_shift));
+
+  otm_slice_service u_service_class (
+    .product  (s5_product),
+    .exponent (s5_recip[15:12]),
+    .span     (span),
+    .service  (s5_service),
+    .margin   (s5_margin)
+  );
 
   // STAGE 6
   logic [1:0]   s6_op;
@@ -435,10 +476,9 @@ module otm_slice (
   logic [15:0]  s6_recip;
   logic [10:0]  s6_window;
   logic [25:0]  s6_service;
+  logic [26:0]  s6_margin_class;
   logic [25:0]  s6_to_walk;
   logic [127:0] s6_word;
-  logic         s6_early_hit;
-  logic [15:0]  s6_early_recip;
   logic         s6_clk;
 
   always_ff @(posedge clk) begin
@@ -471,40 +511,53 @@ module otm_slice (
     s6_recip <= s5_recip;
     s6_window <= s5_window;
     s6_service <= s5_service;
+    s6_margin_class <= s5_margin;
     s6_to_walk <= s5_time - s5_walk;
     s6_word <= s5_word;
     s6_entry <= s5_entry;
-    s6_early_hit <= s5_hit_any;
-    s6_early_recip <= s5_hit_recip;
     s6_rate <= s5_hit_any ? s5_hit_rate : 16'd0;
   end
 
-  logic [25:0] s6_service_entry;
-  logic [25:0] s6_span;
-  logic [26:0] s6_margin_entry;
-  logic [26:0] s6_margin_class;
+  logic [25:0] s6_service_way [2];
+  logic [26:0] s6_margin_way  [2];
   logic [25:0] s6_new_finish;
   logic        s6_new_horizon;
   logic        s6_from_s8;
-  logic        s6_from_s9;
   logic        s6_from_ager;
+  logic [127:0] s6_current;
 
-  otm_slice_service u_service_entry (
-    .length  (s6_length),
-    .recip   (s6_early_recip),
-    .service (s6_service_entry)
-  );
+  // Both ways get their own service time, so no hit decides it here
+  for (genvar w = 0; w < 2; w++) begin : g_service
+    logic [25:0] product;
 
-  assign s6_span = 26'd511 << (3'd4 + 3'(cfg_slot_shift));
-  assign s6_margin_entry = {1'b0, s6_span} - {1'b0, s6_service_entry};
-  assign s6_margin_class = {1'b0, s6_span} - {1'b0, s6_service};
+    assign product = s6_length * s6_word[64*w + 1 +: 12];
+
+    otm_slice_service u_service (
+      .product  (product),
+      .exponent (s6_word[64*w + 13 +: 4]),
+      .span     (span),
+      .service  (s6_service_way[w]),
+      .margin   (s6_margin_way[w])
+    );
+  end
+
   assign s6_new_finish = s6_time + s6_service;
   assign s6_new_horizon = s6_margin_class[26] | (s6_to_walk >= s6_margin_class[25:0]);
 
-  // Requests one and two cycles ahead on the same set
+  // The word two cycles ahead is final in stage 8, so it is taken here. The
+  // word one cycle ahead is taken in stage 7.
+  always_comb begin
+    if (s8_valid && s8_set == s6_set) begin
+      s6_current = s8_word;
+    end else if (ager_stage[8] && ager_set == s6_set) begin
+      s6_current = ager_word;
+    end else begin
+      s6_current = s6_word;
+    end
+  end
+
   assign s6_from_s8 = s7_valid & (s7_set == s6_set);
-  assign s6_from_ager = ~s6_from_s8 & ((ager_stage[7] | ager_stage[8]) & (ager_set == s6_set));
-  assign s6_from_s9 = ~s6_from_s8 & ~s6_from_ager & s8_valid & (s8_set == s6_set);
+  assign s6_from_ager = ager_stage[7] & (ager_set == s6_set);
 
   // STAGE 7
   logic [1:0]   s7_op;
@@ -520,17 +573,15 @@ module otm_slice (
   logic [15:0]  s7_recip;
   logic [10:0]  s7_window;
   logic [25:0]  s7_service;
-  logic [25:0]  s7_service_entry;
-  logic [26:0]  s7_margin_entry;
+  logic [25:0]  s7_service_way [2];
+  logic [26:0]  s7_margin_way  [2];
+  logic [15:0]  s7_recip_way   [2];
   logic [26:0]  s7_margin_class;
   logic [25:0]  s7_to_walk;
   logic [25:0]  s7_new_finish;
   logic         s7_new_horizon;
   logic [127:0] s7_word;
-  logic         s7_early_hit;
-  logic [15:0]  s7_early_recip;
   logic         s7_from_s8;
-  logic         s7_from_s9;
   logic         s7_from_ager;
   logic         s7_clk;
 
@@ -564,22 +615,21 @@ module otm_slice (
     s7_recip <= s6_recip;
     s7_window <= s6_window;
     s7_service <= s6_service;
-    s7_service_entry <= s6_service_entry;
-    s7_margin_entry <= s6_margin_entry;
+    s7_service_way <= s6_service_way;
+    s7_margin_way <= s6_margin_way;
+    s7_recip_way[0] <= s6_word[16:1];
+    s7_recip_way[1] <= s6_word[80:65];
     s7_margin_class <= s6_margin_class;
     s7_to_walk <= s6_to_walk;
     s7_new_finish <= s6_new_finish;
     s7_new_horizon <= s6_new_horizon;
-    s7_word <= s6_word;
+    s7_word <= s6_current;
     s7_entry <= s6_entry;
-    s7_early_hit <= s6_early_hit;
-    s7_early_recip <= s6_early_recip;
     s7_from_s8 <= s6_from_s8;
-    s7_from_s9 <= s6_from_s9;
     s7_from_ager <= s6_from_ager;
   end
 
-  // Newest word: one cycle ahead, two cycles ahead, own
+  // Newest word: one cycle ahead, own
   logic [127:0] s7_current;
 
   always_comb begin
@@ -587,8 +637,6 @@ module otm_slice (
       s7_current = s8_word;
     end else if (s7_from_ager) begin
       s7_current = ager_word;
-    end else if (s7_from_s9) begin
-      s7_current = s9_word;
     end else begin
       s7_current = s7_word;
     end
@@ -616,11 +664,10 @@ module otm_slice (
     .walk            (s7_walk),
     .window          (s7_window),
     .class_recip     (s7_recip),
-    .early_hit       (s7_early_hit),
-    .early_recip     (s7_early_recip),
-    .service_entry   (s7_service_entry),
+    .way_recip       (s7_recip_way),
+    .service_way     (s7_service_way),
     .service_class   (s7_service),
-    .margin_entry    (s7_margin_entry),
+    .margin_way      (s7_margin_way),
     .margin_class    (s7_margin_class),
     .arrival_to_walk (s7_to_walk),
     .new_finish      (s7_new_finish),
@@ -723,6 +770,7 @@ module otm_slice (
     .lookup4_valid         (s4_valid),
     .lookup4_set           (s4_set),
     .lookup4_data          (lookup4_data),
+    .lookup4_word          (lookup4_word),
     .lookup4_head          (lookup4_head),
     .lookup4_entry         (lookup4_entry),
     .hold_valid            ({s9_valid, s8_valid, s7_valid, s6_valid, s5_valid}),
@@ -740,9 +788,6 @@ module otm_slice (
     .ager_entry_word       (ager_word),
     .ager_candidate        (ager_candidate),
     .ager_candidate_queued (ager_candidate_queued),
-    .read_entry            (s5_entry),
-    .read_has_data         (queue_has_data),
-    .read_word             (queue_word),
     .bank_busy             (bank_read),
     .drain_valid           (drain_valid),
     .drain_set             (drain_set),
@@ -757,9 +802,9 @@ module otm_slice (
     .clk             (clk),
     .rst_n           (rst_n),
     .enable          (~clearing),
-    .cfg_now         (cfg_now),
-    .cfg_win_shift   (cfg_win_shift),
-    .cfg_idle        (cfg_idle),
+    .cfg_now         (config_now),
+    .cfg_win_shift   (config_win_shift),
+    .cfg_idle        (config_idle),
     .candidate_set   (ager_candidate),
     .candidate_valid (ager_candidate_valid),
     .blocked         (ager_blocked),
@@ -791,7 +836,10 @@ module otm_slice (
 
   // ASSERTIONS
   stage5_has_word: assert property (@(posedge clk) disable iff (!rst_n)
-    !s5_valid || s5_from_s8 || s5_from_s9 || s5_from_ager || queue_has_data || s5_read);
+    !s5_valid || s5_from_s8 || s5_from_ager || s5_from_capture || s5_read);
+
+  read_decided_early: assert property (@(posedge clk) disable iff (!rst_n)
+    s4_read == (s4_valid & ~(lookup4_data | flight3 | flight4 | flight5 | ager3 | ager4 | ager5)));
 
   head_reads_bank: assert property (@(posedge clk) disable iff (!rst_n)
     !lookup4_head || s4_read);

@@ -107,7 +107,7 @@ module otm_slice_ager (
   logic [3:0]  way_class [2];
   logic [1:0]  remove_next;
   logic [1:0]  refresh_next;
-  logic [25:0] refresh_time;
+  logic [21:0] refresh_now;
 
   assign now_ticks = {cfg_now, 4'd0};
   assign current_window = 11'(cfg_now >> cfg_win_shift);
@@ -137,7 +137,7 @@ module otm_slice_ager (
     if (stage[6]) begin
       remove <= remove_next;
       refresh <= refresh_next;
-      refresh_time <= now_ticks;
+      refresh_now <= cfg_now;
       way_class[0] <= entry_word[61:58];
       way_class[1] <= entry_word[125:122];
     end
@@ -152,7 +152,7 @@ module otm_slice_ager (
       if (remove[w]) begin
         aged_word[64*w +: 64] = '0;
       end else if (refresh[w]) begin
-        aged_word[64*w + 17 +: 26] = refresh_time;
+        aged_word[64*w + 17 +: 26] = {refresh_now, 4'd0};
       end
     end
   end

@@ -2,7 +2,7 @@
 module otm_slice_early_drop (
   input  logic        clk,
 
-  // Stage 4
+  // Stage 3
   input  logic [12:0] pclass,
   input  logic [15:0] rclass,
   input  logic [12:0] nclass,
@@ -16,15 +16,28 @@ module otm_slice_early_drop (
   output logic        drop
 );
 
-  // CLASS PRODUCTS
+  // CLASS OPERANDS
   logic [11:0] probability;
-  logic [12:0] random_rest;
   logic [12:0] probability_rest;
+  logic [11:0] random_4;
+  logic [12:0] random_rest;
+  logic [15:0] rclass_4;
+  logic [12:0] nclass_4;
+  logic        keep_4;
+  logic        force_4;
 
-  assign probability = pclass[11:0];
-  assign random_rest = 13'd4096 - 13'(random);
-  assign probability_rest = 13'd4096 - 13'(probability);
+  always_ff @(posedge clk) begin
+    probability <= pclass[11:0];
+    probability_rest <= 13'd4096 - 13'(pclass[11:0]);
+    random_4 <= random;
+    random_rest <= 13'd4096 - 13'(random);
+    rclass_4 <= rclass;
+    nclass_4 <= nclass;
+    keep_4 <= pclass == 13'd0;
+    force_4 <= pclass[12];
+  end
 
+  // CLASS PRODUCTS
   logic [24:0] p_flows;              // P*N
   logic [25:0] u_flows;              // (4096-u)*N
   logic [27:0] u_average;            // u*R
@@ -39,12 +52,12 @@ module otm_slice_early_drop (
   logic        force_6;
 
   always_ff @(posedge clk) begin
-    p_flows <= probability * nclass;
-    u_flows <= random_rest * nclass;
-    u_average <= random * rclass;
-    p_average <= probability_rest * rclass;
-    keep_5 <= pclass == 13'd0;
-    force_5 <= pclass[12];
+    p_flows <= probability * nclass_4;
+    u_flows <= random_rest * nclass_4;
+    u_average <= random_4 * rclass_4;
+    p_average <= probability_rest * rclass_4;
+    keep_5 <= keep_4;
+    force_5 <= force_4;
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module otm_slice_queue (
   input  logic         lookup4_valid,
   input  logic [9:0]   lookup4_set,
   output logic         lookup4_data,     // the set has a queued word
+  output logic [127:0] lookup4_word,
   output logic         lookup4_head,     // the set has no entry, one is allocated
   output logic [4:0]   lookup4_entry,
 
@@ -35,11 +36,6 @@ module otm_slice_queue (
   output logic [127:0] ager_entry_word,
   input  logic [9:0]   ager_candidate,
   output logic         ager_candidate_queued,
-
-  // Stage-5 read of a held entry
-  input  logic [4:0]   read_entry,
-  output logic         read_has_data,
-  output logic [127:0] read_word,
 
   // Drain into a bank that is not read this cycle
   input  logic [3:0]   bank_busy,
@@ -111,10 +107,17 @@ module otm_slice_queue (
   assign ager_entry_word = entry_word[AGER];
 
   // HOLDS
+  // The stage-4 request holds what it matched a cycle earlier. An entry it
+  // gained since then was just allocated and has no word to drain.
+  logic [ENTRIES-1:0] lookup4_held;
   logic [ENTRIES-1:0] pinned;
 
+  always_ff @(posedge clk) begin
+    lookup4_held <= lookup3_match;
+  end
+
   always_comb begin
-    pinned = lookup3_match | lookup4_match;
+    pinned = lookup3_match | lookup4_held;
     for (int k = 0; k < 5; k++) begin
       if (hold_valid[k]) begin
         pinned[hold_entry[5*k +: 5]] = 1'b1;
@@ -226,14 +229,12 @@ module otm_slice_queue (
     assign entry_word[e] = word;
   end
 
-  // STAGE-5 READ
+  // STAGE-4 READ
   always_comb begin
-    read_has_data = 1'b0;
-    read_word = '0;
+    lookup4_word = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (read_entry == 5'(e)) begin
-        read_has_data = has_data[e];
-        read_word = entry_word[e];
+      if (lookup4_match[e]) begin
+        lookup4_word = lookup4_word | entry_word[e];
       end
     end
   end

@@ -15,11 +15,10 @@ module otm_slice_update (
   input  logic [15:0]  class_recip,       // GRECIP of the class
 
   // Precomputed in stage 6
-  input  logic         early_hit,         // hit in the stage-5 word
-  input  logic [15:0]  early_recip,       // its reciprocal
-  input  logic [25:0]  service_entry,     // P from early_recip
+  input  logic [15:0]  way_recip [2],     // reciprocal of each way in stage 6
+  input  logic [25:0]  service_way [2],   // P from way_recip
   input  logic [25:0]  service_class,     // P from class_recip
-  input  logic [26:0]  margin_entry,      // span - service_entry, signed
+  input  logic [26:0]  margin_way [2],    // span - service_way, signed
   input  logic [26:0]  margin_class,      // span - service_class, signed
   input  logic [25:0]  arrival_to_walk,   // wrap(T - W)
   input  logic [25:0]  new_finish,        // wrap(T + service_class)
@@ -78,11 +77,11 @@ module otm_slice_update (
       keep_stored = ~from_arrival[25];
       evictable[w] = ~entry[43] & (~entry[62] | ~ahead);
 
-      // The stage-6 product holds only while the entry keeps the reciprocal
-      // that stage 5 saw, otherwise the class value applies to a new entry.
-      if (early_hit && entry[16:1] == early_recip) begin
-        service = service_entry;
-        margin = margin_entry;
+      // The stage-6 product holds only while the way keeps the reciprocal it
+      // had then. A way that changed since was created with the class value.
+      if (entry[16:1] == way_recip[w]) begin
+        service = service_way[w];
+        margin = margin_way[w];
       end else begin
         service = service_class;
         margin = margin_class;
