@@ -333,7 +333,7 @@ after it
 Slice boundary
 --------------
 
-``otm_slice`` has every pin on its north edge, on ``clk``. Requests enter from the top's dispatch register (pipeline cycle 2) and are registered in the slice in pipeline cycle 3; the result register of pipeline cycle 8 drives ``res_``, which the top registers in pipeline cycle 9. The latency is fixed at 7 cycles from ``enq_valid`` to ``res_valid``.
+``otm_slice`` has every pin on its north edge, on ``clk``. Requests enter from the top's dispatch register (pipeline cycle 2) and are registered in the slice in pipeline cycle 3; the result register of pipeline cycle 8 drives ``res_``, which the top registers in pipeline cycle 9. The latency is fixed: ``res_valid`` rises 6 cycles after ``enq_valid`` (a request on the pins in cycle c has its result on the pins in cycle c+6).
 
 =========================  ===  =====  ============================================================
 Pin                        Dir  Width  Function
