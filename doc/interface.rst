@@ -123,7 +123,7 @@ The walk serves one slot at a time, in order. It never passes real time: the sta
 
 The horizon is measured from W, the start time of the slot being served in pipeline cycle 0. The horizon span is ``511 << (4 + s)`` ticks. A departure time D is past the horizon if ``wrap(D - W)`` is at least the span.
 
-A descriptor admitted with departure time D is appended to the tail of slot ``slot(D)`` in pipeline cycle 12. If that slot is behind the walk at that time, it is appended to the slot of ``now`` instead, which is the slot being served when the walk has caught up with real time. A late descriptor is never added to a slot that the walk is serving behind real time, so a stream of late descriptors cannot hold the walk in one slot. Within a slot, descriptors leave in append order. Two appends to one slot in consecutive cycles, an append to the slot being served and an append to a slot that has just been left are all kept: each descriptor leaves exactly once.
+A descriptor admitted with departure time D is appended to the tail of slot ``slot(D)`` in pipeline cycle 12. If in pipeline cycle 11 that slot is the slot being served or one that the walk has already passed, the descriptor is appended to the slot being served when the walk is at the slot of ``now``, and otherwise to the slot after the one being served. A flow's later descriptors therefore never land in an earlier slot than its earlier ones, and a stream of late descriptors cannot hold the walk in a slot behind real time. Within a slot, descriptors leave in append order. Two appends to one slot in consecutive cycles, an append to the slot being served and an append to a slot that has just been left are all kept: each descriptor leaves exactly once.
 
 Flow identification
 -------------------
@@ -323,7 +323,8 @@ Two appends to one calendar slot in one cycle       Cannot happen: one descripto
                                                     cycle 12
 Appends to one slot in consecutive cycles           Both kept, in acceptance order
 Append to the slot being served                     Kept; leaves after the descriptors already in it
-Append to a slot the walk has just left             Goes into the slot of ``now``      
+Append to a slot the walk has just left             Goes into the slot being served if the walk is at the slot
+                                                    of ``now``, else into the slot after it
 Register write and descriptors of that class        Free for descriptors accepted while the request is pending
 Drop notice and dequeue freeing one cycle           Both indices freed
 Register access during either reset or the cycle    As in Resets above
