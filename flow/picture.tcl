@@ -7,4 +7,6 @@ foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 1600 $::env(PICTURE_FILE)
+
+# The supply straps would cover the cells.
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
