@@ -1,0 +1,92 @@
+{
+  "top": "otm_slice",
+  "files": [
+    "rtl/otm_clock_gate.sv",
+    "rtl/otm_slice.sv",
+    "rtl/otm_slice_ager.sv",
+    "rtl/otm_slice_early_drop.sv",
+    "rtl/otm_slice_queue.sv",
+    "rtl/otm_slice_service.sv",
+    "rtl/otm_slice_update.sv",
+    "rtl/otm_sram_256x128.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "otm_tb",
+    "files": [
+      "rtl/otm_calendar.sv",
+      "rtl/otm_class.sv",
+      "rtl/otm_dequeue.sv",
+      "rtl/otm_dispatch.sv",
+      "rtl/otm_drop_fifo.sv",
+      "rtl/otm_finish.sv",
+      "rtl/otm_free_list.sv",
+      "rtl/otm_hash.sv",
+      "rtl/otm_ingress.sv",
+      "rtl/otm_queue.sv",
+      "rtl/otm_reg_port.sv",
+      "rtl/otm_regfile.sv",
+      "rtl/otm_regfile_128x64.sv",
+      "rtl/otm_reset_sync.sv",
+      "rtl/otm_result.sv",
+      "rtl/otm_store.sv",
+      "rtl/otm_sync.sv",
+      "rtl/otm_top.sv",
+      "rtl/otm_walk.sv",
+      "tb/otm_model.sv",
+      "tb/otm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=single_flow",
+      "+test=calendar",
+      "+test=forwarding +mgmt_phase_ps=900",
+      "+test=horizon",
+      "+test=eviction",
+      "+test=resets +mgmt_period_ns=5.03",
+      "+test=wrap +mgmt_phase_ps=400",
+      "+test=quota",
+      "+test=early_drop",
+      "+test=backpressure +seed=3 +mgmt_period_ns=4.97",
+      "+test=registers +mgmt_phase_ps=3100"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/otm_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/otm_slice/config.mk",
+    "sdc": [
+      "constraints/otm_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Quality of Service Mechanisms for Flow-Based Routers"
+    ]
+  }
+}
