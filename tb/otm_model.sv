@@ -138,7 +138,7 @@ package otm_model_pkg;
     int slice;
     int set;
     bit [13:0] tag;
-    int flow_key;
+    longint flow_key;
     bit slice_admitted;
     bit [25:0] departure;
     bit [25:0] departure_alt;
@@ -169,6 +169,7 @@ package otm_model_pkg;
   localparam int WALK_JITTER = 3;
   localparam int FIGURE_LATENCY = 4;
   localparam int WALK_SLACK = 8;
+  localparam int READ_AHEAD = 8;
 
   typedef struct {
     int unsigned addr;
@@ -207,6 +208,7 @@ package otm_model_pkg;
 
   class otm_model;
     string label;
+    bit trace;
     int errors;
     int shown;
     int classes;
@@ -234,7 +236,8 @@ package otm_model_pkg;
     longint last_drop_idle;
     otm_desc pipe[$];
     otm_desc drop_expect[$];
-    int flow_queue[int][$];
+    int flow_queue[longint][$];
+    int flow_generation[int];
 
     // resets
     bit running;
@@ -292,7 +295,7 @@ package otm_model_pkg;
     // calendar
     int pend_exact[longint];
     int pend_loose;
-    longint last_sent_slot;
+    longint walk_floor;
     int figure_events[longint];
     int walk_events[longint];
     int figure_waiting;
@@ -329,6 +332,7 @@ package otm_model_pkg;
 
     function new(string name);
       label = name;
+      trace = 0;
       errors = 0;
       shown = 0;
       classes = 8;
@@ -343,8 +347,8 @@ package otm_model_pkg;
       reset_cycle = -1;
       lost_total = 0;
       figure_on = 0;
-      figure_from = -1;
-      figure_to = -1;
+      figure_from = 64'h7FFFFFFFFFFFFFFF;
+      figure_to = 64'h7FFFFFFFFFFFFFFF;
       figure_cycles = 0;
       figure_sent = 0;
       table_op_pending = 0;
@@ -416,7 +420,7 @@ package otm_model_pkg;
       op_history.delete();
       pend_exact.delete();
       pend_loose = 0;
-      last_sent_slot = 0;
+      walk_floor = 0;
       figure_events.delete();
       walk_events.delete();
       figure_waiting = 0;
@@ -426,6 +430,7 @@ package otm_model_pkg;
       for (int r = 0; r < 8; r++) cnt_drops[r] = 0;
       pipe.delete();
       flow_queue.delete();
+      flow_generation.delete();
     endfunction
 
     // CONFIGURATION FIELDS
@@ -619,6 +624,7 @@ package otm_model_pkg;
           current = now_abs & 64'h3FFFFF;
           time_offset += (target - current) & 64'h3FFFFF;
           now_abs += (target - current) & 64'h3FFFFF;
+          walk_floor = slot_of_abs(now_abs * 16);
           time_fuzzy = 1;
         end
         12'h008, 12'h009, 12'h00A, 12'h00B: cfg_hash[addr - 12'h008] = data;
@@ -664,6 +670,13 @@ package otm_model_pkg;
       op_history.push_back(h);
       old_entry = flow_table[slice][set][way];
       new_entry = {ft_hi, ft_lo};
+
+      // A rewritten finish time or rate may let later packets overtake queued ones.
+      if (old_entry[63]) begin
+        int key;
+        key = {2'(slice), 10'(set), old_entry[57:44], old_entry[61:58], old_entry[62]};
+        flow_generation[key] = flow_generation.exists(key) ? flow_generation[key] + 1 : 1;
+      end
       flow_table[slice][set][way] = new_entry;
       // The interface note gives no flow count change for a table write.
       if ((old_entry[63] || new_entry[63])
@@ -841,28 +854,37 @@ package otm_model_pkg;
 
     // WALK BOUNDS
 
-    // Slot range that the walk can be serving in this cycle.
-    function void walk_range(output longint low, output longint high);
+    // Slot range that the walk can be serving in this cycle, with lead extra
+    // cycles allowed on now. The walk moves on once a descriptor enters its
+    // output buffer, so up to READ_AHEAD queued descriptors may be behind it.
+    function void walk_range(int lead, output longint low, output longint high);
       longint slot_now;
       longint slot_past;
       longint first_pending;
-      slot_now = slot_of_abs(now_abs * 16);
+      longint first_queued;
+      longint slot;
+      int skipped;
+      slot_now = slot_of_abs((now_abs + lead) * 16);
       slot_past = slot_of_abs((now_abs - WALK_JITTER) * 16);
       first_pending = slot_now;
-      if (pend_exact.first(first_pending)) begin
-        if (first_pending > slot_now) first_pending = slot_now;
-      end else begin
-        first_pending = slot_now;
+      first_queued = slot_now;
+      skipped = 0;
+      if (pend_exact.first(slot)) begin
+        first_queued = slot;
+        do begin
+          skipped += pend_exact[slot];
+          if (skipped > READ_AHEAD) begin
+            first_pending = slot;
+            break;
+          end
+        end while (pend_exact.next(slot));
       end
+      if (first_pending > slot_now) first_pending = slot_now;
+      if (first_queued > slot_past) first_queued = slot_past;
       high = first_pending;
-      if (pend_loose > 0) low = last_sent_slot;
-      else low = (slot_past < first_pending) ? slot_past : first_pending;
-      if (low < last_sent_slot) low = last_sent_slot;
+      low = (pend_loose > 0) ? walk_floor : first_queued;
+      if (low < walk_floor) low = walk_floor;
       if (low > high) low = high;
-      if (time_fuzzy) begin
-        low = low - 64;
-        high = high + 64;
-      end
     endfunction
 
     // Decide an outcome that the interface note leaves open by what the DUT did.
@@ -1050,7 +1072,7 @@ package otm_model_pkg;
       case (k)
         0: begin
           d.arrival = now_ticks();
-          walk_range(d.walk_lo, d.walk_hi);
+          walk_range(0, d.walk_lo, d.walk_hi);
           if (x >= classes) d.reason = 1;
           else if (d.length == 0) d.reason = 2;
           else begin
@@ -1083,7 +1105,11 @@ package otm_model_pkg;
             d.slice = int'(hash[1:0]);
             d.set = int'(hash[11:2]);
             d.tag = hash[25:12];
-            d.flow_key = {d.slice[1:0], d.set[9:0], d.tag, d.class_id, d.guaranteed};
+            begin
+              int key;
+              key = {d.slice[1:0], d.set[9:0], d.tag, d.class_id, d.guaranteed};
+              d.flow_key = {longint'(flow_generation.exists(key) ? flow_generation[key] : 0), key};
+            end
           end
           // the store count already holds this descriptor
           if (!d.guaranteed && stored[x] > longint'(cls_quota[x])) d.reason = 4;
@@ -1129,6 +1155,10 @@ package otm_model_pkg;
     function void finish(otm_desc d, longint cycle);
       int x;
       x = int'(d.class_id);
+      if (trace)
+        $display("TRACE T0+%0d handle %06h %s class %0d length %0d T=%07h walk %0d to %0d D=%07h F_x=%07h S_x=%0d reason %0d",
+                 d.accepted - t0, d.handle, d.guaranteed ? "guaranteed" : "best effort", d.class_id, d.length,
+                 d.arrival, d.walk_lo, d.walk_hi, d.departure, f_class[x], d.s_class, d.reason);
       if (d.reason != 0) begin
         d.state = DROPPED;
         cnt_drops[d.reason]++;
@@ -1149,7 +1179,7 @@ package otm_model_pkg;
         longint slot_d;
         longint slot_alt;
         longint slot_now;
-        walk_range(low, high);
+        walk_range(1, low, high);
         slot_now = slot_of_abs(now_abs * 16);
         slot_d = slot_of_abs(unwrap(d.departure));
         slot_alt = slot_of_abs(unwrap(d.departure_alt));
@@ -1207,8 +1237,9 @@ package otm_model_pkg;
       end
       d = descs[handle_seq[word[23:0]]];
       if (d.state != QUEUED) begin
-        fail(cycle, $sformatf("dequeue of handle %06h in state %0d (reason %0d), accepted at T0+%0d",
-                              d.handle, d.state, d.reason, d.accepted - t0));
+        fail(cycle, $sformatf("dequeue of handle %06h in state %0d (reason %0d), accepted at T0+%0d, %s class %0d length %0d, T=%07h walk slots %0d to %0d, D=%07h",
+                              d.handle, d.state, d.reason, d.accepted - t0, d.guaranteed ? "guaranteed" : "best effort",
+                              d.class_id, d.length, d.arrival, d.walk_lo, d.walk_hi, d.departure));
         return;
       end
       if (word[37:24] != d.length || word[41:38] != d.class_id || word[42] != d.guaranteed
@@ -1225,15 +1256,21 @@ package otm_model_pkg;
         fail(cycle, $sformatf("handle %06h (D=%07h, %s) sent from slot %0d, expected slot %0d to %0d",
                               d.handle, d.departure, d.guaranteed ? "guaranteed" : "best effort",
                               word[51:43], 9'(d.slot_lo), 9'(d.slot_hi)));
-      if (flow_queue[d.flow_key].size() == 0 || flow_queue[d.flow_key][0] != d.seq)
-        fail(cycle, $sformatf("handle %06h left ahead of an earlier descriptor of its flow", d.handle));
+      if (flow_queue[d.flow_key].size() == 0 || flow_queue[d.flow_key][0] != d.seq) begin
+        otm_desc first;
+        first = descs.exists(flow_queue[d.flow_key][0]) ? descs[flow_queue[d.flow_key][0]] : d;
+        fail(cycle, $sformatf("handle %06h (%s class %0d, D=%07h, accepted T0+%0d) left from slot %0d ahead of %06h of its flow (D=%07h, accepted T0+%0d, appended to slot %0d to %0d)",
+                              d.handle, d.guaranteed ? "guaranteed" : "best effort", d.class_id, d.departure,
+                              d.accepted - t0, word[51:43], first.handle, first.departure, first.accepted - t0,
+                              first.slot_lo % 512, first.slot_hi % 512));
+      end
       foreach (flow_queue[d.flow_key][i])
         if (flow_queue[d.flow_key][i] == d.seq) begin
           flow_queue[d.flow_key].delete(i);
           break;
         end
       if (flow_queue[d.flow_key].size() == 0) flow_queue.delete(d.flow_key);
-      if (sent_slot > last_sent_slot) last_sent_slot = sent_slot;
+      if (sent_slot > walk_floor) walk_floor = sent_slot;
       if (d.slot_exact >= 0) begin
         pend_exact[d.slot_exact]--;
         if (pend_exact[d.slot_exact] == 0) pend_exact.delete(d.slot_exact);
@@ -1372,7 +1409,7 @@ package otm_model_pkg;
 
       // figure and walk checks use the waiting counts of this cycle
       figure_on = cycle >= figure_from && cycle < figure_to;
-      if (figure_on && figure_waiting > 0 && ev_deq_ready[i]) begin
+      if (figure_on && (figure_waiting > 0 || ev_deq[i]) && ev_deq_ready[i]) begin
         figure_cycles++;
         if (ev_deq[i]) figure_sent++;
       end
@@ -1414,6 +1451,9 @@ package otm_model_pkg;
 
       held -= held_release;
       for (int x = 0; x < 16; x++) stored[x] -= stored_release[x];
+      if (pend_exact.size() == 0 && pend_loose == 0
+          && slot_of_abs((now_abs - WALK_JITTER) * 16) > walk_floor)
+        walk_floor = slot_of_abs((now_abs - WALK_JITTER) * 16);
       freed_at[(cycle + 1) % 16] = 0;
       hist_held[i] = held;
       hist_accepted[i] = cnt_accepted;

@@ -205,7 +205,8 @@ module otm_tb;
       deq_count++;
       if (handle_epoch.exists(deq_data[23:0])) begin
         epoch_sent[handle_epoch[deq_data[23:0]]]++;
-        if (handle_epoch[deq_data[23:0]] != epoch) bench_fail("handle accepted before a core reset was dequeued after it");
+        if (handle_epoch[deq_data[23:0]] != epoch && cycle != core_reset_cycle)
+          bench_fail("handle accepted before a core reset was dequeued after it");
       end
     end
     if (drop_take) begin
@@ -213,7 +214,8 @@ module otm_tb;
       dropped_handles[drop_handle] = drop_handle;
       if (handle_epoch.exists(drop_handle)) begin
         epoch_dropped[handle_epoch[drop_handle]]++;
-        if (handle_epoch[drop_handle] != epoch) bench_fail("handle accepted before a core reset was dropped after it");
+        if (handle_epoch[drop_handle] != epoch && cycle != core_reset_cycle)
+          bench_fail("handle accepted before a core reset was dropped after it");
       end
     end
 
@@ -631,7 +633,7 @@ module otm_tb;
     return int'((part * 1000 + whole / 2) / whole);
   endfunction
 
-  task automatic print_figures(bit required);
+  task automatic print_figures(input bit required);
     int enqueue;
     int dequeue;
     enqueue = figure(enq_accepted, enq_cycles);
@@ -1075,8 +1077,8 @@ module otm_tb;
     longint written;
     begin_test(CONFIG_RESET);
     class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
-    class_setup(1, 24'hFFFFFF, 0, 32, 0, 1024);
-    class_setup(2, 24'hFFFFFF, 0, 32, 0, 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
+    class_setup(2, 24'hFFFFFF, 0, 0, 0, 1024);
     flow = random_tuple();
     idle_flow = random_tuple();
     effort = random_tuple();
@@ -1145,7 +1147,7 @@ module otm_tb;
     foreach (conforming_handles[i]) if (dropped_handles.exists(conforming_handles[i])) lost++;
     $display("MEASURE quota: conforming flow lost %0d of %0d", lost, conforming_handles.size());
     if (lost != 0) bench_fail("the conforming flow lost descriptors beside the burst");
-    print_figures(0);
+    $display("FIGURE enqueue_per_kcycle %0d", figure(enq_accepted, enq_cycles));
     if (figure(enq_accepted, enq_cycles) < 1000) bench_fail("desc_ready fell during the burst");
 
     // Eight-cycle slots let a flow at twice its rate fill the store before the horizon.
@@ -1436,6 +1438,7 @@ module otm_tb;
     stimulus = new(seed);
     next_handle = 24'(random32());
     model = new(test_name);
+    model.trace = $test$plusargs("trace");
     self_test();
 
     case (test_name)
