@@ -7,11 +7,12 @@ module otm_calendar (
   input  logic [9:0]  append_index,
   input  logic [8:0]  append_slot,
   input  logic [8:0]  walk_slot,       // slot being served
-  input  logic [8:0]  now_slot,        // slot of the time base
   input  logic [8:0]  now_offset,      // started slots past the walk
+  input  logic        now_far,         // the walk lags by more than 510 slots
   input  logic [8:0]  origin_slot,     // slot served in the append's pipeline cycle 0
   input  logic [9:0]  origin_advance,  // slots walked since then, at most 512
   input  logic        walk_end,        // the served slot is emptied
+  input  logic        walk_ended,      // the served slot is empty and cleared
   input  logic        move_head,       // the walk moves to the queue head
   input  logic        move_late,       // the walk moves to the list started now
   input  logic        move_jump,       // the walk moves to the slot of now
@@ -34,61 +35,110 @@ module otm_calendar (
 
   logic [511:0] occupancy;
   logic [63:0]  group_occupied;        // a slot of the group of eight is occupied
+  logic [8:0]   late_slot;
+
+  // LOOK-AHEAD QUEUE STATE
+
+  logic [Depth-1:0] queue_valid;
+  logic [Depth-1:0] queue_ready;
+  logic [8:0]       queue_slot [Depth];
+  logic [9:0]       queue_head [Depth];
 
   // PIPELINE CYCLE 11
 
-  // A slot is behind when the walk, after its move in this cycle, has passed
-  // it since the descriptor's pipeline cycle 0. The behind test is made for
-  // every possible move and picked by the walk's late decision, so that the
-  // walk never waits for an append that it might step over.
+  // The append is judged against the walk's slot after its move in this
+  // cycle, for every possible move, and the walk's decision picks one. A
+  // slot at or behind the walk is replaced by the served slot while the walk
+  // is at the slot of now, and by the slot after it while the walk lags, so
+  // that a flow's later descriptor never lands in an earlier slot.
   logic [8:0]  origin_offset;
   logic [9:0]  distance;               // slots past the walk now, negative when passed
   logic        passed;
-  logic        behind_stay;
-  logic        behind_head;
-  logic        behind_late;
-  logic        behind_jump;
-  logic        behind;
-  logic [8:0]  target;
+  logic [8:0]  head_slot;
+  logic [8:0]  jump_slot;
+  logic [8:0]  walk_after;
+  logic [8:0]  head_after;
+  logic [8:0]  late_after;
+  logic [8:0]  jump_after;
 
   assign origin_offset = append_slot - origin_slot;
   assign distance      = {1'b0, origin_offset} - origin_advance;
   assign passed        = distance[9];
-  assign behind_stay   = passed;
-  assign behind_head   = passed || distance[8:0] < ahead_offset;
-  assign behind_late   = passed || distance[8:0] < late_offset;
-  assign behind_jump   = passed || distance[8:0] < now_offset;
+  assign head_slot     = queue_slot[0];
+  assign jump_slot     = walk_slot + now_offset;
+  assign walk_after    = walk_slot + 9'd1;
+  assign head_after    = head_slot + 9'd1;
+  assign late_after    = late_slot + 9'd1;
+  assign jump_after    = jump_slot + 9'd1;
+
+  // per move: stay, head, late, jump
+  logic [3:0] behind;
+  logic [3:0] at_now;
+
+  assign behind[0] = passed || distance[8:0] == 9'd0;
+  assign behind[1] = passed || distance[8:0] <= ahead_offset;
+  assign behind[2] = passed || distance[8:0] <= late_offset;
+  assign behind[3] = passed || distance[8:0] <= now_offset;
+
+  assign at_now[0] = now_offset == 9'd0;
+  assign at_now[1] = !now_far && ahead_offset == now_offset;
+  assign at_now[2] = !now_far && late_offset == now_offset;
+  assign at_now[3] = !now_far;
+
+  // The slot that the walk closes in this cycle is still marked.
+  logic append_here;
+  logic append_occupied;
+
+  assign append_here     = append_slot == walk_slot;
+  assign append_occupied = occupancy[append_slot] & !(walk_end & append_here);
+
+  // Occupancy of the replacement slots without a lookup where it is known.
+  // The served slot is occupied exactly while the walk has not ended it, a
+  // queued head always is, and the slot that the walk jumps to never is.
+  logic [8:0] move_target   [4];
+  logic [3:0] move_occupied;
+  logic [3:0] move_bypass;
 
   always_comb begin
-    behind = behind_stay;
-    if (move_head) begin
-      behind = behind_head;
-    end else if (move_late) begin
-      behind = behind_late;
-    end else if (move_jump) begin
-      behind = behind_jump;
+    move_target[0] = at_now[0] ? walk_slot : walk_after;
+    move_target[1] = at_now[1] ? head_slot : head_after;
+    move_target[2] = at_now[2] ? late_slot : late_after;
+    move_target[3] = at_now[3] ? jump_slot : jump_after;
+
+    move_occupied[0] = at_now[0] ? !walk_ended & !walk_end : occupancy[walk_after];
+    move_occupied[1] = at_now[1] | occupancy[head_after];
+    move_occupied[2] = !at_now[2] & occupancy[late_after];
+    move_occupied[3] = 1'b0;
+
+    // The append of cycle 12 is not yet in the tails bank or the occupancy.
+    for (int m = 0; m < 4; m++) begin
+      if (!behind[m]) begin
+        move_target[m]   = append_slot;
+        move_occupied[m] = append_occupied;
+      end
+      move_bypass[m] = late_valid && late_slot == move_target[m];
     end
   end
 
-  assign target = behind ? now_slot : append_slot;
-
-  // The slot that the walk closes in this cycle is still marked.
-  logic [8:0] late_slot;
-  logic       append_here;
-  logic       now_here;
-  logic       append_occupied;
-  logic       now_occupied;
-  logic       append_bypass;
-  logic       now_bypass;
+  logic [1:0] move;
+  logic [8:0] target;
+  logic       target_bypass;
   logic       target_occupied;
 
-  assign append_here     = append_slot == walk_slot;
-  assign now_here        = now_slot == walk_slot;
-  assign append_occupied = occupancy[append_slot] & !(walk_end & append_here);
-  assign now_occupied    = occupancy[now_slot] & !(walk_end & now_here);
-  assign append_bypass   = late_valid && late_slot == append_slot;
-  assign now_bypass      = late_valid && late_slot == now_slot;
-  assign target_occupied = behind ? (now_occupied | now_bypass) : (append_occupied | append_bypass);
+  always_comb begin
+    move = 2'd0;
+    if (move_head) begin
+      move = 2'd1;
+    end else if (move_late) begin
+      move = 2'd2;
+    end else if (move_jump) begin
+      move = 2'd3;
+    end
+  end
+
+  assign target          = move_target[move];
+  assign target_bypass   = move_bypass[move];
+  assign target_occupied = move_occupied[move] | target_bypass;
 
   logic       late_bypass;
   logic [9:0] late_bypass_tail;
@@ -107,7 +157,7 @@ module otm_calendar (
       late_slot        <= target;
       late_index       <= append_index;
       late_new         <= !target_occupied;
-      late_bypass      <= behind ? now_bypass : append_bypass;
+      late_bypass      <= target_bypass;
       late_bypass_tail <= late_index;
     end
   end
@@ -159,7 +209,9 @@ module otm_calendar (
 
   logic late_start;
 
-  assign late_tail   = late_bypass ? late_bypass_tail : tail_word[16*late_slot[1:0] +: 10];
+  // A new list masks the tail so that a word never written since power-up
+  // cannot carry unknowns into the walk's link compare.
+  assign late_tail   = late_bypass ? late_bypass_tail : tail_word[16*late_slot[1:0] +: 10] & {10{!late_new}};
   assign late_offset = late_slot - walk_slot;
   assign late_start  = late_valid & late_new;
 
@@ -323,10 +375,6 @@ module otm_calendar (
   // Entries are ordered by distance from the walk. An entry pushed by the
   // search gets its head from the heads bank in the next cycle, and that
   // read data is used at once.
-  logic [Depth-1:0] queue_valid;
-  logic [Depth-1:0] queue_ready;
-  logic [8:0]       queue_slot [Depth];
-  logic [9:0]       queue_head [Depth];
   logic [9:0]       queue_live [Depth];  // head, with this cycle's fill
   logic [8:0]       queue_offset [Depth];
 
@@ -515,5 +563,8 @@ module otm_calendar (
   assert property (@(posedge clk) disable iff (!rst_n) (queue_valid & ~queue_ready) == '0 || fill_valid);
   assert property (@(posedge clk) disable iff (!rst_n) !(head_read && late_start && late_slot == head_read_slot));
   assert property (@(posedge clk) disable iff (!rst_n) !(move_late && !(insert && list_slot[0] == late_slot)));
+  assert property (@(posedge clk) disable iff (!rst_n) walk_ended == !occupancy[walk_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !append_valid || target_occupied == ((occupancy[target] && !(walk_end && target == walk_slot)) || target_bypass));
 
 endmodule

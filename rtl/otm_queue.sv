@@ -50,11 +50,12 @@ module otm_queue (
   // CALENDAR
 
   logic [8:0] walk_slot;
-  logic [8:0] now_slot;
   logic [8:0] now_offset;
+  logic       now_far;
   logic [8:0] origin_slot;
   logic [9:0] origin_advance;
   logic       walk_end;
+  logic       walk_ended;
   logic       move_head;
   logic       move_late;
   logic       move_jump;
@@ -70,8 +71,6 @@ module otm_queue (
   logic [8:0] cover_offset;
   logic       calendar_empty;
 
-  assign now_slot = 9'(now_cycles >> slot_shift);
-
   otm_calendar u_calendar (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -80,11 +79,12 @@ module otm_queue (
     .append_index   (append_index),
     .append_slot    (append_slot),
     .walk_slot      (walk_slot),
-    .now_slot       (now_slot),
     .now_offset     (now_offset),
+    .now_far        (now_far),
     .origin_slot    (origin_slot),
     .origin_advance (origin_advance),
     .walk_end       (walk_end),
+    .walk_ended     (walk_ended),
     .move_head      (move_head),
     .move_late      (move_late),
     .move_jump      (move_jump),
@@ -121,9 +121,11 @@ module otm_queue (
     .walk_start      (walk_start),
     .walk_slot       (walk_slot),
     .now_offset      (now_offset),
+    .now_far         (now_far),
     .origin_slot     (origin_slot),
     .origin_advance  (origin_advance),
     .walk_end        (walk_end),
+    .walk_ended      (walk_ended),
     .move_head       (move_head),
     .move_late       (move_late),
     .move_jump       (move_jump),

@@ -7,9 +7,11 @@ module otm_walk (
   output logic [25:0] walk_start,
   output logic [8:0]  walk_slot,
   output logic [8:0]  now_offset,      // started slots reach this far past the walk
+  output logic        now_far,         // more than 510 slots have started past the walk
   output logic [8:0]  origin_slot,     // slot served eleven cycles ago
   output logic [9:0]  origin_advance,  // slots walked since then, at most 512
   output logic        walk_end,        // the served slot is emptied
+  output logic        walk_ended,      // the served slot is empty and cleared
   output logic        move_head,       // to the look-ahead head
   output logic        move_late,       // to the list started in pipeline cycle 12
   output logic        move_jump,       // to the slot of now
@@ -88,8 +90,10 @@ module otm_walk (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now_offset <= '0;
+      now_far    <= 1'b0;
     end else begin
       now_offset <= now_offset_next;
+      now_far    <= !lag_next_cycles[21] && !lag_after_step[10] && !snap && lag_after_step > 11'd510;
     end
   end
 
@@ -156,7 +160,8 @@ module otm_walk (
   // time, and it returns to the slot of now once the calendar is empty.
   assign snap = free & ahead_of_now & calendar_empty;
 
-  assign walk_end = drained;
+  assign walk_end   = drained;
+  assign walk_ended = ended;
 
   // READ ISSUE
 
