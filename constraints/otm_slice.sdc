@@ -21,9 +21,7 @@ if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
 }
 
 # DRIVE AND LOAD
-# Every pin faces a register of the top's band. The clock pin gets no driver, which a timing view
-# of the slice would otherwise count into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers once the tree is built.

@@ -18,8 +18,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVE AND LOAD
-# The clock pin gets no driver, which a timing view of the slice would otherwise count into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers once the tree is built.
