@@ -1,0 +1,93 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set platform $::env(PLATFORM_DIR)
+set reports $out/reports
+file mkdir $out $reports
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+# The first library sets the units, so a standard-cell view (ps, fF) goes before the macros (ns, pF).
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                   OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+foreach macro $::env(SYNTH_MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+if {[info exists ::env(SYNTH_BLACKBOX_LIB)] && $::env(SYNTH_BLACKBOX_LIB) ne ""} {
+    read_liberty $::env(SYNTH_BLACKBOX_LIB)
+}
+
+# Half-size cells are barred as in the platform. DFFHQx4 has no scan twin, so every flop maps to
+# DFFHQN and the flow can swap it for SDFH. Scan flops come only from the flow.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+
+# The clock gate wrapper instantiates ICGx1. No other gate is inferred, since clock gating stays off.
+unset_dont_use ICGx1_ASAP7_75t_R
+
+# WIRES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(SYNTH_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# DESIGN
+set options {-ignore_assertions}
+if {[info exists ::env(CLASSES)] && $::env(CLASSES) ne ""} {
+    lappend options -parameter CLASSES=$::env(CLASSES)
+}
+foreach module $::env(SYNTH_BLACKBOX) {
+    lappend options -blackbox $module
+}
+read_rtl -top $top {*}$options {*}$::env(SYNTH_RTL)
+
+# Registers keep their RTL names and polarity, so that sign-off's register-by-register check and the
+# equivalence checker can pair them. Constant and equal registers stay too, at some 5% of area.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# BUILD
+file delete -force $out/stages
+synthesize -stages $out/stages
+
+# NETLIST
+write_netlist $out/synth.v
+file copy -force $::env(SYNTH_SDC) $out/synth.sdc
+write_register_record $out/registers.tsv
+
+# REPORTS
+report_results > $reports/results.rpt
+report_self_check > $reports/self_check.rpt
+report_cell_usage > $reports/cells.rpt
+report_design_area > $reports/area.rpt
+report_estimate -path_count 3 > $reports/estimate.rpt
+report_checks -path_count 3 -digits 1 > $reports/checks.rpt
+report_checks -path_count 3 -format end -digits 1 >> $reports/checks.rpt
+report_check_types > $reports/design_rules.rpt
+
+# Threshold mix, counted over standard cells only.
+set total 0
+array set by_vt {L 0 R 0 SL 0}
+foreach cell [get_cells *] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> vt]} {
+        incr by_vt($vt)
+        incr total
+    }
+}
+set summary [open $reports/vt.rpt w]
+puts $summary [format "%-6s %8s %7s" vt cells share]
+foreach vt {L R SL} {
+    puts $summary [format "%-6s %8d %6.1f%%" ${vt}VT $by_vt($vt) [expr {$total ? 100.0 * $by_vt($vt) / $total : 0}]]
+}
+puts $summary [format "%-6s %8d" total $total]
+close $summary
