@@ -56,6 +56,9 @@ if {[llength $unconstrained] > 20} {
 # MACROS
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -76,6 +79,9 @@ foreach inst $macros {
   if {$x % $grid || $y % $grid} {
     lappend failures "macro $name is off the manufacturing grid"
   }
+  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+    lappend failures "macro $name is off the site grid"
+  }
 }
 foreach first $macros {
   foreach second $macros {
@@ -92,8 +98,26 @@ foreach first $macros {
 }
 
 # SUPPLIES
-# Standard cells are not on rows yet, so only the grid, the macros and the taps
-# are held to it here.
+# Every supply pin must be on a net of its kind. Standard cells are not on rows
+# yet, so only the grid, the macros and the taps are held to the grid itself.
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] != $kind} {
+        incr floating
+        if {$floating <= 5} {
+          lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+        }
+      }
+    }
+  }
+}
+if {$floating > 5} {
+  lappend failures "supply pins: [expr {$floating - 5}] more not on a net of their kind"
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     if {[catch {check_power_grid -net [$net getName] -floorplanning} message]} {

@@ -19,15 +19,15 @@ if {[llength $banks] != 4} {
 # are left under them. Their pins are on the west edge (M4), so S0 and S2 are
 # mirrored: S0 and S1 face one logic channel, S2 and S3 the other, and S1 and
 # S2 stand back to back.
+# Every origin is on the site grid. The bank width is not a whole number of
+# sites, so S1 and S2 stand 20 nm apart and S3 stops short of the core edge.
 set bank_width [[[lindex $banks 0] getMaster] getWidth]
-set pair_gap 0
-set channel [expr {([$core dx] - 4 * $bank_width - $pair_gap) / 2}]
-set channel [expr {$channel / $site_width * $site_width}]
-
+set bank_sites [expr {($bank_width + $site_width - 1) / $site_width * $site_width}]
 set left [$core xMin]
-set right [expr {[$core xMax] - $bank_width}]
-set s1 [expr {$left + $bank_width + $channel}]
-set s2 [expr {$s1 + $bank_width + $pair_gap}]
+set right [expr {$left + ([$core dx] - $bank_width) / $site_width * $site_width}]
+set channel [expr {([$core dx] - 2 * $bank_width - 2 * $bank_sites) / 2 / $site_width * $site_width}]
+set s1 [expr {$left + $bank_sites + $channel}]
+set s2 [expr {$s1 + $bank_sites}]
 set y [$core yMin]
 
 foreach inst $banks x [list $left $s1 $s2 $right] orient {MY R0 MY R0} {

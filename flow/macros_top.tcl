@@ -77,18 +77,20 @@ if {[llength $groups] != 12} {
 set regfile_width [[[lindex $groups 0] getMaster] getWidth]
 set regfile_height [[[lindex $groups 0] getMaster] getHeight]
 set pair_channel [expr {int(16.2 * $dbu)}]
-set pair_width [expr {2 * $regfile_width + $pair_channel}]
-set cluster_width [expr {6 * $pair_width}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set cluster_width [expr {6 * (2 * $regfile_width + $pair_channel)}]
 set x [expr {(([$core xMin] + [$core xMax]) * 6 / 10 - $cluster_width / 2) / $site_width * $site_width}]
 
 # The M4 pins land on track when the origin is a multiple of 2.16 um.
 set pitch [expr {int(2.16 * $dbu)}]
 set y [expr {([$core yMax] - $regfile_height) / $pitch * $pitch}]
 
+# Origins stay on the site grid, so each pair is rounded up to whole sites.
+set regfile_sites [expr {($regfile_width + $site_width - 1) / $site_width * $site_width}]
+set pair_width [expr {2 * $regfile_sites + $pair_channel}]
 foreach {west east} $groups {
   place_macro -macro_name [$west getName] -location [list [microns $x] [microns $y]] -orientation MY
-  set east_x [expr {$x + $regfile_width + $pair_channel}]
+  set east_x [expr {$x + $regfile_sites + $pair_channel}]
   place_macro -macro_name [$east getName] -location [list [microns $east_x] [microns $y]] -orientation R0
   $west setPlacementStatus FIRM
   $east setPlacementStatus FIRM

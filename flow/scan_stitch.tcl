@@ -194,3 +194,6 @@ foreach {clock_port count} $::env(SCAN_CHAINS) {
 if {$tie_net != "NULL"} {
   remove_if_dangling $tie_net
 }
+
+# The lockup latches come after the grid, so their supply pins are joined here.
+global_connect
