@@ -217,9 +217,9 @@ Per class x the block keeps the backlog B_x (bytes of admitted descriptors not y
 Events:
 
 - An admitted descriptor adds its length to B_x and A_x in pipeline cycle 10 (visible from pipeline cycle 11).
-- A dequeue transfer in cycle d subtracts its length from B_x (visible from cycle d+1).
-- A created flow adds 1 to N_x of its class, an evicted or aged flow subtracts 1 from N_x of its own class, from the cycle after the slice reports it. A created flow is counted even when the top then drops the descriptor for the horizon.
-- The store count of a class rises in pipeline cycle 0 of each of its descriptors that gets a store index and falls when that index is freed: by a drop in pipeline cycle 12 (visible from pipeline cycle 13), or by a dequeue transfer in cycle d (visible from d+1).
+- A dequeue transfer in cycle d subtracts its length from B_x (visible from cycle d+2, because the transfer is registered at the east edge before it reaches the class state).
+- A created flow adds 1 to N_x of its class and an evicted flow subtracts 1 from N_x of its own class, visible from the descriptor's pipeline cycle 10, after the result register in the band. An aged flow subtracts 1 from N_x of its class two cycles after the slice's ``res_aged`` pin reports it. A created flow is counted even when the top then drops the descriptor for the horizon.
+- The store count of a class rises in pipeline cycle 0 of each of its descriptors that gets a store index and falls when that index is freed: by a drop in pipeline cycle 12 (visible from pipeline cycle 13), or by a dequeue transfer in cycle d (visible from d+2).
 
 Visits. Visit k happens in cycle 2k after T0 and serves class ``k mod CLASSES``. A visit to class x in cycle v, using values in cycle v:
 
