@@ -166,7 +166,7 @@ package otm_model_pkg;
 
   localparam int HISTORY = 16384;
   localparam int LAG = 40;
-  localparam int WALK_JITTER = 3;
+  localparam int WALK_JITTER = 8;
   localparam int FIGURE_LATENCY = 4;
   localparam int WALK_SLACK = 8;
   localparam int READ_AHEAD = 8;
@@ -1179,7 +1179,7 @@ package otm_model_pkg;
         longint slot_d;
         longint slot_alt;
         longint slot_now;
-        walk_range(1, low, high);
+        walk_range(0, low, high);
         slot_now = slot_of_abs(now_abs * 16);
         slot_d = slot_of_abs(unwrap(d.departure));
         slot_alt = slot_of_abs(unwrap(d.departure_alt));
@@ -1191,19 +1191,16 @@ package otm_model_pkg;
         end
         d.slot_checked = !time_fuzzy;
 
-        // A slot behind the walk sends the descriptor to the slot of now instead.
-        if (slot_d >= high) begin
+        // A slot at or behind the walk in pipeline cycle 11 sends the descriptor
+        // to the slot being served, or to the next one while the walk lags.
+        if (slot_d > high) begin
           d.slot_exact = slot_d;
           d.slot_lo = slot_d;
           d.slot_hi = slot_alt;
-        end else if (slot_alt < low) begin
-          d.slot_exact = slot_now;
-          d.slot_lo = slot_of_abs((now_abs - 1) * 16);
-          d.slot_hi = slot_of_abs((now_abs + 1) * 16);
         end else begin
           d.slot_exact = -1;
-          d.slot_lo = slot_d;
-          d.slot_hi = slot_of_abs((now_abs + 1) * 16);
+          d.slot_lo = (low - 1 < slot_d) ? low - 1 : slot_d;
+          d.slot_hi = (high + 1 > slot_alt) ? high + 1 : slot_alt;
         end
         if (d.slot_exact >= 0) pend_exact[d.slot_exact] = pend_exact.exists(d.slot_exact) ? pend_exact[d.slot_exact] + 1 : 1;
         else pend_loose++;

@@ -194,6 +194,10 @@ module otm_tb;
       if (rst_n === 1'b0 && desc_ready !== 1'b0) bench_fail("desc_ready not low while rst_n is low");
     end
 
+    if (deq_valid === 1'b1 && $isunknown(deq_data)) bench_fail($sformatf("unknown bits in deq_data %016h", deq_data));
+    if (drop_valid === 1'b1 && $isunknown(drop_handle)) bench_fail($sformatf("unknown bits in drop_handle %06h", drop_handle));
+    if (!waiting_t0 && ($isunknown(desc_ready) || $isunknown(deq_valid) || $isunknown(drop_valid)))
+      bench_fail("unknown value on desc_ready, deq_valid or drop_valid");
     model.record(cycle, accept, desc_data, deq_take, deq_data, drop_take, drop_handle, desc_ready === 1'b1,
                  deq_ready === 1'b1, drop_ready === 1'b1, deq_valid === 1'b1, drop_valid === 1'b1);
     model.advance();
@@ -1179,7 +1183,7 @@ module otm_tb;
     int flow;
     restart(config_word(7, 10, 0, 0, c1_shift));
     class_setup(1, 0, 0, 0, 0, 1024);
-    class_setup(2, 0, 300, 0, 0, 1024);
+    class_setup(2, 0, 40, 0, 0, 1024);
     class_setup(3, 0, 16'hFFFF, 0, 0, 1024);
     foreach (flows[c, f]) flows[c][f] = random_tuple();
 
@@ -1187,7 +1191,7 @@ module otm_tb;
     deq_mode = 2;
     for (int f = 0; f < 64; f++)
       for (int c = 0; c < 3; c++)
-        if (c != 0 || f == 0) send(make_desc(flows[c][f], 64, c + 1, 0), 0);
+        if (c != 0 || f < 3) send(make_desc(flows[c][f], 64, c + 1, 0), 0);
     wait_sent();
     run_cycles(LAG);
 
@@ -1213,8 +1217,7 @@ module otm_tb;
 
     for (int i = 0; i < packets; i++) begin
       class_id = random_below(3);
-      flow = (random_below(2) == 0) ? random_below(3) : random_below(64);
-      if (class_id == 0) flow = 0;
+      flow = (random_below(2) == 0 || class_id == 0) ? random_below(3) : random_below(64);
       send(make_desc(flows[class_id][flow], (random_below(4) == 0) ? 16383 : 64 + random_below(200), class_id + 1, 0),
            random_below(3));
     end
