@@ -23,3 +23,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Slice boundary budgets, derived from the top's dispatch and result registers in the band (constraints/otm_slice.sdc).
+[[timing.port]]
+name = ["enq_valid", "enq_op*", "enq_index*", "enq_set*", "enq_tag*", "enq_way", "enq_wdata*", "enq_length*", "enq_class*", "enq_guaranteed", "enq_time*", "enq_walk*", "enq_recip*", "enq_pclass*", "enq_rclass*", "enq_nclass*", "enq_random*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["enq_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.6875]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -14,6 +14,12 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+[[macro]]
+name = "otm_slice"
+lef = "build/otm_slice/views/otm_slice.lef"
+gds = "build/otm_slice/final.gds"
+lib = { slow = "build/otm_slice/views/otm_slice_slow.lib", typical = "build/otm_slice/views/otm_slice_typical.lib", fast = "build/otm_slice/views/otm_slice_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/otm_top.sdc"]
