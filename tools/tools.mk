@@ -4,6 +4,7 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # TOOL COMMANDS
 export OPENROAD_EXE := /usr/local/bin/laypnr
 SIM_FOURSTATE := poppy sim
+SIM_FOURSTATE_ARGS = -f fourstate.f --top otm_tb --seed $(TB_SEED)
 SIM_TWOSTATE := poppy verilate
 SYNTH := gatesyn
 EQUIV := eqcheck
