@@ -128,9 +128,19 @@ module otm_finish (
       drop11       <= valid10 & !admitted;
     end
 
+  // The calendar decodes the append slot and index in every cycle, valid or
+  // not, so they are reset and loaded only on an admission to keep unknowns
+  // from the unreset pipeline out of its register file addresses.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      append_index <= '0;
+      append_slot  <= '0;
+    end else if (admitted) begin
+      append_index <= index10;
+      append_slot  <= departure_slot;
+    end
+
   always_ff @(posedge clk) begin
-    append_index  <= index10;
-    append_slot   <= departure_slot;
     reason11      <= drop10 ? reason10 : 3'd6;
     index_valid11 <= index_valid10;
     index11       <= index10;
