@@ -156,9 +156,10 @@ module otm_walk (
   assign move_jump = free & jump_open;
   assign moving    = move_head | move_late | move_jump;
 
-  // After the time base is loaded backwards the walk is ahead of real
-  // time, and it returns to the slot of now once the calendar is empty.
-  assign snap = free & ahead_of_now & calendar_empty;
+  // After a load of the time base the walk can be ahead of real time, or
+  // more slots behind it than a jump covers. It goes to the slot of now
+  // once the calendar is empty, ahead of any jump in the same cycle.
+  assign snap = free & (ahead_of_now | now_far) & calendar_empty;
 
   assign walk_end   = drained;
   assign walk_ended = ended;
@@ -207,12 +208,12 @@ module otm_walk (
     if (!rst_n) begin
       slot  <= '0;
       start <= '0;
-    end else if (moving) begin
-      slot  <= slot + step;
-      start <= step_start;
     end else if (snap) begin
       slot  <= now_slot_full[8:0];
       start <= snap_start;
+    end else if (moving) begin
+      slot  <= slot + step;
+      start <= step_start;
     end else begin
       // Renumber after a change of slot width, a no-op otherwise.
       slot  <= 9'(start[25:4] >> slot_shift);
