@@ -1,6 +1,6 @@
 // Per-class state, averages, early-drop probability and class spacing.
 module otm_class #(
-  parameter int CLASSES = 8
+  parameter int CLASSES = 4
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -1,6 +1,6 @@
 // Descriptor ingress, pipeline cycles 0 and 1.
 module otm_ingress #(
-  parameter int CLASSES = 8
+  parameter int CLASSES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

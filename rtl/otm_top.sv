@@ -1,6 +1,6 @@
 // Oswestry-TM per-flow traffic manager top.
 module otm_top #(
-  parameter int CLASSES = 8
+  parameter int CLASSES = 4             // 4 to 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
