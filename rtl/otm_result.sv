@@ -117,39 +117,70 @@ module otm_result (
 
   // TABLE OPERATION RESULTS
 
+  // Read data is merged before its register, which saves 192 flops. This is
+  // the one crossing with logic between the slice pin and the band flop, but
+  // the AND-OR is two gates deep and has the whole cycle.
+  logic        table_result;
+  logic [63:0] table_read;
+
   always_comb begin
-    table_done  = 1'b0;
-    table_rdata = '0;
+    table_result = 1'b0;
+    table_read   = '0;
     for (int s = 0; s < 4; s++) begin
-      table_done = table_done | (res_valid[s] & (res_op[s] != 2'd0));
+      table_result = table_result | (res_valid[s] & (res_op[s] != 2'd0));
       if (res_valid[s] && res_op[s] == 2'd1)
-        table_rdata = table_rdata | res_rdata[s];
+        table_read = table_read | res_rdata[s];
     end
   end
 
+  always_ff @(posedge clk)
+    if (!rst_n)
+      table_done <= 1'b0;
+    else
+      table_done <= table_result;
+
+  always_ff @(posedge clk)
+    table_rdata <= table_read;
+
   // FLOW EVENTS
 
-  // Taken straight from the slice pins so that N_x changes in the cycle after
-  // the slice reports.
+  logic [3:0]      created_q;
+  logic [3:0]      evicted_q;
+  logic [3:0][3:0] evicted_class_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      created_q  <= '0;
+      evicted_q  <= '0;
+      aged_valid <= '0;
+    end else begin
+      created_q  <= res_valid & res_created;
+      evicted_q  <= res_valid & res_evicted;
+      aged_valid <= res_aged;
+    end
+
+  always_ff @(posedge clk) begin
+    evicted_class_q <= res_evicted_class;
+    aged_class      <= res_aged_class;
+  end
+
+  // A created flow takes the class of its request, held in class_q.
   always_comb begin
     created_valid = 1'b0;
     created_class = '0;
     evicted_valid = 1'b0;
     evicted_class = '0;
     for (int s = 0; s < 4; s++) begin
-      if (res_valid[s] && res_created[s]) begin
+      if (created_q[s]) begin
         created_valid = 1'b1;
-        created_class = created_class | res_class[s];
+        created_class = created_class | class_q[s];
       end
-      if (res_valid[s] && res_evicted[s]) begin
+      if (evicted_q[s]) begin
         evicted_valid = 1'b1;
-        evicted_class = evicted_class | res_evicted_class[s];
+        evicted_class = evicted_class | evicted_class_q[s];
       end
     end
   end
-
-  assign aged_valid = res_aged;
-  assign aged_class = res_aged_class;
 
   // ASSERTIONS
 
