@@ -107,6 +107,9 @@ module otm_top #(
   logic         drop_free_valid;
   logic [9:0]   drop_free_index;
   logic [3:0]   drop_free_class;
+  logic         transfer_valid;
+  logic [3:0]   transfer_class;
+  logic [13:0]  transfer_length;
   logic         sent_valid;
   logic [3:0]   sent_class;
   logic [13:0]  sent_length;
@@ -711,10 +714,23 @@ module otm_top #(
     .deq_valid        (deq_valid),
     .deq_ready        (deq_ready),
     .deq_data         (deq_data),
-    .sent_valid       (sent_valid),
-    .sent_class       (sent_class),
-    .sent_length      (sent_length)
+    .sent_valid       (transfer_valid),
+    .sent_class       (transfer_class),
+    .sent_length      (transfer_length)
   );
+
+  // The dequeue transfer is registered at the east edge, so that deq_ready
+  // reaches only the skid buffer and not the class state or the counters.
+  always_ff @(posedge clk)
+    if (!core_rst_n)
+      sent_valid <= 1'b0;
+    else
+      sent_valid <= transfer_valid;
+
+  always_ff @(posedge clk) begin
+    sent_class  <= transfer_class;
+    sent_length <= transfer_length;
+  end
 
   // REGISTER PORT
 
