@@ -1,0 +1,26 @@
+#!/bin/sh
+set -eu
+
+build=$1
+model=$2
+constant=$3
+value=$4
+message=$5
+
+name=${model}_${constant}
+sed "s/^\(  $constant:\) [a-z]*;/\1 $value;/" "$model.m" > "$build/$name.m"
+if cmp -s "$model.m" "$build/$name.m"; then
+  echo "variant $name: constant $constant not found" >&2
+  exit 1
+fi
+
+rumur --threads 2 --pack-state off --counterexample-trace full --output "$build/$name.c" "$build/$name.m"
+cc -std=c11 -O2 -mcx16 -o "$build/$name.verifier" "$build/$name.c" -lpthread
+
+status=0
+timeout 300 "$build/$name.verifier" > "$build/$name.log" 2>&1 || status=$?
+if [ "$status" -ne 1 ] || ! grep -q "$message" "$build/$name.log"; then
+  echo "variant $name: expected counterexample \"$message\", exit status $status" >&2
+  exit 1
+fi
+echo "variant $name: counterexample as expected"
