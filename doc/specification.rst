@@ -117,27 +117,36 @@ The held figure is 1,024 times the expected value of min(K, 2) for K Poisson wit
 Stalls and bypasses
 -------------------
 
-The slice pipeline never stalls. Every hazard on the flow state is resolved by read suppression and forwarding, and the only flow control is ``enq_ready``. Forwarding always carries the whole 128-bit set word (both ways and every field) and is keyed on the set, never on a flow or a field. Management table reads and writes and the ager are operations in the same pipeline and use the same paths.
+The slice pipeline never stalls. Every hazard on the flow state is resolved by read suppression and forwarding, and the only flow control is ``enq_ready``. Forwarding always carries the whole 128-bit set word (both ways and every field) and is keyed on the set, never on a flow or a field. Management table reads and writes and the ager use the same paths.
 
-Counting by dispatch, an operation X meets the operations dispatched 1 to 4 cycles before it inside the pipeline, and older ones in the write queue or the bank. The rules below give each of them exactly one place where X picks it up.
+Counting by dispatch, an operation X meets the operations dispatched 1 to 5 cycles before it inside the pipeline, and older ones in the write queue or the bank. The rules below, as built, give each of them one place where X picks it up.
 
-Stage 4, read suppression and queue capture
-  X compares its set with stages 5 to 8, the stage-9 register, the ager's lane and the bank's write queue. If the set is found anywhere, the bank is not read. X then captures the newest word for its set from the write queue, taking the word that the stage-9 register pushes into the queue in the same cycle ahead of the queue's own copy. If the set is not found, the bank is read.
+Stage 3, input register
+  The request is registered and its set is looked up in the write queue, so that the bank's read enable and address for stage 4 come straight from flops.
+
+Stage 4, read suppression and capture
+  X compares its set with stages 7, 8 and 9, the ager's lane and the write queue. The bank is read unless the set has a queued word or an operation 3 to 5 cycles ahead. Operations only 1 or 2 cycles ahead do not suppress the read, because stage 5 must then hold the state from before them, which stages 6 and 7 bring up to date. The words of the operations 4 and 5 cycles ahead (stage 8 or 9, or the ager's lane) and the queued word are captured here, newest first.
 
 Stage 5, newest-first select
-  The word is taken from the first of these sources that holds the set: the stage-8 result register (the operation dispatched 3 cycles earlier), the stage-9 register (4 cycles earlier), the word captured at stage 4, and the SRAM data. Way compare, hit and victim choice are made on that word.
+  The word is taken from the operation 3 cycles ahead (stage 8 or the ager), then the word captured at stage 4, then the bank. Way compare, the rate estimate used for early drop (0 if the flow is absent) and the class service time are taken here.
 
-Stage 7, re-select
-  Before the update, X takes the word again from the stage-8 register (dispatched 1 cycle earlier) or, failing that, from the stage-9 register (2 cycles earlier) if either holds its set, and redoes the hit and victim choice on it. This keeps the read, compare, forward and update loop inside one cycle. The early-drop products of stage 6 are not redone, which is why the early-drop rate estimate may miss the two most recent operations on the set (the interface specification, section Best-effort arithmetic).
+Stage 6, products
+  The word of the operation 2 cycles ahead is taken if it holds the set. The early-drop products, a service time and horizon margin for each way, and the new flow's finish time and horizon test are computed.
 
-Write queue and coalescing
-  Stage 9 pushes every word, changed or not, into its bank's write queue. The queue writes one word to the bank in a cycle when stage 4 does not read that bank and the ager does not own it. A push for a set that is already queued replaces the queued word. This is correct only because every pushed word was computed from the newest state, so it already contains the queued update.
+Stage 7, update
+  The word of the operation 1 cycle ahead is taken if it holds the set. Hit, victim choice, ``later()`` plus the service time with the horizon test beside it, the rate-estimate update, early drop and the verdict all complete in this cycle. A drop writes back the word unchanged. The early-drop products of stage 6 are not redone, which is why the early-drop rate estimate may miss the two most recent operations on the set (the interface specification, section Best-effort arithmetic). The service time computed in stage 6 is used only if the way still holds the same reciprocal; otherwise the request's class reciprocal is used.
+
+Stages 8 and 9, result and write-back
+  Stage 8 drives the ``res_`` pins. Stage 9 pushes every word, changed or not, into the write queue.
+
+Write queue
+  One queue of 16 entries serves the four banks, with a 17th entry for the ager. A set has at most one entry, and a later word for it replaces the earlier one, which is correct because every pushed word was computed from the newest state. An entry drains into its bank in a cycle when that bank is not read, at most one a cycle, and never while any operation on its set is in stages 3 to 9, so a push never meets its own entry as it drains.
 
 ``enq_ready``
-  ``enq_ready`` is registered and falls when a bank's queue might not take the requests already in flight. Up to four more requests can arrive after it falls. A bank can absorb a read and a write in every other cycle at most, so traffic that sends more than about half of its requests to different sets of one bank will see ``enq_ready`` fall. Traffic spread by the hash uses each bank on a quarter of the cycles.
+  ``enq_ready`` is registered. It is high when the table clear has finished, the ager is not asking for a hold-off, and the entries in use plus the requests in stages 3 and 4 and on the pins leave five entries spare, for the request on the pins and the four that the top may still send after ``enq_ready`` falls. Random sets at full line rate into one slice are taken about 92% of the time; traffic spread by the hash, or any number of flows held at line rate, is not held back.
 
 Ager lane
-  The ager owns one cycle in 256 of each bank, ahead of the write queue and behind packet reads. Its reserved cycles alternate between reading a row and writing it back, so it visits one row of each bank every 512 cycles. It starts on a set only if that set is not in flight anywhere (stages 3 to 9 and the queue). It then runs in a lane of its own with the same forwarding distances as a packet, later operations see its set as in flight, and its word enters the write queue, in the same cycle as a packet's word if need be. Because the ager owns its cycles, a line-rate flow that keeps its bank busy with writes cannot starve it.
+  Bank b is due at cycle 64b of every 512-cycle period, and a row counter for each bank gives one row per visit, so a sweep takes 131,072 cycles. A visit starts only if its set is not in stages 3 to 9 and not queued, and stage 4 is not reading that bank in the next cycle. It then runs in a lane of its own at the same stages, later requests forward from it at the same distances as from a packet, and its word is written back through the ager's own queue entry. A visit that has waited too long holds ``enq_ready`` low until it starts, so a line-rate flow cannot starve the ager. An assertion bounds the time between visits of each bank.
 
 A table write from the register port replaces one way with the value given and keeps the other way. The top holds ``desc_ready`` low for three cycles around each table operation, so no descriptor is dispatched to a slice in the two cycles after it.
 
@@ -310,12 +319,57 @@ Only runs with sustained traffic print them. The workload run also gives the act
 Protocol models
 ---------------
 
-Two Murphi models check the two protocols whose ordering rules the block depends on, at the smallest size at which requests collide. ``make model`` runs both outside CI. No run of either model is recorded yet, so this section gives what they are built to check, and their findings will be added with the decisions they lead to.
+Two Murphi models are run by ``make model`` outside CI, in about two and a half minutes on two threads. Each model also runs with single design choices reverted, and each of those must give its own counterexample, which shows that the checks can fail.
+
+========================  ===========  ========  =================
+Model                     States       Time      Result
+========================  ===========  ========  =================
+Register port             280          < 1 s     no error
+Slice pipeline            1,534,242    132 s     no error
+========================  ===========  ========  =================
 
 Register port model
-  The four-phase handshake as messages between the management side, the two synchronizers and the core side, with arbitrary crossing delays. A message that a state does not expect is an error. Each reset is applied alone at any point. The model checks that every request is performed at most once, and exactly once before its acknowledge when no reset intervenes, that no access starts while the management reset is asserted, that a request pending during the core reset is performed after the clear from its beginning, and that no state deadlocks.
+  The four-phase handshake as levels exchanged between ``mgmt_clk`` and ``clk`` with arbitrary delays, with accesses that finish at once and table operations that take several cycles, and each reset applied alone any number of times. It checks that an access completes at most once, that ``reg_ack`` rises only for a live request performed exactly once and never falls while ``reg_req`` is high, that no access starts while ``mgmt_rst_n`` is low, that no abandoned request is started, and that the port returns to idle and serves a request once resets stop.
 
 Slice pipeline model
-  Stages 4 to 8, the stage-9 register and one bank's write queue, cycle by cycle, with two sets of two ways, packets and management writes on any set and way in any cycle, and the ager's slot. Each way holds a small version number in place of its fields. The model checks that every operation sees the state left by every earlier operation on its set, that updates to a flow keep their order, that coalescing loses no update, that the ager neither loses nor resurrects an entry, and that the queue always drains so that ``enq_ready`` rises again.
+  Stages 3 to 9, an ager lane, one bank with two sets of two ways and a two-entry coalescing write queue, with packets and management writes on any set and way in any cycle. Each update is checked against the table state in dispatch order, which covers freshness, per-flow order and an ager that neither loses nor resurrects an entry, and after every cycle the newest copy of each set must equal that state. The queue head waits at most two cycles and the queue never overflows.
 
-The models leave out the arithmetic (the version numbers stand for the fields), the early-drop rate exception, the other three banks and slices, the table clear, the top's calendar and class state, and the real ager period (the model gives the ager a short period so that it meets traffic within a few cycles). Field widths and the 256-cycle ager spacing are covered by the testbench instead.
+The modelling settled these points:
+
+- Stage 4 must capture the word that stage 9 or the ager's lane pushes in the same cycle. Without it, a request five cycles behind another on its set suppresses its read and finds no word anywhere.
+- A push for the set whose queue entry drains in the same cycle must not coalesce into that entry, or the update is lost (a single flow at line rate loses every second update).
+- The register port records on ``mgmt_clk`` whether ``reg_req`` was low since ``mgmt_rst_n`` was asserted, and passes a request on only after that, so a request abandoned by a management reset is never performed.
+- The management reset is asserted asynchronously in the ``clk`` domain and released there after the port logic.
+- The ``clk`` side of the handshake is not reset by ``rst_n``. An access that completed before a core reset is still acknowledged, and its write is lost with the rest of the configuration, so the master must wait for ``STATUS.ready`` and write its settings again.
+
+The slice RTL reaches the first two points by its own route: stage 4 captures the words of stages 8 and 9 directly, and no queue entry drains while its set is in stages 3 to 9. The model follows the plan's per-bank queue and does not check that route. The testbench's forwarding run covers operations 1 to 6 cycles apart on one set.
+
+What the models leave out:
+
+- Register values and read data, both resets together, power-up, cycle counts and metastability beyond an arbitrary delay. The model assumes that every level of ``reg_req`` lasts at least one ``mgmt_clk`` period and that the ``clk`` side reacts to the management reset within one edge. These are timing facts for the crossing review.
+- In the slice model, more than three requests in stages 3 to 9 at once (cut for run time, after an uncut model passed 65 million states without finishing in 30 minutes), more than one version bit per way, drops, table reads, the pinned bit, the early-drop exception, the other banks and the credit arithmetic of a full queue. The ager may visit in any cycle in which its lane is empty, which covers any period of six cycles or more.
+
+Each counterexample is a testbench case:
+
+=====  ==================================================  ==============================
+Case   Stimulus (cycles from the request on the slice      Expected
+       pins)
+=====  ==================================================  ==============================
+M1     Packets P1 and P2 of one flow at cycles 0 and 5,    P2 sees the finish time left
+       nothing else on the set                             by P1
+M2     Ager visit to a set, then a packet in that set      The packet sees the aged entry
+       whose stage 4 is five cycles later
+M3     Packets P1 and P2 of one flow at cycles 0 and 1,    A later packet of the flow
+       no other traffic                                    sees both updates
+M4     ``reg_req`` high, then ``mgmt_rst_n`` low for two   No register changes and
+       ``mgmt_clk`` cycles, ``reg_req`` held high four     ``reg_ack`` stays low until the
+       cycles after the release, then lowered              next request
+M5     ``mgmt_rst_n`` asserted at each ``clk`` phase       The write is performed before
+       between ``reg_req`` rising and ``reg_ack``          ``mgmt_rst_n`` falls or never
+       rising
+M6     ``rst_n`` asserted in the cycle after ``reg_ack``   ``reg_ack`` stays high until
+       rises, with ``reg_req`` still high                  ``reg_req`` falls, and the
+                                                           access is not repeated
+=====  ==================================================  ==============================
+
+M1 and M3 are covered by the forwarding run (distances 1 to 6). M2, M5 and M6 have no directed case yet; M4 is the management reset case of the resets run.
