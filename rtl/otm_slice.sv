@@ -46,6 +46,7 @@ module otm_slice (
 );
 
   localparam int QUEUE_LIMIT = 11;   // 16 pool entries less five unseen requests
+  localparam logic [1:0] OP_AGE = 2'd3;
 
   assign scan_out = 4'd0;
 
@@ -73,7 +74,12 @@ module otm_slice (
   logic [9:0]   ager_set;
   logic [127:0] ager_word;
   logic         clearing;
+  logic [9:0]   ager_candidate;
   logic         ager_start;
+  logic         ager_overdue;
+  logic         ager_bubble;
+  logic         inject;
+  logic [6:0]   queue_held;
   logic [15:0]  s6_rate;
   logic         s7_early_drop;
 
@@ -90,6 +96,19 @@ module otm_slice (
     config_win_shift <= cfg_win_shift;
     config_c1_shift <= cfg_c1_shift;
     config_idle <= cfg_idle;
+  end
+
+  // Idle limits for an ager visit in the request pipeline. A limit of 2^25
+  // ticks or more can never be reached, so it is held at 2^25.
+  logic [29:0] idle_span;
+  logic [25:0] idle_ticks;
+  logic [10:0] current_window;
+
+  assign idle_span = 30'(config_idle) << (5'd4 + 5'(config_win_shift));
+
+  always_ff @(posedge clk) begin
+    idle_ticks <= (|idle_span[29:25]) ? 26'h200_0000 : idle_span[25:0];
+    current_window <= 11'(config_now >> config_win_shift);
   end
 
   // TABLE CLEAR
@@ -131,21 +150,21 @@ module otm_slice (
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= enq_valid;
+      s3_valid <= enq_valid | inject;
     end
   end
 
   otm_clock_gate u_gate_s3 (
     .clk       (clk),
-    .enable    (enq_valid),
+    .enable    (enq_valid | inject),
     .scan_en   (scan_en),
     .gated_clk (s3_clk)
   );
 
   always_ff @(posedge s3_clk) begin
-    s3_op <= enq_op;
+    s3_op <= inject ? OP_AGE : enq_op;
     s3_index <= enq_index;
-    s3_set <= enq_set;
+    s3_set <= inject ? ager_candidate : enq_set;
     s3_tag <= enq_tag;
     s3_way <= enq_way;
     s3_wdata <= enq_wdata;
@@ -184,12 +203,9 @@ module otm_slice (
   assign s3_window = 11'(s3_time[25:4] >> config_win_shift);
 
   // AGER START
-  logic [9:0] ager_candidate;
-  logic       ager_candidate_valid;
   logic       ager_candidate_queued;
   logic       ager_entry_free;
   logic       ager_blocked;
-  logic       ager_starving;
 
   assign ager_blocked = clearing
                       | ~ager_entry_free
@@ -202,6 +218,11 @@ module otm_slice (
                       | (s8_valid & (s8_set == ager_candidate))
                       | (s9_valid & (s9_set == ager_candidate))
                       | (s3_reads & (s3_set[9:8] == ager_candidate[9:8]));
+
+  // An overdue visit takes a cycle with no request on the pins and enters
+  // stage 3 as a request of its own. It claims a queue entry like a request,
+  // so it waits for one entry more than a request would leave.
+  assign inject = ager_overdue & ~ager_start & ~enq_valid & (queue_held < 7'(QUEUE_LIMIT));
 
   // STAGE 4
   logic [1:0]   s4_op;
@@ -650,6 +671,7 @@ module otm_slice (
   logic         s7_evicted;
   logic [3:0]   s7_evicted_class;
   logic [63:0]  s7_read_data;
+  logic [1:0]   s7_aged;
 
   otm_slice_update u_update (
     .word            (s7_current),
@@ -673,6 +695,10 @@ module otm_slice (
     .new_finish      (s7_new_finish),
     .new_horizon     (s7_new_horizon),
     .early_drop      (s7_early_drop),
+    .now_ticks       ({config_now, 4'd0}),
+    .idle_ticks      (idle_ticks),
+    .current_window  (current_window),
+    .idle_windows    (config_idle),
     .word_next       (s7_word_next),
     .drop            (s7_drop),
     .reason          (s7_reason),
@@ -680,7 +706,8 @@ module otm_slice (
     .created         (s7_created),
     .evicted         (s7_evicted),
     .evicted_class   (s7_evicted_class),
-    .read_data       (s7_read_data)
+    .read_data       (s7_read_data),
+    .aged            (s7_aged)
   );
 
   // STAGE 8
@@ -728,7 +755,14 @@ module otm_slice (
     end
   end
 
-  assign res_valid = s8_valid;
+  // An ager visit in the pipeline gives no result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= s7_valid & (s7_op != OP_AGE);
+    end
+  end
 
   // STAGE 9
   logic s9_clk;
@@ -796,7 +830,8 @@ module otm_slice (
   );
 
   // AGER
-  assign ager_start = ager_candidate_valid & ~ager_blocked;
+  logic       lane_aged;
+  logic [3:0] lane_aged_class;
 
   otm_slice_ager u_ager (
     .clk             (clk),
@@ -806,31 +841,74 @@ module otm_slice (
     .cfg_win_shift   (config_win_shift),
     .cfg_idle        (config_idle),
     .candidate_set   (ager_candidate),
-    .candidate_valid (ager_candidate_valid),
     .blocked         (ager_blocked),
-    .starving        (ager_starving),
+    .start           (ager_start),
+    .overdue         (ager_overdue),
+    .injected        (inject),
+    .bubble          (ager_bubble),
     .stage           (ager_stage),
     .visit_set       (ager_set),
     .bank_word       (bank_read_data[ager_set[9:8]]),
     .entry_word      (ager_word),
     .entry_load      (ager_load),
     .entry_load_word (ager_load_word),
-    .aged            (res_aged),
-    .aged_class      (res_aged_class)
+    .aged            (lane_aged),
+    .aged_class      (lane_aged_class)
   );
+
+  // AGED FLOWS
+  // A visit in the request pipeline reports way 0 from stage 8 and way 1 a
+  // cycle later. The ager keeps it three cycles clear of a lane visit.
+  logic [1:0] pipe_remove;
+  logic [3:0] pipe_class [2];
+  logic       pipe_second;
+  logic [3:0] pipe_second_class;
+  logic       pipe_aged;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_remove <= '0;
+      pipe_second <= 1'b0;
+    end else begin
+      pipe_remove <= (s7_valid && s7_op == OP_AGE) ? s7_aged : 2'b00;
+      pipe_second <= pipe_remove[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_class[0] <= s7_current[61:58];
+    pipe_class[1] <= s7_current[125:122];
+    pipe_second_class <= pipe_class[1];
+  end
+
+  assign pipe_aged = pipe_remove[0] | pipe_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_aged <= 1'b0;
+      res_aged_class <= '0;
+    end else begin
+      res_aged <= lane_aged | pipe_aged;
+      if (lane_aged) begin
+        res_aged_class <= lane_aged_class;
+      end else if (pipe_remove[0]) begin
+        res_aged_class <= pipe_class[0];
+      end else begin
+        res_aged_class <= pipe_second_class;
+      end
+    end
+  end
 
   // REQUEST READY
   // Counts every pool entry that is held or may still be claimed by a
   // request already in stages 3 and 4 or on the pins this cycle.
-  logic [6:0] queue_claims;
-
-  assign queue_claims = 7'(pool_used) + 7'(lookup4_head) + 7'(s3_head) + 7'(enq_valid);
+  assign queue_held = 7'(pool_used) + 7'(lookup4_head) + 7'(s3_head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_ready <= 1'b0;
     end else begin
-      enq_ready <= ~clearing & ~ager_starving & (queue_claims <= 7'(QUEUE_LIMIT));
+      enq_ready <= ~clearing & ~ager_bubble & (queue_held + 7'(enq_valid | inject) <= 7'(QUEUE_LIMIT));
     end
   end
 
@@ -846,5 +924,14 @@ module otm_slice (
 
   ager_alone_on_bank: assert property (@(posedge clk) disable iff (!rst_n)
     !ager_stage[4] || !s4_read || s4_set[9:8] != ager_set[9:8]);
+
+  injection_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(inject) || (s3_valid && s3_op == OP_AGE && !$past(enq_valid)));
+
+  one_aged_source: assert property (@(posedge clk) disable iff (!rst_n)
+    !(lane_aged && pipe_aged));
+
+  bubble_lowers_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(ager_bubble) || !enq_ready);
 
 endmodule

@@ -10,9 +10,11 @@ module otm_slice_ager (
 
   // Start of a visit
   output logic [9:0]   candidate_set,
-  output logic         candidate_valid,
   input  logic         blocked,
-  output logic         starving,
+  output logic         start,
+  output logic         overdue,            // candidate goes down the request pipeline
+  input  logic         injected,           // taken into stage 3 as a request
+  output logic         bubble,             // ask the top for one free request slot
 
   // Lane
   output logic [9:4]   stage,              // visit in stage 4 to 9
@@ -30,57 +32,93 @@ module otm_slice_ager (
   logic [8:0] phase;
   logic [3:0] armed;
   logic [7:0] row [4];
+  logic [3:0] due;
+  logic [3:0] late;
   logic [1:0] candidate_bank;
-  logic       start;
-  logic [9:0] wait_count;
+  logic       candidate_valid;
+  logic [3:0] taken;
+  logic [3:0] pending;
+  logic [3:0] waiting;
+  logic [1:0] next_bank;
+  logic [2:0] inject_recent;
+  logic [2:0] bubble_wait;
 
+  // Bank b is due at phase 64b and late once 256 cycles have passed since.
   always_comb begin
-    candidate_bank = 2'd0;
-    for (int b = 3; b >= 0; b--) begin
-      if (armed[b]) begin
-        candidate_bank = 2'(b);
-      end
+    for (int b = 0; b < 4; b++) begin
+      due[b] = phase == {1'b0, 2'(b), 6'd0};
+      late[b] = armed[b] & (9'(phase - {1'b0, 2'(b), 6'd0}) >= 9'd256);
     end
   end
 
-  assign candidate_valid = |armed;
+  assign candidate_valid = armed[candidate_bank];
   assign candidate_set = {candidate_bank, row[candidate_bank]};
-  assign start = candidate_valid & ~blocked;
+  assign overdue = candidate_valid & late[candidate_bank] & ~|inject_recent[1:0];
+
+  // No lane start in the three cycles after an injection, so that the two
+  // kinds of visit never report an aged flow in the same cycle.
+  assign start = candidate_valid & ~blocked & ~|inject_recent;
+
+  // The candidate moves to the next armed bank every cycle unless it is late,
+  // so a set kept busy by traffic delays only its own bank.
+  always_comb begin
+    taken = '0;
+    if (start || injected) begin
+      taken[candidate_bank] = 1'b1;
+    end
+    pending = (armed & ~taken) | due;
+    waiting = late & ~taken;
+
+    next_bank = candidate_bank;
+    for (int k = 4; k >= 1; k--) begin
+      if (pending[2'(candidate_bank + 2'(k))]) begin
+        next_bank = 2'(candidate_bank + 2'(k));
+      end
+    end
+    for (int b = 3; b >= 0; b--) begin
+      if (waiting[b]) begin
+        next_bank = 2'(b);
+      end
+    end
+    if (waiting[candidate_bank]) begin
+      next_bank = candidate_bank;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
       armed <= '0;
+      candidate_bank <= '0;
       for (int b = 0; b < 4; b++) begin
         row[b] <= '0;
       end
     end else if (enable) begin
       phase <= phase + 9'd1;
-      for (int b = 0; b < 4; b++) begin
-        if (phase == {1'b0, 2'(b), 6'd0}) begin
-          armed[b] <= 1'b1;
-        end
-      end
-      if (start) begin
-        armed[candidate_bank] <= 1'b0;
+      armed <= pending;
+      candidate_bank <= next_bank;
+      if (start || injected) begin
         row[candidate_bank] <= row[candidate_bank] + 8'd1;
       end
     end
   end
 
-  // A visit kept waiting for 512 cycles asks the slice to hold requests off,
-  // because a flow at line rate keeps its set in flight without a gap.
+  // BUBBLE REQUEST
+  // One cycle of enq_ready low gives one empty request slot a few cycles
+  // later. The request repeats every eight cycles until the visit is taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_count <= '0;
-      starving <= 1'b0;
+      inject_recent <= '0;
+      bubble_wait <= '0;
+      bubble <= 1'b0;
     end else begin
-      if (!candidate_valid || start) begin
-        wait_count <= '0;
-      end else if (!wait_count[9]) begin
-        wait_count <= wait_count + 10'd1;
+      inject_recent <= {inject_recent[1:0], injected};
+      bubble <= overdue & ~start & ~injected & (bubble_wait == 3'd0);
+      if (overdue && !start && !injected && bubble_wait == 3'd0) begin
+        bubble_wait <= 3'd7;
+      end else if (bubble_wait != 3'd0) begin
+        bubble_wait <= bubble_wait - 3'd1;
       end
-      starving <= candidate_valid & ~start & wait_count[9];
     end
   end
 
@@ -161,18 +199,11 @@ module otm_slice_ager (
   assign entry_load_word = stage[5] ? bank_word : aged_word;
 
   // EVENTS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aged <= 1'b0;
-      aged_class <= '0;
-    end else begin
-      aged <= (stage[7] & remove[0]) | (stage[8] & remove[1]);
-      aged_class <= stage[7] ? way_class[0] : way_class[1];
-    end
-  end
+  assign aged = (stage[7] & remove[0]) | (stage[8] & remove[1]);
+  assign aged_class = stage[7] ? way_class[0] : way_class[1];
 
   // VISIT BOUND
-  // Counts cycles between visits of each bank for the assertion only.
+  // Counts cycles between visits of each bank for the assertions only.
   logic [3:0][11:0] since_visit;
 
   always_ff @(posedge clk) begin
@@ -182,7 +213,7 @@ module otm_slice_ager (
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (start && candidate_bank == 2'(b)) begin
+        if (taken[b]) begin
           since_visit[b] <= '0;
         end else if (!since_visit[b][11]) begin
           since_visit[b] <= since_visit[b] + 12'd1;
@@ -191,10 +222,23 @@ module otm_slice_ager (
     end
   end
 
+  // ASSERTIONS
   // Four visit periods between visits bound every row to four sweeps.
   for (genvar b = 0; b < 4; b++) begin : g_bound
     visit_bound: assert property (@(posedge clk) disable iff (!rst_n)
       !since_visit[b][11]);
+
+    no_missed_visit: assert property (@(posedge clk) disable iff (!rst_n)
+      !(enable && armed[b] && due[b]));
   end
+
+  injection_when_overdue: assert property (@(posedge clk) disable iff (!rst_n)
+    !injected || (overdue && !start));
+
+  bubble_follows_overdue: assert property (@(posedge clk) disable iff (!rst_n)
+    !bubble || $past(overdue));
+
+  lane_waits_after_injection: assert property (@(posedge clk) disable iff (!rst_n)
+    !start || !($past(injected) || $past(injected, 2) || $past(injected, 3)));
 
 endmodule

@@ -1,4 +1,4 @@
-// Stage-7 update of one flow-table set by a packet or a table operation.
+// Stage-7 update of one flow-table set by a packet, a table operation or the ager.
 module otm_slice_update (
   input  logic [127:0] word,
 
@@ -25,6 +25,12 @@ module otm_slice_update (
   input  logic         new_horizon,       // horizon drop of a new flow
   input  logic         early_drop,
 
+  // Ager visit
+  input  logic [25:0]  now_ticks,
+  input  logic [25:0]  idle_ticks,        // IDLE windows in ticks, 2^25 if out of range
+  input  logic [10:0]  current_window,
+  input  logic [10:0]  idle_windows,
+
   output logic [127:0] word_next,
   output logic         drop,
   output logic [2:0]   reason,
@@ -32,11 +38,13 @@ module otm_slice_update (
   output logic         created,
   output logic         evicted,
   output logic [3:0]   evicted_class,
-  output logic [63:0]  read_data
+  output logic [63:0]  read_data,
+  output logic [1:0]   aged               // way removed by an ager visit
 );
 
   localparam logic [1:0] OP_PACKET = 2'd0;
   localparam logic [1:0] OP_WRITE  = 2'd2;
+  localparam logic [1:0] OP_AGE    = 2'd3;
 
   // PER-WAY TERMS
   logic [1:0]  valid;
@@ -186,6 +194,28 @@ module otm_slice_update (
   assign finish = (admit && guaranteed) ? (any_hit ? way_finish[hit_way] : new_finish) : 26'd0;
   assign read_data = way_entry[way];
 
+  // IDLE TEST
+  logic [1:0] refresh;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      logic [25:0] behind;
+      logic [10:0] window_age;
+      logic        idle;
+
+      behind = now_ticks - way_entry[w][42:17];
+      window_age = current_window - way_entry[w][10:0];
+      if (way_entry[w][62]) begin
+        idle = ~behind[25] & ({1'b0, behind[24:0]} >= idle_ticks);
+      end else begin
+        idle = window_age >= idle_windows;
+      end
+      idle = idle & valid[w] & (op == OP_AGE);
+      aged[w] = idle & ~way_entry[w][43];
+      refresh[w] = idle & way_entry[w][43] & way_entry[w][62];
+    end
+  end
+
   // WORD WRITTEN BACK
   always_comb begin
     word_next = word;
@@ -197,6 +227,14 @@ module otm_slice_update (
       end
     end else if (op == OP_WRITE) begin
       word_next[64*way +: 64] = write_data;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        if (aged[w]) begin
+          word_next[64*w +: 64] = '0;
+        end else if (refresh[w]) begin
+          word_next[64*w + 17 +: 26] = now_ticks;
+        end
+      end
     end
   end
 
