@@ -60,6 +60,10 @@ set_output_delay {*}$mgmt -max 2500 $reg_out
 set_output_delay {*}$mgmt -min 0 $reg_out
 
 # SCAN (50% of the chain's clock)
+# scan_en is given on clk alone. It is a static signal from the tester, held low in functional mode, and
+# the shift paths are timed in the shift mode. A second delay on mgmt_clk would meet the crossing bound
+# below at every clk flop and read as a 2.5 ns crossing that no scan_en path has. The enables of the
+# mgmt_clk chain stay bounded by the clk-to-mgmt_clk limit.
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max 625 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
@@ -68,8 +72,6 @@ set_output_delay {*}$core -max 625 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$mgmt -max 2500 [get_ports {scan_in[4]}]
 set_input_delay {*}$mgmt -min 0 [get_ports {scan_in[4]}]
-set_input_delay {*}$mgmt -max 2500 -add_delay [get_ports scan_en]
-set_input_delay {*}$mgmt -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$mgmt -max 2500 [get_ports {scan_out[4]}]
 set_output_delay {*}$mgmt -min 0 [get_ports {scan_out[4]}]
 
