@@ -53,7 +53,7 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
 	cp $(SLICE_RESULTS)/3_3_place_gp.def $(OTM_ROOT)/build/otm_slice/placed.def
 	cp $(SLICE_RESULTS)/3_3_place_gp.v $(OTM_ROOT)/build/otm_slice/placed.v
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/report_place.tcl
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/repair_place.tcl $(FLOW_DIR)/report_place.tcl
 	$(ORFS_SLICE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS_SLICE) RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_6_report run
 	cp $(SLICE_RESULTS)/3_place.def $(OTM_ROOT)/build/otm_slice/detail_placed.def
@@ -91,7 +91,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yo
     $(SLICE_VIEWS)/otm_slice.lef
 	$(ORFS_TOP) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_DIR)/report_place.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_DIR)/repair_place.tcl $(FLOW_DIR)/report_place.tcl
 	$(ORFS_TOP) do-place
 	$(ORFS_TOP) RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_6_report run
 	cp $(TOP_RESULTS)/3_3_place_gp.v $(OTM_ROOT)/build/otm_top/placed_gp.v

@@ -54,5 +54,6 @@ export SCAN_EN_FREE = 1
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OTM_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(OTM_ROOT)/flow/check_place.tcl
+export POST_DETAIL_PLACE_TCL = $(OTM_ROOT)/flow/repair_place.tcl
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
