@@ -71,7 +71,7 @@ detail-place-slice: $(SLICE_RESULTS)/3_place.odb
 $(SLICE_VIEWS)/otm_slice.lef: $(SLICE_RESULTS)/3_place.odb $(FLOW_DIR)/views_slice.tcl
 	mkdir -p $(SLICE_VIEWS)
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/otm_slice_views.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(ORFS_SLICE) CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_VIEWS)/otm_slice_views.sdc \
 	    RUN_SCRIPT=$(FLOW_DIR)/views_slice.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
