@@ -11,7 +11,7 @@ EQUIV := eqcheck
 EQUIV_REF := gatesyn ref
 
 # SYNTHESIS
-CLASSES ?= 8
+CLASSES ?= 4
 SYNTH_THREADS ?= 2
 SYNTH_RTL = $(sort $(wildcard $(TOOLS_ROOT)/rtl/*.sv))
 SLICE_NETLIST := $(TOOLS_ROOT)/build/otm_slice/synth.v
