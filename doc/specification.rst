@@ -208,7 +208,7 @@ The calendar is a linked list per slot. The rules that keep every descriptor exa
 Class state
 -----------
 
-``otm_class`` keeps the per-class values listed in the interface specification, section Class state. One shared multiplier updates P_x and S_x for one class on every visit, round-robin, and a visit comes every two cycles. N_x counts the created, evicted and aged events of all four slices. The class table is the only part of the design whose size grows with ``CLASSES`` (planned 8, accepted 4 to 16), because the class parameters travel with each descriptor and the slice pins do not depend on it.
+``otm_class`` keeps the per-class values listed in the interface specification, section Class state. One shared multiplier updates P_x and S_x for one class on every visit, round-robin, and a visit comes every two cycles. N_x counts the created, evicted and aged events of all four slices. The class table is the only part of the design whose size grows with ``CLASSES`` (planned 8, accepted 4 to 16, set to 4), because the class parameters travel with each descriptor and the slice pins do not depend on it.
 
 Clocks and resets
 -----------------
@@ -304,7 +304,18 @@ Inside the block the slice boundary is registered on both sides. The dispatch re
 Size
 ----
 
-The plan's estimate is about 22,000 cells per slice and 15,000 at the top, 103,000 in all with ``CLASSES`` at 8. ``CLASSES`` is set after the first synthesis to come nearest that total. SLVT cells may be at most 25% of the cells at each level. The measured counts stand in runs/.
+The plan's estimate was about 22,000 cells per slice and 15,000 at the top, 103,000 in all with ``CLASSES`` at 8. The first synthesis (runs/, first synthesis) gave 20,876 cells for the slice, close to the estimate, but 41,281 for the top at ``CLASSES`` 8. The top carries about 31,000 cells that do not depend on ``CLASSES`` (the calendar and store logic, the 104-input Toeplitz hash, dispatch and the drop FIFO), and each class adds about 1,300:
+
+========  ==========  ======================
+CLASSES   Top cells   Total with four slices
+========  ==========  ======================
+4         36,059      119,563
+8         41,281      124,785
+12        46,130      129,634
+16        51,584      135,088
+========  ==========  ======================
+
+``CLASSES`` is therefore set to 4, the accepted value that comes nearest both the top's estimate and the 103,000 total. The plan's top estimate did not count the calendar's look-ahead and the store's link staging that the design review's calendar findings call for. SLVT cells may be at most 25% of the cells at each level (10.7% in the slice and 6.8% at the top in the first synthesis).
 
 Throughput figures
 ------------------
