@@ -20,19 +20,24 @@ tb-lint:
 
 tb-build: $(TB_BINARY)
 
+# The RTL's assertions are evaluated, and unknown values start as sign-off starts them.
 $(TB_BINARY): $(TB_MODELS) $(TB_SOURCES) tb/rtl.f tb/otm_tb.f
 	@mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module otm_tb \
+	verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module otm_tb \
+	  --x-initial unique --x-assign unique \
 	  -Mdir $(TB_BUILD)/obj -o otm_tb $(addprefix $(CURDIR)/,$(TB_MODELS) $(TB_SOURCES)) > $(TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 20 $(TB_BUILD)/build.log; exit 1; }
 
-# Each run passes only when its last line is BENCH PASS.
+# Each run passes only when its last line before the simulator's own report is BENCH PASS
+# and no assertion failed.
 tb-run: $(TB_TESTS:%=tb-run-%)
 
 $(TB_TESTS:%=tb-run-%): tb-run-%: $(TB_BINARY)
 	$(TB_BINARY) +test=$* $(TB_ARGS_$*) $(TB_PERIOD) > $(TB_BUILD)/$*.log 2>&1; \
-	  grep -h "^FIGURE\|^MEASURE\|^MISMATCH" $(TB_BUILD)/$*.log | head -n 20; \
-	  tail -n 1 $(TB_BUILD)/$*.log | grep -qx "BENCH PASS" && echo "$*: pass" || { echo "$*: FAIL"; exit 1; }
+	  grep -h "^FIGURE\|^MEASURE\|^MISMATCH\|%Error" $(TB_BUILD)/$*.log | head -n 24; \
+	  ! grep -q "%Error\|BENCH FAIL" $(TB_BUILD)/$*.log \
+	  && grep -v "^- \|^$$" $(TB_BUILD)/$*.log | tail -n 1 | grep -qx "BENCH PASS" \
+	  && echo "$*: pass" || { echo "$*: FAIL"; exit 1; }
 
 # Four-state runs in the simulator named in the tools include.
 $(TB_BUILD)/fourstate.f: $(TB_MODELS) tb/rtl.f tb/otm_tb.f
