@@ -146,7 +146,7 @@ Write queue
   ``enq_ready`` is registered. It is high when the table clear has finished, the ager is not asking for a hold-off, and the entries in use plus the requests in stages 3 and 4 and on the pins leave five entries spare, for the request on the pins and the four that the top may still send after ``enq_ready`` falls. Random sets at full line rate into one slice are taken about 92% of the time; traffic spread by the hash, or any number of flows held at line rate, is not held back.
 
 Ager lane
-  Bank b is due at cycle 64b of every 512-cycle period, and a row counter for each bank gives one row per visit, so a sweep takes 131,072 cycles. A visit starts only if its set is not in stages 3 to 9 and not queued, and stage 4 is not reading that bank in the next cycle. It then runs in a lane of its own at the same stages, later requests forward from it at the same distances as from a packet, and its word is written back through the ager's own queue entry. A visit that has waited too long holds ``enq_ready`` low until it starts, so a line-rate flow cannot starve the ager. An assertion bounds the time between visits of each bank.
+  Bank b is due at cycle 64b of every 512-cycle period, and a row counter for each bank gives one row per visit, so a sweep takes 131,072 cycles. A visit starts only if its set is not in stages 3 to 9 and not queued, and stage 4 is not reading that bank in the next cycle. It then runs in a lane of its own at the same stages, later requests forward from it at the same distances as from a packet, and its word is written back through the ager's own queue entry. The ager tries its armed banks in turn, so a busy set delays only its own bank. A visit still waiting 256 cycles after it was due holds ``enq_ready`` low for one cycle and then enters stage 3 as a request of its own in the empty slot that this makes. It uses the normal forwarding, ages the newest set word in stage 7, writes back through the set's own queue entry, and gives no ``res_valid``. A line-rate flow on the row that is due therefore cannot starve the ager: a visit is at most about 330 cycles late, and an assertion bounds the gap between visits of each bank to 2,048 cycles.
 
 A table write from the register port replaces one way with the value given and keeps the other way. The top holds ``desc_ready`` low for three cycles around each table operation, so no descriptor is dispatched to a slice in the two cycles after it.
 
