@@ -7,6 +7,7 @@ module otm_calendar (
   input  logic [9:0]  append_index,
   input  logic [8:0]  append_slot,
   input  logic [8:0]  walk_slot,       // slot being served
+  input  logic [8:0]  stay_slot,       // served slot next cycle if the walk does not move
   input  logic [8:0]  now_offset,      // started slots past the walk
   input  logic        now_far,         // the walk lags by more than 510 slots
   input  logic [8:0]  origin_slot,     // slot served in the append's pipeline cycle 0
@@ -140,6 +141,17 @@ module otm_calendar (
   assign target_bypass   = move_bypass[move];
   assign target_occupied = move_occupied[move] | target_bypass;
 
+  // The offset of the append from the walk's next slot is formed for every
+  // move and picked with the move, so that no subtraction follows the
+  // walk's decision. A snap of the walk is left out, because it only
+  // happens in a cycle without an append and the offset is then unused.
+  logic [8:0] move_offset [4];
+
+  assign move_offset[0] = move_target[0] - stay_slot;
+  assign move_offset[1] = move_target[1] - head_slot;
+  assign move_offset[2] = move_target[2] - late_slot;
+  assign move_offset[3] = move_target[3] - jump_slot;
+
   logic       late_bypass;
   logic [9:0] late_bypass_tail;
 
@@ -148,6 +160,7 @@ module otm_calendar (
     if (!rst_n) begin
       late_valid       <= 1'b0;
       late_slot        <= '0;
+      late_offset      <= '0;
       late_index       <= '0;
       late_new         <= 1'b0;
       late_bypass      <= 1'b0;
@@ -155,6 +168,7 @@ module otm_calendar (
     end else begin
       late_valid       <= append_valid;
       late_slot        <= target;
+      late_offset      <= move_offset[move];
       late_index       <= append_index;
       late_new         <= !target_occupied;
       late_bypass      <= target_bypass;
@@ -212,7 +226,6 @@ module otm_calendar (
   // A new list masks the tail so that a word never written since power-up
   // cannot carry unknowns into the walk's link compare.
   assign late_tail   = late_bypass ? late_bypass_tail : tail_word[16*late_slot[1:0] +: 10] & {10{!late_new}};
-  assign late_offset = late_slot - walk_slot;
   assign late_start  = late_valid & late_new;
 
   logic [511:0] occupancy_next;
@@ -564,6 +577,7 @@ module otm_calendar (
   assert property (@(posedge clk) disable iff (!rst_n) !(head_read && late_start && late_slot == head_read_slot));
   assert property (@(posedge clk) disable iff (!rst_n) !(move_late && !(insert && list_slot[0] == late_slot)));
   assert property (@(posedge clk) disable iff (!rst_n) walk_ended == !occupancy[walk_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) !late_valid || late_offset == late_slot - walk_slot);
   assert property (@(posedge clk) disable iff (!rst_n)
                    !append_valid || target_occupied == ((occupancy[target] && !(walk_end && target == walk_slot)) || target_bypass));
 

@@ -6,6 +6,7 @@ module otm_walk (
   input  logic [2:0]  slot_shift,
   output logic [25:0] walk_start,
   output logic [8:0]  walk_slot,
+  output logic [8:0]  stay_slot,       // slot after this cycle without a move or snap
   output logic [8:0]  now_offset,      // started slots reach this far past the walk
   output logic        now_far,         // more than 510 slots have started past the walk
   output logic [8:0]  origin_slot,     // slot served eleven cycles ago
@@ -201,6 +202,9 @@ module otm_walk (
   logic [25:0] step_start;
   logic [25:0] snap_start;
 
+  // Renumbers after a change of slot width, equal to slot otherwise.
+  assign stay_slot = 9'(start[25:4] >> slot_shift);
+
   assign step_start = start + ({17'b0, step} << (5'd4 + {2'b0, slot_shift}));
   assign snap_start = {now_slot_full << slot_shift, 4'b0};
 
@@ -215,8 +219,7 @@ module otm_walk (
       slot  <= slot + step;
       start <= step_start;
     end else begin
-      // Renumber after a change of slot width, a no-op otherwise.
-      slot  <= 9'(start[25:4] >> slot_shift);
+      slot  <= stay_slot;
       start <= {(start[25:4] >> slot_shift) << slot_shift, 4'b0};
     end
   end
