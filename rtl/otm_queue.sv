@@ -106,7 +106,9 @@ module otm_queue (
   // WALK
 
   logic        read_valid;
-  logic [9:0]  read_index;
+  logic        read_take_head;
+  logic        read_take_late;
+  logic [9:0]  read_next_index;
   logic [42:0] read_payload;
   logic        read_next_valid;
   logic [9:0]  read_next;
@@ -144,7 +146,9 @@ module otm_queue (
     .cover_offset    (cover_offset),
     .calendar_empty  (calendar_empty),
     .read_valid      (read_valid),
-    .read_index      (read_index),
+    .read_take_head  (read_take_head),
+    .read_take_late  (read_take_late),
+    .read_next_index (read_next_index),
     .read_next_valid (read_next_valid),
     .read_next       (read_next),
     .item_credit     (item_credit),
@@ -165,7 +169,11 @@ module otm_queue (
     .link_index      (late_tail),
     .link_next       (late_index),
     .read_valid      (read_valid),
-    .read_index      (read_index),
+    .read_take_head  (read_take_head),
+    .read_take_late  (read_take_late),
+    .read_head_index (ahead_head),
+    .read_late_index (late_index),
+    .read_next_index (read_next_index),
     .read_payload    (read_payload),
     .read_next_valid (read_next_valid),
     .read_next       (read_next)

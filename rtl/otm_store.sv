@@ -9,7 +9,11 @@ module otm_store (
   input  logic [9:0]  link_index,      // old tail
   input  logic [9:0]  link_next,
   input  logic        read_valid,
-  input  logic [9:0]  read_index,
+  input  logic        read_take_head,  // the read index is read_head_index
+  input  logic        read_take_late,  // the read index is read_late_index
+  input  logic [9:0]  read_head_index,
+  input  logic [9:0]  read_late_index,
+  input  logic [9:0]  read_next_index, // otherwise
   output logic [42:0] read_payload,    // the cycle after the read
   output logic        read_next_valid,
   output logic [9:0]  read_next
@@ -114,6 +118,12 @@ module otm_store (
     end
   end
 
+  // READ SELECT
+
+  logic [9:0] read_index;
+
+  assign read_index = read_take_head ? read_head_index : read_take_late ? read_late_index : read_next_index;
+
   // BANKS
 
   logic [63:0] bank_read_data [8];
@@ -134,30 +144,51 @@ module otm_store (
   // READ FORWARDING
 
   // Every write that is performed or still staged in the read's own cycle
-  // is missing from the bank's data, so it is forwarded.
+  // is missing from the bank's data, so it is forwarded. The compare runs
+  // for each index the walk may read, and the walk's choice picks one
+  // result, to keep the compare off the walk's move decision.
+  logic [9:0] choice_index [3];        // next, head, late
+  logic [2:0] choice_payload;
+  logic [2:0] choice_link_valid;
+  logic [9:0] choice_link [3];
+
+  assign choice_index[0] = read_next_index;
+  assign choice_index[1] = read_head_index;
+  assign choice_index[2] = read_late_index;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic [2:0] bank;
+      bank = choice_index[c][2:0];
+
+      choice_payload[c] = payload_valid && payload_index == choice_index[c];
+
+      choice_link_valid[c] = 1'b0;
+      choice_link[c]       = link_next;
+      for (int k = 0; k < Depth; k++) begin
+        if (stage_valid[bank][k] && stage_row[bank][k] == choice_index[c][9:3]) begin
+          choice_link_valid[c] = 1'b1;
+          choice_link[c]       = stage_next[bank][k];
+        end
+      end
+      if (link_valid && link_index == choice_index[c]) begin
+        choice_link_valid[c] = 1'b1;
+        choice_link[c]       = link_next;
+      end
+    end
+  end
+
   logic        forward_payload_valid;
   logic        forward_link_valid;
   logic [9:0]  forward_link;
   logic [2:0]  read_bank;
 
   always_comb begin
-    logic [2:0] bank;
-    bank = read_index[2:0];
-
-    forward_payload_valid = payload_valid && payload_index == read_index;
-
-    forward_link_valid = 1'b0;
-    forward_link       = link_next;
-    for (int k = 0; k < Depth; k++) begin
-      if (stage_valid[bank][k] && stage_row[bank][k] == read_index[9:3]) begin
-        forward_link_valid = 1'b1;
-        forward_link       = stage_next[bank][k];
-      end
-    end
-    if (link_valid && link_index == read_index) begin
-      forward_link_valid = 1'b1;
-      forward_link       = link_next;
-    end
+    logic [1:0] choice;
+    choice = read_take_head ? 2'd1 : read_take_late ? 2'd2 : 2'd0;
+    forward_payload_valid = choice_payload[choice];
+    forward_link_valid    = choice_link_valid[choice];
+    forward_link          = choice_link[choice];
   end
 
   logic        forward_payload_valid_q;

@@ -28,7 +28,9 @@ module otm_walk (
   input  logic [8:0]  cover_offset,    // every occupied slot up to here is known
   input  logic        calendar_empty,
   output logic        read_valid,
-  output logic [9:0]  read_index,
+  output logic        read_take_head,  // reads ahead_head
+  output logic        read_take_late,  // reads late_index
+  output logic [9:0]  read_next_index, // read otherwise
   input  logic        read_next_valid,
   input  logic [9:0]  read_next,
   input  logic        item_credit,
@@ -175,7 +177,9 @@ module otm_walk (
   assign issue_index = move_head ? ahead_head : move_late ? late_index : next_index;
   assign issue       = want & item_credit;
   assign read_valid  = issue;
-  assign read_index  = issue_index;
+  assign read_take_head  = move_head;
+  assign read_take_late  = move_late;
+  assign read_next_index = next_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
