@@ -97,13 +97,22 @@ module otm_ingress #(
   assign alloc_take  = valid0 & class_ok & length_ok & free_available;
   assign alloc_class = class0;
 
+  // Flow hash
+  logic [25:0] hash0;
+
+  otm_hash u_hash (
+    .tuple (tuple0),
+    .key   (hash_key),
+    .hash  (hash0)
+  );
+
   // PIPELINE CYCLE 1
 
   logic         valid1;
   logic [2:0]   reason1;
   logic         index_valid1;
   logic [9:0]   index1;
-  logic [103:0] tuple1;
+  logic [25:0]  hash1;
   logic [23:0]  handle1;
   logic [13:0]  length1;
   logic [3:0]   class1;
@@ -123,7 +132,7 @@ module otm_ingress #(
   always_ff @(posedge clk) begin
     reason1     <= reason0;
     index1      <= free_index;
-    tuple1      <= tuple0;
+    hash1       <= hash0;
     handle1     <= handle0;
     length1     <= length0;
     class1      <= class0;
@@ -131,15 +140,6 @@ module otm_ingress #(
     time1       <= {now_cycles, 4'b0};
     walk1       <= walk_start;
   end
-
-  // Flow hash
-  logic [25:0] hash;
-
-  otm_hash u_hash (
-    .tuple (tuple1),
-    .key   (hash_key),
-    .hash  (hash)
-  );
 
   // Quota test and class parameters
   assign lookup_class = class1;
@@ -180,9 +180,9 @@ module otm_ingress #(
   assign desc1_time        = time1;
   assign desc1_walk        = walk1;
   assign desc1_spaced      = time1 + 26'(lookup_spacing);
-  assign desc1_slice       = hash[1:0];
-  assign desc1_set         = hash[11:2];
-  assign desc1_tag         = hash[25:12];
+  assign desc1_slice       = hash1[1:0];
+  assign desc1_set         = hash1[11:2];
+  assign desc1_tag         = hash1[25:12];
   assign desc1_recip       = lookup_recip;
   assign desc1_pclass      = lookup_pclass;
   assign desc1_rclass      = lookup_rclass;
