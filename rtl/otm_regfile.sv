@@ -14,6 +14,7 @@ module otm_regfile (
   output logic [31:0]  core_rdata,
 
   output logic [21:0]  now_cycles,
+  output logic [21:0]  queue_now,
   output logic [2:0]   slot_shift,
   output logic [3:0]   win_shift,
   output logic [3:0]   qavg_shift,
@@ -220,13 +221,28 @@ module otm_regfile (
 
   // TIME BASE
 
+  logic time_load;
+
+  assign time_load = write_strobe && global_space && offset == ADDR_TIME;
+
   always_ff @(posedge clk)
     if (!rst_n)
       now_cycles <= '0;
-    else if (write_strobe && global_space && offset == ADDR_TIME)
+    else if (time_load)
       now_cycles <= request_wdata[21:0];
     else if (advance)
       now_cycles <= now_cycles + 22'd1;
+
+  // The queue gets a counter of its own, loaded and stepped with the time
+  // base, so that it can be placed beside the walk instead of the register
+  // file. The two must never be merged.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      queue_now <= '0;
+    else if (time_load)
+      queue_now <= request_wdata[21:0];
+    else if (advance)
+      queue_now <= queue_now + 22'd1;
 
   // COUNTERS
 
@@ -305,6 +321,9 @@ module otm_regfile (
       core_rdata <= request_write ? 32'd0 : read_data;
 
   // ASSERTIONS
+
+  queue_time_equal: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_now == now_cycles);
 
   table_result_expected: assert property (@(posedge clk) disable iff (!rst_n)
     !(table_done && state != TABLE));

@@ -81,6 +81,7 @@ module otm_top #(
   logic         advance;
 
   logic [21:0]  now_cycles;
+  logic [21:0]  queue_now;
   logic [2:0]   slot_shift;
   logic [3:0]   win_shift;
   logic [3:0]   qavg_shift;
@@ -693,7 +694,7 @@ module otm_top #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .now_cycles       (now_cycles),
+    .now_cycles       (queue_now),
     .slot_shift       (slot_shift),
     .walk_start       (walk_start),
     .free_available   (free_available),
@@ -764,6 +765,7 @@ module otm_top #(
     .core_done       (core_done),
     .core_rdata      (core_rdata),
     .now_cycles      (now_cycles),
+    .queue_now       (queue_now),
     .slot_shift      (slot_shift),
     .win_shift       (win_shift),
     .qavg_shift      (qavg_shift),
