@@ -71,6 +71,7 @@ module otm_class #(
   logic [CLASSES-1:0][15:0] inv_rate;
   logic [CLASSES-1:0][15:0] grecip;
   logic [CLASSES-1:0][10:0] quota;
+  logic [CLASSES-1:0]       over_quota;   // stored > quota, kept a cycle ahead
 
   // LOOKUP IN PIPELINE CYCLE 1
 
@@ -88,7 +89,7 @@ module otm_class #(
         lookup_rclass     = ravg[x];
         lookup_nclass     = flows[x];
         lookup_spacing    = spacing[x];
-        lookup_over_quota = stored[x] > quota[x];
+        lookup_over_quota = over_quota[x];
       end
   end
 
@@ -160,30 +161,34 @@ module otm_class #(
   assign ravg_next  = (rate_sum == '0) ? 16'd1 : rate_sum;
 
   // Class finish time follows real time
+  // Both candidates of later() are formed before the class spacing update is
+  // known, so that the update only selects between them.
   logic [25:0] now_ticks;
-  logic [25:0] visit_ftime_in;
   logic [25:0] ftime_next;
+  logic [25:0] spaced_next;
 
-  assign now_ticks      = {now_cycles, 4'b0};
-  assign visit_ftime_in = (spacing_write && finish_class == visit_class) ? spacing_time : visit_ftime;
-  assign ftime_next     = (visit_ftime_in - now_ticks < 26'h200_0000) ? visit_ftime_in : now_ticks;
+  assign now_ticks   = {now_cycles, 4'b0};
+  assign ftime_next  = (visit_ftime - now_ticks < 26'h200_0000) ? visit_ftime : now_ticks;
+  assign spaced_next = (spacing_time - now_ticks < 26'h200_0000) ? spacing_time : now_ticks;
 
   // SHARED MULTIPLIER
 
-  // Visit in cycle v: operands in v+1, P product in v+1 and written in v+2,
-  // S product in v+2 and written in v+3. Visits come every second cycle, so
-  // the two products never meet.
+  // Visit in cycle v: P operands in v+1 and S operands in v+2, each pair
+  // straight from flops. The product is formed in two halves, registered, and
+  // summed in the next cycle, so P is written in v+2 and S in v+3. Visits come
+  // every second cycle, so the two products never meet in either stage.
   logic        multiply_p;
   logic        multiply_s;
   logic        write_s;
-  logic [23:0] p_operand;
-  logic [15:0] span_operand;
   logic [23:0] s_operand;
   logic [15:0] rate_operand;
   logic [3:0]  operand_class;
   logic [23:0] multiplicand;
   logic [15:0] multiplier;
-  logic [39:0] full_product;
+  logic [31:0] low_partial;
+  logic [31:0] high_partial;
+  logic [23:0] low_product;         // multiplicand times multiplier[7:0], without its low 8 bits
+  logic [31:0] high_product;        // multiplicand times multiplier[15:8]
   logic [31:0] product;             // full product without its low 8 bits
   logic [3:0]  product_class;
   logic [12:0] pclass_next;
@@ -202,22 +207,26 @@ module otm_class #(
 
   always_ff @(posedge clk)
     if (visit) begin
-      p_operand     <= (visit_qavg > visit_min_th) ? visit_qavg - visit_min_th : 24'd0;
-      span_operand  <= visit_inv_span;
+      multiplicand  <= (visit_qavg > visit_min_th) ? visit_qavg - visit_min_th : 24'd0;
+      multiplier    <= visit_inv_span;
       s_operand     <= (visit_qavg < qmax) ? visit_qavg : qmax;
       rate_operand  <= visit_inv_rate;
       operand_class <= visit_class;
+    end else if (multiply_p) begin
+      multiplicand <= s_operand;
+      multiplier   <= rate_operand;
     end
 
-  assign multiplicand = multiply_p ? p_operand : s_operand;
-  assign multiplier   = multiply_p ? span_operand : rate_operand;
-  assign full_product = multiplicand * multiplier;
+  assign low_partial  = multiplicand * multiplier[7:0];
+  assign high_partial = multiplicand * multiplier[15:8];
 
   always_ff @(posedge clk) begin
-    product       <= full_product[39:8];
+    low_product   <= low_partial[31:8];
+    high_product  <= high_partial;
     product_class <= operand_class;
   end
 
+  assign product      = high_product + 32'(low_product);
   assign pclass_next  = (product[31:4] > 28'(P_ONE)) ? P_ONE : product[16:4];
   assign spacing_next = (product[31:24] != '0) ? S_LIMIT : product[23:0];
 
@@ -257,14 +266,22 @@ module otm_class #(
   // PER-CLASS UPDATE
 
   for (genvar x = 0; x < CLASSES; x++) begin : gen_class
-    logic       is_visit;
-    logic       is_admit;
-    logic       is_sent;
-    logic [2:0] removed;
+    logic        is_visit;
+    logic        is_admit;
+    logic        is_sent;
+    logic        is_spaced;
+    logic [2:0]  removed;
+    logic [10:0] stored_next;
+    logic [10:0] quota_next;
 
-    assign is_visit = visit && visit_class == 4'(x);
-    assign is_admit = admit_valid && admit_class == 4'(x);
-    assign is_sent  = sent_valid && sent_class == 4'(x);
+    assign is_visit  = visit && visit_class == 4'(x);
+    assign is_admit  = admit_valid && admit_class == 4'(x);
+    assign is_sent   = sent_valid && sent_class == 4'(x);
+    assign is_spaced = spacing_write && finish_class == 4'(x);
+
+    assign stored_next = stored[x] + 11'(alloc_valid && alloc_class == 4'(x))
+                       - 11'(free_valid && free_class == 4'(x)) - 11'(is_sent);
+    assign quota_next  = (reg_write && reg_class == 4'(x) && reg_field == 4'd4) ? reg_wdata[10:0] : quota[x];
 
     always_comb begin
       removed = 3'(evicted_valid && evicted_class == 4'(x));
@@ -274,15 +291,16 @@ module otm_class #(
 
     always_ff @(posedge clk)
       if (!rst_n) begin
-        backlog[x]  <= '0;
-        admitted[x] <= '0;
-        qavg[x]     <= '0;
-        ravg[x]     <= 16'd1;
-        flows[x]    <= '0;
-        stored[x]   <= '0;
-        pclass[x]   <= '0;
-        spacing[x]  <= '0;
-        ftime[x]    <= '0;
+        backlog[x]    <= '0;
+        admitted[x]   <= '0;
+        qavg[x]       <= '0;
+        ravg[x]       <= 16'd1;
+        flows[x]      <= '0;
+        stored[x]     <= '0;
+        pclass[x]     <= '0;
+        spacing[x]    <= '0;
+        ftime[x]      <= '0;
+        over_quota[x] <= 1'b0;
       end else begin
         if (is_admit)
           backlog[x] <= backlog_after_admit;
@@ -300,14 +318,14 @@ module otm_class #(
         end
 
         if (is_visit)
-          ftime[x] <= ftime_next;
-        else if (spacing_write && finish_class == 4'(x))
+          ftime[x] <= is_spaced ? spaced_next : ftime_next;
+        else if (is_spaced)
           ftime[x] <= spacing_time;
 
         flows[x] <= flows[x] + 13'(created_valid && created_class == 4'(x)) - 13'(removed);
 
-        stored[x] <= stored[x] + 11'(alloc_valid && alloc_class == 4'(x))
-                   - 11'(free_valid && free_class == 4'(x)) - 11'(is_sent);
+        stored[x]     <= stored_next;
+        over_quota[x] <= stored_next > quota_next;
 
         if (multiply_s && product_class == 4'(x))
           pclass[x] <= pclass_next;
@@ -334,6 +352,9 @@ module otm_class #(
           default: ;
         endcase
       end
+
+    quota_flag_current: assert property (@(posedge clk) disable iff (!rst_n)
+      over_quota[x] == (stored[x] > quota[x]));
   end
 
   // REGISTER READ

@@ -106,12 +106,15 @@ module otm_dispatch (
 
   logic       to_slice;
   logic [3:0] load;
+  logic [3:0] capture;
 
   assign to_slice = desc1_valid & (desc1_reason == 3'd0);
 
   always_comb
-    for (int s = 0; s < 4; s++)
-      load[s] = (to_slice && desc1_slice == 2'(s)) || (op_insert && table_slice == 2'(s));
+    for (int s = 0; s < 4; s++) begin
+      load[s]    = (to_slice && desc1_slice == 2'(s)) || (op_insert && table_slice == 2'(s));
+      capture[s] = (desc1_valid && desc1_slice == 2'(s)) || (op_insert && table_slice == 2'(s));
+    end
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -119,10 +122,14 @@ module otm_dispatch (
     else
       enq_valid <= load;
 
+  // The request fields are captured before the drop reason is known, so that
+  // the quota test does not drive the enables across the band. A descriptor
+  // dropped here leaves its fields behind with enq_valid low, which the slice
+  // ignores as it ignores the stale fields of the last request.
   // A table operation takes its tag, class and flag from the entry it carries.
   always_ff @(posedge clk)
     for (int s = 0; s < 4; s++)
-      if (load[s]) begin
+      if (capture[s]) begin
         enq_op[s]         <= op_insert ? table_op : 2'd0;
         enq_set[s]        <= op_insert ? table_set : desc1_set;
         enq_tag[s]        <= op_insert ? table_entry[57:44] : desc1_tag;

@@ -78,24 +78,28 @@ module otm_finish (
   logic [25:0] new_class_time;
   logic [25:0] class_distance;
   logic [25:0] spaced_distance;
-  logic [25:0] distance;
   logic [25:0] span;
+  logic        class_far;
+  logic        spaced_far;
   logic        horizon_drop;
 
   assign finish_class = class10;
   assign best_effort  = valid10 & !drop10 & !guaranteed10;
 
-  // The three differences run side by side and later() picks one of them.
+  // Both horizon tests run beside later(), which only picks one of them.
   assign keep_class_time = finish_time - spaced10 < 26'h200_0000;
   assign class_distance  = finish_time - walk10;
   assign spaced_distance = spaced10 - walk10;
-  assign new_class_time  = keep_class_time ? finish_time : spaced10;
-  assign distance        = keep_class_time ? class_distance : spaced_distance;
   assign span            = 26'd511 << (4 + slot_shift);
-  assign horizon_drop    = best_effort & (distance >= span);
+  assign class_far       = class_distance >= span;
+  assign spaced_far      = spaced_distance >= span;
+  assign new_class_time  = keep_class_time ? finish_time : spaced10;
+  assign horizon_drop    = best_effort & (keep_class_time ? class_far : spaced_far);
 
-  assign spacing_write = best_effort & !horizon_drop;
-  assign spacing_time  = new_class_time;
+  // F_x is written only when it moves to the spaced time, since a kept F_x
+  // is its own value.
+  assign spacing_write = best_effort & !horizon_drop & !keep_class_time;
+  assign spacing_time  = spaced10;
 
   // Admission and slot
   logic        admitted;
