@@ -22,6 +22,8 @@ module otm_calendar (
   output logic [8:0]  late_offset,
   output logic [9:0]  late_index,
   output logic [9:0]  late_tail,       // old tail that it is linked behind
+  input  logic [9:0]  reading_index,   // descriptor the walk read last cycle
+  output logic        late_tail_reading, // late_tail equals reading_index
   output logic        late_ahead,      // it starts a list past the walk, within cover
   output logic        ahead_valid,     // next occupied slot past the walk
   output logic [8:0]  ahead_offset,
@@ -154,8 +156,14 @@ module otm_calendar (
 
   logic       late_bypass;
   logic [9:0] late_bypass_tail;
+  logic [3:0] late_field;              // one-hot late_slot[1:0], for the tail field
+  logic [3:0] mask_field;              // the same, for the bank write masks
+  logic [8:0] mark_slot;               // copy of late_slot for the occupancy and search
 
-  // Reset, so that no unknown from power-up reaches the walk's decisions.
+  // late_slot fans out to the occupancy, the search, both banks and the
+  // walk's decision, so the field decode and the occupancy side get copies.
+  // All are reset, so that no unknown from power-up reaches the walk's
+  // decisions.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_valid       <= 1'b0;
@@ -165,6 +173,9 @@ module otm_calendar (
       late_new         <= 1'b0;
       late_bypass      <= 1'b0;
       late_bypass_tail <= '0;
+      late_field       <= 4'b0001;
+      mask_field       <= 4'b0001;
+      mark_slot        <= '0;
     end else begin
       late_valid       <= append_valid;
       late_slot        <= target;
@@ -173,6 +184,9 @@ module otm_calendar (
       late_new         <= !target_occupied;
       late_bypass      <= target_bypass;
       late_bypass_tail <= late_index;
+      late_field       <= 4'b0001 << target[1:0];
+      mask_field       <= 4'b0001 << target[1:0];
+      mark_slot        <= target;
     end
   end
 
@@ -191,9 +205,7 @@ module otm_calendar (
     slot_mask = '0;
     for (int f = 0; f < 4; f++) begin
       slot_data[16*f +: 10] = late_index;
-      if (late_slot[1:0] == f[1:0]) begin
-        slot_mask[16*f +: 10] = '1;
-      end
+      slot_mask[16*f +: 10] = {10{mask_field[f]}};
     end
   end
 
@@ -203,7 +215,7 @@ module otm_calendar (
     .read_address  (target[8:2]),
     .read_data     (tail_word),
     .write_enable  (late_valid),
-    .write_address (late_slot[8:2]),
+    .write_address (mark_slot[8:2]),
     .write_data    (slot_data),
     .write_mask    (slot_mask)
   );
@@ -214,7 +226,7 @@ module otm_calendar (
     .read_address  (head_read_slot[8:2]),
     .read_data     (head_word),
     .write_enable  (late_valid & late_new),
-    .write_address (late_slot[8:2]),
+    .write_address (mark_slot[8:2]),
     .write_data    (slot_data),
     .write_mask    (slot_mask)
   );
@@ -225,7 +237,23 @@ module otm_calendar (
 
   // A new list masks the tail so that a word never written since power-up
   // cannot carry unknowns into the walk's link compare.
-  assign late_tail   = late_bypass ? late_bypass_tail : tail_word[16*late_slot[1:0] +: 10] & {10{!late_new}};
+  logic [9:0] tail_field;
+  logic [3:0] field_reading;           // a tail field holds reading_index
+
+  always_comb begin
+    tail_field = '0;
+    for (int f = 0; f < 4; f++) begin
+      tail_field       = tail_field | (tail_word[16*f +: 10] & {10{late_field[f]}});
+      field_reading[f] = tail_word[16*f +: 10] == reading_index;
+    end
+  end
+
+  assign late_tail   = late_bypass ? late_bypass_tail : tail_field & {10{!late_new}};
+
+  // The walk's link compare is made on each field from the bank and the
+  // field is picked after, since the read data arrives late. It holds only
+  // for a link, when late_new is clear.
+  assign late_tail_reading = late_bypass ? late_bypass_tail == reading_index : (field_reading & late_field) != '0;
   assign late_start  = late_valid & late_new;
 
   logic [511:0] occupancy_next;
@@ -236,7 +264,7 @@ module otm_calendar (
       occupancy_next[walk_slot] = 1'b0;
     end
     if (late_start) begin
-      occupancy_next[late_slot] = 1'b1;
+      occupancy_next[mark_slot] = 1'b1;
     end
   end
 
@@ -300,9 +328,9 @@ module otm_calendar (
     search_groups = group_occupied;
     own_byte      = occupancy[8*scan_position[8:3] +: 8];
     if (late_start) begin
-      search_groups[late_slot[8:3]] = 1'b1;
-      if (late_slot[8:3] == scan_position[8:3]) begin
-        own_byte[late_slot[2:0]] = 1'b1;
+      search_groups[mark_slot[8:3]] = 1'b1;
+      if (mark_slot[8:3] == scan_position[8:3]) begin
+        own_byte[mark_slot[2:0]] = 1'b1;
       end
     end
 
@@ -320,8 +348,8 @@ module otm_calendar (
     found_group = after[6] ? after[5:0] : wrapped[5:0];
 
     found_byte = occupancy[8*found_group +: 8];
-    if (late_start && late_slot[8:3] == found_group) begin
-      found_byte[late_slot[2:0]] = 1'b1;
+    if (late_start && mark_slot[8:3] == found_group) begin
+      found_byte[mark_slot[2:0]] = 1'b1;
     end
     in_group = lowest8(found_byte);
 
@@ -578,6 +606,8 @@ module otm_calendar (
   assert property (@(posedge clk) disable iff (!rst_n) !(move_late && !(insert && list_slot[0] == late_slot)));
   assert property (@(posedge clk) disable iff (!rst_n) walk_ended == !occupancy[walk_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) !late_valid || late_offset == late_slot - walk_slot);
+  assert property (@(posedge clk) disable iff (!rst_n) mark_slot == late_slot && late_field == 4'b0001 << late_slot[1:0]);
+  assert property (@(posedge clk) disable iff (!rst_n) !late_valid || late_new || late_tail_reading == (late_tail == reading_index));
   assert property (@(posedge clk) disable iff (!rst_n)
                    !append_valid || target_occupied == ((occupancy[target] && !(walk_end && target == walk_slot)) || target_bypass));
 

@@ -65,6 +65,8 @@ module otm_queue (
   logic [8:0] late_offset;
   logic [9:0] late_index;
   logic [9:0] late_tail;
+  logic [9:0] reading_index;
+  logic       late_tail_reading;
   logic       late_ahead;
   logic       ahead_valid;
   logic [8:0] ahead_offset;
@@ -95,6 +97,8 @@ module otm_queue (
     .late_offset    (late_offset),
     .late_index     (late_index),
     .late_tail      (late_tail),
+    .reading_index  (reading_index),
+    .late_tail_reading (late_tail_reading),
     .late_ahead     (late_ahead),
     .ahead_valid    (ahead_valid),
     .ahead_offset   (ahead_offset),
@@ -138,7 +142,8 @@ module otm_queue (
     .late_new        (late_new),
     .late_offset     (late_offset),
     .late_index      (late_index),
-    .late_tail       (late_tail),
+    .reading_index   (reading_index),
+    .late_tail_reading (late_tail_reading),
     .late_ahead      (late_ahead),
     .ahead_valid     (ahead_valid),
     .ahead_offset    (ahead_offset),

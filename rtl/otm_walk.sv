@@ -20,7 +20,8 @@ module otm_walk (
   input  logic        late_new,
   input  logic [8:0]  late_offset,
   input  logic [9:0]  late_index,
-  input  logic [9:0]  late_tail,
+  output logic [9:0]  reading_index,   // descriptor read last cycle
+  input  logic        late_tail_reading, // late_tail equals reading_index
   input  logic        late_ahead,      // a list started past the walk, within cover
   input  logic        ahead_valid,
   input  logic [8:0]  ahead_offset,
@@ -44,7 +45,6 @@ module otm_walk (
   logic [8:0]  slot;
   logic [25:0] start;                  // ticks, low 4 + slot_shift bits clear
   logic        reading;                // read issued last cycle
-  logic [9:0]  reading_index;
   logic [8:0]  reading_slot;
   logic        pending;                // next index known, no room downstream
   logic [9:0]  pending_index;
@@ -125,7 +125,7 @@ module otm_walk (
     if (reading) begin
       if (read_next_valid) begin
         have_next = 1'b1;
-      end else if (link_here && late_tail == reading_index) begin
+      end else if (link_here && late_tail_reading) begin
         have_next  = 1'b1;
         next_index = late_index;
       end else begin
