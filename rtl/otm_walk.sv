@@ -67,36 +67,51 @@ module otm_walk (
   // The started range is kept in a flop for the next cycle, taken from the
   // time base plus one and the walk's step, to keep the subtraction off the
   // move decision. A load of the time base makes it wrong for one cycle.
+  // The range is formed for every step the walk can take and picked with
+  // the move.
   logic [21:0] lag_next_cycles;
   logic [21:0] lag_next_slots;
   logic [9:0]  lag_next_capped;
   logic [8:0]  step;
   logic        moving;
   logic        snap;
-  logic [10:0] lag_after_step;
-  logic [8:0]  now_offset_next;
+  logic [8:0]  step_choice [4];        // no move, head, late, jump
+  logic [8:0]  offset_choice [4];
+  logic [3:0]  far_choice;
+  logic [1:0]  move_choice;
 
   assign lag_next_cycles = now_cycles + 22'd1 - start[25:4];
   assign lag_next_slots  = lag_next_cycles >> slot_shift;
   assign lag_next_capped = (lag_next_slots >= 22'd1023) ? 10'd1023 : lag_next_slots[9:0];
-  assign lag_after_step  = {1'b0, lag_next_capped} - {2'b0, moving ? step : 9'd0};
+
+  assign step_choice[0] = 9'd0;
+  assign step_choice[1] = ahead_offset;
+  assign step_choice[2] = late_offset;
+  assign step_choice[3] = now_offset;
 
   always_comb begin
-    now_offset_next = lag_after_step[8:0];
-    if (lag_next_cycles[21] || lag_after_step[10] || snap) begin
-      now_offset_next = 9'd0;
-    end else if (lag_after_step >= 11'd510) begin
-      now_offset_next = 9'd510;
+    for (int c = 0; c < 4; c++) begin
+      logic [10:0] lag_after_step;
+      lag_after_step   = {1'b0, lag_next_capped} - {2'b0, step_choice[c]};
+      offset_choice[c] = lag_after_step[8:0];
+      far_choice[c]    = !lag_next_cycles[21] && !lag_after_step[10] && lag_after_step > 11'd510;
+      if (lag_next_cycles[21] || lag_after_step[10]) begin
+        offset_choice[c] = 9'd0;
+      end else if (lag_after_step >= 11'd510) begin
+        offset_choice[c] = 9'd510;
+      end
     end
   end
+
+  assign move_choice = move_head ? 2'd1 : move_late ? 2'd2 : move_jump ? 2'd3 : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now_offset <= '0;
       now_far    <= 1'b0;
     end else begin
-      now_offset <= now_offset_next;
-      now_far    <= !lag_next_cycles[21] && !lag_after_step[10] && !snap && lag_after_step > 11'd510;
+      now_offset <= snap ? 9'd0 : offset_choice[move_choice];
+      now_far    <= !snap && far_choice[move_choice];
     end
   end
 
