@@ -145,6 +145,8 @@ package otm_model_pkg;
     longint slot_exact;
     longint slot_lo;
     longint slot_hi;
+    longint slot_served;                    // last slot sent before pipeline cycle 12
+    longint slot_now;                       // slot of now in pipeline cycle 11
     bit slot_checked;
     longint appended;
     longint eligible_figure;
@@ -203,7 +205,6 @@ package otm_model_pkg;
     longint cycle;
     int class_id;
     int delta;
-    bit high_side;
   } flow_event_t;
 
   class otm_model;
@@ -281,6 +282,8 @@ package otm_model_pkg;
     longint s_next[16];
     longint s_when[16];
     flow_event_t flow_events[$];
+    longint sent_bytes[16];                 // dequeue transfers of the last cycle
+    longint sent_stored[16];
 
     // store
     longint held;
@@ -300,6 +303,8 @@ package otm_model_pkg;
     int walk_events[longint];
     int figure_waiting;
     int walk_waiting;
+    longint last_sent_slot;
+    longint flow_last_slot[longint];
 
     // counters, with history for reads in flight
     longint cnt_accepted;
@@ -329,6 +334,7 @@ package otm_model_pkg;
     longint reason_total[8];
     longint table_ops;
     longint decisions[3][4][3][3][2];
+    longint boundaries[3];
 
     function new(string name);
       label = name;
@@ -408,6 +414,8 @@ package otm_model_pkg;
         f_class[x] = 0;
         p_when[x] = -1;
         s_when[x] = -1;
+        sent_bytes[x] = 0;
+        sent_stored[x] = 0;
       end
       flow_events.delete();
       held = 0;
@@ -425,6 +433,8 @@ package otm_model_pkg;
       walk_events.delete();
       figure_waiting = 0;
       walk_waiting = 0;
+      last_sent_slot = -1;
+      flow_last_slot.delete();
       cnt_accepted = 0;
       cnt_sent = 0;
       for (int r = 0; r < 8; r++) cnt_drops[r] = 0;
@@ -626,6 +636,16 @@ package otm_model_pkg;
           now_abs += (target - current) & 64'h3FFFFF;
           walk_floor = slot_of_abs(now_abs * 16);
           time_fuzzy = 1;
+          last_sent_slot = -1;
+          flow_last_slot.delete();
+
+          // A forward load can make every flow idle, and the ager may then remove
+          // any unpinned way unseen by the bench. A packet that finds such a flow
+          // gone creates it again, so the count never rises above the model's.
+          for (int x = 0; x < 16; x++) begin
+            n_lo[x] = 0;
+            flows_uncertain[x] = 1;
+          end
         end
         12'h008, 12'h009, 12'h00A, 12'h00B: cfg_hash[addr - 12'h008] = data;
         12'h00C: cfg_hash[4] = data & 32'hFF;
@@ -795,11 +815,18 @@ package otm_model_pkg;
           if (n_lo[class_id] < int'(reads[i].seen_min)) reads[i].seen_min = n_lo[class_id];
           if (n_hi[class_id] > int'(reads[i].seen_max)) reads[i].seen_max = n_hi[class_id];
         end else begin
+          bit [31:0] care;
           if (time_fuzzy && (reads[i].addr == 12'h004
                              || (class_register(reads[i].addr, class_id, field) && field == 11)))
             reads[i].matched = 1;
+
+          // The model loads TIME at the acknowledge, and the block some cycles
+          // before it, so a finish time or window stamp written since is not exact.
+          care = 32'hFFFFFFFF;
+          if (time_fuzzy && reads[i].addr == 12'h011) care = ft_hi[30] ? 32'h0001FFFF : 32'hFFFFF800;
+          if (time_fuzzy && reads[i].addr == 12'h012 && ft_hi[30]) care = 32'hFFFFF800;
           value = register_value(reads[i].addr);
-          if (value == reads[i].data) reads[i].matched = 1;
+          if ((value & care) == (reads[i].data & care)) reads[i].matched = 1;
           if (value < reads[i].seen_min) reads[i].seen_min = value;
           if (value > reads[i].seen_max) reads[i].seen_max = value;
         end
@@ -928,10 +955,6 @@ package otm_model_pkg;
       e.class_id = class_id;
       e.delta = delta;
       e.cycle = cycle;
-      e.high_side = (delta > 0);
-      flow_events.push_back(e);
-      e.cycle = cycle + 1;
-      e.high_side = (delta < 0);
       flow_events.push_back(e);
     endfunction
 
@@ -1054,9 +1077,10 @@ package otm_model_pkg;
         entry = rate_update(entry, d.length, window_of(d.arrival, win_shift()));
       end
 
+      // Creation and eviction reach N_x in pipeline cycle 10, eight cycles after dispatch.
       if (hit < 0) begin
-        if (ways[target][63]) flow_event(cycle + 7, int'(ways[target][61:58]), -1);
-        flow_event(cycle + 7, int'(d.class_id), 1);
+        if (ways[target][63]) flow_event(cycle + 8, int'(ways[target][61:58]), -1);
+        flow_event(cycle + 8, int'(d.class_id), 1);
       end
       op_history.push_back(h);
       flow_table[d.slice][d.set][target] = entry;
@@ -1190,17 +1214,20 @@ package otm_model_pkg;
           slot_alt = t;
         end
         d.slot_checked = !time_fuzzy;
+        d.slot_served = last_sent_slot;
+        d.slot_now = slot_of_abs((now_abs - 1) * 16);
 
         // A slot at or behind the walk in pipeline cycle 11 sends the descriptor
-        // to the slot being served, or to the next one while the walk lags.
+        // to the slot being served at the slot of now, else to the one after it.
+        // Either target lies between the walk's last sent slot and the slot of now.
         if (slot_d > high) begin
           d.slot_exact = slot_d;
           d.slot_lo = slot_d;
           d.slot_hi = slot_alt;
         end else begin
           d.slot_exact = -1;
-          d.slot_lo = (low - 1 < slot_d) ? low - 1 : slot_d;
-          d.slot_hi = (high + 1 > slot_alt) ? high + 1 : slot_alt;
+          d.slot_lo = (last_sent_slot > slot_d) ? last_sent_slot : slot_d;
+          d.slot_hi = (d.slot_now > slot_alt) ? d.slot_now : slot_alt;
         end
         if (d.slot_exact >= 0) pend_exact[d.slot_exact] = pend_exact.exists(d.slot_exact) ? pend_exact[d.slot_exact] + 1 : 1;
         else pend_loose++;
@@ -1223,7 +1250,8 @@ package otm_model_pkg;
 
     // DEQUEUE AND DROP LINKS
 
-    function void dequeued(longint cycle, bit [63:0] word, ref longint removed_bytes[16]);
+    function void dequeued(longint cycle, bit [63:0] word, ref longint removed_bytes[16],
+                           ref longint removed_stored[16]);
       otm_desc d;
       longint slot_now;
       longint sent_slot;
@@ -1253,6 +1281,23 @@ package otm_model_pkg;
         fail(cycle, $sformatf("handle %06h (D=%07h, %s) sent from slot %0d, expected slot %0d to %0d",
                               d.handle, d.departure, d.guaranteed ? "guaranteed" : "best effort",
                               word[51:43], 9'(d.slot_lo), 9'(d.slot_hi)));
+
+      // Its own slot was already reached by the walk, which lagged real time, so
+      // the descriptor belonged in the slot after the one being served.
+      if (d.slot_checked && d.slot_exact < 0 && sent_slot == d.slot_served && sent_slot < d.slot_now
+          && sent_slot == slot_of_abs(unwrap(d.departure)))
+        fail(cycle, $sformatf("handle %06h (D=%07h) appended late to slot %0d while the walk lagged real time (slot %0d)",
+                              d.handle, d.departure, word[51:43], 9'(d.slot_now)));
+
+      // The walk serves slots in order, and a flow's slots never go back.
+      if (!time_fuzzy && sent_slot < last_sent_slot)
+        fail(cycle, $sformatf("handle %06h sent from slot %0d after slot %0d", d.handle, word[51:43],
+                              9'(last_sent_slot)));
+      if (!time_fuzzy && flow_last_slot.exists(d.flow_key) && sent_slot < flow_last_slot[d.flow_key])
+        fail(cycle, $sformatf("handle %06h sent from slot %0d, behind slot %0d of its flow's previous descriptor",
+                              d.handle, word[51:43], 9'(flow_last_slot[d.flow_key])));
+      if (sent_slot > last_sent_slot) last_sent_slot = sent_slot;
+      flow_last_slot[d.flow_key] = sent_slot;
       if (flow_queue[d.flow_key].size() == 0 || flow_queue[d.flow_key][0] != d.seq) begin
         otm_desc first;
         first = descs.exists(flow_queue[d.flow_key][0]) ? descs[flow_queue[d.flow_key][0]] : d;
@@ -1280,7 +1325,7 @@ package otm_model_pkg;
       else walk_events[d.eligible_walk]--;
       removed_bytes[d.class_id] += d.length;
       held_release++;
-      stored_release[d.class_id]++;
+      removed_stored[d.class_id]++;
       freed_at[cycle % 16]++;
       cnt_sent++;
       d.state = SENT;
@@ -1321,6 +1366,7 @@ package otm_model_pkg;
       int i;
       longint add_bytes[16];
       longint removed_bytes[16];
+      longint removed_stored[16];
       bit [25:0] spaced[16];
       bit spaced_valid[16];
       longint next_q;
@@ -1347,6 +1393,7 @@ package otm_model_pkg;
         stored_release[x] = 0;
         add_bytes[x] = 0;
         removed_bytes[x] = 0;
+        removed_stored[x] = 0;
         spaced_valid[x] = 0;
         spaced[x] = 0;
         if (p_when[x] == cycle) p_class[x] = p_next[x];
@@ -1354,8 +1401,9 @@ package otm_model_pkg;
       end
       for (int e = 0; e < flow_events.size(); e++)
         if (flow_events[e].cycle == cycle) begin
-          if (flow_events[e].high_side) n_hi[flow_events[e].class_id] += flow_events[e].delta;
-          else n_lo[flow_events[e].class_id] += flow_events[e].delta;
+          n_lo[flow_events[e].class_id] += flow_events[e].delta;
+          n_hi[flow_events[e].class_id] += flow_events[e].delta;
+          if (n_lo[flow_events[e].class_id] < 0) n_lo[flow_events[e].class_id] = 0;
           flow_events.delete(e);
           e--;
         end
@@ -1374,7 +1422,7 @@ package otm_model_pkg;
       // core reset cuts the cycle short after its link transfers
       if (reset_pending && cycle == reset_cycle) begin
         if (ev_accept[i]) fail(cycle, "descriptor accepted in the cycle in which rst_n fell");
-        if (ev_deq[i]) dequeued(cycle, ev_word[i], removed_bytes);
+        if (ev_deq[i]) dequeued(cycle, ev_word[i], removed_bytes, removed_stored);
         if (ev_drop[i]) drop_noticed(cycle, ev_handle[i]);
         foreach (descs[s])
           if (descs[s].state == IN_PIPE || descs[s].state == QUEUED || descs[s].state == DROPPED) begin
@@ -1419,7 +1467,7 @@ package otm_model_pkg;
       end
 
       // link transfers
-      if (ev_deq[i]) dequeued(cycle, ev_word[i], removed_bytes);
+      if (ev_deq[i]) dequeued(cycle, ev_word[i], removed_bytes, removed_stored);
       if (ev_drop[i]) drop_noticed(cycle, ev_handle[i]);
       check_drop_latency(cycle);
 
@@ -1434,7 +1482,9 @@ package otm_model_pkg;
       // class state for the next cycle
       for (int x = 0; x < 16; x++) begin
         longint sum;
-        backlog[x] = (backlog[x] + add_bytes[x] - removed_bytes[x]) & 64'hFFFFFF;
+        // A dequeue transfer reaches B_x and the store count two cycles later.
+        backlog[x] = (backlog[x] + add_bytes[x] - sent_bytes[x]) & 64'hFFFFFF;
+        sent_bytes[x] = removed_bytes[x];
         sum = admitted_bytes[x] + add_bytes[x];
         if (x == visit_class) sum = add_bytes[x];
         admitted_bytes[x] = (sum > 65535) ? 65535 : sum;
@@ -1447,7 +1497,10 @@ package otm_model_pkg;
       end
 
       held -= held_release;
-      for (int x = 0; x < 16; x++) stored[x] -= stored_release[x];
+      for (int x = 0; x < 16; x++) begin
+        stored[x] -= stored_release[x] + sent_stored[x];
+        sent_stored[x] = removed_stored[x];
+      end
       if (pend_exact.size() == 0 && pend_loose == 0
           && slot_of_abs((now_abs - WALK_JITTER) * 16) > walk_floor)
         walk_floor = slot_of_abs((now_abs - WALK_JITTER) * 16);
@@ -1471,6 +1524,17 @@ package otm_model_pkg;
       n_bin = (d.n_lo == 0) ? 0 : (d.n_lo == 1) ? 1 : 2;
       class_bin = (d.r_class == 1) ? 0 : (d.r_class == 65535) ? 2 : 1;
       decisions[p_bin][r_bin][n_bin][class_bin][drop]++;
+
+      // equal sides of each comparison
+      if (p_bin == 1 && d.n_lo == d.n_hi) begin
+        longint m;
+        bit light;
+        m = (longint'(rate) * d.n_lo) << c1_shift();
+        light = d.p_class * m < (4096 - d.p_class) * d.r_class;
+        if (d.p_class * m == (4096 - d.p_class) * d.r_class) boundaries[0]++;
+        if (light && longint'(d.random) * d.r_class == d.p_class * m) boundaries[1]++;
+        if (!light && (4096 - d.p_class) * d.r_class == (4096 - longint'(d.random)) * m) boundaries[2]++;
+      end
     endfunction
 
     function void report_coverage();
@@ -1481,6 +1545,8 @@ package otm_model_pkg;
       foreach (decisions[p, r, n, c, k]) if (decisions[p][r][n][c][k] != 0) hit++;
       foreach (decisions[p, r, n, c]) if (decisions[p][r][n][c][0] != 0 && decisions[p][r][n][c][1] != 0) both++;
       $display("MEASURE early drop: %0d of 216 bins hit, %0d of 108 combinations seen both kept and dropped", hit, both);
+      $display("MEASURE early drop at equal sides: P*M = (4096-P)*R %0d, u*R = P*M %0d, (4096-P)*R = (4096-u)*M %0d",
+               boundaries[0], boundaries[1], boundaries[2]);
       for (int p = 0; p < 3; p++)
         for (int r = 0; r < 4; r++)
           $display("MEASURE early drop P bin %0d r bin %0d: kept %0d dropped %0d", p, r,
