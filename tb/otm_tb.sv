@@ -136,6 +136,9 @@ module otm_tb;
   longint deq_count;
   longint drop_count;
   bit [23:0] dropped_handles[bit [23:0]];
+  bit [23:0] sent_handles[bit [23:0]];
+  longint last_accept_cycle;
+  bit [31:0] bench_lfsr;                      // LFSR value in the cycle last recorded
   int epoch;                                  // core resets so far
   int handle_epoch[bit [23:0]];
   longint epoch_accepted[32];
@@ -188,6 +191,7 @@ module otm_tb;
       t0_cycle = cycle;
       if (model_on) model.start(cycle);
     end
+    if (!waiting_t0) bench_lfsr = (cycle == t0_cycle) ? 32'd1 : lfsr_next(bench_lfsr);
     if (waiting_t0 && cycle > core_reset_cycle) begin
       if (deq_valid !== 1'b0 || drop_valid !== 1'b0)
         bench_fail("deq_valid or drop_valid not low while the core is in reset or clearing");
@@ -202,11 +206,13 @@ module otm_tb;
                  deq_ready === 1'b1, drop_ready === 1'b1, deq_valid === 1'b1, drop_valid === 1'b1);
     model.advance();
     if (accept) begin
+      last_accept_cycle = cycle;
       handle_epoch[desc_data[127:104]] = epoch;
       epoch_accepted[epoch]++;
     end
     if (deq_take) begin
       deq_count++;
+      sent_handles[deq_data[23:0]] = deq_data[23:0];
       if (handle_epoch.exists(deq_data[23:0])) begin
         epoch_sent[handle_epoch[deq_data[23:0]]]++;
         if (handle_epoch[deq_data[23:0]] != epoch && cycle != core_reset_cycle)
@@ -517,6 +523,25 @@ module otm_tb;
 
   task automatic wait_sent();
     while (send_data.size() > 0 || desc_valid === 1'b1) @(posedge clk);
+  endtask
+
+  function automatic bit [11:0] random_at(longint accept_cycle);
+    bit [31:0] value;
+    value = bench_lfsr;
+    for (longint c = cycle - 1; c < accept_cycle + 2; c++) value = lfsr_next(value);
+    return value[11:0];
+  endfunction
+
+  // Queued at the falling edge before the driver's edge, so that the descriptor
+  // is on the link in exactly the cycle asked for.
+  task automatic send_at(bit [159:0] data, longint accept_cycle, output bit on_time);
+    wait_sent();
+    @(negedge clk);
+    while (cycle < accept_cycle - 1) @(negedge clk);
+    send(data, 0);
+    wait_sent();
+    @(posedge clk);
+    on_time = (last_accept_cycle == accept_cycle);
   endtask
 
   task automatic wait_drain(int limit);
@@ -1079,6 +1104,11 @@ module otm_tb;
     bit [103:0] idle_effort;
     bit [31:0] value;
     longint written;
+    bit [159:0] resumed;
+    bit [159:0] resumed_effort;
+    bit [23:0] resumed_handles[$];
+    bit [63:0] entry;
+    int way;
     begin_test(CONFIG_RESET);
     class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
     class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
@@ -1109,13 +1139,33 @@ module otm_tb;
     written = (1 << 22) - 4000;
     reg_write_word(ADDR_TIME, 32'(written));
     run_cycles(100);
-    send(make_desc(idle_flow, 64, 0, 1), 0);
-    send(make_desc(idle_effort, 64, 2, 0), 0);
+    resumed = make_desc(idle_flow, 64, 0, 1);
+    send(resumed, 0);
+    resumed_effort = make_desc(idle_effort, 64, 2, 0);
+    send(resumed_effort, 0);
+    resumed_handles.push_back(resumed[127:104]);
+    resumed_handles.push_back(resumed_effort[127:104]);
+    wait_sent();
+    run_cycles(40);
+
+    // Idle for thousands of windows, each flow was aged or is found stale. Either
+    // way it resumes as a new flow would: unpinned, with the class's reciprocal,
+    // or with r = 0 and the bytes of this one descriptor.
+    find_entry(idle_flow, 0, 1, way, entry);
+    if (way < 0 || entry[43] || entry[16:1] != recip(2048, 1))
+      bench_fail($sformatf("guaranteed flow resumed after idling holds %016h in way %0d", entry, way));
+    find_entry(idle_effort, 2, 0, way, entry);
+    if (way < 0 || entry[43] || entry[42:27] != 0 || entry[26:11] != 64)
+      bench_fail($sformatf("best-effort flow resumed after idling holds %016h in way %0d", entry, way));
+
     wrap_traffic(flow, effort, 1200);
     send(make_desc(idle_effort, 64, 2, 0), 0);
     wait_drain(20000);
     reg_read_raw(ADDR_DROPS + 6, value);
     if (value != 0) bench_fail($sformatf("%0d horizon drops across the time base wrap", value));
+    foreach (resumed_handles[i])
+      if (!sent_handles.exists(resumed_handles[i]))
+        bench_fail($sformatf("descriptor %06h of a resumed idle flow was not sent", resumed_handles[i]));
   endtask
 
   // STORE QUOTA AND STORE FULL
@@ -1227,11 +1277,183 @@ module otm_tb;
     wait_drain(20000);
   endtask
 
+  // Way that holds the flow of a tuple in the given class, or -1.
+  task automatic find_entry(bit [103:0] tuple, int class_id, bit guaranteed, output int way,
+                            output bit [63:0] entry);
+    bit [31:0] hash;
+    bit [63:0] candidate;
+    hash = flow_hash(tuple);
+    way = -1;
+    entry = 0;
+    for (int w = 0; w < 2; w++) begin
+      table_read(int'(hash[1:0]), int'(hash[11:2]), w, candidate);
+      if (candidate[63] && candidate[62] == guaranteed && candidate[61:58] == 4'(class_id)
+          && candidate[57:44] == hash[25:12]) begin
+        way = w;
+        entry = candidate;
+      end
+    end
+  endtask
+
+  task automatic write_rate(bit [103:0] tuple, int class_id, int rate);
+    bit [31:0] hash;
+    bit [63:0] entry;
+    int way;
+    find_entry(tuple, class_id, 0, way, entry);
+    if (way < 0) begin
+      bench_fail($sformatf("flow of class %0d missing before its rate was written", class_id));
+      return;
+    end
+    hash = flow_hash(tuple);
+    entry[42:27] = 16'(rate);
+    entry[26:11] = 0;
+    table_write(int'(hash[1:0]), int'(hash[11:2]), way, entry);
+  endtask
+
+  // P_x from the backlog read back: 0, a middle value, or 4096 and over.
+  task automatic set_probability(int class_id, int level);
+    bit [31:0] backlog;
+    reg_read_word(class_addr(class_id, BACKLOG), backlog);
+    case (level)
+      0: reg_write_word(class_addr(class_id, MIN_TH), 24'hFFFFFF);
+      1: begin
+        reg_write_word(class_addr(class_id, INV_SPAN), 16);
+        reg_write_word(class_addr(class_id, MIN_TH), (backlog > 512000) ? backlog - 512000 : 0);
+      end
+      default: begin
+        reg_write_word(class_addr(class_id, INV_SPAN), 16'hFFFF);
+        reg_write_word(class_addr(class_id, MIN_TH), 0);
+      end
+    endcase
+    run_cycles(4 * classes + 8);
+  endtask
+
+  // With R_x = 1 and M = 1, P_x = u puts the decision exactly on a boundary:
+  // u*R = P*M below P = 2048 and (4096-P)*R = (4096-u)*M from there up.
+  task automatic boundary_probe(int class_id, bit [103:0] tuple, output bit on_time);
+    bit [31:0] backlog;
+    bit [11:0] u;
+    longint target;
+    write_rate(tuple, class_id, 1);
+    reg_read_word(class_addr(class_id, BACKLOG), backlog);
+    target = cycle + 300;
+    u = random_at(target);
+    while (u == 0) begin
+      target++;
+      u = random_at(target);
+    end
+    reg_write_word(class_addr(class_id, INV_SPAN), 4096);
+    reg_write_word(class_addr(class_id, MIN_TH), backlog - u);
+    if (cycle + 4 * classes + 8 > target) begin
+      on_time = 0;
+      return;
+    end
+    send_at(make_desc(tuple, 64, class_id, 0), target, on_time);
+    run_cycles(20);
+  endtask
+
+  // A new flow X raises N_x from its pipeline cycle 10, so a packet accepted
+  // offset cycles after X sees the new count only from an offset of 9. Y's r is 1,
+  // R_x is 1 and n*P <= u < (n+1)*P, so Y is dropped exactly when it sees n+1 flows.
+  task automatic flow_count_probe(int class_id, bit [103:0] tuple, int flows, int offset, output bit on_time);
+    bit [31:0] backlog;
+    bit [11:0] u;
+    int p_class;
+    longint target;
+    bit early;
+    bit late;
+    write_rate(tuple, class_id, 1);
+    reg_read_word(class_addr(class_id, BACKLOG), backlog);
+    target = cycle + 300;
+    do begin
+      target++;
+      u = random_at(target);
+      p_class = int'(u) / (flows + 1) + 1;
+    end while (flows * p_class > int'(u) || (flows + 1) * p_class >= 4096 - p_class);
+    reg_write_word(class_addr(class_id, INV_SPAN), 4096);
+    reg_write_word(class_addr(class_id, MIN_TH), backlog - 32'(p_class));
+    if (cycle + 4 * classes + 8 > target - offset) begin
+      on_time = 0;
+      return;
+    end
+    send_at(make_desc(random_tuple(), 64, class_id, 0), target - offset, early);
+    send_at(make_desc(tuple, 64, class_id, 0), target, late);
+    on_time = early && late;
+    run_cycles(20);
+  endtask
+
+  task automatic early_drop_corners();
+    bit [103:0] single;
+    bit [103:0] burst;
+    bit [103:0] crowd[24];
+    int rates[4];
+    int aimed;
+    int hits;
+    bit on_time;
+    restart(config_word(7, 10, 0, 0, 0));
+    class_setup(1, 24'hFFFFFF, 4096, 0, 0, 1024);
+    class_setup(2, 24'hFFFFFF, 16, 0, recip(1, 0), 1024);
+    single = random_tuple();
+    burst = random_tuple();
+    foreach (crowd[f]) crowd[f] = random_tuple();
+
+    // Backlog only grows: class 1 holds one flow, class 2 many.
+    deq_mode = 2;
+    for (int i = 0; i < 4; i++) send(make_desc(single, 1500, 1, 0), 0);
+    foreach (crowd[f]) send(make_desc(crowd[f], 64, 2, 0), 0);
+    wait_sent();
+    run_cycles(LAG);
+
+    aimed = 0;
+    hits = 0;
+    for (int i = 0; i < 14; i++) begin
+      boundary_probe(1, single, on_time);
+      aimed++;
+      if (on_time) hits++;
+    end
+    $display("MEASURE early drop boundary probes: %0d of %0d accepted in the aimed cycle", hits, aimed);
+
+    // r at 0, 1, a middle value and 65535 against each P_x level, one flow and many
+    rates = '{0, 1, 300, 65535};
+    for (int level = 0; level < 3; level++)
+      for (int k = 0; k < 4; k++) begin
+        write_rate(single, 1, rates[k]);
+        write_rate(crowd[k], 2, rates[k]);
+        set_probability(1, level);
+        set_probability(2, level);
+        for (int i = 0; i < 3; i++) begin
+          send(make_desc(single, 64, 1, 0), 20);
+          send(make_desc(crowd[k], 64, 2, 0), 20);
+        end
+        wait_sent();
+
+        // a guaranteed burst of over 65535 bytes saturates R_x of class 2 for the next visit
+        for (int i = 0; i < 10; i++) send(make_desc(burst, 16383, 2, 1), 0);
+        for (int i = 0; i < 4; i++) send(make_desc(crowd[k], 64, 2, 0), 0);
+        wait_sent();
+        run_cycles(40);
+      end
+
+    // the flow count seen one cycle before and from the creator's pipeline cycle 10
+    aimed = 0;
+    hits = 0;
+    for (int i = 0; i < 4; i++) begin
+      flow_count_probe(1, single, 1 + i, (i % 2 == 0) ? 9 : 8, on_time);
+      aimed++;
+      if (on_time) hits++;
+    end
+    $display("MEASURE flow count probes: %0d of %0d pairs accepted in the aimed cycles", hits, aimed);
+    run_cycles(200);
+    deq_mode = 0;
+    wait_drain(20000);
+  endtask
+
   task automatic test_early_drop();
     begin_test(CONFIG_RESET);
     early_drop_round(0, 700);
     early_drop_round(7, 700);
     early_drop_round(3, 700);
+    early_drop_corners();
     model.report_coverage();
   endtask
 
