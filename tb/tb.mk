@@ -46,6 +46,8 @@ $(TB_BUILD)/fourstate.f: $(TB_MODELS) tb/rtl.f tb/otm_tb.f
 
 tb-fourstate: $(TB_TESTS:%=tb-fourstate-%)
 
+# A failed assertion there shows only in the exit status, since the bench still prints its verdict.
 $(TB_TESTS:%=tb-fourstate-%): tb-fourstate-%: $(TB_BUILD)/fourstate.f
 	cd $(TB_BUILD) && $(SIM_FOURSTATE) $(SIM_FOURSTATE_ARGS) +test=$* $(TB_ARGS_$*) $(TB_PERIOD) > fourstate_$*.log 2>&1; \
-	  tail -n 1 fourstate_$*.log | grep -qx "BENCH PASS" && echo "$*: pass" || { echo "$*: FAIL"; exit 1; }
+	  status=$$?; tail -n 1 fourstate_$*.log | grep -qx "BENCH PASS" && [ $$status -eq 0 ] \
+	  && echo "$*: pass" || { echo "$*: FAIL (exit $$status)"; exit 1; }
