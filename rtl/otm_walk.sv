@@ -72,7 +72,6 @@ module otm_walk (
   logic [21:0] lag_next_cycles;
   logic [21:0] lag_next_slots;
   logic [9:0]  lag_next_capped;
-  logic [8:0]  step;
   logic        moving;
   logic        snap;
   logic [8:0]  step_choice [4];        // no move, head, late, jump
@@ -208,24 +207,30 @@ module otm_walk (
     end
   end
 
-  assign step = move_head ? ahead_offset : move_late ? late_offset : now_offset;
+  // POSITION
+
+  // The position after each possible step is summed beside the move
+  // decision, and the move picks one.
+  logic [8:0]  slot_choice [4];
+  logic [21:0] start_choice [4];       // start[25:4] after the step
+  logic [25:0] snap_start;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      slot_choice[c]  = slot + step_choice[c];
+      start_choice[c] = start[25:4] + ({13'b0, step_choice[c]} << slot_shift);
+    end
+  end
+
+  // Renumbers after a change of slot width, equal to slot otherwise.
+  assign stay_slot  = 9'(start[25:4] >> slot_shift);
+  assign snap_start = {now_slot_full << slot_shift, 4'b0};
 
   always_ff @(posedge clk) begin
     reading_index <= issue_index;
-    reading_slot  <= slot + ((move_head | move_late) ? step : 9'd0);
+    reading_slot  <= (move_head | move_late) ? slot_choice[move_choice] : slot;
     pending_index <= issue_index;
   end
-
-  // POSITION
-
-  logic [25:0] step_start;
-  logic [25:0] snap_start;
-
-  // Renumbers after a change of slot width, equal to slot otherwise.
-  assign stay_slot = 9'(start[25:4] >> slot_shift);
-
-  assign step_start = start + ({17'b0, step} << (5'd4 + {2'b0, slot_shift}));
-  assign snap_start = {now_slot_full << slot_shift, 4'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,8 +240,8 @@ module otm_walk (
       slot  <= now_slot_full[8:0];
       start <= snap_start;
     end else if (moving) begin
-      slot  <= slot + step;
-      start <= step_start;
+      slot  <= slot_choice[move_choice];
+      start <= {start_choice[move_choice], 4'b0};
     end else begin
       slot  <= stay_slot;
       start <= {(start[25:4] >> slot_shift) << slot_shift, 4'b0};
