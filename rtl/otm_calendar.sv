@@ -92,7 +92,10 @@ module otm_calendar (
   logic append_here;
   logic append_occupied;
 
+  logic append_late;
+
   assign append_here     = append_slot == walk_slot;
+  assign append_late     = append_slot == late_slot;
   assign append_occupied = occupancy[append_slot] & !(walk_end & append_here);
 
   // Occupancy of the replacement slots without a lookup where it is known.
@@ -114,12 +117,13 @@ module otm_calendar (
     move_occupied[3] = 1'b0;
 
     // The append of cycle 12 is not yet in the tails bank or the occupancy.
+    // Both compares are made before behind picks the slot.
     for (int m = 0; m < 4; m++) begin
+      move_bypass[m] = late_valid && (behind[m] ? late_slot == move_target[m] : append_late);
       if (!behind[m]) begin
         move_target[m]   = append_slot;
         move_occupied[m] = append_occupied;
       end
-      move_bypass[m] = late_valid && late_slot == move_target[m];
     end
   end
 
@@ -147,12 +151,27 @@ module otm_calendar (
   // move and picked with the move, so that no subtraction follows the
   // walk's decision. A snap of the walk is left out, because it only
   // happens in a cycle without an append and the offset is then unused.
+  // The served slot or the one after it lies 0 or 1 past the walk's new
+  // slot for a head, late or jump move.
+  logic [8:0] new_slot    [4];
   logic [8:0] move_offset [4];
 
-  assign move_offset[0] = move_target[0] - stay_slot;
-  assign move_offset[1] = move_target[1] - head_slot;
-  assign move_offset[2] = move_target[2] - late_slot;
-  assign move_offset[3] = move_target[3] - jump_slot;
+  assign new_slot[0] = stay_slot;
+  assign new_slot[1] = head_slot;
+  assign new_slot[2] = late_slot;
+  assign new_slot[3] = jump_slot;
+
+  always_comb begin
+    move_offset[0] = (at_now[0] ? walk_slot : walk_after) - stay_slot;
+    for (int m = 1; m < 4; m++) begin
+      move_offset[m] = {8'b0, !at_now[m]};
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (!behind[m]) begin
+        move_offset[m] = append_slot - new_slot[m];
+      end
+    end
+  end
 
   logic       late_bypass;
   logic [9:0] late_bypass_tail;
