@@ -304,7 +304,7 @@ Management reset alone (``mgmt_rst_n`` low, ``rst_n`` high):
 
 - ``reg_ack`` falls at the first ``mgmt_clk`` edge with the reset seen.
 - The core side performs no access that has not started. An access already performed stays performed; its acknowledge is not given.
-- After the release the port takes a new request only once it has seen ``reg_req`` low.
+- The port takes a request after the release only if ``reg_req`` has been low at a ``mgmt_clk`` edge since the reset was asserted. A request that was high when the reset arrived, and stayed high through it, is therefore never taken until ``reg_req`` has fallen. A request raised while the reset is asserted, after ``reg_req`` was low at an edge in the reset, is performed after the release and acknowledged, because the port cannot tell it from a request raised in the first cycle after the release.
 - Descriptor, drop and dequeue traffic continue unaffected.
 
 An access in the first ``mgmt_clk`` cycle after the management reset ends, or in the first ``clk`` cycle after the core reset ends, is performed normally, the latter once the sweep has ended.
