@@ -34,6 +34,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export DIE_AREA = 0 0 569.916 189.0
 export CORE_AREA = 0.864 2.16 569.052 186.84
 export MACRO_PLACEMENT_TCL = $(OTM_ROOT)/flow/macros_top.tcl
+export POST_MACRO_PLACE_TCL = $(OTM_ROOT)/flow/regions_top.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
