@@ -46,7 +46,8 @@ report_corners $out func
 
 # WORST PATHS
 # The worst path of each pair of start and end units, so that one wide bus does
-# not fill the list. Locations are the start and end cells (um).
+# not fill the list. Locations are the start and end cells, and the distance is
+# the Manhattan distance between them.
 proc unit_of {name} {
   set cell [lindex [split $name /] 0]
   set dot [string last . $cell]
@@ -63,11 +64,23 @@ proc location_of {block pin} {
   } else {
     lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] x y
   }
-  return [format "(%.1f %.1f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Cells that the path passes through, buffers included, after the launching one.
+proc depth_of {path} {
+  set outputs 0
+  foreach point [$path points] {
+    set pin [$point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] == "output"} {
+      incr outputs
+    }
+  }
+  return [expr {[get_property [$path startpoint] is_port] ? $outputs : $outputs - 1}]
 }
 
 set seen {}
-puts $out "\nworst functional setup path of each unit pair at slow (slack ps, start, end, locations um)"
+puts $out "\nworst functional setup path of each unit pair at slow (slack ps, cells, distance um, start, end, locations um)"
 foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
   set start [$path startpoint]
   set end [$path pin]
@@ -76,8 +89,11 @@ foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 5
     continue
   }
   dict set seen $key 1
-  puts $out [format "%8.1f  %s -> %s  %s -> %s" [sta::time_sta_ui [$path slack]] \
-    [get_full_name $start] [get_full_name $end] [location_of $block $start] [location_of $block $end]]
+  lassign [location_of $block $start] start_x start_y
+  lassign [location_of $block $end] end_x end_y
+  set distance [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  puts $out [format "%8.1f %4d %6.1f  %s -> %s  (%.1f %.1f) -> (%.1f %.1f)" [sta::time_sta_ui [$path slack]] \
+    [depth_of $path] $distance [get_full_name $start] [get_full_name $end] $start_x $start_y $end_x $end_y]
   if {[dict size $seen] >= 25} {
     break
   }
