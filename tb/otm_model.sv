@@ -335,6 +335,8 @@ package otm_model_pkg;
     longint table_ops;
     longint decisions[3][4][3][3][2];
     longint boundaries[3];
+    longint late_sent;
+    longint late_lagging;
 
     function new(string name);
       label = name;
@@ -1287,17 +1289,21 @@ package otm_model_pkg;
       if (d.slot_checked && d.slot_exact < 0 && sent_slot == d.slot_served && sent_slot < d.slot_now
           && sent_slot == slot_of_abs(unwrap(d.departure)))
         fail(cycle, $sformatf("handle %06h (D=%07h) appended late to slot %0d while the walk lagged real time (slot %0d)",
-                              d.handle, d.departure, word[51:43], 9'(d.slot_now)));
+                              d.handle, d.departure, word[51:43], d.slot_now % 512));
 
       // The walk serves slots in order, and a flow's slots never go back.
       if (!time_fuzzy && sent_slot < last_sent_slot)
         fail(cycle, $sformatf("handle %06h sent from slot %0d after slot %0d", d.handle, word[51:43],
-                              9'(last_sent_slot)));
+                              last_sent_slot % 512));
       if (!time_fuzzy && flow_last_slot.exists(d.flow_key) && sent_slot < flow_last_slot[d.flow_key])
         fail(cycle, $sformatf("handle %06h sent from slot %0d, behind slot %0d of its flow's previous descriptor",
-                              d.handle, word[51:43], 9'(flow_last_slot[d.flow_key])));
+                              d.handle, word[51:43], flow_last_slot[d.flow_key] % 512));
       if (sent_slot > last_sent_slot) last_sent_slot = sent_slot;
       flow_last_slot[d.flow_key] = sent_slot;
+      if (d.slot_checked && d.slot_exact < 0) begin
+        late_sent++;
+        if (d.slot_served >= 0 && d.slot_served < d.slot_now) late_lagging++;
+      end
       if (flow_queue[d.flow_key].size() == 0 || flow_queue[d.flow_key][0] != d.seq) begin
         otm_desc first;
         first = descs.exists(flow_queue[d.flow_key][0]) ? descs[flow_queue[d.flow_key][0]] : d;

@@ -648,6 +648,8 @@ module otm_tb;
              test_name, model.next_seq, model.admitted_total, model.dropped_total, model.reason_total[1],
              model.reason_total[2], model.reason_total[3], model.reason_total[4], model.reason_total[5],
              model.reason_total[6], model.reason_total[7], deq_count, model.lost_total);
+    $display("MEASURE late appends: %0d sent, %0d of them while the walk lagged real time", model.late_sent,
+             model.late_lagging);
     $display("FIGURE cycles %0d", cycle);
     if (total == 0) $display("BENCH PASS");
     else begin
