@@ -186,6 +186,13 @@ module otm_tb;
     deq_take = (deq_valid === 1'b1) && (deq_ready === 1'b1);
     drop_take = (drop_valid === 1'b1) && (drop_ready === 1'b1);
 
+    // Flops hold their power-up values until the first edge has seen the reset.
+    if (cycle == 0) begin
+      accept = 0;
+      deq_take = 0;
+      drop_take = 0;
+    end
+
     if (waiting_t0 && rst_n === 1'b1 && desc_ready === 1'b1) begin
       waiting_t0 = 0;
       t0_cycle = cycle;
