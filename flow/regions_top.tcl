@@ -6,10 +6,11 @@ set slice [[ord::get_db] findMaster otm_slice]
 set band_bottom [expr {[$core yMin] + [$slice getHeight]}]
 set band_top [$core yMax]
 
-# The placer keeps every other cell out of a region, whatever its type, so a
-# fence is no wider than its unit needs. A fence for the queue across the
-# register files left the rest of the band too little room and cost 3 ns, so
-# the queue is left to the placer.
+# The placer keeps every other cell out of a region, whatever its type, and
+# only registers keep their unit's name in the flat netlist. A fence therefore
+# holds a unit's registers and keeps its logic outside, which suits only small
+# units that sit beside their pins. Fenced this way, the queue under the
+# register files missed by 2.9 ns before repair, so it is left to the placer.
 proc fence {name box patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
