@@ -97,3 +97,8 @@ eqcheck-top: $(EQUIV_TOP_NETLIST)
 	$(EQUIV_JOB) $(TOOLS_ROOT)/tools/eqcheck/otm_top.yaml > $(TOOLS_ROOT)/build/eqcheck/otm_top/job.yaml
 	cd $$(realpath $(TOOLS_ROOT)/build/eqcheck/otm_top) && start=$$(date +%s) && \
 	  { $(EQUIV) --config job.yaml; status=$$?; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status; }
+
+# Tool-neutral names for the equivalence targets.
+.PHONY: equiv-slice equiv-top
+equiv-slice: eqcheck-slice
+equiv-top: eqcheck-top
