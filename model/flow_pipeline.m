@@ -94,7 +94,7 @@ var
   -- table contents after every operation, in dispatch order
   golden: array [SetIndex] of Word;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure clear_early(var stage: EarlyStage);
 begin

@@ -49,7 +49,7 @@ var
   -- environment
   quiet: boolean;                 -- no further resets
 
--- HELPERS
+-- FUNCTIONS
 
 function gated_request(): boolean;
 begin

@@ -9,7 +9,7 @@ steps=(
   "xcheck"
   "xcheck-selftest"
   "place-slice"
-  "eqcheck-slice"
+  "equiv-slice"
   "early-slice"
   "early-top"
   "check-floorplan"
