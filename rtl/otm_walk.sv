@@ -20,7 +20,7 @@ module otm_walk (
   input  logic        late_new,
   input  logic [8:0]  late_offset,
   input  logic [9:0]  late_index,
-  output logic [9:0]  reading_index,   // descriptor read last cycle
+  output logic [9:0]  reading_index,   // descriptor read last cycle, 0 without a read
   input  logic        late_tail_reading, // late_tail equals reading_index
   input  logic        late_ahead,      // a list started past the walk, within cover
   input  logic        ahead_valid,
@@ -45,6 +45,7 @@ module otm_walk (
   logic [8:0]  slot;
   logic [25:0] start;                  // ticks, low 4 + slot_shift bits clear
   logic        reading;                // read issued last cycle
+  logic [9:0]  issued_index;
   logic [8:0]  reading_slot;
   logic        pending;                // next index known, no room downstream
   logic [9:0]  pending_index;
@@ -54,7 +55,13 @@ module otm_walk (
   assign walk_slot  = slot;
   assign item_valid = reading;
   assign item_slot  = reading_slot;
-  assign item_index = reading_index;
+  assign item_index = issued_index;
+
+  // The index is forced to 0 while no read is in flight, because the idle
+  // walk loads it from the store's stale read data, which can be unknown
+  // after a read that met a write. The calendar's tail compare then never
+  // sees an unknown.
+  assign reading_index = reading ? issued_index : '0;
 
   // REAL TIME
 
@@ -227,7 +234,7 @@ module otm_walk (
   assign snap_start = {now_slot_full << slot_shift, 4'b0};
 
   always_ff @(posedge clk) begin
-    reading_index <= issue_index;
+    issued_index  <= issue_index;
     reading_slot  <= (move_head | move_late) ? slot_choice[move_choice] : slot;
     pending_index <= issue_index;
   end
