@@ -80,7 +80,9 @@ package otm_model_pkg;
 
   // STIMULUS RANDOM NUMBERS
 
-  // xorshift64*, kept in the bench so that every simulator draws the same traffic
+  // xorshift64*, kept in the bench so that every simulator draws the same traffic.
+  // Simulators order the calls within one expression or argument list differently,
+  // so callers draw at most one number in each argument list.
   class otm_random;
     bit [63:0] state;
 
@@ -101,7 +103,9 @@ package otm_model_pkg;
     endfunction
 
     function bit [103:0] tuple();
-      return {next(), next(), 16'(next()), 16'(next()), 8'(next())};
+      bit [31:0] words[5];
+      foreach (words[i]) words[i] = next();
+      return {words[0], words[1], 16'(words[2]), 16'(words[3]), 8'(words[4])};
     endfunction
   endclass
 

@@ -178,7 +178,30 @@ module otm_tb;
 
   // LINK DRIVERS AND MONITOR
 
-  always @(posedge clk) begin
+  // Inputs change 0.2 period after the rising edge and outputs are sampled 0.2 period
+  // before it, so that no simulator can order an input change against the flops that
+  // sample it. The sample taken just before edge c counts as cycle c.
+  bit drive_valid;
+  bit [159:0] drive_data;
+  bit drive_deq_ready;
+  bit drive_drop_ready;
+
+  initial begin : link_driver
+    wait (clk_period > 0.0);
+    #(clk_period * 0.3);
+    forever begin
+      sample_links();
+      @(posedge clk);
+      #(clk_period * 0.2);
+      desc_valid = drive_valid;
+      desc_data = drive_data;
+      deq_ready = drive_deq_ready;
+      drop_ready = drive_drop_ready;
+      #(clk_period * 0.6);
+    end
+  end
+
+  task automatic sample_links();
     bit accept;
     bit deq_take;
     bit drop_take;
@@ -241,6 +264,8 @@ module otm_tb;
       if (accept) enq_accepted++;
     end
 
+    drive_valid = desc_valid;
+    drive_data = desc_data;
     if (accept || desc_valid !== 1'b1) begin
       if (send_data.size() > 0) begin
         if (!gap_loaded) begin
@@ -249,27 +274,27 @@ module otm_tb;
         end
         if (gap_left > 0) begin
           gap_left--;
-          desc_valid <= 1'b0;
+          drive_valid = 1'b0;
         end else begin
-          desc_valid <= 1'b1;
-          desc_data <= send_data.pop_front();
+          drive_valid = 1'b1;
+          drive_data = send_data.pop_front();
           void'(send_gap.pop_front());
           gap_loaded = 0;
         end
       end else begin
-        desc_valid <= 1'b0;
+        drive_valid = 1'b0;
       end
     end
 
     case (deq_mode)
-      0: deq_ready <= 1'b1;
-      1: deq_ready <= random_below(100) < deq_percent;
-      default: deq_ready <= 1'b0;
+      0: drive_deq_ready = 1'b1;
+      1: drive_deq_ready = random_below(100) < deq_percent;
+      default: drive_deq_ready = 1'b0;
     endcase
     case (drop_mode)
-      0: drop_ready <= 1'b1;
-      1: drop_ready <= random_below(100) < drop_percent;
-      default: drop_ready <= 1'b0;
+      0: drive_drop_ready = 1'b1;
+      1: drive_drop_ready = random_below(100) < drop_percent;
+      default: drive_drop_ready = 1'b0;
     endcase
 
     if (cycle > watchdog_limit) begin
@@ -278,7 +303,7 @@ module otm_tb;
       $finish;
     end
     cycle++;
-  end
+  endtask
 
   // REGISTER MASTER
 
@@ -290,6 +315,17 @@ module otm_tb;
   int port_requested;
   int port_served;
 
+  // The register port follows the same rule on mgmt_clk as the links on clk.
+  task automatic mgmt_drive_point();
+    @(posedge mgmt_clk);
+    #(mgmt_period * 0.2);
+  endtask
+
+  task automatic mgmt_sample_point();
+    @(negedge mgmt_clk);
+    #(mgmt_period * 0.3);
+  endtask
+
   // One process performs every access, so the handshake is not repeated at each call.
   initial begin : register_master
     longint first;
@@ -298,16 +334,16 @@ module otm_tb;
     port_served = 0;
     forever begin
       wait (port_requested != port_served);
-      @(posedge mgmt_clk);
-      reg_addr <= port_addr;
-      reg_write <= port_write;
-      reg_wdata <= port_data;
-      reg_req <= 1'b1;
+      mgmt_drive_point();
+      reg_addr = port_addr;
+      reg_write = port_write;
+      reg_wdata = port_data;
+      reg_req = 1'b1;
       first = cycle;
       if (model_on && port_write && port_checked) model.write_started(port_addr, port_data, first);
       wait_count = 0;
       do begin
-        @(posedge mgmt_clk);
+        mgmt_sample_point();
         wait_count++;
       end while (reg_ack !== 1'b1 && wait_count < 4000);
       if (wait_count >= 4000) bench_fail($sformatf("no acknowledge for register %03h", port_addr));
@@ -316,13 +352,15 @@ module otm_tb;
         if (port_write) model.write_acked(cycle);
         else model.read_done(port_addr, port_result, first, cycle);
       end
-      reg_req <= 1'b0;
+      mgmt_drive_point();
+      reg_req = 1'b0;
       wait_count = 0;
       do begin
-        @(posedge mgmt_clk);
+        mgmt_sample_point();
         wait_count++;
       end while (reg_ack !== 1'b0 && wait_count < 4000);
       if (wait_count >= 4000) bench_fail($sformatf("acknowledge of register %03h never fell", port_addr));
+      mgmt_drive_point();
       port_served++;
     end
   end
@@ -709,6 +747,8 @@ module otm_tb;
     int effort_class[160];
     int pick;
     int flow;
+    int class_id;
+    int length;
     begin_test(config_word(1, 7, 2, 2, 1));
     class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
     class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
@@ -727,14 +767,17 @@ module otm_tb;
     // Four heavy guaranteed flows run a little over their rate and meet the horizon.
     for (int i = 0; i < 30000; i++) begin
       pick = random_below(1000);
-      if (pick < 15 && classes < 16)
-        send(make_desc(random_tuple(), 64 + random_below(200), classes + random_below(16 - classes), 1'(pick)), 0);
-      else if (pick < 25) begin
+      if (pick < 15 && classes < 16) begin
+        class_id = classes + random_below(16 - classes);
+        length = 64 + random_below(200);
+        send(make_desc(random_tuple(), length, class_id, 1'(pick)), 0);
+      end else if (pick < 25) begin
         flow = random_below(160);
         send(make_desc(effort_flows[flow], 0, effort_class[flow], 0), 0);
-      end else if (pick < 80)
-        send(make_desc(guaranteed_flows[random_below(4)], 1200 + random_below(300), 0, 1), 0);
-      else if (pick < 380) begin
+      end else if (pick < 80) begin
+        length = 1200 + random_below(300);
+        send(make_desc(guaranteed_flows[random_below(4)], length, 0, 1), 0);
+      end else if (pick < 380) begin
         flow = 4 + random_below(44);
         send(make_desc(guaranteed_flows[flow], 64 + random_below(1437), flow % 2, 1), 0);
       end else begin
@@ -775,6 +818,8 @@ module otm_tb;
   task automatic test_calendar();
     bit [103:0] effort_flows[4];
     bit [103:0] guaranteed_flows[256];
+    int gap;
+    int length;
     begin_test(CONFIG_RESET);
     class_setup(0, 24'hFFFFFF, 0, 0, recip(1966, 2), 1024);
     class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
@@ -783,7 +828,10 @@ module otm_tb;
 
     // best effort at now, appended to the slot being served every 1, 2 and 3 cycles
     for (int gap = 0; gap < 3; gap++)
-      for (int i = 0; i < 1500; i++) send(make_desc(effort_flows[random_below(4)], 64 + random_below(64), 1, 0), gap);
+      for (int i = 0; i < 1500; i++) begin
+        length = 64 + random_below(64);
+        send(make_desc(effort_flows[random_below(4)], length, 1, 0), gap);
+      end
 
     // guaranteed about 12 cycles ahead, so that slot(D) is just left, served or next at the append
     for (int gap = 0; gap < 3; gap++)
@@ -791,8 +839,14 @@ module otm_tb;
 
     // both kinds mixed
     for (int i = 0; i < 3000; i++)
-      if (random_below(2) == 0) send(make_desc(effort_flows[random_below(4)], 64, 1, 0), random_below(3));
-      else send(make_desc(guaranteed_flows[i % 64], 90 + random_below(21), 0, 1), random_below(2));
+      if (random_below(2) == 0) begin
+        gap = random_below(3);
+        send(make_desc(effort_flows[random_below(4)], 64, 1, 0), gap);
+      end else begin
+        gap = random_below(2);
+        length = 90 + random_below(21);
+        send(make_desc(guaranteed_flows[i % 64], length, 0, 1), gap);
+      end
     wait_drain(20000);
 
     // Eight-cycle slots: consecutive descriptors 200 cycles ahead share one future slot.
@@ -923,8 +977,10 @@ module otm_tb;
     bit [63:0] entry;
     int slice;
     int set;
+    bit [31:0] key_words[5];
     begin_test(CONFIG_RESET);
-    write_hash_key({8'(random32()), random32(), random32(), random32(), random32()});
+    foreach (key_words[k]) key_words[k] = random32();
+    write_hash_key({8'(key_words[0]), key_words[1], key_words[2], key_words[3], key_words[4]});
     class_setup(0, 24'hFFFFFF, 0, 0, recip(3277, 3), 1024);
     class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
     flow_a = random_tuple();
@@ -968,24 +1024,42 @@ module otm_tb;
 
   // RESETS
 
+  // Called at a drive point, so the reset is asserted before the next rising edge.
   task automatic mgmt_reset_pulse(int low_cycles);
-    @(posedge mgmt_clk);
-    #(mgmt_period * 0.45);
+    #(mgmt_period * 0.25);
     mgmt_rst_n = 1'b0;
-    @(posedge mgmt_clk);
-    @(posedge mgmt_clk);
+    mgmt_sample_point();
+    mgmt_sample_point();
     if (reg_ack !== 1'b0) bench_fail("reg_ack not low after the first mgmt_clk edge of the management reset");
     repeat (low_cycles) begin
-      @(posedge mgmt_clk);
+      mgmt_sample_point();
       if (reg_ack !== 1'b0) bench_fail("reg_ack high during the management reset");
     end
+    @(posedge mgmt_clk);
     #(mgmt_period * 0.3);
     mgmt_rst_n = 1'b1;
+  endtask
+
+  task automatic raise_request(bit [11:0] addr, bit [31:0] data);
+    reg_addr = addr;
+    reg_write = 1'b1;
+    reg_wdata = data;
+    reg_req = 1'b1;
+  endtask
+
+  // Samples until reg_ack reads the given level, at most limit times.
+  task automatic wait_ack(bit level, int limit, output bit seen);
+    seen = 0;
+    for (int i = 0; i < limit && !seen; i++) begin
+      mgmt_sample_point();
+      seen = (reg_ack === level);
+    end
   endtask
 
   task automatic test_resets();
     bit [103:0] flows[16];
     bit [31:0] value;
+    bit seen;
     longint lost_before;
     begin_test(CONFIG_RESET);
     class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
@@ -1032,48 +1106,69 @@ module otm_tb;
     class_setup(1, 24'hFFFFFF, 0, 16, 0, 1024);
     for (int i = 0; i < 3000; i++) begin
       int f;
+      int gap;
+      int length;
       f = random_below(16);
-      send(make_desc(flows[f], 64 + random_below(900), f % 2, 1'(f < 8)), random_below(2));
+      gap = random_below(2);
+      length = 64 + random_below(900);
+      send(make_desc(flows[f], length, f % 2, 1'(f < 8)), gap);
     end
 
-    // management reset with a write request already high: performed or not, never acknowledged
-    @(posedge mgmt_clk);
-    reg_addr <= ADDR_IDLE;
-    reg_write <= 1'b1;
-    reg_wdata <= 32'h2AA;
-    reg_req <= 1'b1;
+    // management reset with a write request already taken: performed or not, never acknowledged
+    mgmt_drive_point();
+    raise_request(ADDR_IDLE, 32'h2AA);
+    mgmt_drive_point();
     mgmt_reset_pulse(6);
     repeat (20) begin
-      @(posedge mgmt_clk);
+      mgmt_sample_point();
       if (reg_ack !== 1'b0) bench_fail("request acknowledged before reg_req was seen low after the management reset");
     end
-    reg_req <= 1'b0;
-    repeat (4) @(posedge mgmt_clk);
+    mgmt_drive_point();
+    reg_req = 1'b0;
+    repeat (4) mgmt_drive_point();
     reg_read_raw(ADDR_IDLE, value);
     if (value != 32'h400 && value != 32'h2AA) bench_fail($sformatf("IDLE reads %08h after the cut write", value));
     model.force_register(ADDR_IDLE, value);
 
-    // request raised while the management reset is asserted: never performed
-    @(posedge mgmt_clk);
-    #(mgmt_period * 0.45);
+    // request raised in the cycle that the reset arrives, so high at every edge of it: never performed
+    mgmt_drive_point();
+    raise_request(ADDR_FT_DATA_HI, 32'hA5A5A5A5);
+    mgmt_reset_pulse(6);
+    repeat (20) begin
+      mgmt_sample_point();
+      if (reg_ack !== 1'b0) bench_fail("request high through the management reset was acknowledged");
+    end
+    mgmt_drive_point();
+    reg_req = 1'b0;
+    repeat (4) mgmt_drive_point();
+    reg_check(ADDR_FT_DATA_HI, 0);
+
+    // request raised during the reset after reg_req was low at its first edge: performed and acknowledged
+    mgmt_drive_point();
+    #(mgmt_period * 0.25);
     mgmt_rst_n = 1'b0;
+    mgmt_drive_point();
+    raise_request(ADDR_FT_DATA_LO, 32'h00000777);
+    model.write_started(ADDR_FT_DATA_LO, 32'h00000777, cycle);
+    repeat (6) begin
+      mgmt_sample_point();
+      if (reg_ack !== 1'b0) bench_fail("reg_ack high during the management reset");
+    end
     @(posedge mgmt_clk);
-    reg_addr <= ADDR_QMAX;
-    reg_write <= 1'b1;
-    reg_wdata <= 32'h00000777;
-    reg_req <= 1'b1;
-    repeat (6) @(posedge mgmt_clk);
     #(mgmt_period * 0.3);
     mgmt_rst_n = 1'b1;
-    repeat (20) begin
-      @(posedge mgmt_clk);
-      if (reg_ack !== 1'b0) bench_fail("request raised during the management reset was acknowledged");
-    end
-    reg_req <= 1'b0;
-    repeat (4) @(posedge mgmt_clk);
-    reg_check(ADDR_QMAX, 32'h00123456);
+    wait_ack(1'b1, 40, seen);
+    if (!seen) bench_fail("request raised during the management reset was not acknowledged");
+    model.write_acked(cycle);
+    mgmt_drive_point();
+    reg_req = 1'b0;
+    wait_ack(1'b0, 40, seen);
+    if (!seen) bench_fail("acknowledge of the request raised during the management reset never fell");
+    mgmt_drive_point();
+    reg_check(ADDR_FT_DATA_LO, 32'h00000777);
 
     // access in the first mgmt_clk cycle after the management reset ends
+    mgmt_drive_point();
     mgmt_reset_pulse(4);
     reg_write_word(ADDR_QMAX, 32'h00ABCDEF);
     reg_check(ADDR_QMAX, 32'h00ABCDEF);
@@ -1086,8 +1181,7 @@ module otm_tb;
       reg_write_word(ADDR_IDLE, 32'h00000345);
       begin
         @(posedge mgmt_clk);
-        #0.2;
-        rst_n = 1'b1;
+        core_reset_release();
       end
     join
     wait_t0();
@@ -1185,6 +1279,7 @@ module otm_tb;
     bit [103:0] effort[8];
     bit [23:0] conforming_handles[$];
     bit [159:0] d;
+    int length;
     int lost;
     begin_test(CONFIG_RESET);
     class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
@@ -1200,8 +1295,10 @@ module otm_tb;
         d = make_desc(conforming, 64, 1, 1);
         conforming_handles.push_back(d[127:104]);
         send(d, 0);
-      end else if (i % 5 == 0) send(make_desc(effort[random_below(8)], 64 + random_below(1437), 2, 0), 0);
-      else send(make_desc(burst, 64, 0, 1), 0);
+      end else if (i % 5 == 0) begin
+        length = 64 + random_below(1437);
+        send(make_desc(effort[random_below(8)], length, 2, 0), 0);
+      end else send(make_desc(burst, 64, 0, 1), 0);
     enq_measure = 1;
     wait_sent();
     enq_measure = 0;
@@ -1240,6 +1337,8 @@ module otm_tb;
     int rates[3];
     int class_id;
     int flow;
+    int gap;
+    int length;
     restart(config_word(7, 10, 0, 0, c1_shift));
     class_setup(1, 0, 0, 0, 0, 1024);
     class_setup(2, 0, 40, 0, 0, 1024);
@@ -1277,8 +1376,9 @@ module otm_tb;
     for (int i = 0; i < packets; i++) begin
       class_id = random_below(3);
       flow = (random_below(2) == 0 || class_id == 0) ? random_below(3) : random_below(64);
-      send(make_desc(flows[class_id][flow], (random_below(4) == 0) ? 16383 : 64 + random_below(200), class_id + 1, 0),
-           random_below(3));
+      gap = random_below(3);
+      length = (random_below(4) == 0) ? 16383 : 64 + random_below(200);
+      send(make_desc(flows[class_id][flow], length, class_id + 1, 0), gap);
     end
     wait_sent();
     run_cycles(200);
@@ -1471,6 +1571,8 @@ module otm_tb;
   task automatic test_backpressure();
     bit [103:0] flows[64];
     int f;
+    int gap;
+    int length;
     begin_test(config_word(1, 7, 3, 3, 0));
     class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
     class_setup(1, 2000, 800, 8, 0, 1024);
@@ -1482,8 +1584,14 @@ module otm_tb;
     drop_percent = 35;
     for (int i = 0; i < 9000; i++) begin
       f = random_below(64);
-      if (random_below(10) == 0) send(make_desc(flows[f], 0, 1, 0), random_below(2));
-      else send(make_desc(flows[f], 64 + random_below(1400), f % 3, 1'(f % 3 == 0)), random_below(2));
+      if (random_below(10) == 0) begin
+        gap = random_below(2);
+        send(make_desc(flows[f], 0, 1, 0), gap);
+      end else begin
+        gap = random_below(2);
+        length = 64 + random_below(1400);
+        send(make_desc(flows[f], length, f % 3, 1'(f % 3 == 0)), gap);
+      end
     end
     run_cycles(3000);
     drop_mode = 2;
