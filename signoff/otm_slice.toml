@@ -10,6 +10,11 @@ gds = "build/otm_slice/final.gds"
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The slice is tested where it stands, so the top's register files run in its bench too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/otm_slice.sdc"]
