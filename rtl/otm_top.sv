@@ -804,10 +804,12 @@ module otm_top #(
   // 12) or leaves a drop notice 13 cycles after its acceptance, and nothing
   // else reaches either. The check starts at T0, so that descriptors lost in
   // a reset are not expected.
-  descriptor_completes: assert property (@(posedge clk) disable iff (!running)
+  // running is only reset at the first clk edge, so the checks are also held
+  // off by the synchronizer output, which is asserted from power-up.
+  descriptor_completes: assert property (@(posedge clk) disable iff (!core_rst_n || !running)
     $past(accept, 13) == ($past(append_valid) | notice_valid));
 
-  append_or_drop: assert property (@(posedge clk) disable iff (!running)
+  append_or_drop: assert property (@(posedge clk) disable iff (!core_rst_n || !running)
     !($past(append_valid) && notice_valid));
 
 endmodule
