@@ -913,25 +913,27 @@ module otm_slice (
   end
 
   // ASSERTIONS
-  stage5_has_word: assert property (@(posedge clk) disable iff (!rst_n)
+  // The slice reset is a registered copy of the top's, so it is unknown until
+  // the first edge; the checks stay off until it is a known 1.
+  stage5_has_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !s5_valid || s5_from_s8 || s5_from_ager || s5_from_capture || s5_read);
 
-  read_decided_early: assert property (@(posedge clk) disable iff (!rst_n)
+  read_decided_early: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s4_read == (s4_valid & ~(lookup4_data | flight3 | flight4 | flight5 | ager3 | ager4 | ager5)));
 
-  head_reads_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  head_reads_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !lookup4_head || s4_read);
 
-  ager_alone_on_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  ager_alone_on_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !ager_stage[4] || !s4_read || s4_set[9:8] != ager_set[9:8]);
 
-  injection_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  injection_in_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(inject) || (s3_valid && s3_op == OP_AGE && !$past(enq_valid)));
 
-  one_aged_source: assert property (@(posedge clk) disable iff (!rst_n)
+  one_aged_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(lane_aged && pipe_aged));
 
-  bubble_lowers_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  bubble_lowers_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(ager_bubble) || !enq_ready);
 
 endmodule

@@ -225,20 +225,20 @@ module otm_slice_ager (
   // ASSERTIONS
   // Four visit periods between visits bound every row to four sweeps.
   for (genvar b = 0; b < 4; b++) begin : g_bound
-    visit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    visit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !since_visit[b][11]);
 
-    no_missed_visit: assert property (@(posedge clk) disable iff (!rst_n)
+    no_missed_visit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(enable && armed[b] && due[b]));
   end
 
-  injection_when_overdue: assert property (@(posedge clk) disable iff (!rst_n)
+  injection_when_overdue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !injected || (overdue && !start));
 
-  bubble_follows_overdue: assert property (@(posedge clk) disable iff (!rst_n)
+  bubble_follows_overdue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !bubble || $past(overdue));
 
-  lane_waits_after_injection: assert property (@(posedge clk) disable iff (!rst_n)
+  lane_waits_after_injection: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !start || !($past(injected) || $past(injected, 2) || $past(injected, 3)));
 
 endmodule

@@ -248,13 +248,13 @@ module otm_slice_queue (
   end
 
   // ASSERTIONS
-  allocate_has_room: assert property (@(posedge clk) disable iff (!rst_n)
+  allocate_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !allocate || free_found);
 
-  push_to_held_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  push_to_held_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !push_valid || ((busy >> push_entry) & 17'd1) != 0);
 
-  single_entry_per_set: assert property (@(posedge clk) disable iff (!rst_n)
+  single_entry_per_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (lookup4_match & (lookup4_match - 1'b1)) == '0);
 
 endmodule
