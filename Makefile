@@ -8,7 +8,7 @@ BUILD := build
 -include flow/flow.mk
 -include tb/tb.mk
 
-.PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top early-slice early-top signoff-slice signoff-top signoff
+.PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top equiv-placed-slice early-slice early-top signoff-slice signoff-top signoff
 
 help:
 	@echo "make ci            checks run on every landing (about 20 minutes)"
@@ -37,6 +37,11 @@ xcheck-selftest:
 # MODELS
 model:
 	$(MAKE) -C model
+
+# EQUIVALENCE OF THE PLACED SLICE
+# The netlist after global placement carries the scan flops and stitched chains.
+equiv-placed-slice: place-slice
+	$(MAKE) --no-print-directory equiv-slice EQUIV_NETLIST=$(BUILD)/otm_slice/placed.v
 
 # CONSTRAINTS BEFORE ROUTING
 early-slice: place-slice

@@ -9,7 +9,7 @@ steps=(
   "xcheck"
   "xcheck-selftest"
   "place-slice"
-  "equiv-slice"
+  "equiv-placed-slice"
   "early-slice"
   "early-top"
   "check-floorplan"
