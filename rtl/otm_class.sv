@@ -174,8 +174,9 @@ module otm_class #(
   // SHARED MULTIPLIER
 
   // Visit in cycle v: P operands in v+1 and S operands in v+2, each pair
-  // straight from flops. The product is formed in two halves, registered, and
-  // summed in the next cycle, so P is written in v+2 and S in v+3. Visits come
+  // straight from flops. The first stage reduces the sixteen partial
+  // products to a sum and a carry word with no carry chain, and the second
+  // stage adds the two, so P is written in v+2 and S in v+3. Visits come
   // every second cycle, so the two products never meet in either stage.
   logic        multiply_p;
   logic        multiply_s;
@@ -185,10 +186,12 @@ module otm_class #(
   logic [3:0]  operand_class;
   logic [23:0] multiplicand;
   logic [15:0] multiplier;
-  logic [31:0] low_partial;
-  logic [31:0] high_partial;
-  logic [23:0] low_product;         // multiplicand times multiplier[7:0], without its low 8 bits
-  logic [31:0] high_product;        // multiplicand times multiplier[15:8]
+  logic [39:0] partial [16];
+  logic [39:0] partial_sum;
+  logic [39:0] partial_carry;
+  logic [39:0] product_sum;
+  logic [39:0] product_carry;
+  logic [39:0] product_full;
   logic [31:0] product;             // full product without its low 8 bits
   logic [3:0]  product_class;
   logic [12:0] pclass_next;
@@ -217,16 +220,43 @@ module otm_class #(
       multiplier   <= rate_operand;
     end
 
-  assign low_partial  = multiplicand * multiplier[7:0];
-  assign high_partial = multiplicand * multiplier[15:8];
+  // Four words to a carry word and a sum word
+  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b,
+                                           input logic [39:0] c, input logic [39:0] d);
+    logic [39:0] sum;
+    logic [39:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    compress = {(sum & carry | sum & d | carry & d) << 1, sum ^ carry ^ d};
+  endfunction
+
+  // Carry-save tree
+  always_comb begin
+    logic [79:0] group [4];
+    logic [79:0] pair  [2];
+    logic [79:0] tree;
+
+    for (int i = 0; i < 16; i++)
+      partial[i] = multiplier[i] ? 40'(multiplicand) << i : 40'd0;
+    for (int g = 0; g < 4; g++)
+      group[g] = compress(partial[4*g], partial[4*g + 1], partial[4*g + 2], partial[4*g + 3]);
+    for (int h = 0; h < 2; h++)
+      pair[h] = compress(group[2*h][39:0], group[2*h][79:40], group[2*h + 1][39:0], group[2*h + 1][79:40]);
+    tree = compress(pair[0][39:0], pair[0][79:40], pair[1][39:0], pair[1][79:40]);
+
+    partial_sum   = tree[39:0];
+    partial_carry = tree[79:40];
+  end
 
   always_ff @(posedge clk) begin
-    low_product   <= low_partial[31:8];
-    high_product  <= high_partial;
+    product_sum   <= partial_sum;
+    product_carry <= partial_carry;
     product_class <= operand_class;
   end
 
-  assign product      = high_product + 32'(low_product);
+  // The product stays below 2^40, so the 40-bit sum of the two words is exact.
+  assign product_full = product_sum + product_carry;
+  assign product      = product_full[39:8];
   assign pclass_next  = (product[31:4] > 28'(P_ONE)) ? P_ONE : product[16:4];
   assign spacing_next = (product[31:24] != '0) ? S_LIMIT : product[23:0];
 
