@@ -113,6 +113,9 @@ module otm_queue (
   logic        read_take_head;
   logic        read_take_late;
   logic [9:0]  read_next_index;
+  logic        read_next_late;
+  logic        read_next_pending;
+  logic [9:0]  read_pending_index;
   logic [42:0] read_payload;
   logic        read_next_valid;
   logic [9:0]  read_next;
@@ -154,6 +157,9 @@ module otm_queue (
     .read_take_head  (read_take_head),
     .read_take_late  (read_take_late),
     .read_next_index (read_next_index),
+    .read_next_late  (read_next_late),
+    .read_next_pending (read_next_pending),
+    .read_pending_index (read_pending_index),
     .read_next_valid (read_next_valid),
     .read_next       (read_next),
     .item_credit     (item_credit),
@@ -179,6 +185,9 @@ module otm_queue (
     .read_head_index (ahead_head),
     .read_late_index (late_index),
     .read_next_index (read_next_index),
+    .read_next_late  (read_next_late),
+    .read_next_pending (read_next_pending),
+    .read_pending_index (read_pending_index),
     .read_payload    (read_payload),
     .read_next_valid (read_next_valid),
     .read_next       (read_next)

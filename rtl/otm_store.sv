@@ -14,6 +14,9 @@ module otm_store (
   input  logic [9:0]  read_head_index,
   input  logic [9:0]  read_late_index,
   input  logic [9:0]  read_next_index, // otherwise
+  input  logic        read_next_late,  // read_next_index is read_late_index
+  input  logic        read_next_pending, // read_next_index is read_pending_index
+  input  logic [9:0]  read_pending_index,
   output logic [42:0] read_payload,    // the cycle after the read
   output logic        read_next_valid,
   output logic [9:0]  read_next
@@ -145,19 +148,21 @@ module otm_store (
 
   // Every write that is performed or still staged in the read's own cycle
   // is missing from the bank's data, so it is forwarded. The compare runs
-  // for each index the walk may read, and the walk's choice picks one
-  // result, to keep the compare off the walk's move decision.
-  logic [9:0] choice_index [3];        // next, head, late
-  logic [2:0] choice_payload;
-  logic [2:0] choice_link_valid;
-  logic [9:0] choice_link [3];
+  // for each index that the walk may read, the store's own read data among
+  // them, and the walk's choice picks one result. Neither the walk's move
+  // nor its link test on the tails bank then reaches a compare.
+  logic [9:0] choice_index [4];        // read data, head, late, pending
+  logic [3:0] choice_payload;
+  logic [3:0] choice_link_valid;
+  logic [9:0] choice_link [4];
 
-  assign choice_index[0] = read_next_index;
+  assign choice_index[0] = read_next;
   assign choice_index[1] = read_head_index;
   assign choice_index[2] = read_late_index;
+  assign choice_index[3] = read_pending_index;
 
   always_comb begin
-    for (int c = 0; c < 3; c++) begin
+    for (int c = 0; c < 4; c++) begin
       logic [2:0] bank;
       bank = choice_index[c][2:0];
 
@@ -182,14 +187,22 @@ module otm_store (
   logic        forward_link_valid;
   logic [9:0]  forward_link;
   logic [2:0]  read_bank;
+  logic [1:0]  choice;
 
   always_comb begin
-    logic [1:0] choice;
-    choice = read_take_head ? 2'd1 : read_take_late ? 2'd2 : 2'd0;
-    forward_payload_valid = choice_payload[choice];
-    forward_link_valid    = choice_link_valid[choice];
-    forward_link          = choice_link[choice];
+    choice = 2'd0;
+    if (read_take_head) begin
+      choice = 2'd1;
+    end else if (read_take_late || read_next_late) begin
+      choice = 2'd2;
+    end else if (read_next_pending) begin
+      choice = 2'd3;
+    end
   end
+
+  assign forward_payload_valid = choice_payload[choice];
+  assign forward_link_valid    = choice_link_valid[choice];
+  assign forward_link          = choice_link[choice];
 
   logic        forward_payload_valid_q;
   logic [42:0] forward_payload_q;
@@ -216,5 +229,6 @@ module otm_store (
   // INVARIANTS
 
   assert property (@(posedge clk) disable iff (!rst_n) stage_overflow == 8'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) !read_valid || choice_index[choice] == read_index);
 
 endmodule

@@ -32,6 +32,9 @@ module otm_walk (
   output logic        read_take_head,  // reads ahead_head
   output logic        read_take_late,  // reads late_index
   output logic [9:0]  read_next_index, // read otherwise
+  output logic        read_next_late,  // read_next_index is late_index
+  output logic        read_next_pending, // read_next_index is read_pending_index
+  output logic [9:0]  read_pending_index,
   input  logic        read_next_valid,
   input  logic [9:0]  read_next,
   input  logic        item_credit,
@@ -137,29 +140,34 @@ module otm_walk (
   // therefore extend the served slot, and it closes without waiting.
   logic       have_next;
   logic [9:0] next_index;
+  logic       next_late;
+  logic       next_pending;
   logic       drained;
 
   always_comb begin
-    have_next  = 1'b0;
-    next_index = read_next;
-    drained    = 1'b0;
+    have_next    = 1'b0;
+    next_late    = 1'b0;
+    next_pending = 1'b0;
+    drained      = 1'b0;
     if (reading) begin
       if (read_next_valid) begin
         have_next = 1'b1;
       end else if (link_here && late_tail_reading) begin
-        have_next  = 1'b1;
-        next_index = late_index;
+        have_next = 1'b1;
+        next_late = 1'b1;
       end else begin
         drained = 1'b1;
       end
     end else if (pending) begin
-      have_next  = 1'b1;
-      next_index = pending_index;
+      have_next    = 1'b1;
+      next_pending = 1'b1;
     end else if (ended && new_here) begin
-      have_next  = 1'b1;
-      next_index = late_index;
+      have_next = 1'b1;
+      next_late = 1'b1;
     end
   end
+
+  assign next_index = next_late ? late_index : next_pending ? pending_index : read_next;
 
   // SLOT CHANGES
 
@@ -201,6 +209,9 @@ module otm_walk (
   assign read_take_head  = move_head;
   assign read_take_late  = move_late;
   assign read_next_index = next_index;
+  assign read_next_late  = next_late;
+  assign read_next_pending  = next_pending;
+  assign read_pending_index = pending_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
