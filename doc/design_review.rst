@@ -21,49 +21,49 @@ Findings
      - high
      - A slot ends when the index sent equals the tail flop. Staged link writes are forwarded into the walk's read, cycle 12's slot, tail and occupancy are bypassed to cycle 11, and an append to a slot that has ended starts a new list.
      - ``+test=calendar`` (walk at real time, one class appending every 1, 2 and 3 cycles) and ``+test=single_flow`` (one flow at line rate with F close to ``now`` for 20,000 cycles). The scoreboard checks that every handle leaves exactly once and that the free count returns to 1,024.
-     - Neither run exists yet.
+     - Both runs pass in the two-state and four-state simulators (single_flow: 20,000 sent of 20,000, 1000 enqueued and 1000 sent per 1,000 cycles). As built, the served slot's end is found from the store's next index, the staged links and the appends in cycles 11 and 12, since the tails memory has no read port free for a tail flop. A descriptor whose slot the walk has passed goes into the slot being served when the walk is at real time, and into the next slot while it lags, which keeps per-flow order and stops late appends from holding the walk.
    * - R2 forwarding hands out state from before the update
      - Only F was forwarded, and only to the same flow one cycle later. Packets A, B, A in one slice give A's third packet the first packet's F (1000 instead of 1128). Two flows in one set, or a table write right after a packet, queue whole-set words with the other way stale, and coalescing then loses an update. A single best-effort flow never sees its byte count grow.
      - high
      - Forwarding is keyed on the set and carries the whole 128-bit word, two deep into the update stage and from the write queue into the earlier stages. Table operations use the same path.
      - ``make model`` (slice pipeline model). ``+test=forwarding`` (A, B, A, two ways of one set back to back, a packet then a table write) and ``+test=single_flow`` (one best-effort flow at line rate), both against the reference model.
-     - Neither the model nor the runs exist yet.
+     - The slice pipeline model passes (1,534,242 states) and found two faults in the plan's scheme, both fixed (specification, section Protocol models). The forwarding run passes, with operations 1 to 6 cycles apart on one set.
    * - R3 the horizon drop came after F was committed
      - F was updated and forwarded in cycle 7 and tested against the horizon at the top in cycle 10. A guaranteed flow sending at twice its rate crosses the horizon, every dropped packet still advances F, and the flow stays dropped after it slows to its rate. With the horizon counted from real time, a walk lagging behind ``deq_ready`` low sees a far slot wrap into a near one and reorders the flow.
      - high
      - The horizon test runs in the slice beside the cycle-7 adder, against a limit of 511 slots past the walk's slot carried from the start of the pipeline. A drop keeps the previous F.
      - ``+test=horizon``: a guaranteed flow at twice and then at exactly its rate, whose admitted rate must settle at its reservation, and the same with ``deq_ready`` low for 100 slots.
-     - Not written yet.
+     - Passes: no drop among the last 1,500 packets sent at the reserved rate.
    * - R4 a full set evicted a flow with packets still queued
      - Flow A is backlogged with F 400 cycles ahead of ``now``. New flow C hashes onto A's full set and evicts A, so A's next packet misses, gets F close to ``now`` and leaves ahead of A's queued packets. At 2,048 flows per slice about 32% of the sets would hold three or more flows.
      - high
      - Only a way whose F is not ahead of the arrival time and whose rate was not written through the register port is evicted. Otherwise the descriptor is dropped (table full). The specification gives the resulting capacity.
      - ``+test=eviction``: three keys forced onto one set through the hash key registers, checking departure order and the finish-time rule.
-     - Not written yet.
+     - Passes, with three and four flows on one set, a pinned way and table-full drops.
    * - R5 ports accepted transfers during reset
      - ``rst_n`` falls between two edges, and the synchronous-reset flops clear only at the next edge while ``desc_ready`` still reads 1, so a descriptor is accepted and lost. With ``mgmt_rst_n`` alone and ``reg_req`` high, the core side performed the write while the port logic was in reset.
      - high
      - ``desc_ready`` is gated by the core reset synchronizer's output. The management reset is synchronized into ``clk``, and the core side stays idle until that reset has ended and ``reg_req`` has been seen low.
      - ``+test=resets``: ``rst_n`` asserted mid-cycle with ``desc_valid`` high (accepted equals sent plus dropped plus held), ``mgmt_rst_n`` alone with ``reg_req`` high (no register changes), and an access in the first cycle after each reset ends. ``make model`` (register port model with each reset alone).
-     - Neither the run nor the model exists yet.
+     - The register port model passes and fixed three points of the handshake (specification, section Protocol models). The resets run passes in the two-state simulator. Its management-reset case was found racing the clock edge in the bench, and is being rewritten to the exact rule now stated in the interface specification.
    * - R6 finish times wrapped when nothing refreshed them
      - Times are 26 bits of 1/16 cycle, so a wrapped comparison holds for 2^21 cycles (2.6 ms). A line-rate flow keeps its bank busy with writes, so an ager that uses only idle bank cycles never reaches the other 510 flows of that bank. An idle guaranteed flow then sees its stale F as far ahead and is dropped for up to 2.6 ms. A class's best-effort F_x wraps the same way with no ager at all.
      - high
      - The ager owns one bank cycle in 256, ahead of the write queue. Every class visit sets ``F_x = later(F_x, now)``. The time base can be loaded through a register so that wrap is reached in a short run.
      - ``+test=wrap``: the time base loaded near half-wrap, then an idle flow and an idle class resume without drops. A slice assertion checks that every set is aged within a bounded number of cycles.
-     - Neither the run nor the assertion exists yet.
+     - The wrap run passes with no horizon drop across both time-base loads. The assertion fired in the four-state simulator on the first slice (a line-rate flow on the row due for aging starved the ager of banks 2 and 3), and passes since an overdue visit enters the request pipeline.
    * - R7 future-scheduled descriptors could fill the store and stall the port
      - A guaranteed flow bursting at 595 Mpps against a 40 Gb/s reservation fills the 1,024-entry store within about 2 us. The store credit then holds the whole port to one descriptor every 10 cycles.
      - medium
      - A full store drops at pipeline cycle 0 instead of back-pressuring. Each class has a store quota set by register, beyond which its best-effort descriptors are dropped.
      - ``+test=quota``: that burst together with one conforming flow. The enqueue figure must stay at 1000 per 1,000 cycles and the conforming flow must keep its rate.
-     - Not written yet.
+     - Passes: the conforming flow lost none of 600 packets and the enqueue figure stayed at 1000 per 1,000 cycles, also with the store full.
    * - R8 early drop was wrong at the ends of its range
      - At P_x = 1 a new flow with rate estimate 0 gives the test 0 > 0, so it is never dropped. At P_x = 0 with R_x = 0, as after reset until R_x first updates, the second branch drops every packet.
      - medium
      - Keep at P_x = 0 and drop at P_x = 1, decided before the products. R_x is held at one LSB or more.
      - ``+test=early_drop``: comparison with the reference model over P_x in {0, mid, 1} and r, N_x and R_x in {0, 1, max}.
-     - Not written yet.
+     - Passes, with boundary probes that land exactly on both inequalities, and 40 of the 216 combinations of the ranges reached in a short run.
    * - R9 the top's share of IR drop did not close with point feeds
      - The macros alone dissipate 116 mW over about 0.1 mm2 (1.2 W/mm2). The kit's figures give 2.7% of drop at 1.6 W/mm2 with one feed point per bump on a 50 um pitch, so the top would read about 2.7 to 3.1% against its 2% share.
      - medium
@@ -75,7 +75,7 @@ Findings
      - medium
      - The slice outline is set from the first synthesis and placement, and the top's width follows from it. The outlines of the plan are first guesses.
      - The first synthesis and the placed utilization of the slice, measured by the project's floorplan check and recorded in runs/.
-     - Not run yet.
+     - The first synthesis gave 20,876 cells for the slice, and its outline is 134.0 x 136.1 um at 54% of cells and macros over the core; placement measured 55.2% after repair (runs/, first synthesis and placement closure).
 
 Other runs
 ----------
