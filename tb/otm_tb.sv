@@ -477,11 +477,14 @@ module otm_tb;
     classes = low;
   endtask
 
+  // The resets start high and fall before the first clock edge, so that the asynchronous
+  // reset sees a falling edge from any power-up value in every simulator.
   task automatic begin_test(bit [31:0] config_value);
-    rst_n = 1'b0;
-    mgmt_rst_n = 1'b0;
     core_reset_cycle = 0;
     waiting_t0 = 1;
+    #0.1;
+    rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
     repeat (3) @(posedge mgmt_clk);
     #(mgmt_period * 0.3);
     mgmt_rst_n = 1'b1;
@@ -978,6 +981,8 @@ module otm_tb;
     int slice;
     int set;
     bit [31:0] key_words[5];
+    int row;
+    bit [63:0] pinned;
     begin_test(CONFIG_RESET);
     foreach (key_words[k]) key_words[k] = random32();
     write_hash_key({8'(key_words[0]), key_words[1], key_words[2], key_words[3], key_words[4]});
@@ -1020,6 +1025,36 @@ module otm_tb;
     send(make_desc(flow_b, 1000, 0, 1), 5);
     wait_drain(20000);
     for (int way = 0; way < 2; way++) table_read(slice, set, way, entry);
+
+    // The ager starts at row 0 of each bank when the clear ends and moves on one row every
+    // 512 cycles, so pinned idle ways placed a few rows ahead of it are visited soon.
+    restart(CONFIG_RESET);
+    reg_write_word(ADDR_IDLE, 1);
+    row = int'((cycle - t0_cycle) / 512) + 6;
+    pinned = 0;
+    pinned[63] = 1;
+    pinned[62] = 1;
+    pinned[43] = 1;
+    pinned[16:1] = recip(2048, 1);
+    for (int bank = 0; bank < 4; bank++) begin
+      pinned[57:44] = 14'(16'h1230 + bank);
+      table_write(1, 256 * bank + row, 0, pinned);
+    end
+    while (cycle - t0_cycle < 512 * (row + 1) + 256) @(posedge clk);
+
+    // The model does not follow the ager, so the entries are read past it.
+    for (int bank = 0; bank < 4; bank++) begin
+      pinned[57:44] = 14'(16'h1230 + bank);
+      reg_write_word(ADDR_FT_ADDR, 32'(1024 + 256 * bank + row));
+      reg_write_word(ADDR_FT_CMD, 1);
+      reg_read_raw(ADDR_FT_DATA_LO, entry[31:0]);
+      reg_read_raw(ADDR_FT_DATA_HI, entry[63:32]);
+      if (entry[63:43] != pinned[63:43] || entry[16:0] != pinned[16:0])
+        bench_fail($sformatf("idle pinned way of bank %0d reads %016h after the ager's visit", bank, entry));
+      else if (entry[42:17] < 26'(16 * 512 * row - 256) || entry[42:17] > 26'(16 * (cycle - t0_cycle)))
+        bench_fail($sformatf("idle pinned way of bank %0d has F %07h, not the time of the ager's visit to row %0d",
+                             bank, entry[42:17], row));
+    end
   endtask
 
   // RESETS
@@ -1187,6 +1222,24 @@ module otm_tb;
     wait_t0();
     reg_check(ADDR_IDLE, 32'h00000345);
     reg_check(ADDR_ACCEPTED, 0);
+    for (int i = 0; i < 500; i++) send(make_desc(flows[random_below(16)], 64, 0, 1), 0);
+    wait_drain(20000);
+
+    // table read pending through the reset and the clear
+    core_reset_assert();
+    fork
+      begin
+        repeat (2) @(posedge mgmt_clk);
+        reg_write_word(ADDR_FT_CMD, 1);
+      end
+      begin
+        run_cycles(12);
+        core_reset_release();
+      end
+    join
+    wait_t0();
+    reg_check(ADDR_FT_DATA_LO, 0);
+    reg_check(ADDR_FT_DATA_HI, 0);
     for (int i = 0; i < 500; i++) send(make_desc(flows[random_below(16)], 64, 0, 1), 0);
     wait_drain(20000);
   endtask
@@ -1763,8 +1816,8 @@ module otm_tb;
     deq_count = 0;
     drop_count = 0;
     bench_key = {8'hD0, 32'h43A38FB0, 32'h4167253D, 32'h255B0EC2, 32'h6D5A56DA};
-    rst_n = 1'b0;
-    mgmt_rst_n = 1'b0;
+    rst_n = 1'b1;
+    mgmt_rst_n = 1'b1;
     desc_valid = 1'b0;
     desc_data = 0;
     drop_ready = 1'b1;
