@@ -143,22 +143,27 @@ module otm_class #(
   end
 
   // Averages
-  logic signed [24:0] queue_error;
-  logic signed [24:0] queue_step;
-  logic [23:0]        qavg_next;
-  logic signed [16:0] rate_error;
-  logic signed [16:0] rate_step;
-  logic [15:0]        rate_sum;
-  logic [15:0]        ravg_next;
+  // Each average moves by the error shifted right, floor((b - q) / 2^k),
+  // which is summed as (b >> k) - (q >> k) less a borrow from the low k
+  // bits, so that the shift comes before the sum instead of between two.
+  logic [23:0] queue_mask;
+  logic        queue_borrow;
+  logic [23:0] qavg_next;
+  logic [15:0] rate_mask;
+  logic        rate_borrow;
+  logic [15:0] rate_sum;
+  logic [15:0] ravg_next;
 
-  assign queue_error = $signed({1'b0, visit_backlog}) - $signed({1'b0, visit_qavg});
-  assign queue_step  = queue_error >>> qavg_shift;
-  assign qavg_next   = 24'($signed({1'b0, visit_qavg}) + queue_step);
+  assign queue_mask   = ~(24'hFF_FFFF << qavg_shift);
+  assign queue_borrow = (visit_backlog & queue_mask) < (visit_qavg & queue_mask);
+  assign qavg_next    = visit_qavg + (visit_backlog >> qavg_shift) - (visit_qavg >> qavg_shift)
+                      - 24'(queue_borrow);
 
-  assign rate_error = $signed({1'b0, visit_admitted}) - $signed({1'b0, visit_ravg});
-  assign rate_step  = rate_error >>> ravg_shift;
-  assign rate_sum   = 16'($signed({1'b0, visit_ravg}) + rate_step);
-  assign ravg_next  = (rate_sum == '0) ? 16'd1 : rate_sum;
+  assign rate_mask   = ~(16'hFFFF << ravg_shift);
+  assign rate_borrow = (visit_admitted & rate_mask) < (visit_ravg & rate_mask);
+  assign rate_sum    = visit_ravg + (visit_admitted >> ravg_shift) - (visit_ravg >> ravg_shift)
+                     - 16'(rate_borrow);
+  assign ravg_next   = (rate_sum == '0) ? 16'd1 : rate_sum;
 
   // Class finish time follows real time
   // Both candidates of later() are formed before the class spacing update is
@@ -260,38 +265,23 @@ module otm_class #(
   assign pclass_next  = (product[31:4] > 28'(P_ONE)) ? P_ONE : product[16:4];
   assign spacing_next = (product[31:24] != '0) ? S_LIMIT : product[23:0];
 
-  // SHARED SUMS
+  // CLASS SELECTS
 
-  logic [23:0] admit_backlog;
   logic [23:0] sent_backlog;
-  logic [15:0] admit_admitted;
-  logic [16:0] admitted_sum;
-  logic [23:0] backlog_after_admit;
-  logic [23:0] backlog_after_sent;
-  logic [15:0] admitted_after_admit;
+  logic [23:0] admit_less_sent;
+
+  assign admit_less_sent = 24'(admit_length) - 24'(sent_length);
 
   always_comb begin
-    admit_backlog  = '0;
-    sent_backlog   = '0;
-    admit_admitted = '0;
-    finish_time    = '0;
+    sent_backlog = '0;
+    finish_time  = '0;
     for (int x = 0; x < CLASSES; x++) begin
-      if (admit_class == 4'(x)) begin
-        admit_backlog  = backlog[x];
-        admit_admitted = admitted[x];
-      end
       if (sent_class == 4'(x))
         sent_backlog = backlog[x];
       if (finish_class == 4'(x))
         finish_time = ftime[x];
     end
   end
-
-  assign backlog_after_admit  = admit_backlog + 24'(admit_length)
-                              - ((sent_valid && sent_class == admit_class) ? 24'(sent_length) : 24'd0);
-  assign backlog_after_sent   = sent_backlog - 24'(sent_length);
-  assign admitted_sum         = admit_admitted + 17'(admit_length);
-  assign admitted_after_admit = admitted_sum[16] ? 16'hFFFF : admitted_sum[15:0];
 
   // PER-CLASS UPDATE
 
@@ -303,11 +293,22 @@ module otm_class #(
     logic [2:0]  removed;
     logic [10:0] stored_next;
     logic [10:0] quota_next;
+    logic [23:0] backlog_after_admit;
+    logic [23:0] backlog_after_sent;
+    logic [16:0] admitted_sum;
+    logic [15:0] admitted_after_admit;
 
     assign is_visit  = visit && visit_class == 4'(x);
     assign is_admit  = admit_valid && admit_class == 4'(x);
     assign is_sent   = sent_valid && sent_class == 4'(x);
     assign is_spaced = spacing_write && finish_class == 4'(x);
+
+    // Every class forms its own sums, so the admit and sent class
+    // compares only pick the result.
+    assign backlog_after_admit  = is_sent ? backlog[x] + admit_less_sent : backlog[x] + 24'(admit_length);
+    assign backlog_after_sent   = backlog[x] - 24'(sent_length);
+    assign admitted_sum         = admitted[x] + 17'(admit_length);
+    assign admitted_after_admit = admitted_sum[16] ? 16'hFFFF : admitted_sum[15:0];
 
     assign stored_next = stored[x] + 11'(alloc_valid && alloc_class == 4'(x))
                        - 11'(free_valid && free_class == 4'(x)) - 11'(is_sent);
