@@ -48,7 +48,6 @@ module otm_free_list (
   logic [9:0]  first_position;
   logic [9:0]  second_position;
   logic [9:0]  first_index;
-  logic [1:0]  push_count;
 
   assign ring_count      = write_pointer - read_pointer;
   assign push_first      = release_valid | drop_q;
@@ -56,7 +55,6 @@ module otm_free_list (
   assign first_position  = write_pointer[9:0];
   assign second_position = write_pointer[9:0] + 10'd1;
   assign first_index     = release_valid ? release_index : drop_index_q;
-  assign push_count      = {1'b0, release_valid} + {1'b0, drop_q};
 
   logic        bank_write_enable  [2];
   logic [6:0]  bank_write_address [2];
@@ -124,13 +122,25 @@ module otm_free_list (
   assign arrival_word  = bank_read_data[inflight_bank];
   assign arrival_index = arrival_word[16*inflight_field +: 10];
 
+  // The release comes from the dequeue at the far edge of the top, so the
+  // sums are formed without it and the release only picks one.
+  logic [10:0] write_pointer_kept;
+  logic [10:0] write_pointer_more;
+  logic [10:0] free_count_kept;
+  logic [10:0] free_count_more;
+
+  assign write_pointer_kept = write_pointer + {10'b0, drop_q};
+  assign write_pointer_more = write_pointer + {10'b0, drop_q} + 11'd1;
+  assign free_count_kept    = free_count - {10'b0, alloc_take} + {10'b0, drop_q};
+  assign free_count_more    = free_count - {10'b0, alloc_take} + {10'b0, drop_q} + 11'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       inflight      <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {9'b0, push_count};
+      write_pointer <= release_valid ? write_pointer_more : write_pointer_kept;
       read_pointer  <= read_pointer + {10'b0, issue};
       inflight      <= issue;
     end
@@ -168,7 +178,7 @@ module otm_free_list (
     end else begin
       prefetch_count <= prefetch_count - {2'b0, pop} + {2'b0, inflight};
       fresh          <= fresh + {10'b0, alloc_take & !fresh_done};
-      free_count     <= free_count - {10'b0, alloc_take} + {9'b0, push_count};
+      free_count     <= release_valid ? free_count_more : free_count_kept;
     end
   end
 
