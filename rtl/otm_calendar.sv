@@ -11,7 +11,7 @@ module otm_calendar (
   input  logic [8:0]  now_offset,      // started slots past the walk
   input  logic        now_far,         // the walk lags by more than 510 slots
   input  logic [8:0]  origin_slot,     // slot served in the append's pipeline cycle 0
-  input  logic [9:0]  origin_advance,  // slots walked since then, at most 512
+  input  logic [9:0]  origin_advance,  // slots walked since then, bit 9 for 512 or more
   input  logic        walk_end,        // the served slot is emptied
   input  logic        walk_ended,      // the served slot is empty and cleared
   input  logic        move_head,       // the walk moves to the queue head
@@ -55,8 +55,6 @@ module otm_calendar (
   // is at the slot of now, and by the slot after it while the walk lags, so
   // that a flow's later descriptor never lands in an earlier slot.
   logic [8:0]  origin_offset;
-  logic [9:0]  distance;               // slots past the walk now, negative when passed
-  logic        passed;
   logic [8:0]  head_slot;
   logic [8:0]  jump_slot;
   logic [8:0]  walk_after;
@@ -65,8 +63,6 @@ module otm_calendar (
   logic [8:0]  jump_after;
 
   assign origin_offset = append_slot - origin_slot;
-  assign distance      = {1'b0, origin_offset} - origin_advance;
-  assign passed        = distance[9];
   assign head_slot     = queue_slot[0];
   assign jump_slot     = walk_slot + now_offset;
   assign walk_after    = walk_slot + 9'd1;
@@ -75,13 +71,25 @@ module otm_calendar (
   assign jump_after    = jump_slot + 9'd1;
 
   // per move: stay, head, late, jump
+  // The append lies at or behind the walk's new slot when its offset from
+  // the origin is at most the walk's advance plus the step, so the advance
+  // is added to each step instead of taken off the offset.
+  logic [8:0] step     [4];
+  logic [9:0] step_end [4];
   logic [3:0] behind;
   logic [3:0] at_now;
 
-  assign behind[0] = passed || distance[8:0] == 9'd0;
-  assign behind[1] = passed || distance[8:0] <= ahead_offset;
-  assign behind[2] = passed || distance[8:0] <= late_offset;
-  assign behind[3] = passed || distance[8:0] <= now_offset;
+  assign step[0] = 9'd0;
+  assign step[1] = ahead_offset;
+  assign step[2] = late_offset;
+  assign step[3] = now_offset;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      step_end[m] = {1'b0, origin_advance[8:0]} + {1'b0, step[m]};
+      behind[m]   = origin_advance[9] || {1'b0, origin_offset} <= step_end[m];
+    end
+  end
 
   assign at_now[0] = now_offset == 9'd0;
   assign at_now[1] = !now_far && ahead_offset == now_offset;
@@ -319,18 +327,28 @@ module otm_calendar (
     end
   endfunction
 
-  function automatic logic [6:0] lowest64(input logic [63:0] bits);
-    logic [7:0] any;
-    logic [3:0] octet;
-    logic [3:0] bit_in_octet;
-    for (int o = 0; o < 8; o++) begin
-      any[o] = |bits[8*o +: 8];
+  // One-hot lowest set bit, with a prefix OR of log depth.
+  function automatic logic [63:0] first64(input logic [63:0] bits);
+    logic [63:0] seen;
+    seen = bits;
+    for (int d = 1; d < 64; d = 2 * d) begin
+      seen = seen | (seen << d);
     end
-    octet        = lowest8(any);
-    bit_in_octet = lowest8(bits[8*octet[2:0] +: 8]);
-    lowest64     = {octet[3] & bit_in_octet[3], octet[2:0], bit_in_octet[2:0]};
+    first64 = bits & ~(seen << 1);
   endfunction
 
+  function automatic logic [5:0] encode64(input logic [63:0] one_hot);
+    encode64 = '0;
+    for (int g = 0; g < 64; g++) begin
+      if (one_hot[g]) begin
+        encode64 = encode64 | 6'(g);
+      end
+    end
+  endfunction
+
+  // The byte of the found group is picked by its one-hot flag, so that no
+  // binary group number lies between the group search and the byte search.
+  // Its place against the walk is taken from the same flags.
   always_comb begin
     logic [63:0] search_groups;
     logic [7:0]  own_byte;
@@ -338,11 +356,16 @@ module otm_calendar (
     logic [3:0]  own;
     logic [63:0] groups_after;
     logic [63:0] groups_before;
-    logic [6:0]  after;
-    logic [6:0]  wrapped;
+    logic        any_after;
+    logic        any_before;
+    logic [63:0] first_group;
     logic [5:0]  found_group;
     logic [7:0]  found_byte;
     logic [3:0]  in_group;
+    logic        group_below_walk;
+    logic        group_at_walk;
+    logic        below_walk;
+    logic        from_below_walk;
 
     search_groups = group_occupied;
     own_byte      = occupancy[8*scan_position[8:3] +: 8];
@@ -362,25 +385,35 @@ module otm_calendar (
       groups_after[g]  = search_groups[g] && g > scan_position[8:3];
       groups_before[g] = search_groups[g] && g <= scan_position[8:3];
     end
-    after       = lowest64(groups_after);
-    wrapped     = lowest64(groups_before);
-    found_group = after[6] ? after[5:0] : wrapped[5:0];
+    any_after   = groups_after != '0;
+    any_before  = groups_before != '0;
+    first_group = any_after ? first64(groups_after) : first64(groups_before);
+    found_group = encode64(first_group);
 
-    found_byte = occupancy[8*found_group +: 8];
-    if (late_start && mark_slot[8:3] == found_group) begin
+    found_byte       = '0;
+    group_below_walk = 1'b0;
+    group_at_walk    = 1'b0;
+    for (int g = 0; g < 64; g++) begin
+      if (first_group[g]) begin
+        found_byte = found_byte | occupancy[8*g +: 8];
+      end
+      group_below_walk = group_below_walk | (first_group[g] && 6'(g) < walk_slot[8:3]);
+      group_at_walk    = group_at_walk | (first_group[g] && 6'(g) == walk_slot[8:3]);
+    end
+    if (late_start && first_group[mark_slot[8:3]]) begin
       found_byte[mark_slot[2:0]] = 1'b1;
     end
     in_group = lowest8(found_byte);
 
-    found_any   = own[3] | ((after[6] | wrapped[6]) & in_group[3]);
+    found_any   = own[3] | ((any_after | any_before) & in_group[3]);
     found_slot  = own[3] ? {scan_position[8:3], own[2:0]} : {found_group, in_group[2:0]};
-    found_above = own[3] | after[6];
-  end
+    found_above = own[3] | any_after;
 
-  always_comb begin
-    logic below_walk;
-    logic from_below_walk;
-    below_walk      = found_slot < walk_slot;
+    if (own[3]) begin
+      below_walk = {scan_position[8:3], own[2:0]} < walk_slot;
+    end else begin
+      below_walk = group_below_walk || (group_at_walk && in_group[2:0] < walk_slot[2:0]);
+    end
     from_below_walk = scan_position < walk_slot;
     found_good      = from_below_walk ? (found_above & below_walk) : (found_above | below_walk);
   end

@@ -10,7 +10,7 @@ module otm_walk (
   output logic [8:0]  now_offset,      // started slots reach this far past the walk
   output logic        now_far,         // more than 510 slots have started past the walk
   output logic [8:0]  origin_slot,     // slot served eleven cycles ago
-  output logic [9:0]  origin_advance,  // slots walked since then, at most 512
+  output logic [9:0]  origin_advance,  // slots walked since then, bit 9 for 512 or more
   output logic        walk_end,        // the served slot is emptied
   output logic        walk_ended,      // the served slot is empty and cleared
   output logic        move_head,       // to the look-ahead head
@@ -81,7 +81,7 @@ module otm_walk (
   // the move.
   logic [21:0] lag_next_cycles;
   logic [21:0] lag_next_slots;
-  logic [9:0]  lag_next_capped;
+  logic        lag_next_high;          // 1024 slots or more, past any step
   logic        moving;
   logic        snap;
   logic [8:0]  step_choice [4];        // no move, head, late, jump
@@ -91,20 +91,27 @@ module otm_walk (
 
   assign lag_next_cycles = now_cycles + 22'd1 - start[25:4];
   assign lag_next_slots  = lag_next_cycles >> slot_shift;
-  assign lag_next_capped = (lag_next_slots >= 22'd1023) ? 10'd1023 : lag_next_slots[9:0];
+  assign lag_next_high   = lag_next_slots[21:10] != '0;
 
   assign step_choice[0] = 9'd0;
   assign step_choice[1] = ahead_offset;
   assign step_choice[2] = late_offset;
   assign step_choice[3] = now_offset;
 
+  // A lag of 1024 slots or more leaves over 510 after any step, so it is
+  // tested beside the step's subtraction instead of capping its input.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [10:0] lag_after_step;
-      lag_after_step   = {1'b0, lag_next_capped} - {2'b0, step_choice[c]};
+      lag_after_step   = {1'b0, lag_next_slots[9:0]} - {2'b0, step_choice[c]};
       offset_choice[c] = lag_after_step[8:0];
-      far_choice[c]    = !lag_next_cycles[21] && !lag_after_step[10] && lag_after_step > 11'd510;
-      if (lag_next_cycles[21] || lag_after_step[10]) begin
+      far_choice[c]    = !lag_next_cycles[21]
+                         && (lag_next_high || (!lag_after_step[10] && lag_after_step > 11'd510));
+      if (lag_next_cycles[21]) begin
+        offset_choice[c] = 9'd0;
+      end else if (lag_next_high) begin
+        offset_choice[c] = 9'd510;
+      end else if (lag_after_step[10]) begin
         offset_choice[c] = 9'd0;
       end else if (lag_after_step >= 11'd510) begin
         offset_choice[c] = 9'd510;
@@ -284,7 +291,7 @@ module otm_walk (
   assign origin_slot    = 9'(start_history[10] >> slot_shift);
   assign advance_cycles = start[25:4] - start_history[10];
   assign advance_slots  = advance_cycles >> slot_shift;
-  assign origin_advance = (advance_slots >= 22'd512) ? 10'd512 : advance_slots[9:0];
+  assign origin_advance = {advance_slots[21:9] != '0, advance_slots[8:0]};
 
   // INVARIANTS
 
