@@ -142,6 +142,42 @@ module otm_class #(
       end
   end
 
+  // ADDERS
+
+  // The sums below are written as prefix adders of log depth, because a
+  // plain + on them was built as a ripple chain that missed after placement.
+  function automatic logic [32:0] sum32(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] generates;
+    logic [31:0] propagates;
+    generates     = a & b;
+    propagates    = a ^ b;
+    generates[0]  = generates[0] | (propagates[0] & carry_in);
+    for (int d = 1; d < 32; d = 2 * d) begin
+      generates  = generates | (propagates & (generates << d));
+      propagates = propagates & (propagates << d);
+    end
+    sum32 = {generates[31], a ^ b ^ {generates[30:0], carry_in}};
+  endfunction
+
+  // a < b, from the carry of a + ~b + 1 alone
+  function automatic logic below32(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generates;
+    logic [31:0] propagates;
+    generates     = a & ~b;
+    propagates    = a ^ ~b;
+    generates[0]  = generates[0] | propagates[0];
+    for (int d = 1; d < 32; d = 2 * d) begin
+      generates  = generates | (propagates & (generates << d));
+      propagates = propagates & (propagates << d);
+    end
+    below32 = !generates[31];
+  endfunction
+
+  function automatic logic [32:0] sum_of_three(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                                               input logic carry_in);
+    sum_of_three = sum32(a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1, carry_in);
+  endfunction
+
   // Averages
   // Each average moves by the error shifted right, floor((b - q) / 2^k),
   // which is summed as (b >> k) - (q >> k) less a borrow from the low k
@@ -155,14 +191,14 @@ module otm_class #(
   logic [15:0] ravg_next;
 
   assign queue_mask   = ~(24'hFF_FFFF << qavg_shift);
-  assign queue_borrow = (visit_backlog & queue_mask) < (visit_qavg & queue_mask);
-  assign qavg_next    = visit_qavg + (visit_backlog >> qavg_shift) - (visit_qavg >> qavg_shift)
-                      - 24'(queue_borrow);
+  assign queue_borrow = below32(32'(visit_backlog & queue_mask), 32'(visit_qavg & queue_mask));
+  assign qavg_next    = 24'(sum_of_three(32'(visit_qavg), 32'(visit_backlog >> qavg_shift),
+                                         ~32'(visit_qavg >> qavg_shift), !queue_borrow));
 
   assign rate_mask   = ~(16'hFFFF << ravg_shift);
-  assign rate_borrow = (visit_admitted & rate_mask) < (visit_ravg & rate_mask);
-  assign rate_sum    = visit_ravg + (visit_admitted >> ravg_shift) - (visit_ravg >> ravg_shift)
-                     - 16'(rate_borrow);
+  assign rate_borrow = below32(32'(visit_admitted & rate_mask), 32'(visit_ravg & rate_mask));
+  assign rate_sum    = 16'(sum_of_three(32'(visit_ravg), 32'(visit_admitted >> ravg_shift),
+                                        ~32'(visit_ravg >> ravg_shift), !rate_borrow));
   assign ravg_next   = (rate_sum == '0) ? 16'd1 : rate_sum;
 
   // Class finish time follows real time
@@ -268,9 +304,6 @@ module otm_class #(
   // CLASS SELECTS
 
   logic [23:0] sent_backlog;
-  logic [23:0] admit_less_sent;
-
-  assign admit_less_sent = 24'(admit_length) - 24'(sent_length);
 
   always_comb begin
     sent_backlog = '0;
@@ -293,6 +326,7 @@ module otm_class #(
     logic [2:0]  removed;
     logic [10:0] stored_next;
     logic [10:0] quota_next;
+    logic [23:0] backlog_after_both;
     logic [23:0] backlog_after_admit;
     logic [23:0] backlog_after_sent;
     logic [16:0] admitted_sum;
@@ -305,9 +339,10 @@ module otm_class #(
 
     // Every class forms its own sums, so the admit and sent class
     // compares only pick the result.
-    assign backlog_after_admit  = is_sent ? backlog[x] + admit_less_sent : backlog[x] + 24'(admit_length);
-    assign backlog_after_sent   = backlog[x] - 24'(sent_length);
-    assign admitted_sum         = admitted[x] + 17'(admit_length);
+    assign backlog_after_both   = 24'(sum_of_three(32'(backlog[x]), 32'(admit_length), ~32'(sent_length), 1'b1));
+    assign backlog_after_admit  = 24'(sum32(32'(backlog[x]), 32'(admit_length), 1'b0));
+    assign backlog_after_sent   = 24'(sum32(32'(backlog[x]), ~32'(sent_length), 1'b1));
+    assign admitted_sum         = 17'(sum32(32'(admitted[x]), 32'(admit_length), 1'b0));
     assign admitted_after_admit = admitted_sum[16] ? 16'hFFFF : admitted_sum[15:0];
 
     assign stored_next = stored[x] + 11'(alloc_valid && alloc_class == 4'(x))
@@ -334,7 +369,7 @@ module otm_class #(
         over_quota[x] <= 1'b0;
       end else begin
         if (is_admit)
-          backlog[x] <= backlog_after_admit;
+          backlog[x] <= is_sent ? backlog_after_both : backlog_after_admit;
         else if (is_sent)
           backlog[x] <= backlog_after_sent;
 

@@ -66,12 +66,36 @@ module otm_walk (
   // sees an unknown.
   assign reading_index = reading ? issued_index : '0;
 
+  // ADDERS
+
+  // The sums below are written as prefix adders of log depth, because a
+  // plain + on them was built as a ripple chain that missed after placement.
+  function automatic logic [32:0] sum32(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] generates;
+    logic [31:0] propagates;
+    generates     = a & b;
+    propagates    = a ^ b;
+    generates[0]  = generates[0] | (propagates[0] & carry_in);
+    for (int d = 1; d < 32; d = 2 * d) begin
+      generates  = generates | (propagates & (generates << d));
+      propagates = propagates & (propagates << d);
+    end
+    sum32 = {generates[31], a ^ b ^ {generates[30:0], carry_in}};
+  endfunction
+
+  function automatic logic [32:0] sum_of_three(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                                               input logic carry_in);
+    sum_of_three = sum32(a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1, carry_in);
+  endfunction
+
   // REAL TIME
 
   logic        ahead_of_now;
+  logic [32:0] ahead_sum;
   logic [21:0] now_slot_full;
 
-  assign ahead_of_now  = 22'(now_cycles - start[25:4]) >= 22'h200000;
+  assign ahead_sum = sum32(32'(now_cycles), ~32'(start[25:4]), 1'b1);
+  assign ahead_of_now   = ahead_sum[21];
   assign now_slot_full = now_cycles >> slot_shift;
 
   // The started range is kept in a flop for the next cycle, taken from the
@@ -79,6 +103,7 @@ module otm_walk (
   // move decision. A load of the time base makes it wrong for one cycle.
   // The range is formed for every step the walk can take and picked with
   // the move.
+  logic [32:0] lag_next_sum;
   logic [21:0] lag_next_cycles;
   logic [21:0] lag_next_slots;
   logic        lag_next_high;          // 1024 slots or more, past any step
@@ -89,7 +114,8 @@ module otm_walk (
   logic [3:0]  far_choice;
   logic [1:0]  move_choice;
 
-  assign lag_next_cycles = now_cycles + 22'd1 - start[25:4];
+  assign lag_next_sum    = sum_of_three(32'(now_cycles), ~32'(start[25:4]), 32'd1, 1'b1);
+  assign lag_next_cycles = lag_next_sum[21:0];
   assign lag_next_slots  = lag_next_cycles >> slot_shift;
   assign lag_next_high   = lag_next_slots[21:10] != '0;
 
@@ -102,8 +128,10 @@ module otm_walk (
   // tested beside the step's subtraction instead of capping its input.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      logic [32:0] step_sum;
       logic [10:0] lag_after_step;
-      lag_after_step   = {1'b0, lag_next_slots[9:0]} - {2'b0, step_choice[c]};
+      step_sum         = sum32(32'(lag_next_slots[9:0]), ~32'(step_choice[c]), 1'b1);
+      lag_after_step   = step_sum[10:0];
       offset_choice[c] = lag_after_step[8:0];
       far_choice[c]    = !lag_next_cycles[21]
                          && (lag_next_high || (!lag_after_step[10] && lag_after_step > 11'd510));
@@ -238,12 +266,14 @@ module otm_walk (
   // decision, and the move picks one.
   logic [8:0]  slot_choice [4];
   logic [21:0] start_choice [4];       // start[25:4] after the step
+  logic [32:0] start_sum [4];
   logic [25:0] snap_start;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       slot_choice[c]  = slot + step_choice[c];
-      start_choice[c] = start[25:4] + ({13'b0, step_choice[c]} << slot_shift);
+      start_sum[c]    = sum32(32'(start[25:4]), 32'({13'b0, step_choice[c]} << slot_shift), 1'b0);
+      start_choice[c] = start_sum[c][21:0];
     end
   end
 
@@ -278,6 +308,7 @@ module otm_walk (
   // The top samples walk_start in pipeline cycle 0 and its append reaches
   // the calendar in cycle 11, eleven cycles later.
   logic [21:0] start_history [11];
+  logic [32:0] advance_sum;
   logic [21:0] advance_cycles;
   logic [21:0] advance_slots;
 
@@ -289,7 +320,8 @@ module otm_walk (
   end
 
   assign origin_slot    = 9'(start_history[10] >> slot_shift);
-  assign advance_cycles = start[25:4] - start_history[10];
+  assign advance_sum    = sum32(32'(start[25:4]), ~32'(start_history[10]), 1'b1);
+  assign advance_cycles = advance_sum[21:0];
   assign advance_slots  = advance_cycles >> slot_shift;
   assign origin_advance = {advance_slots[21:9] != '0, advance_slots[8:0]};
 
