@@ -34,11 +34,45 @@ module otm_calendar (
 
   localparam int Depth = 4;            // look-ahead entries
 
+  // ADDERS
+
+  // The sums below are written as prefix adders of log depth, because a
+  // plain + on them was built as a ripple chain that missed after placement.
+  function automatic logic [32:0] sum32(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] generates;
+    logic [31:0] propagates;
+    generates     = a & b;
+    propagates    = a ^ b;
+    generates[0]  = generates[0] | (propagates[0] & carry_in);
+    for (int d = 1; d < 32; d = 2 * d) begin
+      generates  = generates | (propagates & (generates << d));
+      propagates = propagates & (propagates << d);
+    end
+    sum32 = {generates[31], a ^ b ^ {generates[30:0], carry_in}};
+  endfunction
+
+  // a < b, from the carry of a + ~b + 1 alone
+  function automatic logic below32(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generates;
+    logic [31:0] propagates;
+    generates     = a & ~b;
+    propagates    = a ^ ~b;
+    generates[0]  = generates[0] | propagates[0];
+    for (int d = 1; d < 32; d = 2 * d) begin
+      generates  = generates | (propagates & (generates << d));
+      propagates = propagates & (propagates << d);
+    end
+    below32 = !generates[31];
+  endfunction
+
   // OCCUPANCY
 
   logic [511:0] occupancy;
+  logic [511:0] occupancy_after;       // bit s holds the occupancy of slot s + 1
   logic [63:0]  group_occupied;        // a slot of the group of eight is occupied
   logic [8:0]   late_slot;
+
+  assign occupancy_after = {occupancy[0], occupancy[511:1]};
 
   // LOOK-AHEAD QUEUE STATE
 
@@ -54,6 +88,7 @@ module otm_calendar (
   // slot at or behind the walk is replaced by the served slot while the walk
   // is at the slot of now, and by the slot after it while the walk lags, so
   // that a flow's later descriptor never lands in an earlier slot.
+  logic [32:0] origin_sum;
   logic [8:0]  origin_offset;
   logic [8:0]  head_slot;
   logic [8:0]  jump_slot;
@@ -62,7 +97,8 @@ module otm_calendar (
   logic [8:0]  late_after;
   logic [8:0]  jump_after;
 
-  assign origin_offset = append_slot - origin_slot;
+  assign origin_sum    = sum32(32'(append_slot), ~32'(origin_slot), 1'b1);
+  assign origin_offset = origin_sum[8:0];
   assign head_slot     = queue_slot[0];
   assign jump_slot     = walk_slot + now_offset;
   assign walk_after    = walk_slot + 9'd1;
@@ -74,8 +110,8 @@ module otm_calendar (
   // The append lies at or behind the walk's new slot when its offset from
   // the origin is at most the walk's advance plus the step, so the advance
   // is added to each step instead of taken off the offset.
-  logic [8:0] step     [4];
-  logic [9:0] step_end [4];
+  logic [8:0]  step     [4];
+  logic [32:0] step_sum [4];
   logic [3:0] behind;
   logic [3:0] at_now;
 
@@ -86,8 +122,8 @@ module otm_calendar (
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      step_end[m] = {1'b0, origin_advance[8:0]} + {1'b0, step[m]};
-      behind[m]   = origin_advance[9] || {1'b0, origin_offset} <= step_end[m];
+      step_sum[m] = sum32(32'(origin_advance[8:0]), 32'(step[m]), 1'b0);
+      behind[m]   = origin_advance[9] || !below32(32'(step_sum[m][9:0]), 32'(origin_offset));
     end
   end
 
@@ -119,9 +155,9 @@ module otm_calendar (
     move_target[2] = at_now[2] ? late_slot : late_after;
     move_target[3] = at_now[3] ? jump_slot : jump_after;
 
-    move_occupied[0] = at_now[0] ? !walk_ended & !walk_end : occupancy[walk_after];
-    move_occupied[1] = at_now[1] | occupancy[head_after];
-    move_occupied[2] = !at_now[2] & occupancy[late_after];
+    move_occupied[0] = at_now[0] ? !walk_ended & !walk_end : occupancy_after[walk_slot];
+    move_occupied[1] = at_now[1] | occupancy_after[head_slot];
+    move_occupied[2] = !at_now[2] & occupancy_after[late_slot];
     move_occupied[3] = 1'b0;
 
     // The append of cycle 12 is not yet in the tails bank or the occupancy.
@@ -161,8 +197,10 @@ module otm_calendar (
   // happens in a cycle without an append and the offset is then unused.
   // The served slot or the one after it lies 0 or 1 past the walk's new
   // slot for a head, late or jump move.
-  logic [8:0] new_slot    [4];
-  logic [8:0] move_offset [4];
+  logic [8:0]  new_slot    [4];
+  logic [8:0]  move_offset [4];
+  logic [32:0] stay_sum;
+  logic [32:0] append_sum [4];
 
   assign new_slot[0] = stay_slot;
   assign new_slot[1] = head_slot;
@@ -170,13 +208,15 @@ module otm_calendar (
   assign new_slot[3] = jump_slot;
 
   always_comb begin
-    move_offset[0] = (at_now[0] ? walk_slot : walk_after) - stay_slot;
+    stay_sum       = sum32(32'(at_now[0] ? walk_slot : walk_after), ~32'(stay_slot), 1'b1);
+    move_offset[0] = stay_sum[8:0];
     for (int m = 1; m < 4; m++) begin
       move_offset[m] = {8'b0, !at_now[m]};
     end
     for (int m = 0; m < 4; m++) begin
+      append_sum[m] = sum32(32'(append_slot), ~32'(new_slot[m]), 1'b1);
       if (!behind[m]) begin
-        move_offset[m] = append_slot - new_slot[m];
+        move_offset[m] = append_sum[m][8:0];
       end
     end
   end
