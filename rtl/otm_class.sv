@@ -324,7 +324,12 @@ module otm_class #(
     logic        is_sent;
     logic        is_spaced;
     logic [2:0]  removed;
-    logic [10:0] stored_next;
+    logic        is_alloc;
+    logic        is_free;
+    logic [32:0] stored_kept_sum;      // next count without a send
+    logic [32:0] stored_sent_sum;      // and with one
+    logic [10:0] stored_kept;
+    logic [10:0] stored_sent;
     logic [10:0] quota_next;
     logic [23:0] backlog_after_both;
     logic [23:0] backlog_after_admit;
@@ -345,8 +350,14 @@ module otm_class #(
     assign admitted_sum         = 17'(sum32(32'(admitted[x]), 32'(admit_length), 1'b0));
     assign admitted_after_admit = admitted_sum[16] ? 16'hFFFF : admitted_sum[15:0];
 
-    assign stored_next = stored[x] + 11'(alloc_valid && alloc_class == 4'(x))
-                       - 11'(free_valid && free_class == 4'(x)) - 11'(is_sent);
+    // The send comes from the east edge of the top, so both counts and
+    // both quota tests are formed before it picks one.
+    assign is_alloc        = alloc_valid && alloc_class == 4'(x);
+    assign is_free         = free_valid && free_class == 4'(x);
+    assign stored_kept_sum = sum_of_three(32'(stored[x]), 32'(is_alloc), ~32'(is_free), 1'b1);
+    assign stored_sent_sum = sum_of_three(32'(stored[x]), 32'(is_alloc), ~32'(is_free), 1'b0);
+    assign stored_kept     = stored_kept_sum[10:0];
+    assign stored_sent     = stored_sent_sum[10:0];
     assign quota_next  = (reg_write && reg_class == 4'(x) && reg_field == 4'd4) ? reg_wdata[10:0] : quota[x];
 
     always_comb begin
@@ -390,8 +401,9 @@ module otm_class #(
 
         flows[x] <= flows[x] + 13'(created_valid && created_class == 4'(x)) - 13'(removed);
 
-        stored[x]     <= stored_next;
-        over_quota[x] <= stored_next > quota_next;
+        stored[x]     <= is_sent ? stored_sent : stored_kept;
+        over_quota[x] <= is_sent ? below32(32'(quota_next), 32'(stored_sent))
+                                 : below32(32'(quota_next), 32'(stored_kept));
 
         if (multiply_s && product_class == 4'(x))
           pclass[x] <= pclass_next;
