@@ -16,6 +16,7 @@ module otm_regfile (
   output logic [21:0]  now_cycles,
   output logic [21:0]  queue_now,
   output logic [2:0]   slot_shift,
+  output logic [2:0]   queue_slot_shift,
   output logic [3:0]   win_shift,
   output logic [3:0]   qavg_shift,
   output logic [3:0]   ravg_shift,
@@ -233,6 +234,15 @@ module otm_regfile (
     else if (advance)
       now_cycles <= now_cycles + 22'd1;
 
+  // The queue gets its own copy of the slot width too, which drives the
+  // walk's and the calendar's shifters from beside them. The two must never
+  // be merged.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      queue_slot_shift <= 3'd0;
+    else if (write_strobe && global_space && offset == ADDR_CONFIG)
+      queue_slot_shift <= request_wdata[2:0];
+
   // The queue gets a counter of its own, loaded and stepped with the time
   // base, so that it can be placed beside the walk instead of the register
   // file. The two must never be merged.
@@ -324,6 +334,9 @@ module otm_regfile (
 
   queue_time_equal: assert property (@(posedge clk) disable iff (!rst_n)
     queue_now == now_cycles);
+
+  queue_slot_equal: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_slot_shift == slot_shift);
 
   table_result_expected: assert property (@(posedge clk) disable iff (!rst_n)
     !(table_done && state != TABLE));

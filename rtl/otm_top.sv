@@ -83,6 +83,7 @@ module otm_top #(
   logic [21:0]  now_cycles;
   logic [21:0]  queue_now;
   logic [2:0]   slot_shift;
+  logic [2:0]   queue_slot_shift;
   logic [3:0]   win_shift;
   logic [3:0]   qavg_shift;
   logic [3:0]   ravg_shift;
@@ -695,7 +696,7 @@ module otm_top #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .now_cycles       (queue_now),
-    .slot_shift       (slot_shift),
+    .slot_shift       (queue_slot_shift),
     .walk_start       (walk_start),
     .free_available   (free_available),
     .free_index       (free_index),
@@ -767,6 +768,7 @@ module otm_top #(
     .now_cycles      (now_cycles),
     .queue_now       (queue_now),
     .slot_shift      (slot_shift),
+    .queue_slot_shift (queue_slot_shift),
     .win_shift       (win_shift),
     .qavg_shift      (qavg_shift),
     .ravg_shift      (ravg_shift),
