@@ -8,7 +8,7 @@ The ports, registers and behavior at the boundary are defined in the interface s
 Hand-off views
 --------------
 
-Both levels are delivered with the same set of views, at freeze and again after the kit-update ECO. The Makefile is to rebuild every view from a clean checkout, and the target that does so is not written yet.
+Both levels are delivered with the same set of views, at freeze and again after the kit-update ECO. The Makefile rebuilds them from a clean checkout. Today it writes the slice's LEF and its slow, typical and fast timing views from the placed database (``make views-slice``), which the top's synthesis, placement and early sign-off read. The routed views follow once routing is in the flow.
 
 ===================  =====================================  =====================================  ===================================================
 View                 ``otm_slice``                          ``otm_top``                            Made from
@@ -34,7 +34,7 @@ Some points about the views need care:
 Outline and pins
 ----------------
 
-The top is about 560 x 185 um from the plan's estimate. The measured outline of the first placed top replaces this figure in runs/. Pins are on these edges:
+The top's die is 569.9 x 189.0 um, set from the slice's measured outline (134.0 x 136.1 um) with channels of 10.7 um between the slices (runs/, first placement). Pins are on these edges:
 
 =================================================  =====================
 Group                                              Edge
