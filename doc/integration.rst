@@ -23,7 +23,7 @@ SPEF                 one file per corner                    one file per corner,
 SDC                  ``func`` and ``shift``                 ``func`` and ``shift``                 the committed constraints, unchanged
 ===================  =====================================  =====================================  ===================================================
 
-The corners are slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C). Setup is signed off at the slow corner and hold at both. Power and IR drop are analyzed at the typical corner (TT, 0.7 V, 25 C).
+The corners are slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C). Setup is signed off at the slow corner and hold at both. Power and IR drop are analyzed at the typical corner (TT, 0.70 V, 0 C).
 
 Some points about the views need care:
 
