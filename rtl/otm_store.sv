@@ -161,19 +161,41 @@ module otm_store (
   assign choice_index[2] = read_late_index;
   assign choice_index[3] = read_pending_index;
 
+  // The read data and the queue head come from register file banks late in
+  // the cycle, so their rows are compared with the staged links of every
+  // bank and the bank is picked after. The other two pick the bank first.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [2:0] bank;
+      logic [7:0] bank_hit;
+      logic [9:0] bank_link [8];
       bank = choice_index[c][2:0];
 
       choice_payload[c] = payload_valid && payload_index == choice_index[c];
 
       choice_link_valid[c] = 1'b0;
       choice_link[c]       = link_next;
-      for (int k = 0; k < Depth; k++) begin
-        if (stage_valid[bank][k] && stage_row[bank][k] == choice_index[c][9:3]) begin
-          choice_link_valid[c] = 1'b1;
-          choice_link[c]       = stage_next[bank][k];
+      bank_hit             = '0;
+      for (int b = 0; b < 8; b++) begin
+        bank_link[b] = link_next;
+      end
+      if (c < 2) begin
+        for (int b = 0; b < 8; b++) begin
+          for (int k = 0; k < Depth; k++) begin
+            if (stage_valid[b][k] && stage_row[b][k] == choice_index[c][9:3]) begin
+              bank_hit[b]  = 1'b1;
+              bank_link[b] = stage_next[b][k];
+            end
+          end
+        end
+        choice_link_valid[c] = bank_hit[bank];
+        choice_link[c]       = bank_link[bank];
+      end else begin
+        for (int k = 0; k < Depth; k++) begin
+          if (stage_valid[bank][k] && stage_row[bank][k] == choice_index[c][9:3]) begin
+            choice_link_valid[c] = 1'b1;
+            choice_link[c]       = stage_next[bank][k];
+          end
         end
       end
       if (link_valid && link_index == choice_index[c]) begin
