@@ -83,6 +83,20 @@ module otm_walk (
     sum32 = {generates[31], a ^ b ^ {generates[30:0], carry_in}};
   endfunction
 
+  // a < b, from the carry of a + ~b + 1 alone
+  function automatic logic below32(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generates;
+    logic [31:0] propagates;
+    generates     = a & ~b;
+    propagates    = a ^ ~b;
+    generates[0]  = generates[0] | propagates[0];
+    for (int d = 1; d < 32; d = 2 * d) begin
+      generates  = generates | (propagates & (generates << d));
+      propagates = propagates & (propagates << d);
+    end
+    below32 = !generates[31];
+  endfunction
+
   function automatic logic [32:0] sum_of_three(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
                                                input logic carry_in);
     sum_of_three = sum32(a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1, carry_in);
@@ -125,23 +139,30 @@ module otm_walk (
   assign step_choice[3] = now_offset;
 
   // A lag of 1024 slots or more leaves over 510 after any step, so it is
-  // tested beside the step's subtraction instead of capping its input.
+  // tested beside the step's subtraction instead of capping its input. The
+  // lag is compared with the step plus 510 beside the subtraction too,
+  // instead of comparing its result.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [32:0] step_sum;
-      logic [10:0] lag_after_step;
-      step_sum         = sum32(32'(lag_next_slots[9:0]), ~32'(step_choice[c]), 1'b1);
-      lag_after_step   = step_sum[10:0];
-      offset_choice[c] = lag_after_step[8:0];
-      far_choice[c]    = !lag_next_cycles[21]
-                         && (lag_next_high || (!lag_after_step[10] && lag_after_step > 11'd510));
+      logic [32:0] limit_sum;
+      logic        short;
+      logic        at_limit;
+      logic        over_limit;
+      step_sum   = sum32(32'(lag_next_slots[9:0]), ~32'(step_choice[c]), 1'b1);
+      limit_sum  = sum32(32'(step_choice[c]), 32'd510, 1'b0);
+      short      = below32(32'(lag_next_slots[9:0]), 32'(step_choice[c]));
+      at_limit   = !below32(32'(lag_next_slots[9:0]), limit_sum[31:0]);
+      over_limit = below32(limit_sum[31:0], 32'(lag_next_slots[9:0]));
+      offset_choice[c] = step_sum[8:0];
+      far_choice[c]    = !lag_next_cycles[21] && (lag_next_high || over_limit);
       if (lag_next_cycles[21]) begin
         offset_choice[c] = 9'd0;
       end else if (lag_next_high) begin
         offset_choice[c] = 9'd510;
-      end else if (lag_after_step[10]) begin
+      end else if (short) begin
         offset_choice[c] = 9'd0;
-      end else if (lag_after_step >= 11'd510) begin
+      end else if (at_limit) begin
         offset_choice[c] = 9'd510;
       end
     end
