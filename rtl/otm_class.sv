@@ -95,20 +95,26 @@ module otm_class #(
 
   // VISIT SCHEDULE
 
-  logic       visit;
-  logic       visit_phase;
-  logic [3:0] visit_class;
+  logic               visit;
+  logic               visit_phase;
+  logic [3:0]         visit_class;
+  logic [CLASSES-1:0] visit_select;    // visit_class, one-hot
 
   assign visit = advance & !visit_phase;
 
+  // The visit's operands are picked by a one-hot copy of visit_class, so
+  // that no decode lies in front of the averages.
   always_ff @(posedge clk)
     if (!rst_n) begin
-      visit_phase <= 1'b0;
-      visit_class <= '0;
+      visit_phase  <= 1'b0;
+      visit_class  <= '0;
+      visit_select <= CLASSES'(1);
     end else if (advance) begin
       visit_phase <= !visit_phase;
-      if (visit)
-        visit_class <= (visit_class == 4'(CLASSES - 1)) ? 4'd0 : visit_class + 4'd1;
+      if (visit) begin
+        visit_class  <= (visit_class == 4'(CLASSES - 1)) ? 4'd0 : visit_class + 4'd1;
+        visit_select <= {visit_select[CLASSES-2:0], visit_select[CLASSES-1]};
+      end
     end
 
   logic [23:0] visit_backlog;
@@ -130,7 +136,7 @@ module otm_class #(
     visit_inv_span = '0;
     visit_inv_rate = '0;
     for (int x = 0; x < CLASSES; x++)
-      if (visit_class == 4'(x)) begin
+      if (visit_select[x]) begin
         visit_backlog  = backlog[x];
         visit_admitted = admitted[x];
         visit_qavg     = qavg[x];
@@ -337,7 +343,7 @@ module otm_class #(
     logic [16:0] admitted_sum;
     logic [15:0] admitted_after_admit;
 
-    assign is_visit  = visit && visit_class == 4'(x);
+    assign is_visit  = visit && visit_select[x];
     assign is_admit  = admit_valid && admit_class == 4'(x);
     assign is_sent   = sent_valid && sent_class == 4'(x);
     assign is_spaced = spacing_write && finish_class == 4'(x);
@@ -459,6 +465,9 @@ module otm_class #(
   end
 
   // ASSERTIONS
+
+  visit_select_current: assert property (@(posedge clk) disable iff (!rst_n)
+    visit_select == CLASSES'(1) << visit_class);
 
   backlog_never_short: assert property (@(posedge clk) disable iff (!rst_n)
     !(sent_valid && !(admit_valid && admit_class == sent_class) && sent_backlog < 24'(sent_length)));
