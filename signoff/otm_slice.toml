@@ -66,3 +66,16 @@ output_pct = [0.0, 50.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/slice_forward_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/early_drop_equal.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/horizon_boundary.patch"
+fails = "bench"
