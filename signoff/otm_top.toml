@@ -33,3 +33,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/late_append_target.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/store_link_forward.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/visit_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reg_port_armed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drop_fifo_credit.patch"
+fails = "bench"
