@@ -1,0 +1,24 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are at SS (hold also at FF) after the stage reached, with ideal clocks before the clock tree. Overflow is the global placer's final overflow. No run has reached routing yet, so there is no DRC count.
+
+===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
+Run                  Level      Commit      Stage       WNS (ps)  TNS (ns)  Hold SS/FF     Overflow  DRC    Area
+===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
+first synthesis      otm_slice  2b0a4d7     synthesis   +1 est.   0         --             --        --     20,876 cells, 8,810 um2
+first synthesis      otm_top    2b0a4d7     synthesis   +12 est.  0         --             --        --     41,281 cells (CLASSES 8)
+first placement      otm_slice  53ef9bf     placement   +43.4     0         +18.5 / +0.8   0.099     --     54.9% of 17,375 um2
+first placement      otm_top    53ef9bf     placement   -787.5    -295.7    +15.9 / -4.3   0.099     --     79.6% of 104,933 um2
+repair, new SDC      otm_top    cccccbc     placement   +41.0     0         -- / +2.1      --        --     78.8%, 50,583 cells
+walk index change    otm_top    99114cb     placement   -116.1    -1.5      +25.8 / +4.5   0.099     --     78.9%, 51,028 cells
+final RTL, seed 1    otm_top    0e54cde     placement   +27.4     0         +28.1 / +1.1   --        --     79.2%, 54,351 cells
+final RTL, seed 2    otm_top    0e54cde     placement   +35.2     0         +28.2 / +2.2   0.098     --     79.2%, 54,237 cells
+final RTL            otm_slice  e3a3304     placement   +83.1     0         +20.1 / +4.9   0.100     --     55.2%, 25,813 cells
+===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
+
+Records:
+
+- ``first-synthesis.rst``: cell counts, the class count and the threshold mix.
+- ``first-placement.rst``: the first floorplans and what missed.
+- ``placement-closure.rst``: how the top reached positive slack, and what is left.
