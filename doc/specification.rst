@@ -299,6 +299,23 @@ scan, in shift         10 ns       50%      5,000          5,000         4,960
 
 The dequeue link leaves about 440 ps inside the block, because the buffer reader uses ``deq_data`` in the same cycle across the packet memory. ``deq_data`` and ``deq_valid`` therefore come straight from flops placed at the east edge, so the inside path is a clock-to-output and a short wire. ``deq_ready`` feeds only the skid buffer's enable. The drop link is built the same way. On the descriptor link ``desc_data`` goes straight into flops, and ``desc_ready`` passes through only the reset gating and registered terms.
 
+Slice boundary budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's pins are timed alone when it is hardened, so each gets an input or output delay taken from the top's side of the crossing. At SS with the 5% derate we count 68 ps for a register's clock-to-output, 60 ps for each BUFx4 stage on M4 and M5 across the band, 30 ps of skew between band and slice registers and 31 ps of setup. Of the 1,210 ps left after the setup uncertainty, what both sides leave spare is split evenly and rounded to a share of the period.
+
+=============  ===========================================  ============  ===========  ==========  ================
+Pins           Top side                                     Outside (ps)  Inside (ps)  Spare (ps)  Given
+=============  ===========================================  ============  ===========  ==========  ================
+``enq_*``      dispatch register, two stages, skew          218           91           901         625 ps (50%)
+``res_*``      two stages, skew, result register setup      181           128          901         625 ps (50%)
+``enq_ready``  three stages, AND of four, skew, setup       301           128          781         687.5 ps (55%)
+``cfg_*``      time base and CONFIG, three stages, skew     278           431          501         500 ps (40%)
+``rst_n``      one register for four slices, four stages    338           261          611         625 ps (50%)
+=============  ===========================================  ============  ===========  ==========  ================
+
+The inside figure of ``cfg_*`` allows for the ager's idle test (a subtract, the window shift and a compare), and that of ``rst_n`` for a reset tree to every register of the slice. The sign-off configuration of the slice holds its pins to these budgets.
+
 Inside the block the slice boundary is registered on both sides. The dispatch register (pipeline cycle 2) sits in the band directly above its slice and the slice registers its input in cycle 3, and the slice's result register (cycle 8) is registered again in the band (cycle 9). Each crossing is therefore a flop, a wire of a few tens of microns and a flop.
 
 Size
