@@ -217,16 +217,24 @@ module otm_slice_update (
   end
 
   // WORD WRITTEN BACK
+  // Each way is written under a compare with its own number. A variable offset here becomes a
+  // part-select with a negative base in a flattened netlist, which Verilator 5 evaluates wrongly.
   always_comb begin
     word_next = word;
     if (admit) begin
-      if (any_hit) begin
-        word_next[64*hit_way +: 64] = hit_entry[hit_way];
-      end else begin
-        word_next[64*victim_way +: 64] = new_entry;
+      for (int w = 0; w < 2; w++) begin
+        if (any_hit && hit_way == 1'(w)) begin
+          word_next[64*w +: 64] = hit_entry[w];
+        end else if (!any_hit && victim_way == 1'(w)) begin
+          word_next[64*w +: 64] = new_entry;
+        end
       end
     end else if (op == OP_WRITE) begin
-      word_next[64*way +: 64] = write_data;
+      for (int w = 0; w < 2; w++) begin
+        if (way == 1'(w)) begin
+          word_next[64*w +: 64] = write_data;
+        end
+      end
     end else begin
       for (int w = 0; w < 2; w++) begin
         if (aged[w]) begin
