@@ -172,7 +172,7 @@ Creation. On a miss the flow is created in the lowest-numbered invalid way. If b
 
 A new guaranteed flow starts with F treated as equal to the arrival time and takes its class's ``GRECIP``. A new best-effort flow starts with r = 0, bytes = 0 and the current window as its stamp. New entries are not pinned.
 
-Aging. Each slice visits one set of each bank every 512 cycles (a full sweep takes 131,072 cycles) when that bank is not being read for a packet. A valid way is idle when, for a guaranteed flow, F is at least ``IDLE`` windows behind ``now``, or, for a best-effort flow, its stamp is at least ``IDLE`` windows behind the current window. An idle way that is not pinned is removed and reported as aged. An idle pinned way keeps its entry and has F set to ``now``. ``IDLE`` must stay below 2,048 minus the number of windows in a sweep (128 at the reset ``WIN_SHIFT`` of 10), and ``IDLE << WIN_SHIFT`` plus a sweep must stay below 2^21 cycles, the range of wrapped finish-time comparison. ``WIN_SHIFT`` from 7 to 10 leaves room for both. Aging is ordered with packet operations like any other table operation, but its exact cycle depends on traffic.
+Aging. Each slice visits one set of each bank every 512 cycles (a full sweep takes 131,072 cycles) when that bank is not being read for a packet. A valid way is idle when, for a guaranteed flow, F is at least ``IDLE`` windows behind ``now``, or, for a best-effort flow, its stamp is at least ``IDLE`` windows behind the current window. An idle way that is not pinned is removed (all 64 bits of the way are cleared, so a table read returns 0) and reported as aged. An idle pinned way keeps its entry and has F set to ``now``. ``IDLE`` must stay below 2,048 minus the number of windows in a sweep (128 at the reset ``WIN_SHIFT`` of 10), and ``IDLE << WIN_SHIFT`` plus a sweep must stay below 2^21 cycles, the range of wrapped finish-time comparison. ``WIN_SHIFT`` from 7 to 10 leaves room for both. Aging is ordered with packet operations like any other table operation, but its exact cycle depends on traffic.
 
 Guaranteed arithmetic
 ---------------------
