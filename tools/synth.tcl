@@ -56,6 +56,11 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis aims 100 ps inside the sign-off clock (140 ps of setup uncertainty against 40 ps), since it
+# meets its own estimate with a few ps to spare and placement moves single paths by up to 100 ps.
+# synth.sdc stays a copy of the committed constraints.
+set_clock_uncertainty -setup 140 [get_clocks clk]
+
 # BUILD
 file delete -force $out/stages
 synthesize -stages $out/stages
