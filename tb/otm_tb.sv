@@ -983,6 +983,9 @@ module otm_tb;
     bit [31:0] key_words[5];
     int row;
     bit [63:0] pinned;
+    bit [63:0] idle_entry;
+    bit [31:0] value;
+    longint visit;
     begin_test(CONFIG_RESET);
     foreach (key_words[k]) key_words[k] = random32();
     write_hash_key({8'(key_words[0]), key_words[1], key_words[2], key_words[3], key_words[4]});
@@ -1026,6 +1029,20 @@ module otm_tb;
     wait_drain(20000);
     for (int way = 0; way < 2; way++) table_read(slice, set, way, entry);
 
+    // A flow written with a class at CLASSES is evicted by a new flow and must leave every N_x alone.
+    flow_a = random_tuple();
+    hash = flow_hash(flow_a);
+    entry = 0;
+    entry[63] = 1;
+    entry[61:58] = 4'(classes);
+    for (int way = 0; way < 2; way++) begin
+      entry[57:44] = hash[25:12] ^ 14'(way + 1);
+      table_write(int'(hash[1:0]), int'(hash[11:2]), way, entry);
+    end
+    send(make_desc(flow_a, 200, 1, 0), 0);
+    wait_drain(20000);
+    for (int x = 0; x < classes; x++) reg_read_word(class_addr(x, FLOWS), value);
+
     // The ager starts at row 0 of each bank when the clear ends and moves on one row every
     // 512 cycles, so pinned idle ways placed a few rows ahead of it are visited soon.
     restart(CONFIG_RESET);
@@ -1039,8 +1056,44 @@ module otm_tb;
     for (int bank = 0; bank < 4; bank++) begin
       pinned[57:44] = 14'(16'h1230 + bank);
       table_write(1, 256 * bank + row, 0, pinned);
+      pinned[57:44] = 14'(16'h2460 + bank);
+      table_write(2, 256 * bank + row, 1, pinned);
     end
+
+    // Idle ways that are not pinned, with a class above CLASSES so that no N_x moves.
+    idle_entry = 0;
+    idle_entry[63] = 1;
+    idle_entry[61:58] = 4'hF;
+    idle_entry[42:27] = 16'h5A5A;
+    for (int bank = 0; bank < 4; bank++)
+      for (int way = 0; way < 2; way++) begin
+        idle_entry[57:44] = 14'(16'h3690 + 2 * bank + way);
+        table_write(0, 256 * bank + row, way, idle_entry);
+      end
     while (cycle - t0_cycle < 512 * (row + 1) + 256) @(posedge clk);
+
+    // An aged way reads back as zero.
+    for (int bank = 0; bank < 4; bank++)
+      for (int way = 0; way < 2; way++) begin
+        reg_write_word(ADDR_FT_ADDR, 32'(4096 * way + 256 * bank + row));
+        reg_write_word(ADDR_FT_CMD, 1);
+        reg_read_raw(ADDR_FT_DATA_LO, entry[31:0]);
+        reg_read_raw(ADDR_FT_DATA_HI, entry[63:32]);
+        if (entry != 0) bench_fail($sformatf("aged way %0d of slice 0 bank %0d reads %016h", way, bank, entry));
+      end
+
+    // Bank b is visited at phase 64b of the period, so the refreshed F tells the bank apart.
+    for (int bank = 0; bank < 4; bank++) begin
+      reg_write_word(ADDR_FT_ADDR, 32'(4096 + 2048 + 256 * bank + row));
+      reg_write_word(ADDR_FT_CMD, 1);
+      reg_read_raw(ADDR_FT_DATA_LO, entry[31:0]);
+      reg_read_raw(ADDR_FT_DATA_HI, entry[63:32]);
+      visit = longint'(entry[42:21]) - 512 * row - 64 * bank;
+      $display("MEASURE ager visit to slice 2 bank %0d row %0d at phase offset %0d", bank, row, visit);
+      if (entry[57:44] != 14'(16'h2460 + bank) || visit < 0 || visit >= 32)
+        bench_fail($sformatf("pinned way of slice 2 bank %0d refreshed at cycle %0d, not in the bank's visit",
+                             bank, entry[42:21]));
+    end
 
     // The model does not follow the ager, so the entries are read past it.
     for (int bank = 0; bank < 4; bank++) begin
@@ -1055,6 +1108,95 @@ module otm_tb;
         bench_fail($sformatf("idle pinned way of bank %0d has F %07h, not the time of the ager's visit to row %0d",
                              bank, entry[42:17], row));
     end
+
+    ager_traffic();
+  endtask
+
+  // AGER AGAINST TRAFFIC
+
+  task automatic wait_until(longint since_t0);
+    while (cycle - t0_cycle < since_t0) @(posedge clk);
+  endtask
+
+  task automatic read_way_raw(int slice, int set, int way, output bit [63:0] entry);
+    reg_write_word(ADDR_FT_ADDR, {19'd0, 1'(way), 2'(slice), 10'(set)});
+    reg_write_word(ADDR_FT_CMD, 1);
+    reg_read_raw(ADDR_FT_DATA_LO, entry[31:0]);
+    reg_read_raw(ADDR_FT_DATA_HI, entry[63:32]);
+  endtask
+
+  // Idle flows in slice 3 are removed while packets reach their set. A stream into the set
+  // holds the visit back until it goes down the request pipeline, and packets of a live flow
+  // meet the visit at every distance. The model does not follow the ager, so the results are
+  // read raw and the core is reset after.
+  task automatic ager_traffic();
+    bit [13:0] tags[$];
+    bit [103:0] idle_flows[2];
+    bit [103:0] stream;
+    bit [103:0] live[4];
+    bit [103:0] quiet[4];
+    bit [31:0] hash;
+    bit [31:0] value;
+    bit [63:0] entry;
+    int row;
+    longint visit;
+    restart(CONFIG_RESET);
+    write_hash_key(bench_key);
+    reg_write_word(ADDR_IDLE, 1);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+
+    // Idle ways of two classes are visited while a stream into their own set holds the visit back.
+    // The stream is dropped for the horizon in the slice, so it neither takes nor evicts a way.
+    class_setup(3, 24'hFFFFFF, 0, 0, recip(4095, 15), 1024);
+    row = int'((cycle - t0_cycle) / 512) + 4;
+    idle_flows[0] = tuple_in_set(3, 256 + row, tags);
+    idle_flows[1] = tuple_in_set(3, 256 + row, tags);
+    stream = tuple_in_set(3, 256 + row, tags);
+    send(make_desc(idle_flows[0], 100, 1, 0), 0);
+    send(make_desc(idle_flows[1], 32, 0, 1), 0);
+    visit = 512 * row + 64;
+    wait_until(visit - 40);
+    for (int i = 0; i < 420; i++) send(make_desc(stream, 1000, 3, 1), 0);
+    wait_sent();
+    run_cycles(100);
+    for (int way = 0; way < 2; way++) begin
+      read_way_raw(3, 256 + row, way, entry);
+      if (entry != 0) bench_fail($sformatf("way %0d of a set visited through the request pipeline reads %016h", way, entry));
+    end
+    for (int x = 0; x < 2; x++) begin
+      reg_read_raw(class_addr(x, FLOWS), value);
+      if (value != 0) bench_fail($sformatf("FLOWS of class %0d reads %0d after its flow aged", x, value));
+    end
+
+    // an idle way next to a live guaranteed flow in each bank, one row apart
+    row = int'((cycle - t0_cycle) / 512) + 4;
+    for (int bank = 0; bank < 4; bank++) begin
+      tags.delete();
+      quiet[bank] = tuple_in_set(3, 256 * bank + row + bank, tags);
+      live[bank] = tuple_in_set(3, 256 * bank + row + bank, tags);
+      send(make_desc(quiet[bank], 100, 1, bank % 2 == 1), 0);
+      send(make_desc(live[bank], 32, 0, 1), 0);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      visit = 512 * (row + bank) + 64 * bank;
+      wait_until(visit - 30 - bank);
+      for (int i = 0; i < 30; i++) send(make_desc(live[bank], 32, 0, 1), i % (bank + 2));
+      wait_sent();
+      run_cycles(60);
+    end
+    run_cycles(100);
+    for (int bank = 0; bank < 4; bank++) begin
+      read_way_raw(3, 256 * bank + row + bank, 0, entry);
+      if (entry != 0) bench_fail($sformatf("idle way in bank %0d beside a live flow reads %016h", bank, entry));
+      read_way_raw(3, 256 * bank + row + bank, 1, entry);
+      hash = flow_hash(live[bank]);
+      if (entry[63] != 1 || entry[57:44] != hash[25:12])
+        bench_fail($sformatf("live flow in bank %0d lost its way: %016h", bank, entry));
+    end
+    reg_read_raw(class_addr(1, FLOWS), value);
+    if (value != 0) bench_fail($sformatf("FLOWS of class 1 reads %0d after its idle flows aged", value));
+    wait_drain(20000);
+    restart(CONFIG_RESET);
   endtask
 
   // RESETS
@@ -1096,6 +1238,8 @@ module otm_tb;
     bit [31:0] value;
     bit seen;
     longint lost_before;
+    longint release_cycle;
+    longint clear_latency;
     begin_test(CONFIG_RESET);
     class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
     class_setup(1, 24'hFFFFFF, 0, 16, 0, 1024);
@@ -1242,6 +1386,47 @@ module otm_tb;
     reg_check(ADDR_FT_DATA_HI, 0);
     for (int i = 0; i < 500; i++) send(make_desc(flows[random_below(16)], 64, 0, 1), 0);
     wait_drain(20000);
+
+    // A write request that has crossed into clk while the core clears is cut by a long management
+    // reset that arrives 2 to 14 cycles before T0. The reset reaches the core side within two clk
+    // edges, so the write must never be performed, although the port still holds the request then.
+    core_reset_assert();
+    run_cycles(8);
+    core_reset_release();
+    release_cycle = cycle;
+    wait_t0();
+    clear_latency = t0_cycle - release_cycle;
+    for (int lead = 14; lead >= 2; lead--) begin
+      longint predicted;
+      longint asserted;
+      core_reset_assert();
+      run_cycles(8);
+      core_reset_release();
+      predicted = cycle + clear_latency;
+      mgmt_drive_point();
+      raise_request(ADDR_QMAX, 32'(lead));
+      @(posedge mgmt_clk);
+      while (cycle < predicted - lead) @(posedge mgmt_clk);
+      #0.05;
+      mgmt_rst_n = 1'b0;
+      asserted = cycle;
+      repeat (3) @(posedge mgmt_clk);
+      mgmt_drive_point();
+      reg_req = 1'b0;
+      repeat (60) @(posedge mgmt_clk);
+      #(mgmt_period * 0.3);
+      mgmt_rst_n = 1'b1;
+      wait_t0();
+      repeat (4) mgmt_drive_point();
+      reg_read_raw(ADDR_QMAX, value);
+      $display("MEASURE management reset %0d cycles before T0 (predicted %0d): QMAX %08h",
+               t0_cycle - asserted, predicted - t0_cycle, value);
+      if (t0_cycle != predicted) bench_fail("T0 moved against the measured clear latency");
+      if (value != 32'h00FFFFFF && t0_cycle - asserted >= 2)
+        bench_fail($sformatf("write performed though the management reset arrived %0d cycles before T0",
+                             t0_cycle - asserted));
+      model.force_register(ADDR_QMAX, value);
+    end
   endtask
 
   // TIME BASE WRAP
@@ -1595,6 +1780,25 @@ module otm_tb;
         wait_sent();
         run_cycles(40);
       end
+
+    // A new flow in slice 2 next to a way of another class with a large r must see r = 0.
+    set_probability(2, 1);
+    for (int i = 0; i < 6; i++) begin
+      bit [103:0] fresh;
+      bit [31:0] hash;
+      bit [63:0] neighbour;
+      fresh = tuple_in_slice(2, -1);
+      hash = flow_hash(fresh);
+      neighbour = 0;
+      neighbour[63] = 1;
+      neighbour[61:58] = 4'd3;
+      neighbour[57:44] = hash[25:12];
+      neighbour[42:27] = 16'hFFFF;
+      table_write(2, int'(hash[11:2]), 1, neighbour);
+      send(make_desc(fresh, 64, 2, 0), 20);
+      wait_sent();
+      run_cycles(20);
+    end
 
     // the flow count seen one cycle before and from the creator's pipeline cycle 10
     aimed = 0;
