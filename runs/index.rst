@@ -15,10 +15,15 @@ walk index change    otm_top    99114cb     placement   -116.1    -1.5      +25.
 final RTL, seed 1    otm_top    0e54cde     placement   +27.4     0         +28.1 / +1.1   --        --     79.2%, 54,351 cells
 final RTL, seed 2    otm_top    0e54cde     placement   +35.2     0         +28.2 / +2.2   0.098     --     79.2%, 54,237 cells
 final RTL            otm_slice  e3a3304     placement   +83.1     0         +20.1 / +4.9   0.100     --     55.2%, 25,813 cells
+write-back by way    otm_slice  ef578bd     placement   +36.7     0         --             --        --     55.2%, 26,025 cells
+write-back by way    otm_top    ef578bd     placement   -34.8     -0.13     --             --        --     seed 2, 54,724 cells
+synthesis margin     otm_slice  54d2e99     placement   +55.8     0         +20.1 / +5.0   0.100     --     55.4%, 26,506 cells
+synthesis margin     otm_top    54d2e99     placement   +45.6     0         +23.6 / +3.0   0.100     --     79.2%, 54,482 cells
+synth. margin, s. 2  otm_top    54d2e99     placement   +33.2     0         --             --        --     seed 2
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 
 Records:
 
 - ``first-synthesis.rst``: cell counts, the class count and the threshold mix.
 - ``first-placement.rst``: the first floorplans and what missed.
-- ``placement-closure.rst``: how the top reached positive slack, and what is left.
+- ``placement-closure.rst``: how the top reached positive slack, the synthesis margin, and what is left.
