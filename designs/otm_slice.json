@@ -26,6 +26,7 @@
   "bench": {
     "top": "otm_tb",
     "files": [
+      "rtl/otm_adder_pkg.sv",
       "rtl/otm_calendar.sv",
       "rtl/otm_class.sv",
       "rtl/otm_dequeue.sv",

@@ -1,6 +1,7 @@
 {
   "top": "otm_top",
   "files": [
+    "rtl/otm_adder_pkg.sv",
     "rtl/otm_calendar.sv",
     "rtl/otm_class.sv",
     "rtl/otm_clock_gate.sv",

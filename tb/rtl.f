@@ -1,3 +1,4 @@
+rtl/otm_adder_pkg.sv
 rtl/otm_calendar.sv
 rtl/otm_class.sv
 rtl/otm_clock_gate.sv
