@@ -45,7 +45,7 @@ Findings
      - high
      - ``desc_ready`` is gated by the core reset synchronizer's output. The management reset is synchronized into ``clk``, and the core side stays idle until that reset has ended and ``reg_req`` has been seen low.
      - ``+test=resets``: ``rst_n`` asserted mid-cycle with ``desc_valid`` high (accepted equals sent plus dropped plus held), ``mgmt_rst_n`` alone with ``reg_req`` high (no register changes), and an access in the first cycle after each reset ends. ``make model`` (register port model with each reset alone).
-     - The register port model passes and fixed three points of the handshake (specification, section Protocol models). The resets run passes in the two-state simulator. Its management-reset case was found racing the clock edge in the bench, and is being rewritten to the exact rule now stated in the interface specification.
+     - The register port model passes and fixed three points of the handshake (specification, section Protocol models). The resets run passes in both simulators. It covers a request raised during the management reset (taken after the release, as the interface specification states), one held high through the reset (never taken), a write pending through the core reset and its clear, and a write request that has crossed into ``clk`` when a long management reset arrives.
    * - R6 finish times wrapped when nothing refreshed them
      - Times are 26 bits of 1/16 cycle, so a wrapped comparison holds for 2^21 cycles (2.6 ms). A line-rate flow keeps its bank busy with writes, so an ager that uses only idle bank cycles never reaches the other 510 flows of that bank. An idle guaranteed flow then sees its stale F as far ahead and is dropped for up to 2.6 ms. A class's best-effort F_x wraps the same way with no ager at all.
      - high
