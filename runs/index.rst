@@ -27,3 +27,4 @@ Records:
 - ``first-synthesis.rst``: cell counts, the class count and the threshold mix.
 - ``first-placement.rst``: the first floorplans and what missed.
 - ``placement-closure.rst``: how the top reached positive slack, the synthesis margin, and what is left.
+- ``landing-checks.rst``: the sign-off command's lines from the landing checks on a clean clone.

@@ -1,0 +1,32 @@
+Landing checks at the end of the trial netlist
+==============================================
+
+``make ci`` was run on a clean clone of commit 2562b84 with an empty home folder, as CI runs it. All ten steps passed in 17 minutes 48 seconds on 15 cores. The sign-off command's lines, as printed:
+
+Top, lock, design, bench, mutants and faults::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 44 s
+    PASS  mutants      2 of 2 items passed, 398 s
+    PASS  faults       5 of 5 items passed, 80 s
+    figures: bench_enqueue_per_kcycle=1000 bench_dequeue_per_kcycle=1000 bench_cycles=34356
+
+Slice, the same checks (the slice is tested where it stands in the top)::
+
+    PASS  bench        15 of 15 items passed, 41 s
+    PASS  mutants      2 of 2 items passed, 171 s
+    PASS  faults       3 of 3 items passed, 65 s
+
+Early checks of the constraints, on the slice's placed DEF and on the top's synthesized netlist::
+
+    otm_slice  PASS  placement 2 of 2, exceptions 3 of 3, constrained 19 of 19, sdc 22 of 22
+               figures: timed_endpoints=22540 exceptions=2 excepted_endpoints=0
+    otm_top    PASS  constrained 12 of 12, exceptions 3 of 3, sdc 23 of 23 (placement N/A on a netlist)
+               figures: exceptions=14 excepted_endpoints=2908 max_delays_ns=1.25
+
+The mutant draw caught 27 of 30 over all modules and 17 of 20 in control logic at the top, and 26 of 30 and 18 of 20 at the slice. The first draw, before the bench's directed cases for the survivors were added, caught 23 of 30 at both levels. It had stopped before its first mutant until the slice's write-back was rewritten by way, since Verilator misread a part-select with a negative base in the flattened netlist that the check simulates.
+
+The other steps were the four-state reset check and its failure on a faulty design, the slice flow through global placement with its gate (35 s), the equivalence proof of the placed slice with its scan flops (13 s), and the floorplan and scan check of both placed levels with its failure on a moved pin.
+
+Not run in CI: the gate-level simulation (run once on the synthesized slice, all twelve runs passed from four starts), coverage (run once at commit 7b73e17: 99.4% of lines, 98.9% of branches), and every check that needs a routed layout.
