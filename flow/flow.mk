@@ -17,8 +17,11 @@ SLICE_VIEWS := $(OTM_ROOT)/build/otm_slice/views
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command
 # line. SDF* and ICG* stay usable: the scan swap brings SDFH cells in and the
-# resizer may size them. DFFHQx4 has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*
+# resizer may size them. DFFHQx4 has no scan twin. The platform's *xp* pattern
+# is written out by cell family so that the HB*xp67 delay cells stay usable for
+# hold repair, where one takes the place of about three small buffers.
+FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* X*xp*_ASAP7* INVxp*_ASAP7* \
+  HAxp*_ASAP7* MAJIxp*_ASAP7* DFFHQx4_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
@@ -33,17 +36,20 @@ SLICE_SCRIPTS := $(FLOW_DIR)/otm_slice/config.mk $(FLOW_DIR)/macros_slice.tcl $(
 TOP_SCRIPTS := $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/otm_top/config.mk $(FLOW_DIR)/macros_top.tcl $(FLOW_DIR)/regions_top.tcl \
   $(FLOW_DIR)/pins_top.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
 
-.PHONY: floorplan-slice place-slice detail-place-slice views-slice floorplan-top place-top \
+.PHONY: floorplan-slice place-slice detail-place-slice cts-slice grt-slice route-slice views-slice floorplan-top place-top \
   pictures check-floorplan check-floorplan-selftest place-gate-selftest
 
 # SLICE
+# A stage is redone only when its inputs change in content. The netlist and
+# constraints are copied only when they differ, so an unchanged synthesis leaves
+# the layout stages alone.
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
 	mkdir -p $(dir $@)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
 	mkdir -p $(dir $@)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_SCRIPTS)
 	$(ORFS_SLICE) do-1_synth do-floorplan
@@ -58,12 +64,31 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/repa
 	$(ORFS_SLICE) RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_6_report run
 	cp $(SLICE_RESULTS)/3_place.def $(OTM_ROOT)/build/otm_slice/detail_placed.def
 
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(SLICE_SDC)
+	$(ORFS_SLICE) do-cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(ORFS_SLICE) do-5_1_grt
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(ORFS_SLICE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS_SLICE) do-gds
+	cp $(SLICE_RESULTS)/6_final.def $(OTM_ROOT)/build/otm_slice/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(OTM_ROOT)/build/otm_slice/final.gds
+	cp $(SLICE_RESULTS)/6_final.v $(OTM_ROOT)/build/otm_slice/final.v
+
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 
 # CI stops here, after the placement gate.
 place-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
 
 detail-place-slice: $(SLICE_RESULTS)/3_place.odb
+
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+
+route-slice: $(SLICE_RESULTS)/6_final.odb
 
 # SLICE VIEWS
 # One session a corner, from an SDC without set_driving_cell, so that each
@@ -81,11 +106,11 @@ views-slice: $(SLICE_VIEWS)/otm_slice.lef
 # TOP
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(dir $@)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	mkdir -p $(dir $@)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SCRIPTS) \
     $(SLICE_VIEWS)/otm_slice.lef

@@ -20,14 +20,15 @@ if {[llength $banks] != 4} {
 # mirrored: S0 and S1 face one logic channel, S2 and S3 the other, and S1 and
 # S2 stand back to back.
 # Every origin is on the site grid. The bank width is not a whole number of
-# sites, so S1 and S2 stand 20 nm apart and S3 stops short of the core edge.
+# sites, and 20 nm between the M4 shapes of S1 and S2 breaks the spacing rule,
+# so S2 stands one site further east and S3 stops short of the core edge.
 set bank_width [[[lindex $banks 0] getMaster] getWidth]
 set bank_sites [expr {($bank_width + $site_width - 1) / $site_width * $site_width}]
 set left [$core xMin]
 set right [expr {$left + ([$core dx] - $bank_width) / $site_width * $site_width}]
 set channel [expr {([$core dx] - 2 * $bank_width - 2 * $bank_sites) / 2 / $site_width * $site_width}]
 set s1 [expr {$left + $bank_sites + $channel}]
-set s2 [expr {$s1 + $bank_sites}]
+set s2 [expr {$s1 + $bank_sites + $site_width}]
 set y [$core yMin]
 
 foreach inst $banks x [list $left $s1 $s2 $right] orient {MY R0 MY R0} {

@@ -53,5 +53,19 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OTM_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(OTM_ROOT)/flow/check_place.tcl
 export POST_DETAIL_PLACE_TCL = $(OTM_ROOT)/flow/repair_place.tcl
-export HOLD_SLACK_MARGIN = 20
+# Flat timing reads hold inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Timing is repaired after the tree in the POST hook, once the port delays have
+# been read again against the tree's mean arrival.
+export PRE_CTS_TCL = $(OTM_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(OTM_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_SOURCE = $(OTM_ROOT)/constraints/otm_slice.sdc
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_sink_slew 50
+
+# ROUTING AND FINISH
+# The banks are abstracts without a layout in the platform.
+export GDS_ALLOW_EMPTY = fakeram.*
