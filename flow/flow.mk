@@ -37,6 +37,7 @@ TOP_SCRIPTS := $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/otm_top/config.mk $(FLOW_DI
   $(FLOW_DIR)/pins_top.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
 
 .PHONY: floorplan-slice place-slice detail-place-slice cts-slice grt-slice route-slice views-slice floorplan-top place-top \
+  cts-top grt-top route-top \
   pictures check-floorplan check-floorplan-selftest place-gate-selftest
 
 # SLICE
@@ -93,13 +94,14 @@ route-slice: $(SLICE_RESULTS)/6_final.odb
 # SLICE VIEWS
 # One session a corner, from an SDC without set_driving_cell, so that each
 # timing view keeps its own clock-to-output and no driver cell is counted in.
-$(SLICE_VIEWS)/otm_slice.lef: $(SLICE_RESULTS)/3_place.odb $(FLOW_DIR)/views_slice.tcl
+$(SLICE_VIEWS)/otm_slice.lef: $(SLICE_RESULTS)/6_final.odb $(FLOW_DIR)/views_slice.tcl
 	mkdir -p $(SLICE_VIEWS)
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/otm_slice_views.sdc
 	for corner in slow typical fast; do \
 	  $(ORFS_SLICE) CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_VIEWS)/otm_slice_views.sdc \
 	    RUN_SCRIPT=$(FLOW_DIR)/views_slice.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/otm_slice.gds
 
 views-slice: $(SLICE_VIEWS)/otm_slice.lef
 
@@ -122,9 +124,28 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_DIR)/repair_pl
 	cp $(TOP_RESULTS)/3_3_place_gp.v $(OTM_ROOT)/build/otm_top/placed_gp.v
 	cp $(TOP_RESULTS)/3_place.def $(OTM_ROOT)/build/otm_top/placed.def
 
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(TOP_SDC)
+	$(ORFS_TOP) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(ORFS_TOP) do-5_1_grt
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS_TOP) do-gds
+	cp $(TOP_RESULTS)/6_final.def $(OTM_ROOT)/build/otm_top/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(OTM_ROOT)/build/otm_top/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(OTM_ROOT)/build/otm_top/final.v
+
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 place-top: $(TOP_RESULTS)/3_place.odb
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+route-top: $(TOP_RESULTS)/6_final.odb
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

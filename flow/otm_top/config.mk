@@ -56,5 +56,20 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OTM_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(OTM_ROOT)/flow/check_place.tcl
 export POST_DETAIL_PLACE_TCL = $(OTM_ROOT)/flow/repair_place.tcl
-export HOLD_SLACK_MARGIN = 20
+# Flat timing reads hold inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The slices' views carry their own insertion delay, which the tree builder
+# balances against the band's registers and the register files.
+export PRE_CTS_TCL = $(OTM_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(OTM_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_SOURCE = $(OTM_ROOT)/constraints/otm_top.sdc
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_sink_slew 50
+
+# ROUTING AND FINISH
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/otm_slice.gds
+# The register files are abstracts without a layout in the platform.
+export GDS_ALLOW_EMPTY = fakeregfile.*
