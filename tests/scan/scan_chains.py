@@ -504,6 +504,8 @@ def command_break(arguments):
     if problems:
         raise NetlistError("the netlist to break is already broken: " + problems[0])
     order = chains[arguments.chain]["order"]
+    if not (arguments.mode == "skip") <= arguments.position < len(order):
+        raise NetlistError("chain %d has no flop %d to break" % (arguments.chain, arguments.position))
     victim = order[arguments.position]
     if arguments.mode == "tie":
         replacement = "1'b0"
