@@ -8,25 +8,24 @@ SCAN_MACROS := $(CURDIR)/sim/fakeram_256x128.sv $(CURDIR)/sim/fakeregfile_128x64
 SCAN_TRACE = python3 $(CURDIR)/tests/scan/scan_chains.py
 SCAN_BENCH := $(CURDIR)/tests/scan/scan_shift_tb.sv
 
-.PHONY: scan-shift-slice scan-shift-top scan-shift-selftest scan-cells
+.PHONY: scan-shift-slice scan-shift-top scan-shift-selftest
 
 # CELL MODELS
 # The kit has models of its RVT cells only. The LVT and SLVT cells have the same function,
 # so they are simulated with copies renamed to their flavour. The file that holds the kit's
 # primitives goes first, because the sequential cells instantiate them without names.
-scan-cells:
+$(SCAN_BUILD)/cells.f: $(SCAN_KIT_CELLS)
 	@test -n "$(SCAN_KIT_CELLS)" || { echo "SCAN FAIL: no cell models under $(SCAN_PLATFORM)/verilog/stdcell"; exit 1; }
 	@mkdir -p $(SCAN_BUILD)/cells
 	@for vt in L SL; do for file in $(SCAN_KIT_CELLS); do \
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCAN_BUILD)/cells/$$(basename $$file .v)_$$vt.v; \
 	done; done
 	@{ printf '%s\n' $(SCAN_KIT_CELLS) | grep INVBUF; printf '%s\n' $(SCAN_KIT_CELLS) | grep -v INVBUF; \
-	  ls $(CURDIR)/$(SCAN_BUILD)/cells/*.v; } > $(SCAN_BUILD)/cells.f
+	  ls $(abspath $(SCAN_BUILD))/cells/*.v; } > $@
 
 # RUNS
-# The simulator's options for a gate-level netlist come from the tools include, as
-# SIM_FOURSTATE_NETLIST_ARGS.
-# scan_run LEVEL, NETLIST, TRACE OPTIONS, EXTRA NETLISTS: trace the chains, then shift through them.
+# scan_run LEVEL, NETLIST, TRACE OPTIONS, EXTRA NETLISTS traces the chains, then shifts through
+# them. The simulator's options for a gate-level netlist come from the tools include.
 define scan_run
 	@test -f $(2) || { echo "SCAN FAIL: no netlist $(2)"; exit 1; }
 	@rm -rf $(SCAN_BUILD)/$(1) && mkdir -p $(SCAN_BUILD)/$(1)
@@ -44,10 +43,10 @@ define scan_run
 	  fi
 endef
 
-scan-shift-slice: scan-cells
+scan-shift-slice: $(SCAN_BUILD)/cells.f
 	$(call scan_run,slice,$(SCAN_SLICE_NETLIST),,)
 
-scan-shift-top: scan-cells
+scan-shift-top: $(SCAN_BUILD)/cells.f
 	@test -f $(SCAN_SLICE_NETLIST) || { echo "SCAN FAIL: no slice netlist $(SCAN_SLICE_NETLIST)"; exit 1; }
 	$(call scan_run,top,$(SCAN_TOP_NETLIST),--block $(SCAN_SLICE_NETLIST),$(abspath $(SCAN_SLICE_NETLIST)))
 
@@ -56,7 +55,7 @@ scan-shift-top: scan-cells
 # against the intact netlist's trace, so that the bench is seen to fail on its own.
 SCAN_BREAKS := tie:2:500 open:3:100 skip:1:700
 
-scan-shift-selftest: scan-cells
+scan-shift-selftest: $(SCAN_BUILD)/cells.f
 	@test -f $(SCAN_SLICE_NETLIST) || { echo "SCAN FAIL: no netlist $(SCAN_SLICE_NETLIST)"; exit 1; }
 	@rm -rf $(SCAN_BUILD)/selftest && mkdir -p $(SCAN_BUILD)/selftest
 	@$(SCAN_TRACE) trace $(SCAN_SLICE_NETLIST) --top otm_slice --models $(SCAN_KIT_CELLS) $(SCAN_MACROS) \
@@ -71,7 +70,8 @@ scan-shift-selftest: scan-cells
 	  $(SIM_FOURSTATE) $(SIM_FOURSTATE_NETLIST_ARGS) -f ../cells.f $(SCAN_MACROS) $$mode.v $(SCAN_BENCH) \
 	    -I . --top scan_shift_tb > $$mode.log 2>&1; \
 	  shift_status=$$?; \
-	  grep "^FAIL" $$mode.rpt | head -n 2; grep "^SCAN chain $$chain:" $$mode.log | tail -n 1; \
+	  grep "^FAIL" $$mode.rpt | head -n 2 | sed "s/^FAIL /  trace: /"; \
+	  grep "^SCAN chain $$chain:" $$mode.log | sed "s/^SCAN /  shift: /"; \
 	  if [ $$trace_status -ne 0 ] && grep -qx "TRACE FAIL" $$mode.rpt \
 	     && [ $$shift_status -ne 0 ] && grep -q "^SCAN FAIL" $$mode.log; then \
 	    echo "selftest $$mode on chain $$chain: caught by trace and shift"; \
