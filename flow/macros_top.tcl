@@ -86,8 +86,10 @@ set pitch [expr {int(2.16 * $dbu)}]
 set y [expr {([$core yMax] - $regfile_height) / $pitch * $pitch}]
 
 # Origins stay on the site grid, so each pair is rounded up to whole sites.
+# Pairs stand one site apart, because 10 nm between the M4 rails of two
+# register files breaks the spacing rule.
 set regfile_sites [expr {($regfile_width + $site_width - 1) / $site_width * $site_width}]
-set pair_width [expr {2 * $regfile_sites + $pair_channel}]
+set pair_width [expr {2 * $regfile_sites + $pair_channel + $site_width}]
 foreach {west east} $groups {
   place_macro -macro_name [$west getName] -location [list [microns $x] [microns $y]] -orientation MY
   set east_x [expr {$x + $regfile_sites + $pair_channel}]
@@ -95,4 +97,24 @@ foreach {west east} $groups {
   $west setPlacementStatus FIRM
   $east setPlacementStatus FIRM
   set x [expr {$x + $pair_width}]
+}
+
+# PIN ACCESS
+# The signal pins are 24 nm squares on M4 at the pin edge, and the supply
+# rails start 24 nm further in, some level with a pin. A via dropped onto a
+# pin from M5 has an M4 pad that reaches the rail, so V4 is blocked over the
+# pin column and every pin is reached by an M4 wire from the channel.
+set v4 [[ord::get_db_tech] findLayer V4]
+set reach [expr {int(0.1 * $dbu)}]
+set column [expr {int(0.05 * $dbu)}]
+foreach inst $groups {
+  set box [$inst getBBox]
+  if {[$inst getOrient] == "MY"} {
+    set x1 [expr {[$box xMax] - $reach}]
+    set x2 [expr {[$box xMax] + $column}]
+  } else {
+    set x1 [expr {[$box xMin] - $column}]
+    set x2 [expr {[$box xMin] + $reach}]
+  }
+  odb::dbObstruction_create $block $v4 $x1 [$box yMin] $x2 [$box yMax]
 }
