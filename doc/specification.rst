@@ -190,7 +190,8 @@ descriptor store, 1,024 x 64         8       1 read (dequeue), up to 2 writes (p
                                              old tail), staged per macro
 calendar heads, 512 x 10, 4 a word   1       1 read (walk), 1 write (append to an empty slot)
 calendar tails, 512 x 10, 4 a word   1       1 read, 1 write (append)
-free list, 1,024 indices, 4 a word   2       1 pop (allocation), up to 2 pushes (dequeue, drop)
+free list, 16 rings of 128 rows      2       1 read each (prefetch), 1 write each (dequeue into one,
+                                             drop into the other)
 ===================================  ======  =============================================================
 
 A store word holds the handle (24 bits), length (14), class (4), guaranteed flag (1) and next index (10), which is 53 of its 64 bits.
@@ -203,7 +204,23 @@ The calendar is a linked list per slot. The rules that keep every descriptor exa
 - The slot, tail and occupancy written in pipeline cycle 12 are bypassed to cycle 11, so appends to one slot in consecutive cycles chain correctly.
 - An append to a slot that has already ended starts a new list, in the slot being served.
 - After reset, indices are handed out by a counter until all 1,024 have been used once, so the free list needs no initial sweep.
+- A link write that meets a payload in its bank is staged, at most four to a bank, and is written in the bank's next cycle without a payload. The free list steers payloads away from banks with staged links, and the store holds ``desc_ready`` low before a bank could take a fifth (see Bank steering).
 - Slot occupancy is a bitmap of 512 flops. The walk looks ahead for the next occupied slot, so one descriptor leaves every cycle across slot boundaries.
+
+Bank steering
+~~~~~~~~~~~~~
+
+Each descriptor writes the store twice, its payload in pipeline cycle 1 and the link into the old tail of its slot in pipeline cycle 12, and the link is staged when it meets a payload in the same bank. A run of free indices from one bank (0, 8, 16, ...) appended to one slot would make the two meet in every cycle, so the free list keeps its indices per store bank.
+
+- Each macro holds one ring of rows for every bank, 128 entries of 8 bits in 16 words. Entry k of bank b is byte k mod 8 of word 16b + k/8, written with a byte mask.
+- Releases from the dequeue go into macro 0 and drops into macro 1, so two frees in one cycle never share a write port. Both are registered before the write.
+- Each macro's read port refills a prefetch of three rows per bank. Banks with nothing prefetched or in flight are read first.
+- The next index is chosen a cycle ahead and held in ``free_index``. It comes from a bank that has no staged link and takes no payload in the current or the next cycle, searching from the bank after the last one handed out. If no bank qualifies, a bank without a staged link is taken, and then any bank.
+- Until the counter has handed out all 1,024 indices it is used alone, since consecutive indices already change bank.
+
+A payload from a qualifying bank finds no staged link there, so a bank holds at most one staged link as long as some qualifying bank has a free index. When no index is free, one freed by a dequeue transfer in cycle c raises ``free_available`` by cycle c+6, and one freed by a drop by cycle c+5, within the bound of the interface specification.
+
+Only a store whose free indices all lie in busy banks can make a payload meet a staged link. For that case the store keeps ``store_room``, a registered term of ``desc_ready`` that is low in every cycle in which a bank holds two or more staged links. A bank gains at most one link a cycle and only beside a payload, which comes two cycles after its acceptance. A bank that held at most one link when the last descriptor was accepted therefore takes at most three more, which is the staging depth of four. Assertions in the store check both steps. In the workload and single_flow runs the term was never low. With the free indices of one bank alone and a burst into one slot, the port takes about one descriptor every two cycles, which is what that bank's write port allows.
 
 Class state
 -----------

@@ -10,6 +10,7 @@ module otm_queue (
   output logic [9:0]  free_index,
   input  logic        alloc_take,
   output logic [10:0] free_count,
+  output logic        store_room,
   input  logic        store_write,
   input  logic [9:0]  store_index,
   input  logic [23:0] store_handle,
@@ -33,6 +34,7 @@ module otm_queue (
 
   logic       release_valid;
   logic [9:0] release_index;
+  logic [7:0] stage_busy;
 
   otm_free_list u_free_list (
     .clk            (clk),
@@ -41,6 +43,7 @@ module otm_queue (
     .free_index     (free_index),
     .alloc_take     (alloc_take),
     .free_count     (free_count),
+    .bank_busy      (stage_busy),
     .release_valid  (release_valid),
     .release_index  (release_index),
     .drop_valid     (drop_free_valid),
@@ -190,7 +193,9 @@ module otm_queue (
     .read_pending_index (read_pending_index),
     .read_payload    (read_payload),
     .read_next_valid (read_next_valid),
-    .read_next       (read_next)
+    .read_next       (read_next),
+    .stage_busy      (stage_busy),
+    .store_room      (store_room)
   );
 
   // DEQUEUE LINK

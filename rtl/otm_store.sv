@@ -19,7 +19,9 @@ module otm_store (
   input  logic [9:0]  read_pending_index,
   output logic [42:0] read_payload,    // the cycle after the read
   output logic        read_next_valid,
-  output logic [9:0]  read_next
+  output logic [9:0]  read_next,
+  output logic [7:0]  stage_busy,      // banks with a staged link
+  output logic        store_room       // registered, behind desc_ready
 );
 
   // Index i lives in bank i[2:0], row i[9:3]. A word holds the payload in
@@ -118,6 +120,32 @@ module otm_store (
       end
       stage_row[b]  <= stage_row_next[b];
       stage_next[b] <= stage_next_next[b];
+    end
+  end
+
+  // STAGING CREDIT
+
+  // store_room is low while a bank holds two or more staged links. A bank
+  // gains at most one link a cycle, only beside a payload, and a payload
+  // comes two cycles after its acceptance, so a bank that held at most one
+  // link when the last descriptor was accepted ends with at most 1 + 3 =
+  // Depth links.
+  logic [7:0] stage_risk;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      stage_busy[b] = stage_valid[b][0];
+      stage_risk[b] = stage_valid[b][1]
+                      || (stage_valid[b][0] && payload_valid && payload_index[2:0] == b[2:0]
+                          && link_valid && link_index[2:0] == b[2:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_room <= 1'b1;
+    end else begin
+      store_room <= stage_risk == '0;
     end
   end
 
@@ -251,6 +279,16 @@ module otm_store (
   // INVARIANTS
 
   assert property (@(posedge clk) disable iff (!rst_n) stage_overflow == 8'b0);
+
+  // Two steps of the staging bound
+  for (genvar b = 0; b < 8; b++) begin : g_credit
+    two_links_no_room: assert property (@(posedge clk) disable iff (!rst_n)
+      stage_valid[b][1] |-> !store_room);
+  end
+
+  payload_after_room: assert property (@(posedge clk) disable iff (!rst_n)
+    payload_valid |-> $past(store_room, 2));
+
   assert property (@(posedge clk) disable iff (!rst_n) !read_valid || choice_index[choice] == read_index);
 
 endmodule

@@ -76,6 +76,7 @@ module otm_top #(
 
   logic         dispatch_ready;
   logic         drop_room;
+  logic         store_room;
   logic         accept;
   logic         running;
   logic         advance;
@@ -245,7 +246,7 @@ module otm_top #(
 
   // Only the reset synchronizer output is combinational here, so desc_ready
   // falls as soon as rst_n is asserted.
-  assign desc_ready = core_rst_n & dispatch_ready & drop_room;
+  assign desc_ready = core_rst_n & dispatch_ready & drop_room & store_room;
   assign accept     = desc_valid & desc_ready;
   assign advance    = running | desc_ready;
 
@@ -702,6 +703,7 @@ module otm_top #(
     .free_index       (free_index),
     .alloc_take       (alloc_take),
     .free_count       (free_count),
+    .store_room       (store_room),
     .store_write      (store_write),
     .store_index      (store_index),
     .store_handle     (store_handle),
