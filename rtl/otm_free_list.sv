@@ -80,6 +80,7 @@ module otm_free_list (
   // it. Each macro reads for one bank a cycle, banks with nothing coming
   // first, and macro 1 leaves the last place of a bank to macro 0.
   logic [6:0] prefetch       [8][Depth];
+  logic [1:0] prefetch_head  [8];
   logic [1:0] prefetch_count [8];
   logic       inflight       [2];
   logic [2:0] inflight_bank  [2];
@@ -230,7 +231,7 @@ module otm_free_list (
     end
 
     choice_valid = !fresh_done || holding != '0;
-    choice_index = fresh_done ? {prefetch[chosen_bank][0], chosen_bank} : fresh[9:0];
+    choice_index = fresh_done ? {prefetch[chosen_bank][prefetch_head[chosen_bank]], chosen_bank} : fresh[9:0];
     pop          = (load && fresh_done) ? chosen : '0;
   end
 
@@ -257,21 +258,27 @@ module otm_free_list (
 
   // PREFETCH
 
+  // Each bank's prefetch is a ring of three, so that a pop moves only the
+  // head and never the rows.
+  function automatic logic [1:0] ring_step(input logic [1:0] place, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = {1'b0, place} + {1'b0, step};
+    ring_step = sum >= 3'(Depth) ? 2'(sum - 3'(Depth)) : sum[1:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       logic       arrive_first;
       logic       arrive_second;
-      logic [1:0] base;
+      logic [1:0] tail;
       arrive_first  = inflight[0] && inflight_bank[0] == 3'(b);
       arrive_second = inflight[1] && inflight_bank[1] == 3'(b);
-      base          = prefetch_count[b] - {1'b0, pop[b]};
+      tail          = ring_step(prefetch_head[b], prefetch_count[b]);
       for (int k = 0; k < Depth; k++) begin
-        if (arrive_first && base == 2'(k)) begin
+        if (arrive_first && tail == 2'(k)) begin
           prefetch[b][k] <= arrival_row[0];
-        end else if (arrive_second && base + {1'b0, arrive_first} == 2'(k)) begin
+        end else if (arrive_second && ring_step(tail, {1'b0, arrive_first}) == 2'(k)) begin
           prefetch[b][k] <= arrival_row[1];
-        end else if (pop[b] && k < Depth - 1) begin
-          prefetch[b][k] <= prefetch[b][k + 1];
         end
       end
     end
@@ -280,8 +287,10 @@ module otm_free_list (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (!rst_n) begin
+        prefetch_head[b]  <= '0;
         prefetch_count[b] <= '0;
       end else begin
+        prefetch_head[b]  <= ring_step(prefetch_head[b], {1'b0, pop[b]});
         prefetch_count[b] <= prefetch_count[b] - {1'b0, pop[b]}
                              + {1'b0, inflight[0] && inflight_bank[0] == 3'(b)}
                              + {1'b0, inflight[1] && inflight_bank[1] == 3'(b)};
