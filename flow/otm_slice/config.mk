@@ -20,18 +20,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # FLOORPLAN
-# Area at the first synthesis (um2):
-#   standard cells, 20,377 of them                  3,140.0
-#   scan swap, 4,947 flops at +0.0729 (SDFH)          360.6
-#   hold buffers, 5 BUFx2 on each of 552 bank inputs  201.2
-#   taps, about 2,300 at 0.0292                        67.1
-#   four banks, 16.72 x 84.0                        5,617.9
-#   total                                           9,386.8
-# At 54% the core needs 17,383 um2. It is 131.868 x 131.76 (2,442 sites by
-# 488 rows), 17,375 um2. The south margin of 2.16 um puts the banks' M4 pins on
+# The outline follows from the first routed slice, whose cells, taps, hold
+# buffers and banks took 10,013 um2 (57.6% of the first outline's core). At
+# 54% the core needs 18,543 um2. It is 136.35 x 136.08 (2,525 sites by 504
+# rows), 18,555 um2. The south margin of 2.16 um puts the banks' M4 pins on
 # track and the rows on the site grid.
-export DIE_AREA = 0 0 134.028 136.08
-export CORE_AREA = 1.08 2.16 132.948 133.92
+export DIE_AREA = 0 0 138.51 140.4
+export CORE_AREA = 1.08 2.16 137.43 138.24
 export MACRO_PLACEMENT_TCL = $(OTM_ROOT)/flow/macros_slice.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

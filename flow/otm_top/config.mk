@@ -23,16 +23,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
   $(SLICE_VIEWS)/otm_slice_fast.lib
 
 # FLOORPLAN
-# Width: four slices of 134.028 um, three channels of 10.692 um and margins of
-# 0.864 um, 569.916 um. The slice pitch of 144.72 um is a multiple of 0.432 um,
+# Width: four slices of 138.51 um, three channels of 10.962 um and margins of
+# 0.864 um, 588.654 um. The slice pitch of 149.472 um is a multiple of 0.432 um,
 # so every slice lands on the site grid and on the M5 tracks of its pins.
-# Height: the slices (136.08 um) on a 2.16 um margin, a band of 48.6 um for the
-# top's logic and register files, and 2.16 um above, 189.0 um. The band holds
+# Height: the slices (140.4 um) on a 2.16 um margin, a band of 48.6 um for the
+# top's logic and register files, and 2.16 um above, 193.32 um. The band holds
 # about 10,200 um2 (5,640 of cells, 570 of scan swap, 630 of hold buffers on
-# the register file inputs and 3,370 of register files) in 27,650 um2, which
+# the register file inputs and 3,370 of register files) in 28,530 um2, which
 # leaves room for the buffers on wires that run the length of the band.
-export DIE_AREA = 0 0 569.916 189.0
-export CORE_AREA = 0.864 2.16 569.052 186.84
+export DIE_AREA = 0 0 588.654 193.32
+export CORE_AREA = 0.864 2.16 587.79 191.16
 export MACRO_PLACEMENT_TCL = $(OTM_ROOT)/flow/macros_top.tcl
 export POST_MACRO_PLACE_TCL = $(OTM_ROOT)/flow/regions_top.tcl
 export MACRO_PLACE_HALO = 2 2
