@@ -174,15 +174,15 @@ check-floorplan-selftest: $(SLICE_RESULTS)/3_place.odb
 PICTURE_EXE ?= openroad
 PICTURES := $(OTM_ROOT)/build/pictures
 
-pictures: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+pictures: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(PICTURES)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
-	  PICTURE_DEF=$(SLICE_RESULTS)/3_place.def PICTURE_FILE=$(PICTURES)/otm_slice_placed.png PICTURE_WIDTH=1600 \
+	  PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_FILE=$(PICTURES)/otm_slice_routed.png PICTURE_WIDTH=1600 \
 	  $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/otm_slice.lef" \
-	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_FILE=$(PICTURES)/otm_top_placed.png PICTURE_WIDTH=4800 \
+	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$(PICTURES)/otm_top_routed.png PICTURE_WIDTH=4800 \
 	  $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl
 
 # PLACEMENT GATE SELF-TEST

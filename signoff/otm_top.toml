@@ -1,4 +1,4 @@
-include = "signoff/otm_top.limits.toml"
+include = ["signoff/otm_top.limits.toml", "signoff/otm_top.bumps.toml"]
 design = "designs/otm_top.json"
 
 [files]
