@@ -75,7 +75,7 @@ Bits         Width  Field
 
 Bits 103:0 form the 5-tuple that identifies the flow, together with the class and the guaranteed flag.
 
-``desc_ready`` is low while the core reset is asserted (it falls combinationally with ``rst_n``), during the table clear that follows it, while any slice cannot take requests, while the drop path has no room for every descriptor in flight, and for three cycles for each management table operation, so that no descriptor is dispatched to a slice in the two cycles after the operation. Once accepted, a descriptor is never stalled: it is either written into the calendar or dropped, in pipeline cycle 12, which is within the 16-cycle bound.
+``desc_ready`` is low while the core reset is asserted (it falls combinationally with ``rst_n``), during the table clear that follows it, while any slice cannot take requests, while the drop path has no room for every descriptor in flight, in the cycle after one in which a bank of the descriptor store holds two link writes waiting for a free cycle, or takes its second, and for three cycles for each management table operation, so that no descriptor is dispatched to a slice in the two cycles after the operation. Once accepted, a descriptor is never stalled: it is either written into the calendar or dropped, in pipeline cycle 12, which is within the 16-cycle bound.
 
 Drop reasons
 ------------
