@@ -20,10 +20,11 @@ if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
     # The flow sets SCAN_EN_FREE=1 to leave it free, so that placement and hold repair also see the shift paths.
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Layout flow only. scan_en is left free so that the scan inputs' paths are timed, and its own paths
-    # are not: it is a static pin that every sign-off mode holds constant, so none of its paths exists
-    # there. Timed here at 1.25 ns, its fanout into the mgmt_clk flops read as a failing crossing.
-    set_false_path -from [get_ports scan_en]
+    # Layout flow only. scan_en is left free so that the scan inputs' paths are timed. It is a static pin
+    # that every sign-off mode holds constant, and it changes only while the clocks run at the shift
+    # period, so its own paths are bounded by that period. Timed at 1.25 ns, its fanout into the
+    # mgmt_clk flops read as a failing crossing.
+    set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # DRIVE AND LOAD
