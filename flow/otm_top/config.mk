@@ -72,5 +72,6 @@ export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_sink_slew 50
 # ROUTING AND FINISH
 export PRE_FINAL_REPORT_TCL = $(OTM_ROOT)/flow/final_pre.tcl
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/otm_slice.gds
-# The register files are abstracts without a layout in the platform.
-export GDS_ALLOW_EMPTY = fakeregfile.*
+# The register files, and the slice banks that the slice layout names, are
+# abstracts without a layout in the platform.
+export GDS_ALLOW_EMPTY = fake.*
