@@ -209,7 +209,16 @@ package otm_model_pkg;
     longint cycle;
     int class_id;
     int delta;
+    int bound;                              // 0 both, 1 low only, 2 high only
   } flow_event_t;
+
+  typedef struct {
+    longint cycle;
+    int slice;
+    int set;
+  } age_visit_t;
+
+  localparam int AGER_LATE = 400;           // a visit waits at most about 330 cycles
 
   class otm_model;
     string label;
@@ -286,6 +295,7 @@ package otm_model_pkg;
     longint s_next[16];
     longint s_when[16];
     flow_event_t flow_events[$];
+    age_visit_t age_visits[$];
     longint sent_bytes[16];                 // dequeue transfers of the last cycle
     longint sent_stored[16];
 
@@ -424,6 +434,7 @@ package otm_model_pkg;
         sent_stored[x] = 0;
       end
       flow_events.delete();
+      age_visits.delete();
       held = 0;
       for (int i = 0; i < 16; i++) freed_at[i] = 0;
       for (int s = 0; s < 4; s++)
@@ -956,12 +967,63 @@ package otm_model_pkg;
       s_when[x] = cycle + 4;
     endfunction
 
-    function void flow_event(longint cycle, int class_id, int delta);
+    function void flow_event(longint cycle, int class_id, int delta, int bound = 0);
       flow_event_t e;
       e.class_id = class_id;
       e.delta = delta;
       e.cycle = cycle;
+      e.bound = bound;
       flow_events.push_back(e);
+    endfunction
+
+    // AGING
+
+    // The bench places a visit at the cycle that the schedule gives it. The block may start it
+    // up to AGER_LATE cycles later, so an aged flow leaves N_x within that range, and the bench
+    // keeps packets off the visited ways unless both outcomes are the same.
+    function void schedule_age(int slice, int set, longint cycle);
+      age_visit_t v;
+      v.cycle = cycle;
+      v.slice = slice;
+      v.set = set;
+      age_visits.push_back(v);
+    endfunction
+
+    function void age_visit(age_visit_t v, longint cycle);
+      op_history_t h;
+      h.cycle = cycle;
+      h.slice = v.slice;
+      h.set = v.set;
+      h.word = {flow_table[v.slice][v.set][1], flow_table[v.slice][v.set][0]};
+      op_history.push_back(h);
+      for (int w = 0; w < 2; w++) begin
+        bit [63:0] entry;
+        bit [25:0] behind;
+        bit [10:0] age;
+        bit idle;
+        entry = flow_table[v.slice][v.set][w];
+        if (!entry[63]) continue;
+        if (entry[62]) begin
+          behind = now_ticks() - entry[42:17];
+          idle = !behind[25] && (longint'(behind[24:0]) >> (4 + win_shift())) >= longint'(cfg_idle);
+        end else begin
+          age = window_of(now_ticks(), win_shift()) - entry[10:0];
+          idle = age >= 11'(cfg_idle);
+        end
+        if (!idle) continue;
+        if (!entry[43]) begin
+          int key;
+          key = {2'(v.slice), 10'(v.set), entry[57:44], entry[61:58], entry[62]};
+          flow_generation[key] = flow_generation.exists(key) ? flow_generation[key] + 1 : 1;
+          flow_table[v.slice][v.set][w] = 0;
+          if (int'(entry[61:58]) < classes) begin
+            flow_event(cycle + 4, int'(entry[61:58]), -1, 1);
+            flow_event(cycle + AGER_LATE, int'(entry[61:58]), -1, 2);
+          end
+        end else if (entry[62]) begin
+          flow_table[v.slice][v.set][w][42:17] = now_ticks();
+        end
+      end
     endfunction
 
     // FLOW TABLE
@@ -1411,8 +1473,8 @@ package otm_model_pkg;
       end
       for (int e = 0; e < flow_events.size(); e++)
         if (flow_events[e].cycle == cycle) begin
-          n_lo[flow_events[e].class_id] += flow_events[e].delta;
-          n_hi[flow_events[e].class_id] += flow_events[e].delta;
+          if (flow_events[e].bound != 2) n_lo[flow_events[e].class_id] += flow_events[e].delta;
+          if (flow_events[e].bound != 1) n_hi[flow_events[e].class_id] += flow_events[e].delta;
           if (n_lo[flow_events[e].class_id] < 0) n_lo[flow_events[e].class_id] = 0;
           flow_events.delete(e);
           e--;
@@ -1428,6 +1490,7 @@ package otm_model_pkg;
       end
       apply_writes(cycle);
       find_table_op(cycle);
+      while (running && age_visits.size() > 0 && age_visits[0].cycle <= cycle) age_visit(age_visits.pop_front(), cycle);
 
       // core reset cuts the cycle short after its link transfers
       if (reset_pending && cycle == reset_cycle) begin
