@@ -145,6 +145,18 @@ module otm_tb;
   longint epoch_sent[32];
   longint epoch_dropped[32];
 
+  bit dip_hold;                               // hold the queue head for a table operation
+  int dip_offset;                             // cycles after desc_ready returns
+  bit dip_watch;
+  bit dip_low_seen;
+  int dip_high_count;
+  longint dip_rise_cycle;
+  longint held_accept_cycle;
+  bit [23:0] held_handle;
+  longint latency_limit;                      // 0 when unchecked
+  longint accept_cycle_of[bit [23:0]];
+  bit record_accepts;
+
   function automatic void bench_fail(string text);
     bench_errors++;
     if (bench_errors <= 40) $display("MISMATCH %s cycle %0d (T0+%0d): %s", test_name, cycle, cycle - t0_cycle, text);
@@ -201,10 +213,23 @@ module otm_tb;
     end
   end
 
+  // The held descriptor is raised while desc_ready is low for a table operation, so that it is
+  // taken in the first cycle after, or raised offset cycles after desc_ready has returned.
+  function automatic bit dip_release();
+    if (!dip_low_seen) return 0;
+    if (dip_offset == 0) return 1;
+    if (desc_ready !== 1'b1) return 0;
+    if (dip_high_count >= dip_offset - 1) return 1;
+    dip_high_count++;
+    return 0;
+  endfunction
+
   task automatic sample_links();
     bit accept;
     bit deq_take;
     bit drop_take;
+    if (dip_watch && desc_ready === 1'b0) dip_low_seen = 1;
+    if (dip_watch && dip_low_seen && desc_ready === 1'b1 && dip_rise_cycle < 0) dip_rise_cycle = cycle;
     accept = (desc_valid === 1'b1) && (desc_ready === 1'b1);
     deq_take = (deq_valid === 1'b1) && (deq_ready === 1'b1);
     drop_take = (drop_valid === 1'b1) && (drop_ready === 1'b1);
@@ -239,9 +264,18 @@ module otm_tb;
       last_accept_cycle = cycle;
       handle_epoch[desc_data[127:104]] = epoch;
       epoch_accepted[epoch]++;
+      if (latency_limit > 0 || record_accepts) accept_cycle_of[desc_data[127:104]] = cycle;
+      if (held_accept_cycle < 0 && desc_data[127:104] == held_handle) held_accept_cycle = cycle;
     end
     if (deq_take) begin
       deq_count++;
+      if (latency_limit > 0 && accept_cycle_of.exists(deq_data[23:0])) begin
+        if (cycle - accept_cycle_of[deq_data[23:0]] > latency_limit)
+          bench_fail($sformatf("handle %06h sent from slot %0d %0d cycles after its acceptance, limit %0d",
+                               deq_data[23:0], deq_data[51:43], cycle - accept_cycle_of[deq_data[23:0]],
+                               latency_limit));
+        if (!record_accepts) accept_cycle_of.delete(deq_data[23:0]);
+      end
       sent_handles[deq_data[23:0]] = deq_data[23:0];
       if (handle_epoch.exists(deq_data[23:0])) begin
         epoch_sent[handle_epoch[deq_data[23:0]]]++;
@@ -275,11 +309,15 @@ module otm_tb;
         if (gap_left > 0) begin
           gap_left--;
           drive_valid = 1'b0;
+        end else if (dip_hold && !dip_release()) begin
+          drive_valid = 1'b0;
         end else begin
           drive_valid = 1'b1;
           drive_data = send_data.pop_front();
           void'(send_gap.pop_front());
           gap_loaded = 0;
+          if (dip_hold) held_handle = drive_data[127:104];
+          dip_hold = 0;
         end
       end else begin
         drive_valid = 1'b0;
@@ -1991,6 +2029,532 @@ module otm_tb;
       bench_fail($sformatf("TIME reads %08h just after loading all ones", value));
   endtask
 
+  // REVIEW CASES
+
+  int case_errors;
+  int case_number;
+  bit [31:0] used_sets[$];
+
+  task automatic case_begin(int number, string what);
+    case_number = number;
+    case_errors = bench_errors + model.errors;
+    $display("CASE %0d %s", number, what);
+  endtask
+
+  task automatic case_end();
+    $display("MEASURE case %0d: %0d mismatches", case_number, bench_errors + model.errors - case_errors);
+  endtask
+
+  // A tuple in a set that no earlier part of the run has used.
+  function automatic bit [103:0] tuple_in_fresh_set(output bit [31:0] hash);
+    bit [103:0] tuple;
+    bit fresh;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      tuple = random_tuple();
+      hash = flow_hash(tuple);
+      fresh = 1;
+      foreach (used_sets[i]) if (used_sets[i] == hash[11:0]) fresh = 0;
+      if (!fresh) continue;
+      used_sets.push_back(hash[11:0]);
+      return tuple;
+    end
+    bench_fail("no unused set found");
+    return 0;
+  endfunction
+
+  function automatic bit [63:0] guaranteed_entry(bit [103:0] tuple, int class_id, bit pinned, bit [25:0] finish,
+                                                 bit [15:0] rate);
+    bit [31:0] hash;
+    bit [63:0] entry;
+    hash = flow_hash(tuple);
+    entry = 0;
+    entry[63] = 1;
+    entry[62] = 1;
+    entry[61:58] = 4'(class_id);
+    entry[57:44] = hash[25:12];
+    entry[43] = pinned;
+    entry[42:17] = finish;
+    entry[16:1] = rate;
+    return entry;
+  endfunction
+
+  function automatic bit [25:0] now_ticks_bench();
+    return 26'(16 * (cycle - t0_cycle));
+  endfunction
+
+  // WAY CHOICE AGAINST OLDER PACKETS
+
+  // Flow B sits idle in way 0 and way 1 cannot be evicted. A new flow A takes way 0 and B
+  // follows distance cycles behind it, so B's way choice and product meet A's update in flight.
+  task automatic way_race(bit a_guaranteed, bit b_guaranteed, bit pinned_blocker, int distance);
+    bit [13:0] tags[$];
+    bit [103:0] flow_a;
+    bit [103:0] flow_b;
+    bit [103:0] blocker;
+    bit [31:0] hash;
+    bit [63:0] entry;
+    int slice;
+    int set;
+    flow_b = tuple_in_fresh_set(hash);
+    slice = int'(hash[1:0]);
+    set = int'(hash[11:2]);
+    tags.push_back(hash[25:12]);
+    flow_a = tuple_in_set(slice, set, tags);
+    blocker = tuple_in_set(slice, set, tags);
+
+    send(make_desc(flow_b, 64, b_guaranteed ? 0 : 1, b_guaranteed), 0);
+    if (pinned_blocker) begin
+      wait_sent();
+      run_cycles(20);
+      table_write(slice, set, 1, guaranteed_entry(blocker, 0, 1, 0, recip(2048, 1)));
+    end else begin
+      send(make_desc(blocker, 4000, 0, 1), 4);
+    end
+    wait_sent();
+    run_cycles(30);
+
+    send(make_desc(flow_a, 64, a_guaranteed ? 0 : 1, a_guaranteed), 0);
+    send(make_desc(flow_b, 64, b_guaranteed ? 0 : 1, b_guaranteed), distance - 1);
+    send(make_desc(flow_a, 64, a_guaranteed ? 0 : 1, a_guaranteed), 20);
+    send(make_desc(flow_b, 64, b_guaranteed ? 0 : 1, b_guaranteed), 20);
+    wait_sent();
+    run_cycles(LAG);
+    for (int way = 0; way < 2; way++) table_read(slice, set, way, entry);
+  endtask
+
+  // A table write of a pinned rate, with the flow's packets raised while desc_ready is low for it
+  // (offset 0) or offset cycles after desc_ready returns.
+  task automatic write_race(bit [103:0] tuple, int way, bit [15:0] rate, int offset, int burst);
+    bit [31:0] hash;
+    bit [63:0] entry;
+    hash = flow_hash(tuple);
+    entry = guaranteed_entry(tuple, 0, 1, 0, rate);
+    reg_write_word(ADDR_FT_ADDR, {19'd0, 1'(way), hash[1:0], hash[11:2]});
+    reg_write_word(ADDR_FT_DATA_LO, entry[31:0]);
+    reg_write_word(ADDR_FT_DATA_HI, entry[63:32]);
+    wait_sent();
+    dip_offset = offset;
+    dip_low_seen = 0;
+    dip_high_count = 0;
+    dip_rise_cycle = -1;
+    held_accept_cycle = -1;
+    dip_watch = 1;
+    dip_hold = 1;
+    for (int i = 0; i < burst; i++) send(make_desc(tuple, 500, 0, 1), 0);
+    reg_write_word(ADDR_FT_CMD, 2);
+    wait_sent();
+    run_cycles(4);
+    dip_watch = 0;
+    $display("MEASURE table write race: packet asked %0d cycles after desc_ready returned, taken after %0d",
+             offset, held_accept_cycle - dip_rise_cycle);
+    if (held_accept_cycle - dip_rise_cycle != offset)
+      bench_fail($sformatf("packet for offset %0d taken %0d cycles after desc_ready returned", offset,
+                           held_accept_cycle - dip_rise_cycle));
+    run_cycles(300);
+  endtask
+
+  task automatic review_way_choice();
+    bit [103:0] fresh;
+    bit [103:0] managed;
+    bit [31:0] hash;
+    bit [63:0] entry;
+    bit [31:0] value;
+    int way;
+    case_begin(1, "way choice, product and table writes against older operations on the set");
+    restart(config_word(0, 10, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
+    class_setup(2, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(3, 24'hFFFFFF, 0, 0, 0, 1024);
+
+    // Back-to-back packets of a new flow: the second hits the entry of the first.
+    for (int distance = 1; distance <= 3; distance++)
+      for (int kind = 0; kind < 2; kind++) begin
+        fresh = tuple_in_fresh_set(hash);
+        send(make_desc(fresh, 300, 2 + kind, kind == 0), 0);
+        send(make_desc(fresh, 300, 2 + kind, kind == 0), distance - 1);
+        send(make_desc(fresh, 300, 2 + kind, kind == 0), 6);
+        wait_sent();
+        run_cycles(LAG);
+        find_entry(fresh, 2 + kind, kind == 0, way, entry);
+        if (way < 0) bench_fail($sformatf("new flow sent at distance %0d has no entry", distance));
+      end
+    for (int x = 2; x < 4; x++) begin
+      reg_read_word(class_addr(x, FLOWS), value);
+      if (value != 3) bench_fail($sformatf("FLOWS of class %0d reads %0d after three new flows", x, value));
+    end
+
+    for (int distance = 1; distance <= 4; distance++)
+      for (int combination = 0; combination < 8; combination++)
+        way_race(combination[0], combination[1], combination[2], distance);
+    wait_drain(20000);
+
+    // Table writes of a pinned rate against the flow's next packets.
+    managed = tuple_in_fresh_set(hash);
+    send(make_desc(managed, 64, 0, 1), 0);
+    wait_sent();
+    run_cycles(LAG);
+    find_entry(managed, 0, 1, way, entry);
+    for (int offset = 0; offset < 4; offset++)
+      for (int burst = 1; burst <= 4; burst += 3)
+        write_race(managed, way, ((offset + burst) % 2 == 0) ? recip(2048, 1) : recip(2048, 2), offset, burst);
+    wait_drain(20000);
+    find_entry(managed, 0, 1, way, entry);
+    case_end();
+  endtask
+
+  // APPENDS BEHIND A CATCHING-UP WALK
+
+  // With one-cycle slots and a quarter tick a byte, a flow of 64-byte packets puts each
+  // descriptor one cycle past its arrival. The dequeue link is held for hold cycles after the first one reaches
+  // the calendar, so the walk lags real time by about hold slots and then gains one slot for
+  // every spacing - 1 cycles, passing the slots of later descriptors around their cycles 10 to 12.
+  // With a second flow whose descriptors go lead cycles past their arrival, occupied slots lie
+  // past the slot of each descriptor of the first flow when it reaches the calendar, so the walk's
+  // look-ahead can skip its empty slot for the next occupied one between its cycles 10 and 12.
+  task automatic walk_catch_up(bit [103:0] tuple, bit [103:0] other, int lead, int spacing, int hold,
+                               int count);
+    longint start;
+    latency_limit = hold + 80;
+    deq_mode = 2;
+    start = cycle;
+    for (int i = 0; i < count; i++)
+      if (lead == 0) begin
+        send(make_desc(tuple, 64, 0, 1), (i == 0) ? 0 : spacing - 1);
+      end else begin
+        send(make_desc(tuple, 64, 0, 1), (i == 0) ? 0 : spacing / 2 - 1);
+        send(make_desc(other, 64 * lead, 0, 1), spacing / 2 - 1);
+      end
+    while (last_accept_cycle < start) @(posedge clk);
+    run_cycles(14 + hold);
+    deq_mode = 0;
+    wait_sent();
+    run_cycles(120);
+    latency_limit = 0;
+  endtask
+
+  task automatic review_late_append();
+    bit [103:0] flows[6];
+    bit [31:0] hash;
+    case_begin(2, "appends to slots that a lagging walk passes between pipeline cycles 10 and 12");
+    restart(config_word(0, 10, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(1024, 0), 1024);
+    foreach (flows[f]) flows[f] = tuple_in_fresh_set(hash);
+    for (int hold = 0; hold <= 24; hold++) walk_catch_up(flows[0], 0, 0, 1, hold, 40 + hold);
+    for (int hold = 16; hold <= 19; hold++) walk_catch_up(flows[1], 0, 0, 2, hold, 60);
+    for (int hold = 24; hold <= 26; hold++) walk_catch_up(flows[2], 0, 0, 3, hold, 60);
+    for (int hold = 12; hold <= 27; hold++) walk_catch_up(flows[3], flows[4], 4, 4, hold, 30);
+    for (int hold = 12; hold <= 19; hold++) walk_catch_up(flows[3], flows[5], 3, 6, hold, 20);
+    wait_drain(20000);
+    case_end();
+  endtask
+
+  // ONE ENQUEUE AND ONE DEQUEUE A CYCLE
+
+  // A backlog of best-effort descriptors is sent at full rate while a guaranteed flow appends
+  // to one future slot that already holds its first descriptor.
+  task automatic review_full_rate();
+    bit [103:0] stream;
+    bit [103:0] effort[8];
+    bit [31:0] hash;
+    longint target;
+    longint arrival;
+    int first_length;
+    bit on_time;
+    case_begin(3, "one enqueue and one dequeue a cycle with every append to an occupied slot");
+    restart(config_word(7, 10, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 2), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
+    stream = tuple_in_fresh_set(hash);
+    foreach (effort[f]) effort[f] = random_tuple();
+    deq_mode = 2;
+
+    // The first descriptor, at two ticks a byte, puts the flow about 2,000 cycles ahead at 16
+    // ticks into a 2,048-tick slot, and the later ones of one byte add two ticks each.
+    target = cycle + 40;
+    arrival = 16 * (target + 1 - t0_cycle);
+    first_length = int'(((16 - arrival) & 2047) / 2) + 15360;
+    send_at(make_desc(stream, first_length, 0, 1), target, on_time);
+    if (!on_time) bench_fail("first descriptor of the stream not taken in the planned cycle");
+
+    for (int i = 0; i < 700; i++) send(make_desc(effort[i % 8], 64, 1, 0), 0);
+    wait_sent();
+    run_cycles(LAG);
+
+    enq_cycles = 0;
+    enq_accepted = 0;
+    model.figure_cycles = 0;
+    model.figure_sent = 0;
+    for (int i = 0; i < 600; i++) send(make_desc(stream, 1, 0, 1), 0);
+    deq_mode = 0;
+    enq_measure = 1;
+    model.figure_from = cycle;
+    wait_sent();
+    enq_measure = 0;
+    model.figure_to = cycle;
+    wait_drain(20000);
+    print_figures(1);
+    case_end();
+  endtask
+
+  // AGER VISITS AGAINST A LIVE WAY
+
+  // Aged reports of slice 2, kept for the race's evidence only.
+  longint aged_pulses[$];
+
+  always @(posedge clk)
+    if (model_on && dut.res_aged[2] === 1'b1) aged_pulses.push_back(cycle - 2 - t0_cycle);
+
+  // Row r of bank b is visited at cycle 512r + 64b after T0 when the set is free.
+  function automatic longint visit_cycle(int row, int bank);
+    return t0_cycle + 512 * row + 64 * bank;
+  endfunction
+
+  task automatic review_ager_live();
+    bit [13:0] tags[$];
+    bit [103:0] live[4];
+    bit [103:0] idle[4];
+    bit [103:0] racer[8];
+    bit [31:0] hash;
+    bit [63:0] entry;
+    bit [63:0] pinned;
+    int spacing[4];
+    int offsets[8];
+    bit [23:0] first_handles[8];
+    bit [159:0] d;
+    bit [31:0] value;
+    string pulses;
+    int row;
+    int set;
+    longint visit;
+    case_begin(5, "ager visits to a set whose way 0 is sending");
+    restart(config_word(0, 7, 3, 3, 0));
+    reg_write_word(ADDR_IDLE, 1);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(2, 24'hFFFFFF, 0, 0, 0, 1024);
+    class_setup(3, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+
+    // Way 0 sends at its rate plus one cycle a packet, so its finish time runs ahead of now.
+    // Every three cycles keeps the set busy for the whole visit window, which sends the visit
+    // down the request pipeline; the wider spacings let it start in the lane between packets.
+    spacing = '{3, 5, 8, 11};
+    row = int'((cycle - t0_cycle) / 512) + 2;
+    for (int bank = 0; bank < 4; bank++) begin
+      tags.delete();
+      set = 256 * bank + row + bank;
+      live[bank] = tuple_in_set(1, set, tags);
+      idle[bank] = tuple_in_set(1, set, tags);
+      send(make_desc(live[bank], 64, 0, 1), 0);
+      send(make_desc(idle[bank], 100, 1, bank % 2 == 0), 2);
+      model.schedule_age(1, set, visit_cycle(row + bank, bank));
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      visit = visit_cycle(row + bank, bank);
+      while (cycle < visit - 20 * spacing[bank]) @(posedge clk);
+      for (int i = 0; i < ((bank == 0) ? 110 : 40); i++)
+        send(make_desc(live[bank], 16 * (spacing[bank] + 1), 0, 1), (i == 0) ? 0 : spacing[bank] - 1);
+      wait_sent();
+    end
+    run_cycles(2 * LAG);
+    for (int bank = 0; bank < 4; bank++)
+      for (int way = 0; way < 2; way++) table_read(1, 256 * bank + row + bank, way, entry);
+
+    // A packet of the idle way 1 raised around the visit: either the ager removes the way first
+    // and the packet creates it again, or the packet refreshes it first. Both leave the same
+    // entry, departure and flow count, because the way holds its class's reciprocal and a past
+    // finish time. Way 0 holds a pinned best-effort entry, which the ager leaves alone.
+    offsets = '{-6, -5, -4, -3, -2, -1, 0, 2};
+    row = int'((cycle - t0_cycle) / 512) + 4;
+    pinned = 0;
+    pinned[63] = 1;
+    pinned[61:58] = 2;
+    pinned[43] = 1;
+    for (int k = 0; k < 8; k++) begin
+      tags.delete();
+      set = 256 * (k % 4) + row + k / 4;
+      racer[k] = tuple_in_set(2, set, tags);
+      hash = flow_hash(racer[k]);
+      pinned[57:44] = hash[25:12] ^ 14'h2AAA;
+      table_write(2, set, 0, pinned);
+      send(make_desc(racer[k], 64, 3, 1), 0);
+      wait_sent();
+    end
+    record_accepts = 1;
+    aged_pulses.delete();
+    for (int k = 0; k < 8; k++) begin
+      visit = visit_cycle(row + k / 4, k % 4);
+      if (cycle > visit + offsets[k] - 1) bench_fail($sformatf("set-up ran past the visit of set %0d", k));
+      while (cycle < visit + offsets[k] - 1) @(negedge clk);
+      d = make_desc(racer[k], 64, 3, 1);
+      first_handles[k] = d[127:104];
+      send(d, 0);
+      for (int i = 0; i < 5; i++) send(make_desc(racer[k], 64, 3, 1), 0);
+      send(make_desc(racer[k], 64, 3, 1), 8);
+      wait_sent();
+    end
+    run_cycles(2 * LAG);
+    for (int k = 0; k < 8; k++) begin
+      visit = visit_cycle(row + k / 4, k % 4) - t0_cycle;
+      pulses = "";
+      foreach (aged_pulses[i])
+        if (aged_pulses[i] >= visit - 20 && aged_pulses[i] < visit + 60)
+          pulses = {pulses, $sformatf(" %0d", aged_pulses[i] - visit)};
+      $display("MEASURE ager race in bank %0d: burst taken %0d cycles after the visit was due, aged reports at%s",
+               k % 4, accept_cycle_of[first_handles[k]] - t0_cycle - visit, (pulses == "") ? " none" : pulses);
+    end
+    record_accepts = 0;
+    for (int k = 0; k < 8; k++)
+      for (int way = 0; way < 2; way++) table_read(2, 256 * (k % 4) + row + k / 4, way, entry);
+    reg_read_word(class_addr(3, FLOWS), value);
+    if (value != 8) bench_fail($sformatf("FLOWS of class 3 reads %0d after the race with eight flows", value));
+    wait_drain(20000);
+    case_end();
+  endtask
+
+  // PINNED AND UNPINNED FLOWS THROUGH AN AGER VISIT
+
+  task automatic review_ager_pinned();
+    bit [13:0] tags[$];
+    bit [103:0] flows[2];
+    bit [31:0] hash;
+    bit [63:0] entry;
+    bit [63:0] written;
+    int row;
+    int set[2];
+    longint visit[2];
+    longint refreshed;
+    case_begin(6, "pinned and unpinned guaranteed flows written by management through an ager visit");
+    restart(config_word(0, 7, 3, 3, 0));
+    reg_write_word(ADDR_IDLE, 1);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    row = int'((cycle - t0_cycle) / 512) + 2;
+
+    // Both entries are written with a finish time eight windows behind now and a rate of
+    // 2.93 ticks a byte, where the class gives new flows one tick a byte.
+    for (int k = 0; k < 2; k++) begin
+      tags.delete();
+      set[k] = 256 * (k + 1) + row;
+      visit[k] = visit_cycle(row, k + 1);
+      flows[k] = tuple_in_set(2, set[k], tags);
+      written = guaranteed_entry(flows[k], 0, k == 0, 26'(now_ticks_bench() - 26'(16 * 128 * 8)),
+                                 recip(3000, 2));
+      table_write(2, set[k], 0, written);
+      model.schedule_age(2, set[k], visit[k]);
+    end
+    while (cycle < visit[1] + AGER_LATE) @(posedge clk);
+
+    // The pinned way keeps its rate and has F moved to the visit; the other is gone.
+    read_way_raw(2, set[0], 0, entry);
+    refreshed = longint'(entry[42:21]) + t0_cycle;
+    $display("MEASURE pinned way refreshed at cycle %0d, %0d after its bank's visit was due", refreshed - t0_cycle,
+             refreshed - visit[0]);
+    written = guaranteed_entry(flows[0], 0, 1, 0, recip(3000, 2));
+    if (entry[63:43] != written[63:43] || entry[16:0] != written[16:0])
+      bench_fail($sformatf("idle pinned way reads %016h after the ager's visit, expected %016h outside F", entry,
+                           written));
+    else if (refreshed < visit[0] || refreshed > visit[0] + AGER_LATE)
+      bench_fail($sformatf("idle pinned way has F at cycle %0d, not at the visit due at cycle %0d",
+                           refreshed - t0_cycle, visit[0] - t0_cycle));
+    table_read(2, set[1], 0, entry);
+    if (entry != 0) bench_fail($sformatf("idle unpinned way reads %016h after the ager's visit", entry));
+
+    // The next packets use the written rate on the pinned flow and the class's on the new one.
+    for (int k = 0; k < 2; k++) begin
+      send(make_desc(flows[k], 1000, 0, 1), 0);
+      send(make_desc(flows[k], 1000, 0, 1), 5);
+    end
+    wait_drain(20000);
+    for (int k = 0; k < 2; k++) table_read(2, set[k], 0, entry);
+    case_end();
+  endtask
+
+  task automatic test_review();
+    begin_test(CONFIG_RESET);
+    review_way_choice();
+    review_late_append();
+    review_full_rate();
+    review_ager_live();
+    review_ager_pinned();
+  endtask
+
+  // SAME-BANK STORE INDICES
+
+  // Store indices taken in pipeline cycle 0, by bank, while burst_watch is set.
+  bit burst_watch;
+  int burst_taken;
+  int burst_bank[8];
+
+  always @(posedge clk)
+    if (burst_watch && dut.alloc_take === 1'b1) begin
+      burst_taken++;
+      burst_bank[dut.free_index[2:0]]++;
+    end
+
+  // After reset the store hands out indices 0 to 1023 in turn, so descriptor i of flow i % 8
+  // takes index i. Flow 0 leaves at once while the others wait about 2,000 cycles, so the only
+  // free indices are then the 128 of bank 0. A burst of 128 descriptors into one calendar slot
+  // links each one into a tail of the same bank.
+  task automatic test_store_banks();
+    bit [103:0] flows[8];
+    bit [103:0] burst;
+    bit [31:0] hash;
+    bit [23:0] early_handles[$];
+    bit [23:0] burst_handles[$];
+    bit [159:0] d;
+    int early_sent;
+    int burst_sent;
+    begin_test(config_word(7, 10, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(1, 0), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 2), 1024);
+    class_setup(2, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    foreach (flows[f]) flows[f] = tuple_in_fresh_set(hash);
+    burst = tuple_in_fresh_set(hash);
+
+    for (int i = 0; i < 1024; i++)
+      if (i % 8 == 0) begin
+        d = make_desc(flows[0], 64, 0, 1);
+        early_handles.push_back(d[127:104]);
+        send(d, 0);
+      end else begin
+        send(make_desc(flows[i % 8], (i < 8) ? 16383 : 64, 1, 1), 0);
+      end
+    wait_sent();
+    run_cycles(200);
+    early_sent = 0;
+    foreach (early_handles[i]) if (sent_handles.exists(early_handles[i])) early_sent++;
+    $display("MEASURE store banks: %0d of %0d descriptors sent before the burst, %0d of them of flow 0",
+             deq_count, early_handles.size(), early_sent);
+    if (early_sent != 128 || deq_count != 128)
+      bench_fail("the run of bank-0 indices was not freed before the burst");
+
+    // The first descriptor of the burst flow puts it 1,024 cycles ahead, and the others of one
+    // byte add a tick each, so all 128 are appended to one slot, the first to an empty one.
+    $display("MEASURE store banks: burst starts at cycle %0d (T0+%0d)", cycle, cycle - t0_cycle);
+    burst_watch = 1;
+    enq_cycles = 0;
+    enq_accepted = 0;
+    enq_measure = 1;
+    for (int i = 0; i < 128; i++) begin
+      d = make_desc(burst, (i == 0) ? 16383 : 1, 2, 1);
+      burst_handles.push_back(d[127:104]);
+      send(d, 0);
+    end
+    wait_sent();
+    enq_measure = 0;
+    run_cycles(4);
+    burst_watch = 0;
+    $display("MEASURE store banks: burst took %0d indices, %0d in bank 0 (by bank %0d %0d %0d %0d %0d %0d %0d %0d)",
+             burst_taken, burst_bank[0], burst_bank[0], burst_bank[1], burst_bank[2], burst_bank[3],
+             burst_bank[4], burst_bank[5], burst_bank[6], burst_bank[7]);
+    $display("MEASURE store banks: burst accepted %0d descriptors in %0d cycles with desc_valid high, %0d per 1000",
+             enq_accepted, enq_cycles, figure(enq_accepted, enq_cycles));
+    wait_drain(20000);
+    burst_sent = 0;
+    foreach (burst_handles[i]) if (sent_handles.exists(burst_handles[i])) burst_sent++;
+    $display("MEASURE store banks: %0d of the burst's 128 descriptors sent", burst_sent);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2011,6 +2575,15 @@ module otm_tb;
     enq_measure = 0;
     enq_cycles = 0;
     enq_accepted = 0;
+    dip_hold = 0;
+    dip_watch = 0;
+    latency_limit = 0;
+    record_accepts = 0;
+    burst_watch = 0;
+    burst_taken = 0;
+    foreach (burst_bank[b]) burst_bank[b] = 0;
+    held_handle = 0;
+    held_accept_cycle = 0;
     epoch = 0;
     for (int e = 0; e < 32; e++) begin
       epoch_accepted[e] = 0;
@@ -2053,6 +2626,8 @@ module otm_tb;
       "early_drop": test_early_drop();
       "backpressure": test_backpressure();
       "registers": test_registers();
+      "review": test_review();
+      "store_banks": test_store_banks();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();
