@@ -7,8 +7,10 @@ BUILD := build
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include tests/scan/scan.mk
 
-.PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top equiv-placed-slice early-slice early-top signoff-slice signoff-top signoff
+.PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top equiv-placed-slice early-slice early-top signoff-slice signoff-top signoff \
+  clock-report clock-report-selftest
 
 help:
 	@echo "make ci            checks run on every landing (about 20 minutes)"
@@ -49,6 +51,38 @@ early-slice: place-slice
 
 early-top: synth-top
 	signoff run signoff/otm_top.toml --early $(BUILD)/otm_top/synth.v
+
+# CLOCK TREES
+# Insertion delay and skew at the registers, the port registers and the macro
+# clock pins of each routed level, with the sign-off run's parasitics.
+PLATFORM_ASAP7 := $(FLOW_HOME)/platforms/asap7
+CLOCK_REPORT = PLATFORM_DIR=$(PLATFORM_ASAP7) openroad -exit -no_init scripts/clock_report.tcl
+CLOCK_SLICE = CLOCK_LEVEL=otm_slice CLOCK_DEF=$(BUILD)/otm_slice/final.def CLOCK_SDC=constraints/otm_slice.sdc \
+  CLOCK_LEFS=$(PLATFORM_ASAP7)/lef/fakeram_256x128.lef CLOCK_LIBS=$(PLATFORM_ASAP7)/lib/NLDM/fakeram_256x128.lib
+CLOCK_TOP = CLOCK_LEVEL=otm_top CLOCK_DEF=$(BUILD)/otm_top/final.def CLOCK_SDC=constraints/otm_top.sdc \
+  CLOCK_LEFS="$(PLATFORM_ASAP7)/lef/fakeregfile_128x64.lef $(BUILD)/otm_slice/views/otm_slice.lef"
+
+clock-report:
+	mkdir -p $(BUILD)/clock
+	for corner in SS FF; do \
+	  $(CLOCK_SLICE) CLOCK_CORNER=$$corner CLOCK_SPEF=$(BUILD)/signoff/otm_slice/parasitics/$$corner.spef \
+	    $(CLOCK_REPORT) > $(BUILD)/clock/otm_slice_$$corner.log 2>&1 || { tail -3 $(BUILD)/clock/otm_slice_$$corner.log; exit 1; }; \
+	  view=$$( [ $$corner = SS ] && echo slow || echo fast ); \
+	  $(CLOCK_TOP) CLOCK_CORNER=$$corner CLOCK_SPEF=$(BUILD)/signoff/otm_top/parasitics/$$corner.spef \
+	    CLOCK_LIBS="$(PLATFORM_ASAP7)/lib/NLDM/fakeregfile_128x64.lib $(BUILD)/otm_slice/views/otm_slice_$$view.lib" \
+	    $(CLOCK_REPORT) > $(BUILD)/clock/otm_top_$$corner.log 2>&1 || { tail -3 $(BUILD)/clock/otm_top_$$corner.log; exit 1; }; \
+	done
+	grep -h "^CLOCK\|^clk\|^mgmt_clk" $(BUILD)/clock/*.log
+
+# With clk made a virtual clock no register is clocked, which the report must refuse.
+clock-report-selftest:
+	mkdir -p $(BUILD)/clock
+	sed 's/^create_clock -name clk -period 1250 \[get_ports clk\]$$/create_clock -name clk -period 1250/' \
+	  constraints/otm_slice.sdc > $(BUILD)/clock/no_clock.sdc
+	! cmp -s constraints/otm_slice.sdc $(BUILD)/clock/no_clock.sdc
+	! $(CLOCK_SLICE) CLOCK_SDC=$(BUILD)/clock/no_clock.sdc CLOCK_CORNER=SS \
+	  CLOCK_SPEF=$(BUILD)/signoff/otm_slice/parasitics/SS.spef $(CLOCK_REPORT) > $(BUILD)/clock/selftest.log 2>&1
+	grep "CLOCK FAIL" $(BUILD)/clock/selftest.log
 
 # SIGN-OFF
 signoff-slice:
