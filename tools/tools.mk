@@ -5,6 +5,8 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export OPENROAD_EXE := /usr/local/bin/laypnr
 SIM_FOURSTATE := poppy sim
 SIM_FOURSTATE_ARGS = -f fourstate.f --top otm_tb --seed $(TB_SEED)
+# Netlists run without their cells' specify blocks: the scan shift checks connections, not delays.
+SIM_FOURSTATE_NETLIST_ARGS := -nospecify --threads 2
 SIM_TWOSTATE := poppy verilate
 SYNTH := gatesyn
 EQUIV := eqcheck
