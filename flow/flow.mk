@@ -169,8 +169,7 @@ check-floorplan-selftest: $(SLICE_RESULTS)/3_place.odb
 
 # PICTURES
 # The router's databases are not readable by OpenROAD itself, so the pictures
-# are drawn from the placed DEF files. Cells under a pixel are not drawn, which
-# sets the width of the top's picture.
+# are drawn from the routed DEF files, at a width that keeps each file small.
 PICTURE_EXE ?= openroad
 PICTURES := $(OTM_ROOT)/build/pictures
 
@@ -178,11 +177,11 @@ pictures: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(PICTURES)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
-	  PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_FILE=$(PICTURES)/otm_slice_routed.png PICTURE_WIDTH=1600 \
+	  PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_FILE=$(PICTURES)/otm_slice_routed.png PICTURE_WIDTH=900 \
 	  $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/otm_slice.lef" \
-	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$(PICTURES)/otm_top_routed.png PICTURE_WIDTH=4800 \
+	  PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$(PICTURES)/otm_top_routed.png PICTURE_WIDTH=2400 \
 	  $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl
 
 # PLACEMENT GATE SELF-TEST
