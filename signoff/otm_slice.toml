@@ -79,3 +79,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/horizon_boundary.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ager_forward_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ager_pinned_removed.patch"
+fails = "bench"

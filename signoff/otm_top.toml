@@ -54,3 +54,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/drop_fifo_credit.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/walk_jump_target.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/walk_head_target.patch"
+fails = "bench"
