@@ -24,7 +24,7 @@ proc um {value} {
 # LIMITS
 # Taps count in the utilization, because they sit in the rows from the
 # floorplan on, but fill and decap cells do not, since they take whatever room
-# the cells leave. Neither counts in the SLVT share.
+# the cells leave. Taps, fill and decap cells are left out of the SLVT share.
 if {$level == "otm_slice"} {
   set utilization_target 54.0
   set utilization_tolerance 1.0
