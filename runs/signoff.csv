@@ -1,0 +1,16 @@
+name,figure,value
+otm_slice,bench_cycles,34356
+otm_slice,bench_dequeue_per_kcycle,1000
+otm_slice,bench_enqueue_per_kcycle,1000
+otm_slice,cell_area_um2,4356.4
+otm_slice,core_area_um2,18554.5
+otm_slice,die_area_um2,19446.8
+otm_slice,excepted_endpoints,0
+otm_slice,exceptions,2
+otm_slice,hold_slack_ns,0.00658
+otm_slice,period_ns,1.25
+otm_slice,power_mw,32.801
+otm_slice,setup_slack_ns,0.038623
+otm_slice,synth_cells,22546
+otm_slice,timed_endpoints,22540
+otm_slice,wire_length_um,274672
