@@ -34,6 +34,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain passes from the band into a slice and between slices, so that the shift has no hold race across the level boundary"
+
+[[allow]]
+what = "constant_output"
+names = ["deq_data[52]", "deq_data[53]", "deq_data[54]", "deq_data[55]", "deq_data[56]", "deq_data[57]", "deq_data[58]", "deq_data[59]", "deq_data[60]", "deq_data[61]", "deq_data[62]", "deq_data[63]"]
+reason = "bits 63:52 of the dequeue word are zero (interface specification, section Dequeue word)"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[147]", "desc_data[148]", "desc_data[149]", "desc_data[150]", "desc_data[151]", "desc_data[152]", "desc_data[153]", "desc_data[154]", "desc_data[155]", "desc_data[156]", "desc_data[157]", "desc_data[158]", "desc_data[159]"]
+reason = "bits 159:147 of the descriptor are ignored (interface specification, section Descriptor)"
+
 # PLANTED FAULTS
 [[fault]]
 patch = "tests/faults/late_append_target.patch"
