@@ -34,6 +34,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_regfile.core_done"]
+reason = "the register port's four-phase handshake: the request level into clk and the done level back into mgmt_clk, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_mgmt_rst.rst_out_n", "u_mgmt_rst.stage_n", "u_mgmt_rst_clk.rst_out_n", "u_mgmt_rst_clk.stage_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two-stage synchronizers on mgmt_clk and, for the core side, on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst.rst_out_n", "u_core_rst.stage_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_port.request_write"]
+reason = "held on mgmt_clk from the request's rise until done is seen, and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held on clk from the access until the request falls, and loaded into reg_rdata on the synchronized done"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
