@@ -76,9 +76,7 @@
       "+test=quota",
       "+test=early_drop",
       "+test=backpressure +seed=3 +mgmt_period_ns=4.97",
-      "+test=registers +mgmt_phase_ps=3100",
-      "+test=review",
-      "+test=store_banks"
+      "+test=registers +mgmt_phase_ps=3100"
     ]
   },
   "spec": "doc/interface.rst",

@@ -90,6 +90,7 @@ module otm_tb;
   localparam int F_CLASS = 11;
 
   localparam bit [31:0] CONFIG_RESET = 32'h00033A00;
+  localparam bit [135:0] KEY_RESET = {8'hD0, 32'h43A38FB0, 32'h4167253D, 32'h255B0EC2, 32'h6D5A56DA};
 
   function automatic bit [11:0] class_addr(int class_id, int field);
     return 12'(12'h100 + 16 * class_id + field);
@@ -474,6 +475,7 @@ module otm_tb;
     core_reset_cycle = cycle;
     waiting_t0 = 1;
     epoch++;
+    bench_key = KEY_RESET;
     if (model_on) model.core_reset(cycle);
     #0.001;
     if (desc_ready !== 1'b0) bench_fail("desc_ready did not fall with rst_n");
@@ -899,6 +901,9 @@ module otm_tb;
         if (i % 4 == 3) send(make_desc(effort_flows[random_below(4)], 64, 1, 0), gap);
         else send(make_desc(guaranteed_flows[i % 256], 100, 0, 1), gap);
     wait_drain(20000);
+
+    review_late_append();
+    review_full_rate();
   endtask
 
   // FORWARDING
@@ -971,6 +976,8 @@ module otm_tb;
     for (int i = 0; i < 3000; i++) send(make_desc(flow_e, 64 + random_below(1437), 1, 0), 0);
     wait_drain(20000);
     for (int way = 0; way < 2; way++) table_read(int'(hash[1:0]), int'(hash[11:2]), way, entry);
+
+    review_way_choice();
   endtask
 
   // HORIZON
@@ -1019,6 +1026,7 @@ module otm_tb;
     int slice;
     int set;
     bit [31:0] key_words[5];
+    bit [135:0] key;
     int row;
     bit [63:0] pinned;
     bit [63:0] idle_entry;
@@ -1026,7 +1034,8 @@ module otm_tb;
     longint visit;
     begin_test(CONFIG_RESET);
     foreach (key_words[k]) key_words[k] = random32();
-    write_hash_key({8'(key_words[0]), key_words[1], key_words[2], key_words[3], key_words[4]});
+    key = {8'(key_words[0]), key_words[1], key_words[2], key_words[3], key_words[4]};
+    write_hash_key(key);
     class_setup(0, 24'hFFFFFF, 0, 0, recip(3277, 3), 1024);
     class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
     flow_a = random_tuple();
@@ -1147,7 +1156,8 @@ module otm_tb;
                              bank, entry[42:17], row));
     end
 
-    ager_traffic();
+    ager_traffic(key);
+    review_ager_live();
   endtask
 
   // AGER AGAINST TRAFFIC
@@ -1167,7 +1177,7 @@ module otm_tb;
   // holds the visit back until it goes down the request pipeline, and packets of a live flow
   // meet the visit at every distance. The model does not follow the ager, so the results are
   // read raw and the core is reset after.
-  task automatic ager_traffic();
+  task automatic ager_traffic(bit [135:0] key);
     bit [13:0] tags[$];
     bit [103:0] idle_flows[2];
     bit [103:0] stream;
@@ -1179,7 +1189,7 @@ module otm_tb;
     int row;
     longint visit;
     restart(CONFIG_RESET);
-    write_hash_key(bench_key);
+    write_hash_key(key);
     reg_write_word(ADDR_IDLE, 1);
     class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
 
@@ -1545,6 +1555,8 @@ module otm_tb;
     foreach (resumed_handles[i])
       if (!sent_handles.exists(resumed_handles[i]))
         bench_fail($sformatf("descriptor %06h of a resumed idle flow was not sent", resumed_handles[i]));
+
+    review_ager_pinned();
   endtask
 
   // STORE QUOTA AND STORE FULL
@@ -1601,6 +1613,8 @@ module otm_tb;
     $display("MEASURE store full: enqueue %0d per 1000 cycles", figure(enq_accepted, enq_cycles));
     if (figure(enq_accepted, enq_cycles) < 1000) bench_fail("desc_ready fell while the store was full");
     wait_drain(40000);
+
+    store_bank_burst();
   endtask
 
   // EARLY DROP
@@ -2299,12 +2313,6 @@ module otm_tb;
 
   // AGER VISITS AGAINST A LIVE WAY
 
-  // Aged reports of slice 2, kept for the race's evidence only.
-  longint aged_pulses[$];
-
-  always @(posedge clk)
-    if (model_on && dut.res_aged[2] === 1'b1) aged_pulses.push_back(cycle - 2 - t0_cycle);
-
   // Row r of bank b is visited at cycle 512r + 64b after T0 when the set is free.
   function automatic longint visit_cycle(int row, int bank);
     return t0_cycle + 512 * row + 64 * bank;
@@ -2323,7 +2331,6 @@ module otm_tb;
     bit [23:0] first_handles[8];
     bit [159:0] d;
     bit [31:0] value;
-    string pulses;
     int row;
     int set;
     longint visit;
@@ -2381,7 +2388,6 @@ module otm_tb;
       wait_sent();
     end
     record_accepts = 1;
-    aged_pulses.delete();
     for (int k = 0; k < 8; k++) begin
       visit = visit_cycle(row + k / 4, k % 4);
       if (cycle > visit + offsets[k] - 1) bench_fail($sformatf("set-up ran past the visit of set %0d", k));
@@ -2395,13 +2401,9 @@ module otm_tb;
     end
     run_cycles(2 * LAG);
     for (int k = 0; k < 8; k++) begin
-      visit = visit_cycle(row + k / 4, k % 4) - t0_cycle;
-      pulses = "";
-      foreach (aged_pulses[i])
-        if (aged_pulses[i] >= visit - 20 && aged_pulses[i] < visit + 60)
-          pulses = {pulses, $sformatf(" %0d", aged_pulses[i] - visit)};
-      $display("MEASURE ager race in bank %0d: burst taken %0d cycles after the visit was due, aged reports at%s",
-               k % 4, accept_cycle_of[first_handles[k]] - t0_cycle - visit, (pulses == "") ? " none" : pulses);
+      visit = visit_cycle(row + k / 4, k % 4);
+      $display("MEASURE ager race in bank %0d: burst taken %0d cycles after the visit was due", k % 4,
+               accept_cycle_of[first_handles[k]] - visit);
     end
     record_accepts = 0;
     for (int k = 0; k < 8; k++)
@@ -2469,47 +2471,30 @@ module otm_tb;
     case_end();
   endtask
 
-  task automatic test_review();
-    begin_test(CONFIG_RESET);
-    review_way_choice();
-    review_late_append();
-    review_full_rate();
-    review_ager_live();
-    review_ager_pinned();
-  endtask
-
   // SAME-BANK STORE INDICES
-
-  // Store indices taken in pipeline cycle 0, by bank, while burst_watch is set.
-  bit burst_watch;
-  int burst_taken;
-  int burst_bank[8];
-
-  always @(posedge clk)
-    if (burst_watch && dut.alloc_take === 1'b1) begin
-      burst_taken++;
-      burst_bank[dut.free_index[2:0]]++;
-    end
 
   // After reset the store hands out indices 0 to 1023 in turn, so descriptor i of flow i % 8
   // takes index i. Flow 0 leaves at once while the others wait about 2,000 cycles, so the only
   // free indices are then the 128 of bank 0. A burst of 128 descriptors into one calendar slot
   // links each one into a tail of the same bank.
-  task automatic test_store_banks();
+  task automatic store_bank_burst();
     bit [103:0] flows[8];
     bit [103:0] burst;
     bit [31:0] hash;
     bit [23:0] early_handles[$];
     bit [23:0] burst_handles[$];
     bit [159:0] d;
+    longint sent_before;
     int early_sent;
     int burst_sent;
-    begin_test(config_word(7, 10, 3, 3, 0));
+    case_begin(4, "a burst into one calendar slot while every free store index is in one bank");
+    restart(config_word(7, 10, 3, 3, 0));
     class_setup(0, 24'hFFFFFF, 0, 0, recip(1, 0), 1024);
     class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 2), 1024);
     class_setup(2, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
     foreach (flows[f]) flows[f] = tuple_in_fresh_set(hash);
     burst = tuple_in_fresh_set(hash);
+    sent_before = deq_count;
 
     for (int i = 0; i < 1024; i++)
       if (i % 8 == 0) begin
@@ -2524,14 +2509,15 @@ module otm_tb;
     early_sent = 0;
     foreach (early_handles[i]) if (sent_handles.exists(early_handles[i])) early_sent++;
     $display("MEASURE store banks: %0d of %0d descriptors sent before the burst, %0d of them of flow 0",
-             deq_count, early_handles.size(), early_sent);
-    if (early_sent != 128 || deq_count != 128)
+             deq_count - sent_before, early_handles.size(), early_sent);
+    if (early_sent != 128 || deq_count - sent_before != 128)
       bench_fail("the run of bank-0 indices was not freed before the burst");
 
     // The first descriptor of the burst flow puts it 1,024 cycles ahead, and the others of one
     // byte add a tick each, so all 128 are appended to one slot, the first to an empty one.
+    // Each takes an index of bank 0 and links into a tail in bank 0, so the bank's link writes
+    // back up and desc_ready must fall for the store's staging credit.
     $display("MEASURE store banks: burst starts at cycle %0d (T0+%0d)", cycle, cycle - t0_cycle);
-    burst_watch = 1;
     enq_cycles = 0;
     enq_accepted = 0;
     enq_measure = 1;
@@ -2542,17 +2528,15 @@ module otm_tb;
     end
     wait_sent();
     enq_measure = 0;
-    run_cycles(4);
-    burst_watch = 0;
-    $display("MEASURE store banks: burst took %0d indices, %0d in bank 0 (by bank %0d %0d %0d %0d %0d %0d %0d %0d)",
-             burst_taken, burst_bank[0], burst_bank[0], burst_bank[1], burst_bank[2], burst_bank[3],
-             burst_bank[4], burst_bank[5], burst_bank[6], burst_bank[7]);
     $display("MEASURE store banks: burst accepted %0d descriptors in %0d cycles with desc_valid high, %0d per 1000",
              enq_accepted, enq_cycles, figure(enq_accepted, enq_cycles));
+    if (enq_accepted != 128 || enq_cycles <= enq_accepted)
+      bench_fail("desc_ready never fell during the burst into one store bank");
     wait_drain(20000);
     burst_sent = 0;
     foreach (burst_handles[i]) if (sent_handles.exists(burst_handles[i])) burst_sent++;
     $display("MEASURE store banks: %0d of the burst's 128 descriptors sent", burst_sent);
+    case_end();
   endtask
 
   // MAIN
@@ -2579,9 +2563,6 @@ module otm_tb;
     dip_watch = 0;
     latency_limit = 0;
     record_accepts = 0;
-    burst_watch = 0;
-    burst_taken = 0;
-    foreach (burst_bank[b]) burst_bank[b] = 0;
     held_handle = 0;
     held_accept_cycle = 0;
     epoch = 0;
@@ -2592,7 +2573,7 @@ module otm_tb;
     end
     deq_count = 0;
     drop_count = 0;
-    bench_key = {8'hD0, 32'h43A38FB0, 32'h4167253D, 32'h255B0EC2, 32'h6D5A56DA};
+    bench_key = KEY_RESET;
     rst_n = 1'b1;
     mgmt_rst_n = 1'b1;
     desc_valid = 1'b0;
@@ -2626,8 +2607,6 @@ module otm_tb;
       "early_drop": test_early_drop();
       "backpressure": test_backpressure();
       "registers": test_registers();
-      "review": test_review();
-      "store_banks": test_store_banks();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();

@@ -6,8 +6,7 @@ TB_PERIOD := +period_ns=1.25
 TB_SEED ?= 1
 
 # RUNS
-TB_TESTS := workload single_flow calendar forwarding horizon eviction resets wrap quota early_drop backpressure registers \
-  review store_banks
+TB_TESTS := workload single_flow calendar forwarding horizon eviction resets wrap quota early_drop backpressure registers
 TB_ARGS_forwarding := +mgmt_phase_ps=900
 TB_ARGS_resets := +mgmt_period_ns=5.03
 TB_ARGS_wrap := +mgmt_phase_ps=400
