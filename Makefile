@@ -6,6 +6,7 @@ BUILD := build
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/targets.mk
 -include tb/tb.mk
 -include tests/scan/scan.mk
 
