@@ -20,10 +20,10 @@ help:
 
 # FUNCTION
 bench-slice:
-	signoff run signoff/otm_slice.toml --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci-slice -j 8
+	signoff run signoff/otm_slice.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci-slice -j 8
 
 bench-top:
-	signoff run signoff/otm_top.toml --only lock,design,bench,mutants,faults --out $(BUILD)/signoff/ci-top -j 8
+	signoff run signoff/otm_top.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci-top -j 8
 
 # FOUR-STATE RESET CHECK
 XCHECK_FILES = $(shell cat tb/rtl.f 2>/dev/null) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv

@@ -80,31 +80,31 @@ Findings
      - With hit, victim and product decided in cycle 5, a packet of flow B one cycle behind new flow A compares the old tags, hits the way that A is taking and departs at A's finish time plus its own product. The second of two back-to-back packets of a new flow misses as well, and N_x counts the flow twice.
      - high
      - None needed beyond R2. Hit and victim choice run in stage 7 on the word of the operation one cycle ahead, the stage-6 service time is used only while the way keeps its reciprocal, and a table operation has at least three cycles to the next descriptor.
-     - ``+test=review``: 32 races of a new flow against an idle way with the other way pinned or backlogged, 1 to 4 cycles apart, back-to-back new flows, and pinned-rate table writes followed by the flow's packet 0 to 3 cycles after ``desc_ready`` returns.
+     - ``+test=forwarding``: 32 races of a new flow against an idle way with the other way pinned or backlogged, 1 to 4 cycles apart, back-to-back new flows, and pinned-rate table writes followed by the flow's packet 0 to 3 cycles after ``desc_ready`` returns.
      - Passes in both simulators. A planted fault in stage 6's forwarding fails it.
    * - R12 a late append could land behind the walk
      - The walk serves slot 20 while real time is in slot 25. A descriptor given slot 20 in cycle 10 reaches cycle 12 after the walk has moved to slot 21, starts a new list in slot 20 and waits about 511 slots, and the flow's next packet leaves before it. The same happens when the look-ahead skips its empty slot.
      - high
      - None needed beyond R1. The late-append rule is applied in cycle 11 against the slot the walk serves then, and an append in cycle 12 to a slot that has ended goes to the slot being served.
-     - ``+test=review``: 56 trials with ``deq_ready`` held low for 0 to 26 cycles so that the walk passes or skips each new descriptor's slot between its cycles 10 and 12, checking placement, per-flow order and a latency bound.
+     - ``+test=calendar``: 56 trials with ``deq_ready`` held low for 0 to 26 cycles so that the walk passes or skips each new descriptor's slot between its cycles 10 and 12, checking placement, per-flow order and a latency bound.
      - Passes in both simulators. Planted faults that ignore the walk's jump or head move in cycle 11 fail it.
    * - R13 staged store writes could overflow one bank
      - The free list handed out indices in the order they were freed. After one class's descriptors (every eighth index) drained, a burst into one slot took a run of same-bank indices, so its payloads and the links into the previous descriptors met in one bank every cycle. The four-entry link staging overflowed after about five appends and 123 of 128 descriptors were lost.
      - high
      - The free list keeps its indices per store bank in its two register files and steers each allocation away from banks with a staged link. A registered term lowers ``desc_ready`` while a bank holds two staged links, which bounds the staging at its depth.
-     - ``+test=store_banks``: the counter used up, bank 0's 128 indices freed first, then a 128-descriptor burst into one slot. RTL assertions on the staging depth and the credit.
+     - ``+test=quota``: the counter used up, bank 0's 128 indices freed first, then a 128-descriptor burst into one slot, which must see ``desc_ready`` fall for the credit. RTL assertions on the staging depth and the credit.
      - Passes in both simulators with every descriptor sent once. With every free index in one bank each descriptor needs two writes there, so the burst was taken at 485 per 1,000 cycles. The workload and single-flow runs never see the term low.
    * - R14 the ager could restore a word read long before
      - With the ager's read and write of a set 256 cycles apart, packets of an active flow in the same set advance its finish time in between, and the ager's write of the whole word restores the old time, so the flow departs early. A packet of the other way in between is lost.
      - high
      - None needed beyond R6. An ager visit is a request in the slice pipeline, forwarded to and from the packets around it like any other operation, and writes back through the set's queue entry.
-     - ``+test=review``: way 0 sends every 3 to 11 cycles across a visit that removes idle way 1, and a packet of way 1 arrives from 6 cycles before to 2 after the visit, all against the reference model.
+     - ``+test=eviction``: way 0 sends every 3 to 11 cycles across a visit that removes idle way 1, and a packet of way 1 arrives from 6 cycles before to 2 after the visit, all against the reference model.
      - Passes in both simulators. Planted faults in the ager's forwarding fail it.
    * - R15 aging deleted rates set by management
      - A guaranteed flow with a rate written by management stays idle past the aging time, is removed, and its next packet creates an entry at the class's default rate. The plan's 64-bit entry has no bit to mark such a rate.
      - medium
      - None needed. The entry has a pinned bit (interface specification, section Flow table), which a table write sets. An idle pinned way is never removed, and a guaranteed one has F moved to ``now``.
-     - ``+test=review``: pinned and unpinned entries written with a rate and an old finish time, taken through an ager visit, then sent packets.
+     - ``+test=wrap``: pinned and unpinned entries written with a rate and an old finish time, taken through an ager visit, then sent packets.
      - Passes in both simulators: the pinned entry keeps its rate and the unpinned one is removed. A planted fault that removes pinned ways fails it.
 
 Other runs

@@ -30,9 +30,15 @@ sdc = ["constraints/otm_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The guaranteed finish time's bits 3:0 and 23:20 reach no output at the top (the slot uses bits 19:4),
+# so synthesis removes their registers. The equivalence checker proves the synthesized top equal to the RTL.
+[[retimed]]
+registers = ["u_finish.finish10*", "u_result.finish_q*"]
+reason = "registers of finish-time bits that no output uses, removed by synthesis; the netlist is proved equal to the RTL"
 
 # CLOCK CROSSINGS
 [[crossing]]
