@@ -75,7 +75,7 @@ Findings
      - medium
      - The slice outline is set from the first synthesis and placement, and the top's width follows from it. The outlines of the plan are first guesses.
      - The first synthesis and the placed utilization of the slice, measured by the project's floorplan check and recorded in runs/.
-     - The first synthesis gave 20,876 cells for the slice, and its outline is 134.0 x 136.1 um at 54% of cells and macros over the core; placement measured 55.2% after repair (runs/, first synthesis and placement closure).
+     - The first outline of 134.0 x 136.1 um, from the first synthesis, reached 57.6% once routed. The frozen outline of 138.51 x 140.4 um is set from that routed area and reads 54.1% routed (sign-off's utilization figure and the project's targets check, runs/, first full pass).
    * - R11 way choice used state that an older packet had yet to change
      - With hit, victim and product decided in cycle 5, a packet of flow B one cycle behind new flow A compares the old tags, hits the way that A is taking and departs at A's finish time plus its own product. The second of two back-to-back packets of a new flow misses as well, and N_x counts the flow twice.
      - high

@@ -34,7 +34,7 @@ Some points about the views need care:
 Outline and pins
 ----------------
 
-The top's die is 569.9 x 189.0 um, set from the slice's measured outline (134.0 x 136.1 um) with channels of 10.7 um between the slices (runs/, first placement). Pins are on these edges:
+The top's die is 588.654 x 193.32 um, set from the slice's outline (138.51 x 140.4 um) with channels of 10.962 um between the slices (the specification, section Floorplan). Pins are on these edges:
 
 =================================================  =====================
 Group                                              Edge

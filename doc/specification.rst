@@ -254,7 +254,7 @@ Test and clock gating
 
 Clock gates are ICG cells behind ``otm_clock_gate``, with the test enable tied to ``scan_en``. They are placed on wide register groups with load enables, such as the write queue entries, so that idle banks draw no clock power.
 
-Scan flops are swapped in after the floorplan and stitched by location after global placement. Each slice has four chains. At the top, chain k (0 to 3) runs through the band and then through chain k of slices 0 to 3 in turn, with a lockup latch at every level boundary. Chain 4 holds the ``mgmt_clk`` flops. The plan's estimate is about 3,900 scan flops per slice, so a ``clk`` chain holds about 4 x 975 slice flops plus its share of the band. This is to be replaced by the stitched count from runs/.
+Scan flops are swapped in after the floorplan and stitched by location after global placement. Each slice has four chains. At the top, chain k (0 to 3) runs through the band and then through chain k of slices 0 to 3 in turn, with a lockup latch at every level boundary. Chain 4 holds the ``mgmt_clk`` flops. Each slice has 5,287 scan flops, 1,321 on chain 0 and 1,322 on each other chain. At the top, chains 0 to 3 hold 7,139 to 7,143 flops with four lockup latches each, and chain 4 holds the 82 ``mgmt_clk`` flops. The reset and crossing synchronizers (12 flops) are on no chain.
 
 Floorplan
 ---------
@@ -264,26 +264,26 @@ Slice
 
 The four banks stand in a row along the south edge of the slice, mirrored in pairs so that their pins (west edge, M4) face two logic channels: S0 (MY), channel, S1, S2 (MY), channel, S3. The pipeline sits north of the banks, under the pins on the north edge. Signals and supplies use M1 to M5, and every pin is on M5.
 
-The outline is set for 54% utilization of standard cells and macros over the core. The figures below are the plan's estimate and will be replaced by the cell area of the first synthesis and placement recorded in runs/.
+The outline is set for 54% utilization of standard cells, taps and macros over the core, measured on the routed slice. The plan's estimate of 8,915 um2 gave a first outline of 134.0 x 136.1 um. The first routed slice then held 10,013 um2 (57.6%), because the clock tree, about 3,500 hold buffers and timing repair came on top of the placed cells. At 54% the core needs 18,543 um2.
 
-=====================================================  =========  ============
-Item                                                   Count      Area (um2)
-=====================================================  =========  ============
-``fakeram_256x128``, 16.72 x 84.0 um                   4          5,618
-logic cells at 0.128 um2 on average                    22,000     2,816
-scan swap, DFFHQNx1 to SDFHx1 (+0.073 um2)             3,900      284
-hold buffers on bank inputs, BUFx2 (0.073 um2)         2,700      197
-total                                                             8,915
-=====================================================  =========  ============
+=======================================  ==========================================
+Item                                     Frozen value
+=======================================  ==========================================
+die                                      138.51 x 140.4 um
+core                                     136.35 x 136.08 um (2,525 sites by 504 rows)
+south margin                             2.16 um, which puts the banks' M4 pins on track
+``fakeram_256x128``                      4, each 16.72 x 84.0 um
+routed cells, taps and banks             10,045 um2, 54.1% of the core
+=======================================  ==========================================
 
-The hold buffers are counted at about five for each of the 138 inputs of a bank (552 inputs). At 54% the core needs 8,915 / 0.54 = 16,509 um2, a square of 128.5 um. The plan's first guess of 130 x 130 um gives 52.8% with this estimate, and 125 x 125 um would give 57%. Note that cell area grows during timing repair, so the outline is fixed only from the placed figure.
+S1 and S2 stand one site apart, because the 20 nm that the site grid leaves between them breaks the M4 spacing rule between the banks' rails.
 
 Top
 ~~~
 
-The four slices stand in a row along the south edge of the top, separated by channels of 12 um. With 130 um slices the row is 4 x 130 + 3 x 12 = 556 um, so the top is about 560 um wide with 2 um at each end. The width follows the measured slice outline in the same way.
+The four slices stand in a row along the south edge of the top. The channels must be at most 12 um, and the slice pitch must be a multiple of 0.432 um so that every slice lands on the site grid and on the M5 tracks of its pins. The smallest such pitch that leaves a channel of at least 10 um is 346 x 0.432 = 149.472 um, which gives channels of 10.962 um. With margins of 0.864 um the top is 4 x 138.51 + 3 x 10.962 + 2 x 0.864 = 588.654 um wide. It is 193.32 um high: the slices on a 2.16 um margin, a band of 48.6 um and 2.16 um above.
 
-The band above the slices holds ingress, hash and drop return at the west end, the dispatch and result registers above each slice, class state and calendar in the middle, the descriptor store beside the calendar, and the dequeue skid buffer at the east end. The twelve macros (8.36 x 33.6 um each, 100 um in all) stand along the band's north edge in mirrored pairs. The band is about 55 um high, which is the macro height plus about 21 um of rows for the dispatch and result registers and the routes to the slice pins. The top is therefore about 560 x 185 um (0.104 mm2). The top's own logic (15,000 cells, about 1,900 um2) is small against the band, so the band's size is set by the macros and the slice row, not by cell area.
+The band above the slices holds ingress, hash and drop return at the west end, the dispatch and result registers above each slice, class state and calendar in the middle, the descriptor store beside the calendar, and the dequeue skid buffer at the east end. The twelve macros (8.36 x 33.6 um each) stand along the band's north edge in mirrored pairs, with the pins of each pair facing a 16.2 um channel. Pairs stand one site apart, since 10 nm between two register files' M4 rails breaks the spacing rule, and V4 is blocked over each pin column, because a via dropped onto a pin has an M4 pad that reaches the supply rail 24 nm inside the macro. The band is 48.6 um high, the macro height plus 15 um of rows for the dispatch and result registers and the routes to the slice pins. Its size is set by the macros and the slice row more than by cell area.
 
 Pins are placed by interface: the descriptor and drop links on the west edge, the dequeue link on the east edge, the register port with ``mgmt_clk`` and ``mgmt_rst_n`` on the south edge, and ``clk``, ``rst_n`` and scan on the north edge, with ``clk`` at the centre.
 
