@@ -11,7 +11,7 @@ BUILD := build
 -include tests/scan/scan.mk
 
 .PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top equiv-placed-slice early-slice early-top signoff-slice signoff-top signoff \
-  clock-report clock-report-selftest
+  clock-report clock-report-selftest signoff-layout-checks
 
 help:
 	@echo "make ci            checks run on every landing (about 20 minutes)"
@@ -86,13 +86,21 @@ clock-report-selftest:
 	grep "CLOCK FAIL" $(BUILD)/clock/selftest.log
 
 # SIGN-OFF
-signoff-slice:
+# Each level is rebuilt to GDS first. The project's own checks that need only
+# the layouts run before the sign-off command, and those that read its
+# parasitics after it.
+signoff-slice: route-slice views-slice
 	signoff run signoff/otm_slice.toml
 
-signoff-top: signoff-slice
+signoff-top: signoff-slice route-top
 	signoff run signoff/otm_top.toml
 
-signoff: signoff-top
+signoff-layout-checks: route-slice route-top
+	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top scan-shift-selftest check-targets check-targets-selftest
+
+signoff: signoff-layout-checks signoff-top
+	$(MAKE) --no-print-directory -j2 flat-timing
+	$(MAKE) --no-print-directory clock-report clock-report-selftest
 
 ci:
 	bash scripts/ci.sh
