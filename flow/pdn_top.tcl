@@ -15,10 +15,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-# The bumps stand on a 50 um grid for each rail, VDD at (25 + 50i, 25 + 50j)
-# and VSS at (37.5 + 50i, 50 + 50j). The M9 straps follow them, VDD centred
-# on x = 25k and VSS 12.5 um east of each, so every bump's pad lies over a
-# strap of its own net.
+# The bumps stand on a 50 um grid for each rail. The M9 straps of each net
+# are 25 um apart, VSS centred on x = 24.2 + 25k and VDD 12.5 um east of each,
+# so that a column of bumps lies over every other strap of its net and every
+# bump's pad covers a strap of its own net.
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 23.336
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

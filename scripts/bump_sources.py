@@ -7,9 +7,10 @@ DIE_X = 588.654
 DIE_Y = 193.32
 PAD = 16.0
 POINTS = 5
+# First bump of each rail, on the centre line of an M9 strap of its net.
 BUMPS = {
-    "VDD": (25.0, 25.0),
-    "VSS": (37.5, 50.0),
+    "VDD": (36.7, 25.0),
+    "VSS": (24.2, 50.0),
 }
 
 
