@@ -48,8 +48,10 @@ proc um {value} {
 
 # TARGETS
 # Slice utilization counts cells, taps and macros over the core, as sign-off's
-# placement figure does. The outline was set at 54% from the synthesized
-# netlist, and placement may move it by up to three points either way.
+# placement figure does. The outline is set for 54% of the routed slice, and
+# placement reads lower, before the clock tree and the hold buffers, so three
+# points either way are allowed here. The targets check holds the routed
+# figure to one point.
 if {$level == "otm_slice"} {
   set utilization_target 54.0
   set utilization_tolerance 3.0
