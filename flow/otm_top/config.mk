@@ -70,6 +70,7 @@ export FLOW_SDC_SOURCE = $(OTM_ROOT)/constraints/otm_top.sdc
 export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_sink_slew 50
 
 # ROUTING AND FINISH
+export POST_DETAIL_ROUTE_TCL = $(OTM_ROOT)/flow/route_repair.tcl
 export PRE_FINAL_REPORT_TCL = $(OTM_ROOT)/flow/final_pre.tcl
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/otm_slice.gds
 # The register files, and the slice banks that the slice layout names, are
