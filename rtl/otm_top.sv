@@ -69,14 +69,8 @@ module otm_top #(
     .q     (mgmt_rst_seen_n)
   );
 
-  // The slices take the core reset through a synchronizer of their own at the
-  // band, so that it is asserted with the core reset at once and they are in
-  // reset from the first clock edge, and is released two edges after it.
-  otm_reset_sync u_slice_rst (
-    .clk       (clk),
-    .rst_in_n  (core_rst_n),
-    .rst_out_n (slice_rst_n)
-  );
+  always_ff @(posedge clk)
+    slice_rst_n <= core_rst_n;
 
   // SIGNALS
 
