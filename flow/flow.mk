@@ -2,7 +2,9 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 OTM_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= $(shell command -v openroad)
-FLOW_CORES ?= 4
+# Results repeat exactly only at a fixed thread count, and the signed-off
+# layouts were made with eight.
+FLOW_CORES ?= 8
 
 SLICE_NETLIST ?= $(OTM_ROOT)/build/otm_slice/synth.v
 SLICE_SDC ?= $(OTM_ROOT)/constraints/otm_slice.sdc
