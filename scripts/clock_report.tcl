@@ -74,10 +74,23 @@ proc summary {name pins} {
   return [list $low $mean $high]
 }
 
+# Macros and hardened blocks have clock pins too. Their arrivals are listed
+# on their own, since a block's pin is reached early by its insertion delay.
+proc own_registers {cells} {
+  set own {}
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+    if {$master == "NULL" || ![$master isBlock]} {
+      lappend own $cell
+    }
+  }
+  return $own
+}
+
 puts "CLOCK $level $corner"
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
-  set sinks [get_pins -quiet -of_objects [all_registers -clock $clock_name] -filter "is_register_clock == 1"]
+  set sinks [get_pins -quiet -of_objects [own_registers [all_registers -clock $clock_name]] -filter "is_register_clock == 1"]
   set all [summary "$clock_name registers" $sinks]
   if {$all == {}} {
     continue
@@ -87,9 +100,9 @@ foreach clock [all_clocks] {
   }
 
   # Registers on port paths: those that inputs reach and those that drive outputs.
-  set port_registers [concat \
+  set port_registers [own_registers [concat \
     [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]]
   set port_pins {}
   foreach pin [get_pins -quiet -of_objects $port_registers -filter "is_register_clock == 1"] {
     foreach pin_clock [get_property $pin clocks] {
