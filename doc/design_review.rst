@@ -69,7 +69,7 @@ Findings
      - medium
      - Each bump is modeled as feed points across a 16 um pad on the M9 straps (1.3% at 1.6 W/mm2 in the same figures). The split stays 1% in the slice and 2% at the top, and is revisited only with the slice's measured drop.
      - The sign-off IR check on the top, with the feed points at those pads, from the first routed top.
-     - No routed top exists yet.
+     - The first routed top read 5.1% on VDD and 6.1% on VSS at the register files, with 1.6 um M8 and M9 straps. With M9 straps of 10 um, M8 of 2 um every 6 um and M7 of 1 um every 5.4 um it reads 1.66% and 1.88% (sign-off run at commit 0a4efb5), and the slice reads 0.27% of its 1%, so the split stands. Those M7 and M9 straps are wider than the DRC deck allows, so the grid is still open (runs/, first full pass).
    * - R10 the slice outline was too small
      - An outline of 125 x 125 um at 54% leaves 2,819 um2 for cells beside 5,618 um2 of banks, 0.128 um2 a cell. About 3,900 scan flops and about 2,700 hold buffers on the SRAM inputs push it to 56 to 61%, and the row of four slices then exceeds the planned top width.
      - medium

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. WNS, TNS and hold are at SS (hold also at FF) after the stage reached, with ideal clocks before the clock tree. Overflow is the global placer's final overflow. No run has reached routing yet, so there is no DRC count.
+One row per run that decided something. WNS, TNS and hold are at SS (hold also at FF) after the stage reached, with ideal clocks before the clock tree and with the sign-off command's extracted parasitics once routed. Overflow is the global placer's final overflow, and DRC the router's violations left.
 
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 Run                  Level      Commit      Stage       WNS (ps)  TNS (ns)  Hold SS/FF     Overflow  DRC    Area
@@ -20,6 +20,13 @@ write-back by way    otm_top    ef578bd     placement   -34.8     -0.13     --  
 synthesis margin     otm_slice  54d2e99     placement   +55.8     0         +20.1 / +5.0   0.100     --     55.4%, 26,506 cells
 synthesis margin     otm_top    54d2e99     placement   +45.6     0         +23.6 / +3.0   0.100     --     79.2%, 54,482 cells
 synth. margin, s. 2  otm_top    54d2e99     placement   +33.2     0         --             --        --     seed 2
+first route          otm_slice  ec4a4e2     sign-off    +62.2     0         -- / +9.0      --        0      57.6%, 134.0 x 136.1 um
+first route          otm_top    dfc4c40     route       --        --        --             --        1,620  stopped at extraction
+pins apart, V4 held  otm_top    f70e894     route       --        --        --             --        0      stopped at the drop report
+frozen outline       otm_slice  43ee848     sign-off    +38.6     0         +27.7 / +6.6   --        0      54.1%, SIGNOFF PASS
+first grid           otm_top    60c8250     sign-off    +34.5     0         -- / +9.1      --        0      IR 5.1% / 6.1%
+wide supply straps   otm_top    0a4efb5     sign-off    +32.1     0         +27.0 / +7.0   --        0      IR 1.66% / 1.88%, DRC widths
+slice reset sync     otm_top    bd31d06     route       --        --        --             --        51, 1  not closed, taken back
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 
 Records:
@@ -28,3 +35,4 @@ Records:
 - ``first-placement.rst``: the first floorplans and what missed.
 - ``placement-closure.rst``: how the top reached positive slack, the synthesis margin, and what is left.
 - ``landing-checks.rst``: the sign-off command's lines from the landing checks on a clean clone.
+- ``first-full-pass.rst``: both levels to GDS and through the sign-off command, the register-file pins, the supply grid and the gate-level miss.
