@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 to M9 carry the top's current to the bumps, and their width sets the
 # static drop at the register files. M8 straps are as wide as the layer allows
 # (2 um) at the spacing that width needs, and M9 is 0.4 ohm a square, so its
-# straps are 10 um wide.
+# straps are 10 um wide. The DRC deck allows at most 640 nm on M7 and 2 um on
+# M9, which the technology LEF does not state, so these two widths break it.
 add_pdn_stripe -grid core -layer M7 -width 1.0 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 # The bumps stand on a 50 um grid for each rail. The M9 straps of each net
