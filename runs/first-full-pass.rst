@@ -1,7 +1,7 @@
 First full pass to GDS
 ======================
 
-These runs took both levels from their placed databases to GDS and through the sign-off command as a whole. The flow builds the clock tree, repairs setup and hold after it against the tree's mean arrival, routes globally and in detail, adds fill and merges the GDS. On eight threads the slice takes about 2.5 minutes from its placed database to GDS and the top about 3 minutes. The RTL is that of commit 7beea00 (the free list kept per store bank), and no RTL has changed since.
+These runs took both levels from their placed databases to GDS and through the sign-off command as a whole. The flow builds the clock tree, repairs setup and hold after it against the tree's mean arrival, routes globally and in detail, adds fill and merges the GDS. On eight threads the slice takes about 2.5 minutes from its placed database to GDS and the top about 3 minutes. The RTL is that of commit 7beea00 (the free list kept per store bank). Since then only one assertion of the ager has changed (43ee848), and a reset change was tried and taken back.
 
 =================================  ==========  ========  ========  ===========  ==========  =============  ================================
 Run                                Level       Commit    WNS (ps)  Hold (ps)    Violations  Utilization    Result
@@ -11,6 +11,7 @@ first route                        otm_top     dfc4c40   --        --           
 pairs apart, V4 blocked            otm_top     f70e894   --        --           0           --             stopped at the drop report
 frozen outline, 138.51 x 140.4 um  otm_slice   662ab7d   +38.6     +6.6         0           54.1%          SIGNOFF PASS
 frozen outline                     otm_top     60c8250   +34.5     +9.1         0           80% (band)     sign-off: 21 passed, 10 failed
+wide supply straps                 otm_top     0a4efb5   +32.1     +7.0         0           80% (band)     sign-off: 28 passed, drc failed
 =================================  ==========  ========  ========  ===========  ==========  =============  ================================
 
 WNS and hold are the sign-off command's figures: setup at SS and hold at FF, both with extracted parasitics, 5% OCV and propagated clocks. Violations are the router's. The top's utilization counts the slices and register files as macros.
