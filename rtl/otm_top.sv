@@ -37,6 +37,7 @@ module otm_top #(
   logic mgmt_port_rst_n;
   logic mgmt_rst_clk_n;
   logic mgmt_rst_seen_n;
+  logic slice_rst_q_n;
   logic slice_rst_n;
 
   otm_reset_sync u_core_rst (
@@ -69,8 +70,13 @@ module otm_top #(
     .q     (mgmt_rst_seen_n)
   );
 
+  // The slices' reset is registered for its run to the slices, and is also
+  // gated with the core reset, so that the slices are held in reset from the
+  // moment the core reset is asserted and not one edge later.
   always_ff @(posedge clk)
-    slice_rst_n <= core_rst_n;
+    slice_rst_q_n <= core_rst_n;
+
+  assign slice_rst_n = slice_rst_q_n & core_rst_n;
 
   // SIGNALS
 
