@@ -1,7 +1,7 @@
 Oswestry-TM design review
 =========================
 
-The architecture was reviewed before any design work, against the requirements alone. Concrete cases were worked through the plan, its budgets were recomputed, and only faults that could be shown with a failing case were kept. Findings R1 to R10 led to changes of the plan, and the specification describes the design as changed. A second reading of the plan, after the RTL was written, found R11 to R15. Four of them were already closed by the fixes for R1, R2 and R6 and by the entry's pinned bit, and R13 changed the free list. A sixth case, that the calendar and the store need more register-file reads than they have, does not hold, because the register files take a bit write mask, so no write reads its word first. The table lists each finding with the test or run that covers it.
+The architecture was reviewed before any design work, against the requirements alone. Concrete cases were worked through the plan, its budgets were recomputed, and only faults that could be shown with a failing case were kept. Findings R1 to R10 led to changes of the plan, and the specification describes the design as changed. A second reading of the plan, after the RTL was written, found R11 to R15. Four of them were already closed by the fixes for R1, R2 and R6 and by the entry's pinned bit, and R13 changed the free list. A sixth case, that the calendar and the store need more register-file reads than they have, does not hold, because the register files take a bit write mask, so no write reads its word first. R16 came after the RTL freeze from the top's gate-level runs. The table lists each finding with the test or run that covers it.
 
 Findings
 --------
@@ -65,11 +65,11 @@ Findings
      - ``+test=early_drop``: comparison with the reference model over P_x in {0, mid, 1} and r, N_x and R_x in {0, 1, max}.
      - Passes, with boundary probes that land exactly on both inequalities, and 40 of the 216 combinations of the ranges reached in a short run.
    * - R9 the top's share of IR drop did not close with point feeds
-     - The macros alone dissipate 116 mW over about 0.1 mm2 (1.2 W/mm2). The kit's figures give 2.7% of drop at 1.6 W/mm2 with one feed point per bump on a 50 um pitch, so the top would read about 2.7 to 3.1% against its 2% share.
+     - The macros alone dissipate 116 mW over about 0.1 mm2 (1.2 W/mm2). The kit's figures give 2.7% of drop at 1.6 W/mm2 with one feed point per bump on a 50 um pitch, so the top would read about 2.7 to 3.1%, more than its share of the 3% per rail.
      - medium
-     - Each bump is modeled as feed points across a 16 um pad on the M9 straps (1.3% at 1.6 W/mm2 in the same figures). The split stays 1% in the slice and 2% at the top, and is revisited only with the slice's measured drop.
+     - Each bump is modeled as feed points across a 16 um pad on the M9 straps (1.3% at 1.6 W/mm2 in the same figures). The split was kept at 1% in the slice and 2% at the top until the slice's drop was measured.
      - The sign-off IR check on the top, with the feed points at those pads, from the first routed top.
-     - The first routed top read 5.1% on VDD and 6.1% on VSS at the register files, with 1.6 um M8 and M9 straps. With M9 straps of 10 um, M8 of 2 um every 6 um and M7 of 1 um every 5.4 um it reads 1.66% and 1.88% (sign-off run at commit 0a4efb5), and the slice reads 0.27% of its 1%, so the split stands. Those M7 and M9 straps are wider than the DRC deck allows, so the grid is still open (runs/, first full pass).
+     - The first routed top read 5.1% on VDD and 6.1% on VSS at the register files, with 1.6 um M8 and M9 straps. With M9 straps of 10 um, M8 of 2 um every 6 um and M7 of 1 um every 5.4 um it reads 1.66% and 1.88% (sign-off run at commit 0a4efb5), and the slice reads 0.27%. With that figure the split was moved at the RTL freeze to 0.5% in the slice and 2.5% at the top, and both levels are within their shares. Those M7 and M9 straps are wider than the DRC deck allows, so the grid is still open (runs/, first full pass).
    * - R10 the slice outline was too small
      - An outline of 125 x 125 um at 54% leaves 2,819 um2 for cells beside 5,618 um2 of banks, 0.128 um2 a cell. About 3,900 scan flops and about 2,700 hold buffers on the SRAM inputs push it to 56 to 61%, and the row of four slices then exceeds the planned top width.
      - medium
@@ -106,6 +106,12 @@ Findings
      - None needed. The entry has a pinned bit (interface specification, section Flow table), which a table write sets. An idle pinned way is never removed, and a guaranteed one has F moved to ``now``.
      - ``+test=wrap``: pinned and unpinned entries written with a rate and an old finish time, taken through an ager visit, then sent packets.
      - Passes in both simulators: the pinned entry keeps its rate and the unpinned one is removed. A planted fault that removes pinned ways fails it.
+   * - R16 the slices left reset before the first reset edge
+     - The slices took the core reset through one register at the top. From a random or all-ones start with ``rst_n`` asserted from time 0, that register holds 1 at the first ``clk`` edge, so the slices leave reset before any reset edge and their state is undefined. The top's gate-level runs, with the slices as RTL under the top's netlist, stopped at that edge on the slices' assertions.
+     - medium
+     - The slices' reset is the registered copy ANDed with the core reset synchronizer's output. It is asserted as soon as the core reset is, and still released one ``clk`` cycle after the core logic. The fix is one AND gate and no extra flop, because a reset synchronizer of its own for the slices at the band changed the top's placement so that it no longer routed (runs/, first full pass).
+     - The top's gate-level runs from three random starts and from all ones, in the sign-off command's gate-level check, and the sign-off command's equivalence check at the top, both on a netlist with the gate.
+     - To be run. The last whole run at the top predates the gate, and its gate-level check stands as pending.
 
 Other runs
 ----------

@@ -8,7 +8,7 @@ The ports, registers and behavior at the boundary are defined in the interface s
 Hand-off views
 --------------
 
-Both levels are delivered with the same set of views, at freeze and again after the kit-update ECO. The Makefile rebuilds them from a clean checkout. Today it writes the slice's LEF and its slow, typical and fast timing views from the placed database (``make views-slice``), which the top's synthesis, placement and early sign-off read. The routed views follow once routing is in the flow.
+Both levels are delivered with the same set of views, at freeze and again after the kit-update ECO. The Makefile rebuilds them from a clean checkout. Today it writes the slice's LEF and its slow, typical and fast timing views from the routed database (``make views-slice``), one corner a session, which the top's synthesis, placement and sign-off read.
 
 ===================  =====================================  =====================================  ===================================================
 View                 ``otm_slice``                          ``otm_top``                            Made from
@@ -34,7 +34,7 @@ Some points about the views need care:
 Outline and pins
 ----------------
 
-The top's die is 588.654 x 193.32 um, set from the slice's outline (138.51 x 140.4 um) with channels of 10.962 um between the slices (the specification, section Floorplan). Pins are on these edges:
+The top's die is 588.654 x 193.32 um (113,799 um2), set from the slice's outline (138.51 x 140.4 um, 19,447 um2) with channels of 10.962 um between the slices (the specification, section Floorplan). Pins are on these edges:
 
 =================================================  =====================
 Group                                              Edge
@@ -51,7 +51,7 @@ Signal pins are on the layers that the top's pin placement chooses, at most M7. 
 The slice placed four times
 ---------------------------
 
-The four slices are one hardened layout, placed in a row along the south edge of the top with 12 um channels between them. Every slice pin is on its north edge, facing the band of top logic above it. All four share the same GDS, LEF, Liberty, netlist and SPEF, and none of them has a parameter override, so one set of views serves every instance. The slice has no pins to the chip. Its clock, reset and scan come from the top, so chip integration sees the slices only through the top's views.
+The four slices are one hardened layout, placed in a row along the south edge of the top with 10.962 um channels between them. Every slice pin is on its north edge, facing the band of top logic above it. All four share the same GDS, LEF, Liberty, netlist and SPEF, and none of them has a parameter override, so one set of views serves every instance. The slice has no pins to the chip. Its clock, reset and scan come from the top, so chip integration sees the slices only through the top's views.
 
 Clocks and resets
 -----------------
@@ -93,7 +93,7 @@ The block has one supply and one ground (VDD and VSS), with no power domains. It
 
 Inside the block, the top's M6 straps run across the slices and join each slice's M5 straps through vias where they cross. The slices have no supply pins above M5 and no grid of their own above it.
 
-The block's static IR drop limit is split between the slice and the top as the specification derives (section Power grid). The chip's own package and bump drop comes on top of it.
+The block's static IR drop limit of 3% per rail is split as 0.5% inside the slice and 2.5% at the top, as the specification derives (section Power grid). The chip's own package and bump drop comes on top of it.
 
 Scan
 ----

@@ -77,6 +77,8 @@ Bits 103:0 form the 5-tuple that identifies the flow, together with the class an
 
 ``desc_ready`` is low while the core reset is asserted (it falls combinationally with ``rst_n``), during the table clear that follows it, while any slice cannot take requests, while the drop path has no room for every descriptor in flight, in the cycle after one in which a bank of the descriptor store holds two link writes waiting for a free cycle, or takes its second, and for three cycles for each management table operation, so that no descriptor is dispatched to a slice in the two cycles after the operation. Once accepted, a descriptor is never stalled: it is either written into the calendar or dropped, in pipeline cycle 12, which is within the 16-cycle bound.
 
+Each descriptor writes the descriptor store twice, its payload in pipeline cycle 1 and, when it is appended behind another, the link into the slot's old tail in pipeline cycle 12. A link that meets a payload in its bank waits for the bank's next free cycle. The store term never lowers ``desc_ready`` while every store index can be handed out from a bank that holds no waiting link and takes no payload in that or the next cycle, because no bank then holds two waiting links. Otherwise a payload can meet a link in a bank that already holds one, and ``desc_ready`` is low in the next cycle. With every free index in one bank and a burst into one slot, a payload and a link fall in that bank in every cycle, and ``desc_ready`` is low about every second cycle (485 descriptors taken per 1,000 cycles in the testbench's quota run).
+
 Drop reasons
 ------------
 
@@ -296,6 +298,7 @@ Resets
 Core reset alone (``rst_n`` low, ``mgmt_rst_n`` high):
 
 - ``desc_ready`` falls at once. ``deq_valid`` and ``drop_valid`` fall at the first ``clk`` edge with the reset seen.
+- The slices are held in reset from the moment the core reset is asserted and take it at the same first edge, where their ``enq_ready``, ``res_valid`` and ``res_aged`` fall. At the release the core logic leaves reset first and the slices one ``clk`` cycle later, and the table clear starts in the slices from there.
 - All core state returns to reset values: flow tables (cleared by a 256-cycle sweep after the release), calendar, store, free list, class state, counters and configuration registers. Descriptors in flight are lost, and their handles are not returned.
 - ``desc_ready`` rises at T0, after the sweep.
 - A register request that is pending, or arrives, while the core is in reset or clearing is performed once the sweep has ended, from its beginning, and then acknowledged. The register port itself is not reset.
@@ -340,7 +343,8 @@ Slice boundary
 Pin                        Dir  Width  Function
 =========================  ===  =====  ============================================================
 ``clk``                    in   1      core clock
-``rst_n``                  in   1      synchronous reset, already registered at the top
+``rst_n``                  in   1      synchronous reset from the top, asserted with the core reset
+                                       and released one cycle after the top's core logic
 ``enq_ready``              out  1      registered; after it falls the slice still takes the up to
                                        four requests that the top has already accepted
 ``enq_valid``              in   1      request

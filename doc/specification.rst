@@ -14,7 +14,7 @@ The slice reads the flow's set, selects the newest copy of it, and computes eith
 
 The calendar walk sends one descriptor per cycle to the dequeue link while eligible descriptors wait. A four-phase register port on ``mgmt_clk`` sets rates, thresholds and slot width, and gives indirect access to the flow tables.
 
-The block sustains one enqueue and one dequeue per cycle. This includes a single flow at line rate, because a flow's state is forwarded between packets instead of being read back from the SRAM. At 800 M descriptors/s the block has a margin of 1.34 over the 595 Mpps of minimum-size packets on a 400G port.
+The block sustains one enqueue and one dequeue per cycle. This includes a single flow at line rate, because a flow's state is forwarded between packets instead of being read back from the SRAM. One enqueue per cycle holds while the free list can hand out a store index in a bank without a staged link write (see Bank steering for the exact condition and the rate when it fails). At 800 M descriptors/s the block has a margin of 1.34 over the 595 Mpps of minimum-size packets on a 400G port.
 
 Units
 -----
@@ -171,7 +171,7 @@ Times are counted in ticks of 1/16 cycle (78.125 ps) modulo 2^26. Comparisons ar
 - The best-effort window stamp has 11 bits, so ``IDLE`` plus the number of windows in a sweep must stay below 2,048 windows.
 - A class finish time F_x is refreshed to ``later(F_x, now)`` on every class visit, which comes every 2 x ``CLASSES`` cycles.
 
-With the reset ``WIN_SHIFT`` of 10 a window is 1,024 cycles and a sweep is 128 windows, so ``IDLE`` must be at most 1,919. Note that the reset value of ``IDLE`` is 2,047, so software must lower it before it relies on aging. ``WIN_SHIFT`` below 7 makes a sweep longer than 1,024 windows and leaves no usable ``IDLE``. Above 10 the 2^21-cycle rule binds first. At ``WIN_SHIFT`` 15, for example, a window is 32,768 cycles and ``IDLE`` must stay below 60. The time base can be loaded through ``TIME``, so wrap-around can be reached in a short run.
+With the reset ``WIN_SHIFT`` of 10 a window is 1,024 cycles and a sweep is 128 windows, so ``IDLE`` must be at most 1,919. The reset value of ``IDLE`` is 1,024, which is within that bound. ``WIN_SHIFT`` below 7 makes a sweep longer than 1,024 windows and leaves no usable ``IDLE``. Above 10 the 2^21-cycle rule binds first. At ``WIN_SHIFT`` 15, for example, a window is 32,768 cycles and ``IDLE`` must stay below 60. The time base can be loaded through ``TIME``, so wrap-around can be reached in a short run.
 
 Horizon
 ~~~~~~~
@@ -220,7 +220,9 @@ Each descriptor writes the store twice, its payload in pipeline cycle 1 and the 
 
 A payload from a qualifying bank finds no staged link there, so a bank holds at most one staged link as long as some qualifying bank has a free index. When no index is free, one freed by a dequeue transfer in cycle c raises ``free_available`` by cycle c+6, and one freed by a drop by cycle c+5, within the bound of the interface specification.
 
-Only a store whose free indices all lie in busy banks can make a payload meet a staged link. For that case the store keeps ``store_room``, a registered term of ``desc_ready`` that is low in every cycle in which a bank holds two or more staged links. A bank gains at most one link a cycle and only beside a payload, which comes two cycles after its acceptance. A bank that held at most one link when the last descriptor was accepted therefore takes at most three more, which is the staging depth of four. Assertions in the store check both steps. In the workload and single_flow runs the term was never low. With the free indices of one bank alone and a burst into one slot, the port takes about one descriptor every two cycles, which is what that bank's write port allows.
+Only a store whose free indices all lie in busy banks can make a payload meet a staged link. For that case the store keeps ``store_room``, a registered term of ``desc_ready``. It is low in the cycle after one in which a bank holds two or more staged links, or holds one and takes a payload and a new link together, so it is low in every cycle in which a bank holds two. A bank gains at most one link a cycle and only beside a payload, which comes two cycles after its acceptance. A bank that held at most one link when the last descriptor was accepted therefore takes at most three more, which is the staging depth of four. Assertions in the store check both steps.
+
+One enqueue per cycle therefore holds as long as every choice of ``free_index`` finds a qualifying bank with a prefetched index, because no bank then holds more than one staged link and ``store_room`` stays high. In the workload and single_flow runs the term was never low. Below that condition the port loses a cycle only when a payload and a link meet in a bank that already holds a staged link. The worst case is every free index in one bank and a burst into one slot. Every descriptor's payload and the link into the descriptor before it then fall in that one bank, two writes a cycle against one write port, and the port takes one descriptor every two cycles (485 per 1,000 cycles in the quota run).
 
 Class state
 -----------
@@ -232,7 +234,7 @@ Clocks and resets
 
 ``clk`` (1.25 ns) clocks the links, the slices and all configuration registers. ``mgmt_clk`` (5 ns) is asynchronous to it and clocks only the register port's front end. In scan shift both clocks run at 10 ns with ``scan_en`` high.
 
-Both resets are active low, asserted asynchronously and released through a two-stage synchronizer on their own clock. Every functional flop takes a synchronous reset from its domain's synchronizer, or none, because the ASAP7 scan flops have no asynchronous reset. Only the reset synchronizers and the clock-domain synchronizers contain asynchronous-reset or unscanned flops. The slices take ``rst_n`` as the top's synchronous core reset, registered once more at the top.
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer on their own clock. Every functional flop takes a synchronous reset from its domain's synchronizer, or none, because the ASAP7 scan flops have no asynchronous reset. Only the reset synchronizers and the clock-domain synchronizers contain asynchronous-reset or unscanned flops. The slices' ``rst_n`` is the core reset synchronizer's output registered once more at the top and ANDed with that output, so the slices take it as a synchronous reset that is asserted together with the core reset and released one ``clk`` cycle after it.
 
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -245,6 +247,7 @@ Reset behavior
 The outcome of each reset at the ports is given in the interface specification, section Resets. The design achieves it as follows:
 
 - ``desc_ready`` is gated by the core reset synchronizer's output, so it falls combinationally with ``rst_n``, before any synchronous-reset flop has cleared. It stays low until the slices' table clear has ended.
+- The slices' reset falls with the core reset, so the slices are held in reset from the moment it is asserted and take it at the same ``clk`` edge as the core logic. At the release the core logic leaves reset first and the slices one cycle later, when the registered copy rises. The register alone would not do, because from a random or all-ones start with ``rst_n`` asserted from time 0 it can hold 1 at the first edge, and the slices would then leave reset before any reset edge and run on an undefined state (the design review, R16). The gate costs one AND and no flop. A synchronizer of its own for the slices at the band was tried first and left the top's route with violations (runs/, first full pass).
 - The table clear writes zeros to every row of all four banks of a slice in parallel, which takes 256 cycles. The calendar, store, free list and class state need no sweep.
 - A register request seen during the core reset or the clear is held until the clear ends and then performed from its beginning.
 - The management reset clears only the port logic. Its synchronized state is carried into ``clk``, where the core side starts no access while it is asserted and returns to idle once it has ended and ``reg_req`` has been seen low.
@@ -264,12 +267,12 @@ Slice
 
 The four banks stand in a row along the south edge of the slice, mirrored in pairs so that their pins (west edge, M4) face two logic channels: S0 (MY), channel, S1, S2 (MY), channel, S3. The pipeline sits north of the banks, under the pins on the north edge. Signals and supplies use M1 to M5, and every pin is on M5.
 
-The outline is set for 54% utilization of standard cells, taps and macros over the core, measured on the routed slice. The plan's estimate of 8,915 um2 gave a first outline of 134.0 x 136.1 um. The first routed slice then held 10,013 um2 (57.6%), because the clock tree, about 3,500 hold buffers and timing repair came on top of the placed cells. At 54% the core needs 18,543 um2.
+The outline is set for 54% utilization of standard cells, taps and macros over the core, measured on the routed slice. The plan's estimate of 8,915 um2 gave a first outline of 134.0 x 136.1 um. The first routed slice then held 10,013 um2 (57.6%), because the clock tree, about 3,500 hold buffers and timing repair came on top of the placed cells. At 54% the core needs 18,543 um2. The frozen die is also the sign-off goal on the slice's area, at most 19,447 um2.
 
 =======================================  ==========================================
 Item                                     Frozen value
 =======================================  ==========================================
-die                                      138.51 x 140.4 um
+die                                      138.51 x 140.4 um (19,447 um2)
 core                                     136.35 x 136.08 um (2,525 sites by 504 rows)
 south margin                             2.16 um, which puts the banks' M4 pins on track
 ``fakeram_256x128``                      4, each 16.72 x 84.0 um
@@ -281,7 +284,7 @@ S1 and S2 stand one site apart, because the 20 nm that the site grid leaves betw
 Top
 ~~~
 
-The four slices stand in a row along the south edge of the top. The channels must be at most 12 um, and the slice pitch must be a multiple of 0.432 um so that every slice lands on the site grid and on the M5 tracks of its pins. The smallest such pitch that leaves a channel of at least 10 um is 346 x 0.432 = 149.472 um, which gives channels of 10.962 um. With margins of 0.864 um the top is 4 x 138.51 + 3 x 10.962 + 2 x 0.864 = 588.654 um wide. It is 193.32 um high: the slices on a 2.16 um margin, a band of 48.6 um and 2.16 um above.
+The four slices stand in a row along the south edge of the top. The channels must be at most 12 um, and the slice pitch must be a multiple of 0.432 um so that every slice lands on the site grid and on the M5 tracks of its pins. The smallest such pitch that leaves a channel of at least 10 um is 346 x 0.432 = 149.472 um, which gives channels of 10.962 um. With margins of 0.864 um the top is 4 x 138.51 + 3 x 10.962 + 2 x 0.864 = 588.654 um wide. It is 193.32 um high: the slices on a 2.16 um margin, a band of 48.6 um and 2.16 um above. This die of 113,799 um2 is the sign-off goal on the top's area.
 
 The band above the slices holds ingress, hash and drop return at the west end, the dispatch and result registers above each slice, class state and calendar in the middle, the descriptor store beside the calendar, and the dequeue skid buffer at the east end. The twelve macros (8.36 x 33.6 um each) stand along the band's north edge in mirrored pairs, with the pins of each pair facing a 16.2 um channel. Pairs stand one site apart, since 10 nm between two register files' M4 rails breaks the spacing rule, and V4 is blocked over each pin column, because a via dropped onto a pin has an M4 pad that reaches the supply rail 24 nm inside the macro. The band is 48.6 um high, the macro height plus 15 um of rows for the dispatch and result registers and the routes to the slice pins. Its size is set by the macros and the slice row more than by cell area.
 
@@ -292,7 +295,7 @@ Power grid
 
 The slices use M1 to M5 and have their supply pins on M5. The top routes signals on M1 to M7 and keeps M8 and M9 for supplies. The top's M6 straps join each slice's M5 straps. Supplies enter from bumps on a 50 um pitch, and each bump is modeled as feed points across a 16 um pad on the M9 straps.
 
-The specification allows a static drop of 3% per rail, which is 21 mV of the 0.7 V supply. Because the drops of the two levels add, it is split as 1% (7 mV) inside the slice and 2% (14 mV) at the top. The macros alone dissipate 4 x 4 x 5 mW = 80 mW in the slices and 12 x 3 mW = 36 mW at the top, 116 mW in all (166 mA at 0.7 V) over about 0.1 mm2, which is 1.2 W/mm2 before any logic power. The sign-off notes for the kit give 2.7% of drop at 1.6 W/mm2 with one feed point per bump, against 1.3% with feed points across the pad, which is why the pad is modeled. The split is revisited only with the slice's measured drop.
+The specification allows a static drop of 3% per rail, which is 21 mV of the 0.7 V supply. Because the drops of the two levels add, it is split as 0.5% (3.5 mV) inside the slice and 2.5% (17.5 mV) at the top. The macros alone dissipate 4 x 4 x 5 mW = 80 mW in the slices and 12 x 3 mW = 36 mW at the top, 116 mW in all (166 mA at 0.7 V) over about 0.1 mm2, which is 1.2 W/mm2 before any logic power. The sign-off notes for the kit give 2.7% of drop at 1.6 W/mm2 with one feed point per bump, against 1.3% with feed points across the pad, which is why the pad is modeled. The first split was 1% and 2%. With the routed slice at 0.27%, it was moved to the shares above at the RTL freeze.
 
 Timing budgets
 --------------
@@ -331,7 +334,7 @@ Pins           Top side                                     Outside (ps)  Inside
 ``rst_n``      one register for four slices, four stages    338           261          611         625 ps (50%)
 =============  ===========================================  ============  ===========  ==========  ================
 
-The inside figure of ``cfg_*`` allows for the ager's idle test (a subtract, the window shift and a compare), and that of ``rst_n`` for a reset tree to every register of the slice. The sign-off configuration of the slice holds its pins to these budgets.
+The inside figure of ``cfg_*`` allows for the ager's idle test (a subtract, the window shift and a compare), and that of ``rst_n`` for a reset tree to every register of the slice. The outside figure of ``rst_n`` counts the register alone. Since the slices' reset is also gated with the core reset (section Clocks and resets), the path from the core reset synchronizer through the AND gate must fit the same 625 ps, and the top's timing has not yet been run with the gate. The sign-off configuration of the slice holds its pins to these budgets.
 
 Inside the block the slice boundary is registered on both sides. The dispatch register (pipeline cycle 2) sits in the band directly above its slice and the slice registers its input in cycle 3, and the slice's result register (cycle 8) is registered again in the band (cycle 9). Each crossing is therefore a flop, a wire of a few tens of microns and a flop.
 
@@ -349,7 +352,11 @@ CLASSES   Top cells   Total with four slices
 16        51,584      135,088
 ========  ==========  ======================
 
-``CLASSES`` is therefore set to 4, the accepted value that comes nearest both the top's estimate and the 103,000 total. The plan's top estimate did not count the calendar's look-ahead and the store's link staging that the design review's calendar findings call for. SLVT cells may be at most 25% of the cells at each level (10.7% in the slice and 6.8% at the top in the first synthesis).
+``CLASSES`` is therefore set to 4, the accepted value that comes nearest both the top's estimate and the 103,000 total. The plan's top estimate did not count the calendar's look-ahead and the store's link staging that the design review's calendar findings call for, nor the per-bank free list that finding R13 added.
+
+The synthesis of the frozen RTL at ``CLASSES`` 4 gives 44,561 standard cells at the top, 7,514 of them registers, which is about three times the plan's 15,000. Charging each gate to the registers and macros it feeds, the class state takes about 8,200 cells, the calendar with its 512-flop occupancy map and look-ahead 8,000, the store's link staging and read forwarding 5,100, the keyed Toeplitz hash 4,800, dispatch 3,700, and the free list and the core-side registers 3,300 each. The sign-off limits now plan 90,000 cells for the top, up from 30,000, and keep 44,000 for the slice.
+
+SLVT cells may be at most 25% of the cells at each level (10.7% in the slice and 6.8% at the top in the first synthesis).
 
 Throughput figures
 ------------------
