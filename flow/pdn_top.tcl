@@ -13,18 +13,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 to M9 carry the top's current to the bumps, and their width sets the
-# static drop at the register files. M8 straps are as wide as the layer allows
-# (2 um) at the spacing that width needs, and M9 is 0.4 ohm a square, so its
-# straps are 10 um wide. The DRC deck allows at most 640 nm on M7 and 2 um on
-# M9, which the technology LEF does not state, so these two widths break it.
-add_pdn_stripe -grid core -layer M7 -width 1.0 -spacing 0.128 -pitch 5.4 -offset 2.0
+# M7 to M9 carry the top's current to the bumps. The DRC deck allows at most
+# 640 nm on M7 and 2 um on M8 and M9, and no M7 width that is an even multiple
+# of 32 nm, so each layer takes its widest legal strap and the drop is met by
+# their count. M8 straps stand 6 um apart for the 1 um spacing that 2 um wires
+# need.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
-# The bumps stand on a 50 um grid for each rail. The M9 straps of each net
-# are 25 um apart, VSS centred on x = 24.2 + 25k and VDD 12.5 um east of each,
-# so that a column of bumps lies over every other strap of its net and every
-# bump's pad covers a strap of its own net.
-add_pdn_stripe -grid core -layer M9 -width 10.0 -spacing 2.5 -pitch 25.0 -offset 23.336
+# The bumps stand on a 50 um grid for each rail. Each net has a group of four
+# 2 um M9 straps every 25 um, 3 um apart, VSS groups centred on x = 24.2 + 25k
+# and VDD groups 12.5 um east of each, so that a column of bumps lies over
+# every other group of its net and every bump's pad covers all four straps.
+foreach shift {0.0 3.0 6.0 9.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset [expr {18.836 + $shift}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -2,12 +2,15 @@
 import sys
 
 # Die 588.654 x 193.32 um. Each rail's bumps stand on a 50 um grid, and each
-# bump is modeled as feed points on its M9 strap across a 16 um pad.
+# bump is modeled as feed points on each of the four M9 straps under its 16 um
+# pad.
 DIE_X = 588.654
 DIE_Y = 193.32
 PAD = 16.0
 POINTS = 5
-# First bump of each rail, on the centre line of an M9 strap of its net.
+STRAPS = (-4.5, -1.5, 1.5, 4.5)
+# First bump of each rail, on the centre line of a group of M9 straps of its
+# net.
 BUMPS = {
     "VDD": (36.7, 25.0),
     "VSS": (24.2, 50.0),
@@ -20,9 +23,10 @@ def feed_points(x0, y0):
     while x + PAD / 2 <= DIE_X:
         y = y0
         while y + PAD / 2 <= DIE_Y:
-            for k in range(POINTS):
-                offset = -PAD / 2 + k * PAD / (POINTS - 1)
-                points.append((x, round(y + offset, 3)))
+            for strap in STRAPS:
+                for k in range(POINTS):
+                    offset = -PAD / 2 + k * PAD / (POINTS - 1)
+                    points.append((round(x + strap, 3), round(y + offset, 3)))
             y += 50.0
         x += 50.0
     return points
