@@ -46,10 +46,14 @@ utl::info FLW 942 "slice channels [microns $channel] um wide"
 # REGISTER FILES
 # Twelve register files stand along the north edge of the band in mirrored
 # pairs, with the pins of each pair (west edge, M4) facing a channel of logic.
-# From west to east: free list, store banks 0 to 3, calendar heads and tails,
-# store banks 4 to 7. The cluster is centred at 60% of the width, toward the
-# walk and the dequeue link, which draw on the store and the calendar every
-# cycle. Centred on the die it gave the same WNS and 45% more TNS.
+# From west to east: free list, store banks 0 to 7, calendar heads and tails.
+# The store's eight banks stand together around its staging logic, and the
+# calendar ends the row next to the walk and the dequeue link, so that its
+# occupancy logic spreads into the open band to the east. With the calendar
+# between store banks 3 and 4, every write to banks 4 to 7 crossed the
+# calendar's channel, and global routing overflowed there. The cluster is
+# centred at 60% of the width, toward the walk and the dequeue link, which
+# draw on the store and the calendar every cycle.
 set regfiles [instances_of $block fakeregfile_128x64]
 set free_list {}
 set calendar {}
@@ -69,7 +73,7 @@ foreach inst $regfiles {
     }
   }
 }
-set groups [concat $free_list $store_west $calendar $store_east]
+set groups [concat $free_list $store_west $store_east $calendar]
 if {[llength $groups] != 12} {
   utl::error FLW 943 "sorted [llength $groups] of [llength $regfiles] register files into their groups"
 }
