@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD := build
+BENCH_JOBS ?= 8
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -20,10 +21,10 @@ help:
 
 # FUNCTION
 bench-slice:
-	signoff run signoff/otm_slice.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci-slice -j 8
+	signoff run signoff/otm_slice.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci-slice -j $(BENCH_JOBS)
 
 bench-top:
-	signoff run signoff/otm_top.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci-top -j 8
+	signoff run signoff/otm_top.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci-top -j $(BENCH_JOBS)
 
 # FOUR-STATE RESET CHECK
 XCHECK_FILES = $(shell cat tb/rtl.f 2>/dev/null) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
@@ -96,7 +97,8 @@ signoff-top: signoff-slice route-top
 	signoff run signoff/otm_top.toml
 
 signoff-layout-checks: route-slice route-top
-	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top scan-shift-selftest check-targets check-targets-selftest
+	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top scan-shift-selftest check-targets check-targets-selftest \
+	  xcheck xcheck-selftest
 
 signoff: signoff-layout-checks signoff-top
 	$(MAKE) --no-print-directory -j2 flat-timing

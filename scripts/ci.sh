@@ -1,41 +1,58 @@
 #!/bin/bash
-# Runs the landing checks one after another and prints a pass/fail count.
+# Runs the landing checks in three lanes side by side and prints a pass/fail count.
 set -u
 cd "$(dirname "$0")/.."
 
-steps=(
-  "bench-top"
-  "bench-slice"
-  "xcheck"
-  "xcheck-selftest"
-  "place-slice"
-  "equiv-placed-slice"
-  "early-slice"
-  "early-top"
-  "check-floorplan"
-  "check-floorplan-selftest"
-)
+# LANES
+# The two benches take most of the time, so each has a lane, and the layout
+# steps run in the third. Threads: 5 + 3 for the benches, 8 for placement.
+lane_top=("bench-top")
+lane_slice=("bench-slice" "xcheck" "xcheck-selftest")
+lane_layout=("place-slice" "equiv-placed-slice" "early-slice" "early-top" "check-floorplan" "check-floorplan-selftest")
 
+mkdir -p build/ci
+rm -f build/ci/*.verdict
+
+run_lane() {
+  local jobs=$1
+  shift
+  local step
+  for step in "$@"; do
+    local start
+    start=$(date +%s)
+    if make --no-print-directory BENCH_JOBS="$jobs" "$step" > "build/ci/$step.log" 2>&1; then
+      echo "PASS $(( $(date +%s) - start ))" > "build/ci/$step.verdict"
+    else
+      echo "FAIL $(( $(date +%s) - start ))" > "build/ci/$step.verdict"
+    fi
+  done
+}
+
+begin=$(date +%s)
+run_lane 5 "${lane_top[@]}" &
+run_lane 3 "${lane_slice[@]}" &
+run_lane 8 "${lane_layout[@]}" &
+wait
+
+# SUMMARY
 passed=0
 failed=0
-failures=()
-mkdir -p build/ci
-for step in "${steps[@]}"; do
-  start=$(date +%s)
-  if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+for step in "${lane_top[@]}" "${lane_slice[@]}" "${lane_layout[@]}"; do
+  if [ -f "build/ci/$step.verdict" ]; then
+    read -r verdict seconds < "build/ci/$step.verdict"
+  else
+    verdict=FAIL
+    seconds=0
+  fi
+  echo "$verdict $step ($seconds s)"
+  grep -h "^SIGNOFF " "build/ci/$step.log" 2>/dev/null | tail -1
+  if [ "$verdict" = PASS ]; then
     passed=$((passed + 1))
-    verdict=PASS
   else
     failed=$((failed + 1))
-    failures+=("$step")
-    verdict=FAIL
-  fi
-  echo "$verdict $step ($(( $(date +%s) - start )) s)"
-  grep -h "^SIGNOFF " "build/ci/$step.log" | tail -1
-  if [ "$verdict" = FAIL ]; then
-    tail -n 30 "build/ci/$step.log"
+    tail -n 30 "build/ci/$step.log" 2>/dev/null
   fi
 done
 
-echo "${passed} passed, ${failed} failed"
+echo "${passed} passed, ${failed} failed in $(( $(date +%s) - begin )) s"
 [ "$failed" -eq 0 ]
