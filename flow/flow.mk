@@ -40,7 +40,7 @@ TOP_SCRIPTS := $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/otm_top/config.mk $(FLOW_DI
 
 .PHONY: floorplan-slice place-slice detail-place-slice cts-slice grt-slice route-slice views-slice floorplan-top place-top \
   cts-top grt-top route-top \
-  pictures check-floorplan check-floorplan-selftest place-gate-selftest
+  pictures band-usage check-floorplan check-floorplan-selftest place-gate-selftest
 
 # SLICE
 # A stage is redone only when its inputs change in content. The netlist and
@@ -202,3 +202,11 @@ place-gate-selftest: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 	! $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk WORK_HOME=$(GATE_WORK) CHECK_SDC_FILE=$(GATE_WORK)/bad.sdc \
 	  do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(GATE_WORK)/run.log 2>&1
 	grep "CHECK FAIL sdc" $(GATE_WORK)/run.log
+
+# BAND USAGE
+# Global-route usage per layer in the top's band, from the route guides.
+band-usage: $(TOP_RESULTS)/5_1_grt.odb
+	mkdir -p $(PICTURES)
+	python3 $(OTM_ROOT)/scripts/band_usage.py $(TOP_RESULTS)/route.guide --def $(OTM_ROOT)/build/otm_top/placed.def \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --band 142.56 191.16 --die 588.654 193.32 \
+	  --columns 30 --png $(PICTURES)/otm_top_band_usage.png

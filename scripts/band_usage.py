@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--png")
     parser.add_argument("--columns", type=float, default=50.0)
+    parser.add_argument("--scale", type=int, default=2)
     args = parser.parse_args()
 
     gcell, cells = read_guides(args.guide)
@@ -154,7 +155,8 @@ def main():
                                if layer not in blocked_layers or (gx, gy) not in blocked)
                 used = sum(cells[layer].get((gx, gy), 0) for layer in horizontal)
                 row.append(colour(used / capacity))
-            image.append(row)
+            row = [pixel for pixel in row for _ in range(args.scale)]
+            image.extend([row] * args.scale)
         write_png(args.png, image)
 
 
