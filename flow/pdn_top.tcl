@@ -20,13 +20,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # need.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
-# The bumps stand on a 50 um grid for each rail. Each net has a group of four
-# 2 um M9 straps every 25 um, 3 um apart, VSS groups centred on x = 24.2 + 25k
-# and VDD groups 12.5 um east of each, so that a column of bumps lies over
-# every other group of its net and every bump's pad covers all four straps.
-foreach shift {0.0 3.0 6.0 9.0} {
-  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset [expr {18.836 + $shift}]
-}
+# The bumps stand on a 50 um grid for each rail. Every 25 um the M9 straps
+# form a set of four 2 um VSS straps and four 2 um VDD straps, 1 um apart, so
+# that a column of bumps lies over every other group of its net and every
+# bump's pad covers the four straps of its group. VSS groups are centred on
+# x = 24.2 + 25k and VDD groups 12 um east of each. Straps added by separate
+# commands closer than about 4 um apart are dropped by the grid generator, so
+# the whole set is one command with the nets in order.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 25.0 -offset 18.836 \
+  -nets {VSS VSS VSS VSS VDD VDD VDD VDD}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -12,7 +12,7 @@ STRAPS = (-4.5, -1.5, 1.5, 4.5)
 # First bump of each rail, on the centre line of a group of M9 straps of its
 # net.
 BUMPS = {
-    "VDD": (36.7, 25.0),
+    "VDD": (36.2, 25.0),
     "VSS": (24.2, 50.0),
 }
 
