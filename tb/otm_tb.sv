@@ -154,6 +154,7 @@ module otm_tb;
   longint dip_rise_cycle;
   longint held_accept_cycle;
   bit [23:0] held_handle;
+  int ager_phase;                             // cycles from a bank's due time to its refresh in an idle slice
   longint latency_limit;                      // 0 when unchecked
   longint accept_cycle_of[bit [23:0]];
   bit record_accepts;
@@ -606,6 +607,25 @@ module otm_tb;
       hash = flow_hash(tuple);
       if (hash[1:0] == 2'(slice) && hash[11:2] != 10'(avoid_set)) return tuple;
     end
+    return 0;
+  endfunction
+
+  // A tuple in the given bank of a slice, in a set not yet in the list, which it joins.
+  function automatic bit [103:0] tuple_in_bank(int slice, int bank, ref int sets[$]);
+    bit [103:0] tuple;
+    bit [31:0] hash;
+    bit fresh;
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      tuple = random_tuple();
+      hash = flow_hash(tuple);
+      if (hash[1:0] != 2'(slice) || hash[11:10] != 2'(bank)) continue;
+      fresh = 1;
+      foreach (sets[i]) if (sets[i] == int'(hash[11:2])) fresh = 0;
+      if (!fresh) continue;
+      sets.push_back(int'(hash[11:2]));
+      return tuple;
+    end
+    bench_fail("no tuple found for the requested bank");
     return 0;
   endfunction
 
@@ -1130,6 +1150,9 @@ module otm_tb;
       end
 
     // Bank b is visited at phase 64b of the period, so the refreshed F tells the bank apart.
+    // Nothing else runs, so every bank of every slice starts its visit the same number of
+    // cycles after it is due.
+    ager_phase = -1;
     for (int bank = 0; bank < 4; bank++) begin
       reg_write_word(ADDR_FT_ADDR, 32'(4096 + 2048 + 256 * bank + row));
       reg_write_word(ADDR_FT_CMD, 1);
@@ -1140,6 +1163,11 @@ module otm_tb;
       if (entry[57:44] != 14'(16'h2460 + bank) || visit < 0 || visit >= 32)
         bench_fail($sformatf("pinned way of slice 2 bank %0d refreshed at cycle %0d, not in the bank's visit",
                              bank, entry[42:21]));
+      else if (ager_phase < 0)
+        ager_phase = int'(visit);
+      else if (visit != longint'(ager_phase))
+        bench_fail($sformatf("idle slice 2 visited bank %0d at phase offset %0d, bank 0 at %0d", bank, visit,
+                             ager_phase));
     end
 
     // The model does not follow the ager, so the entries are read past it.
@@ -1149,15 +1177,21 @@ module otm_tb;
       reg_write_word(ADDR_FT_CMD, 1);
       reg_read_raw(ADDR_FT_DATA_LO, entry[31:0]);
       reg_read_raw(ADDR_FT_DATA_HI, entry[63:32]);
+      visit = longint'(entry[42:21]) - 512 * row - 64 * bank;
       if (entry[63:43] != pinned[63:43] || entry[16:0] != pinned[16:0])
         bench_fail($sformatf("idle pinned way of bank %0d reads %016h after the ager's visit", bank, entry));
       else if (entry[42:17] < 26'(16 * 512 * row - 256) || entry[42:17] > 26'(16 * (cycle - t0_cycle)))
         bench_fail($sformatf("idle pinned way of bank %0d has F %07h, not the time of the ager's visit to row %0d",
                              bank, entry[42:17], row));
+      else if (visit != longint'(ager_phase))
+        bench_fail($sformatf("idle slice 1 visited bank %0d at phase offset %0d, slice 2 at %0d", bank, visit,
+                             ager_phase));
     end
 
     ager_traffic(key);
     review_ager_live();
+    review_ager_queued();
+    review_ager_stream();
   endtask
 
   // AGER AGAINST TRAFFIC
@@ -1204,7 +1238,18 @@ module otm_tb;
     send(make_desc(idle_flows[1], 32, 0, 1), 0);
     visit = 512 * row + 64;
     wait_until(visit - 40);
-    for (int i = 0; i < 420; i++) send(make_desc(stream, 1000, 3, 1), 0);
+    for (int i = 0; i < 640; i++) send(make_desc(stream, 1000, 3, 1), 0);
+
+    // The visit asks for its own request slot once it is 256 cycles late, so both flows
+    // are gone while the stream still holds the set.
+    wait_until(visit + 400);
+    for (int x = 0; x < 2; x++) begin
+      reg_read_raw(class_addr(x, FLOWS), value);
+      if (value != 0)
+        bench_fail($sformatf("FLOWS of class %0d reads %0d 400 cycles after the visit was due, with the set still busy",
+                             x, value));
+    end
+    if (send_data.size() == 0) bench_fail("the stream ended before the overdue visit was checked");
     wait_sent();
     run_cycles(100);
     for (int way = 0; way < 2; way++) begin
@@ -1436,15 +1481,17 @@ module otm_tb;
     wait_drain(20000);
 
     // A write request that has crossed into clk while the core clears is cut by a long management
-    // reset that arrives 2 to 14 cycles before T0. The reset reaches the core side within two clk
-    // edges, so the write must never be performed, although the port still holds the request then.
+    // reset that arrives 0 to 8 cycles before T0, a third of a clk period after an edge. The reset
+    // reaches the core side two clk edges after it is asserted, and the clear's end starts the
+    // access in the cycle after T0. A reset asserted before the edge that opens T0 must therefore
+    // stop the write, although the port still holds the request then.
     core_reset_assert();
     run_cycles(8);
     core_reset_release();
     release_cycle = cycle;
     wait_t0();
     clear_latency = t0_cycle - release_cycle;
-    for (int lead = 14; lead >= 2; lead--) begin
+    for (int lead = 8; lead >= 0; lead--) begin
       longint predicted;
       longint asserted;
       core_reset_assert();
@@ -1454,8 +1501,8 @@ module otm_tb;
       mgmt_drive_point();
       raise_request(ADDR_QMAX, 32'(lead));
       @(posedge mgmt_clk);
-      while (cycle < predicted - lead) @(posedge mgmt_clk);
-      #0.05;
+      while (cycle < predicted - lead) @(posedge clk);
+      #(clk_period * 0.37);
       mgmt_rst_n = 1'b0;
       asserted = cycle;
       repeat (3) @(posedge mgmt_clk);
@@ -1470,7 +1517,7 @@ module otm_tb;
       $display("MEASURE management reset %0d cycles before T0 (predicted %0d): QMAX %08h",
                t0_cycle - asserted, predicted - t0_cycle, value);
       if (t0_cycle != predicted) bench_fail("T0 moved against the measured clear latency");
-      if (value != 32'h00FFFFFF && t0_cycle - asserted >= 2)
+      if (value != 32'h00FFFFFF && t0_cycle - asserted >= 1)
         bench_fail($sformatf("write performed though the management reset arrived %0d cycles before T0",
                              t0_cycle - asserted));
       model.force_register(ADDR_QMAX, value);
@@ -1614,7 +1661,8 @@ module otm_tb;
     if (figure(enq_accepted, enq_cycles) < 1000) bench_fail("desc_ready fell while the store was full");
     wait_drain(40000);
 
-    store_bank_burst();
+    store_bank_burst(0);
+    store_bank_burst(3);
   endtask
 
   // EARLY DROP
@@ -1915,6 +1963,40 @@ module otm_tb;
     deq_mode = 0;
     drop_mode = 0;
     wait_drain(20000);
+    one_bank_burst();
+  endtask
+
+  // New flows in distinct sets of one bank read that bank in every cycle, so no queued word
+  // can drain and the slice's write queue fills until enq_ready falls. Each flow is then sent
+  // again and read back, so a queued word that drained into the wrong set or was lost shows.
+  task automatic one_bank_burst();
+    int sets[$];
+    bit [103:0] flows[20];
+    bit [31:0] hash;
+    bit [63:0] entry;
+    case_begin(9, "new flows in one bank of one slice at line rate");
+    foreach (flows[f]) flows[f] = tuple_in_bank(1, 2, sets);
+    enq_cycles = 0;
+    enq_accepted = 0;
+    enq_measure = 1;
+    foreach (flows[f]) send(make_desc(flows[f], 16000, 0, 1), 0);
+    wait_sent();
+    enq_measure = 0;
+    $display("MEASURE one bank: %0d new flows accepted in %0d cycles", enq_accepted, enq_cycles);
+    if (enq_cycles <= enq_accepted) bench_fail("desc_ready never fell for the slice's write queue");
+    run_cycles(2 * LAG);
+
+    // 16,000 bytes at half a tick a byte put each flow 500 cycles ahead, so a second packet
+    // that found no entry would depart 500 cycles early.
+    foreach (flows[f]) send(make_desc(flows[f], 16000, 0, 1), 0);
+    wait_sent();
+    run_cycles(2 * LAG);
+    foreach (flows[f]) begin
+      hash = flow_hash(flows[f]);
+      for (int way = 0; way < 2; way++) table_read(1, int'(hash[11:2]), way, entry);
+    end
+    wait_drain(20000);
+    case_end();
   endtask
 
   // REGISTERS
@@ -2471,13 +2553,123 @@ module otm_tb;
     case_end();
   endtask
 
+  // AGER VISITS TO QUEUED SETS
+
+  // Way 0 of each visited set holds an idle way, and eighteen new flows in one bank arrive at
+  // line rate as its visit falls due, one of them in the visited set. No word drains while they
+  // read the bank, so they fill the queue entries in turn, and the visit must then wait for its
+  // own set's word. A visit that started earlier would age the bank's old word, and one of the
+  // two words would later overwrite the other.
+  task automatic review_ager_queued();
+    int sets[$];
+    bit [13:0] tags[$];
+    bit [103:0] flows[4][18];
+    int place[4];
+    bit [63:0] idle_entry;
+    bit [63:0] entry;
+    int row;
+    longint visit;
+    case_begin(7, "ager visits due while their sets' words wait deep in the write queue");
+    restart(config_word(3, 10, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    row = int'((cycle - t0_cycle) / 512) + 3;
+    place = '{8, 13, 14, 3};
+    for (int bank = 0; bank < 4; bank++) sets.push_back(256 * bank + row);
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 18; k++)
+        if (k == place[bank]) flows[bank][k] = tuple_in_set(0, 256 * bank + row, tags);
+        else flows[bank][k] = tuple_in_bank(0, bank, sets);
+
+    // Best effort with a window stamp 1,280 windows old, past the reset IDLE, and a class above
+    // CLASSES, so that its removal moves no N_x.
+    idle_entry = 0;
+    idle_entry[63] = 1;
+    idle_entry[61:58] = 4'hF;
+    idle_entry[10:0] = 11'(((cycle - t0_cycle) >> 10) - 1280);
+    for (int bank = 0; bank < 4; bank++) begin
+      idle_entry[57:44] = 14'(16'h3690 + bank);
+      table_write(0, 256 * bank + row, 0, idle_entry);
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      visit = visit_cycle(row, bank);
+      if (cycle > visit - 10) bench_fail($sformatf("set-up ran past the visit of bank %0d", bank));
+      while (cycle < visit - 10) @(posedge clk);
+      for (int k = 0; k < 18; k++) send(make_desc(flows[bank][k], 1000, 0, 1), 0);
+      wait_sent();
+    end
+    run_cycles(300);
+
+    // The model does not follow the ager, so the idle way is read raw. The new flow and every
+    // other one of the bursts are still there.
+    for (int bank = 0; bank < 4; bank++) begin
+      read_way_raw(0, 256 * bank + row, 0, entry);
+      if (entry != 0) bench_fail($sformatf("idle way of bank %0d reads %016h after its visit", bank, entry));
+      table_read(0, 256 * bank + row, 1, entry);
+      for (int k = 0; k < 18; k++) send(make_desc(flows[bank][k], 1000, 0, 1), 0);
+    end
+    wait_drain(20000);
+    case_end();
+  endtask
+
+  // AGER VISIT BESIDE A STREAM OF QUEUED SETS
+
+  // Seven flows in seven sets of one bank take turns at line rate, so each packet finds its
+  // set's word just pushed into the queue and reads no bank. The bank's visit is then free to
+  // start when it is due, and the pinned idle way in the visited set gives its cycle.
+  task automatic review_ager_stream();
+    int sets[$];
+    bit [13:0] tags[$];
+    bit [103:0] stream[7];
+    bit [103:0] idle_flow;
+    bit [63:0] entry;
+    bit [63:0] expected;
+    int bank;
+    int row;
+    int set;
+    longint visit;
+    longint phase;
+    case_begin(8, "an ager visit beside a line-rate stream whose sets are all queued");
+    restart(CONFIG_RESET);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    class_setup(2, 24'hFFFFFF, 0, 0, 0, 1024);
+    bank = 2;
+    row = int'((cycle - t0_cycle) / 512) + 2;
+    set = 256 * bank + row;
+    sets.push_back(set);
+    foreach (stream[k]) stream[k] = tuple_in_bank(3, bank, sets);
+    idle_flow = tuple_in_set(3, set, tags);
+
+    // F is 1,280 windows behind now, past the reset IDLE of 1,024, so nothing else ages.
+    table_write(3, set, 0, guaranteed_entry(idle_flow, 0, 1, 26'(now_ticks_bench() - 26'h140_0000),
+                                            recip(2048, 1)));
+
+    // The first turn reads the bank for each set, well before the visit is due.
+    visit = visit_cycle(row, bank);
+    while (cycle < visit - 30) @(posedge clk);
+    for (int i = 0; i < 84; i++) send(make_desc(stream[i % 7], 64, 2, 0), 0);
+    wait_sent();
+    run_cycles(2 * LAG);
+
+    // The model does not follow the ager, so the refreshed way is read raw.
+    read_way_raw(3, set, 0, entry);
+    phase = longint'(entry[42:21]) - 512 * row - 64 * bank;
+    $display("MEASURE ager visit beside the stream at phase offset %0d, %0d in an idle slice", phase, ager_phase);
+    expected = guaranteed_entry(idle_flow, 0, 1, 0, recip(2048, 1));
+    if (entry[63:43] != expected[63:43] || entry[16:0] != expected[16:0] || phase != longint'(ager_phase))
+      bench_fail($sformatf("pinned way beside the stream reads %016h, refreshed at phase offset %0d, not %0d",
+                           entry, phase, ager_phase));
+    wait_drain(20000);
+    case_end();
+  endtask
+
   // SAME-BANK STORE INDICES
 
   // After reset the store hands out indices 0 to 1023 in turn, so descriptor i of flow i % 8
-  // takes index i. Flow 0 leaves at once while the others wait about 2,000 cycles, so the only
-  // free indices are then the 128 of bank 0. A burst of 128 descriptors into one calendar slot
+  // takes index i. Flow b leaves at once while the others wait about 2,000 cycles, so the only
+  // free indices are then the 128 of bank b. A burst of 128 descriptors into one calendar slot
   // links each one into a tail of the same bank.
-  task automatic store_bank_burst();
+  task automatic store_bank_burst(int bank);
     bit [103:0] flows[8];
     bit [103:0] burst;
     bit [31:0] hash;
@@ -2487,7 +2679,7 @@ module otm_tb;
     longint sent_before;
     int early_sent;
     int burst_sent;
-    case_begin(4, "a burst into one calendar slot while every free store index is in one bank");
+    case_begin(4, $sformatf("a burst into one calendar slot while every free store index is in bank %0d", bank));
     restart(config_word(7, 10, 3, 3, 0));
     class_setup(0, 24'hFFFFFF, 0, 0, recip(1, 0), 1024);
     class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 2), 1024);
@@ -2497,8 +2689,8 @@ module otm_tb;
     sent_before = deq_count;
 
     for (int i = 0; i < 1024; i++)
-      if (i % 8 == 0) begin
-        d = make_desc(flows[0], 64, 0, 1);
+      if (i % 8 == bank) begin
+        d = make_desc(flows[bank], 64, 0, 1);
         early_handles.push_back(d[127:104]);
         send(d, 0);
       end else begin
@@ -2508,14 +2700,14 @@ module otm_tb;
     run_cycles(200);
     early_sent = 0;
     foreach (early_handles[i]) if (sent_handles.exists(early_handles[i])) early_sent++;
-    $display("MEASURE store banks: %0d of %0d descriptors sent before the burst, %0d of them of flow 0",
-             deq_count - sent_before, early_handles.size(), early_sent);
+    $display("MEASURE store banks: %0d of %0d descriptors sent before the burst, %0d of them of flow %0d",
+             deq_count - sent_before, early_handles.size(), early_sent, bank);
     if (early_sent != 128 || deq_count - sent_before != 128)
-      bench_fail("the run of bank-0 indices was not freed before the burst");
+      bench_fail($sformatf("the run of bank-%0d indices was not freed before the burst", bank));
 
     // The first descriptor of the burst flow puts it 1,024 cycles ahead, and the others of one
     // byte add a tick each, so all 128 are appended to one slot, the first to an empty one.
-    // Each takes an index of bank 0 and links into a tail in bank 0, so the bank's link writes
+    // Each takes an index of bank b and links into a tail in bank b, so the bank's link writes
     // back up and desc_ready must fall for the store's staging credit.
     $display("MEASURE store banks: burst starts at cycle %0d (T0+%0d)", cycle, cycle - t0_cycle);
     enq_cycles = 0;
@@ -2531,7 +2723,7 @@ module otm_tb;
     $display("MEASURE store banks: burst accepted %0d descriptors in %0d cycles with desc_valid high, %0d per 1000",
              enq_accepted, enq_cycles, figure(enq_accepted, enq_cycles));
     if (enq_accepted != 128 || enq_cycles <= enq_accepted)
-      bench_fail("desc_ready never fell during the burst into one store bank");
+      bench_fail($sformatf("desc_ready never fell during the burst into store bank %0d", bank));
     wait_drain(20000);
     burst_sent = 0;
     foreach (burst_handles[i]) if (sent_handles.exists(burst_handles[i])) burst_sent++;
@@ -2565,6 +2757,7 @@ module otm_tb;
     record_accepts = 0;
     held_handle = 0;
     held_accept_cycle = 0;
+    ager_phase = -1;
     epoch = 0;
     for (int e = 0; e < 32; e++) begin
       epoch_accepted[e] = 0;
