@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD := build
 BENCH_JOBS ?= 8
+SIGNOFF_JOBS ?= 8
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -91,10 +92,10 @@ clock-report-selftest:
 # the layouts run before the sign-off command, and those that read its
 # parasitics after it.
 signoff-slice: route-slice views-slice
-	signoff run signoff/otm_slice.toml
+	signoff run signoff/otm_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-slice route-top
-	signoff run signoff/otm_top.toml
+	signoff run signoff/otm_top.toml -j $(SIGNOFF_JOBS)
 
 signoff-layout-checks: route-slice route-top
 	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top scan-shift-selftest check-targets check-targets-selftest \
