@@ -11,6 +11,7 @@ SIGNOFF_JOBS ?= 8
 -include scripts/targets.mk
 -include tb/tb.mk
 -include tests/scan/scan.mk
+-include scripts/kit.mk
 
 .PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top equiv-placed-slice early-slice early-top signoff-slice signoff-top signoff \
   clock-report clock-report-selftest signoff-layout-checks

@@ -1,0 +1,123 @@
+include = "signoff/otm_slice.limits.toml"
+design = "designs/otm_slice.json"
+
+[files]
+synth = "build/otm_slice/synth.v"
+def = "build/otm_slice_eco/final.def"
+gds = "build/otm_slice_eco/final.gds"
+
+# The ECO starts from the frozen routed slice. Every banned cell has an LVT twin
+# of the same size, so the swaps are made in place. The banned SLVT clock gates
+# are cells of the clock tree, and the frozen check counts their swap as a
+# change of the tree, so the tree is not held.
+[frozen]
+start = "build/otm_slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+reason = "kit update: banned cells are swapped in place and timing is repaired on the updated kit"
+
+# CORNERS
+# Liberty with the banned cells marked dont_use and extraction rules with M1-M4
+# capacitance raised, both written by make kit. The FF corner's newer RVT
+# SIMPLE file is left out, so that every Vt comes from the same release.
+[[corner]]
+name = "SS"
+role = "slow"
+rc = "max"
+rcx = "build/kit/rcx_patterns.rules"
+lib = ["build/kit/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_211120.lib.gz", "build/kit/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2201*.lib*"]
+
+[[corner]]
+name = "TT"
+role = "typical"
+rc = "nom"
+rcx = "build/kit/rcx_patterns.rules"
+lib = ["build/kit/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_211120.lib.gz", "build/kit/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2201*.lib*"]
+
+[[corner]]
+name = "FF"
+role = "fast"
+rc = "min"
+rcx = "build/kit/rcx_patterns.rules"
+lib = ["build/kit/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_211120.lib.gz", "build/kit/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2201*.lib*"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# The slice is tested where it stands, so the top's register files run in its bench too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/otm_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/otm_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Slice boundary budgets, derived from the top's dispatch and result registers in the band (constraints/otm_slice.sdc).
+[[timing.port]]
+name = ["enq_valid", "enq_op*", "enq_index*", "enq_set*", "enq_tag*", "enq_way", "enq_wdata*", "enq_length*", "enq_class*", "enq_guaranteed", "enq_time*", "enq_walk*", "enq_recip*", "enq_pclass*", "enq_rclass*", "enq_nclass*", "enq_random*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["enq_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.6875]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/slice_forward_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/early_drop_equal.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/horizon_boundary.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ager_forward_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ager_pinned_removed.patch"
+fails = "bench"
