@@ -334,7 +334,7 @@ Pins           Top side                                     Outside (ps)  Inside
 ``rst_n``      one register for four slices, four stages    338           261          611         625 ps (50%)
 =============  ===========================================  ============  ===========  ==========  ================
 
-The inside figure of ``cfg_*`` allows for the ager's idle test (a subtract, the window shift and a compare), and that of ``rst_n`` for a reset tree to every register of the slice. The outside figure of ``rst_n`` counts the register alone. Since the slices' reset is also gated with the core reset (section Clocks and resets), the path from the core reset synchronizer through the AND gate must fit the same 625 ps, and the top's timing has not yet been run with the gate. The sign-off configuration of the slice holds its pins to these budgets.
+The inside figure of ``cfg_*`` allows for the ager's idle test (a subtract, the window shift and a compare), and that of ``rst_n`` for a reset tree to every register of the slice. The outside figure of ``rst_n`` counts the register alone. Since the slices' reset is also gated with the core reset (section Clocks and resets), the path from the core reset synchronizer through the AND gate must fit the same 625 ps. The sign-off run of the top with the gate, which times the slices by their timing views, ended with +56.7 ps of setup over all paths at SS, these among them (runs/, closure of both levels). The sign-off configuration of the slice holds its pins to these budgets.
 
 Inside the block the slice boundary is registered on both sides. The dispatch register (pipeline cycle 2) sits in the band directly above its slice and the slice registers its input in cycle 3, and the slice's result register (cycle 8) is registered again in the band (cycle 9). Each crossing is therefore a flop, a wire of a few tens of microns and a flop.
 
@@ -367,6 +367,60 @@ The workload run prints two figures, and both must reach 1000:
 - ``FIGURE dequeue_per_kcycle N``, the descriptors sent per 1,000 cycles while an eligible descriptor waits and ``deq_ready`` is high.
 
 Only runs with sustained traffic print them. The workload run also gives the activity for power analysis.
+
+Kit update
+----------
+
+After sign-off the foundry changes the kit in two ways. SLVT sequential cells and the weakest AND-OR-invert and OR-AND-invert cells of every Vt are banned, and the capacitance per unit length of M1 to M4 rises by 10%, both in the extraction rules and in the router's layer RC. We apply both changes by script to the installed kit, and ``make kit`` writes the updated kit into the build folder. None of its files are committed. The ECO on the frozen layouts must leave no banned instance at either level, move no macro or pin, and still meet every target of this specification.
+
+Banned cells
+~~~~~~~~~~~~
+
+A cell is sequential by its Liberty groups, not by its name. We take the stricter reading of "every SLVT flop":
+
+- flip-flops are the cells with an ``ff`` or ``ff_bank`` group, so scan flops, the flop with asynchronous set and reset, negative-edge flops and the multi-bit flops are included;
+- latches (``DLL``, ``DHL``) are banned too, because the design has one SLVT latch (a lockup latch at the top) and its LVT twin has the same size;
+- clock gates (``ICG``) are banned too. Each slice has 22 SLVT clock gates, all in its clock tree. Swapped in place for their LVT twins alone, they cost the slice 2.9 ps of setup and 2.7 ps of hold at SS and nothing at FF, and they need no new placement or routing, so the stricter reading costs little.
+
+The AOI and OAI rule is applied to each function in each Vt (LVT, RVT, SLVT and SRAM). The drive is read from the name's suffix, in the order xp25 < xp33 < xp5 < xp67 < x1 < x2, and the lowest drive that the kit offers for the function is banned. AOI21xp33 is therefore banned and AOI21xp5 is not. Twenty functions are offered at one drive only and are banned outright: AOI222, AOI311, AOI32, AOI321, AOI322, AOI33, AOI331, AOI332, AOI333, OAI211, OAI221, OAI222, OAI311, OAI32, OAI321, OAI322, OAI33, OAI331, OAI332 and OAI333. The compound cells A2O1A1I, A2O1A1O1I and O2A1O1I are AND-OR-AND and OR-AND-OR inverters, so they are not covered by the rule (the top uses 35 of them).
+
+================  ====  ====  ====  ====  =====
+Rule              LVT   RVT   SLVT  SRAM  Cells
+================  ====  ====  ====  ====  =====
+SLVT flip-flops                 26          26
+SLVT latches                     6           6
+SLVT clock gates                10          10
+weakest AOI        14    14     14    14    56
+weakest OAI        14    14     14    14    56
+all                28    28     70    28   154
+================  ====  ====  ====  ====  =====
+
+The banned cells stay in the Liberty files with ``dont_use : true``, so the frozen netlists still read. Each banned cell has a replacement. An SLVT sequential cell takes its LVT twin, which has the same size, so it is swapped in place. A weakest AOI or OAI cell takes the next drive of the same function and Vt. That cell has the same width for AOI21, AOI22, OAI21 and OAI22, but is wider for AOI211, AOI221, AOI31 and OAI31, so those instances must be legalized. The functions offered at one drive only have no replacement and must be rebuilt from other cells.
+
+The layout flow already keeps the ``xp`` drives out of its repairs, so the banned AOI and OAI instances come from synthesis alone. The counts of banned instances in the frozen layouts are given in the run record of the ECO.
+
+Capacitance
+~~~~~~~~~~~
+
+In the extraction rules, each row of a capacitance table gives the spacing, the coupling to neighbours on the table's own layer, the fringe to the planes above and below (or to the diagonal neighbour) and the resistance. We scale the coupling by 1.10 when the table's own layer is M1 to M4, and the fringe when the own layer or the plane below is one of them. A capacitance between M4 and M5 is thus raised both where M4 is the wire (the M4 under M5 tables) and where M5 is the wire over M4 (the M5 over M4 tables), so that both views of the same field agree. Where an upper wire lies between M1-M4 below and a layer above M4, the whole fringe term is scaled, because the rules do not split it. Tables of wires on M5 and above over the substrate or under higher layers, and all resistance tables, are unchanged. In all, 2,214 values in 154 tables are scaled: 86 tables of M1 to M4 wires and 68 of wires above M4 over M1 to M4.
+
+In the router's layer RC, the capacitance of M1 to M4 is multiplied by 1.10. The kit gives M1 a placeholder capacitance of 1e-10, which stays negligible.
+
+Averaged wire RC
+~~~~~~~~~~~~~~~~
+
+Placement and repair before routing estimate wires with one averaged RC for signal nets and one for clock nets. We keep the kit's averaged resistance and scale its capacitance by the rise that the routed layer mix gives: the ratio of the sum of length times capacitance per layer after the update to the same sum before it. The lengths are those of the routed layouts that ``make kit`` reads, with the slice counted four times. The table gives the figures on the layouts of the first full pass.
+
+=======  ===================================================  ======  ==============================
+Nets     Routed length by layer                               Ratio   Capacitance (kit, updated)
+=======  ===================================================  ======  ==============================
+signal   M2 16.2%, M3 26.6%, M4 25.6%, M5 18.7%, M6 10.0%,    1.069   1.73323e-01, 1.85265e-01
+         M7 2.8%
+clock    M2 10.2%, M3 23.1%, M4 38.8%, M5 22.7%, M6 3.9%,     1.073   1.44549e-01, 1.55076e-01
+         M7 1.3%
+=======  ===================================================  ======  ==============================
+
+The flow sets the clock estimate from M5 before the tree is built (``set_wire_rc -clock -layer M5``). That follows M5's layer RC, which does not change, so no flow script needs a new value. If the estimate is ever moved to a layer from M1 to M4, it takes the new value with it.
 
 Protocol models
 ---------------
