@@ -8,13 +8,14 @@ SIGNOFF_JOBS ?= 8
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include scripts/targets.mk
 -include tb/tb.mk
 -include tests/scan/scan.mk
 -include scripts/kit.mk
 
 .PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top equiv-placed-slice early-slice early-top signoff-slice signoff-top signoff \
-  clock-report clock-report-selftest signoff-layout-checks
+  clock-report clock-report-selftest signoff-layout-checks signoff-eco
 
 help:
 	@echo "make ci            checks run on every landing (about 20 minutes)"
@@ -105,6 +106,15 @@ signoff-layout-checks: route-slice route-top
 signoff: signoff-layout-checks signoff-top
 	$(MAKE) --no-print-directory -j2 flat-timing
 	$(MAKE) --no-print-directory clock-report clock-report-selftest
+	$(MAKE) --no-print-directory signoff-eco
+
+# ECO
+# The kit update, applied by ECO to the frozen routed levels, and judged by
+# their own configurations on the updated kit.
+signoff-eco: route-slice route-top
+	$(MAKE) --no-print-directory eco-slice eco-top eco-check eco-check-selftest
+	signoff run signoff/otm_slice_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/otm_top_eco.toml -j $(SIGNOFF_JOBS)
 
 ci:
 	bash scripts/ci.sh

@@ -8,15 +8,33 @@ gds = "build/otm_top_eco/final.gds"
 
 # The ECO starts from the frozen routed top, with the slices and register files
 # where they stand. The top has no clock gate, and a Vt swap of a register
-# leaves its tree unchanged, so the tree is held too. The 20 instances of AOI
-# and OAI functions that the kit offers at one drive only must be rebuilt from
-# other cells, and AOI211, AOI221, AOI31 and OAI31 at their next drive are
-# wider, so those instances are to be listed under except once the ECO has
-# placed them.
+# leaves its tree unchanged, so the tree is held too. The 52 instances of AOI
+# and OAI functions that the kit offers at one drive only are rebuilt from AND
+# or OR gates into a NOR or NAND under new names, so their old names count as
+# removed, and 59 cells that took a wider next drive had to move. Logic is not
+# held, because the rebuilt gates are neither sizes nor buffers and the check
+# counts every register behind them (1,476). The equivalence check with the
+# synthesized netlist judges the function instead.
 [frozen]
 start = "build/otm_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-reason = "kit update: banned cells are swapped in place and timing is repaired on the updated kit"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_058198_", "_059864_", "_060132_", "_082069_", "remap7580", "remap7583", "remap7592", "remap7646",
+  "remap7647", "remap7648", "remap7649", "remap7676", "remap7679", "remap7700", "remap7701", "remap7702",
+  "remap7767", "remap7773", "remap7798", "remap7802", "remap7815", "remap7821", "remap7847", "remap7848",
+  "remap7852", "remap7853", "remap7894", "remap7898", "remap7939", "remap7942", "remap7943", "remap7946",
+  "remap7947", "remap7951", "remap8000", "remap8001", "remap8002", "remap8019", "remap8033", "remap8034",
+  "remap8035", "remap8038", "remap8040", "remap8046", "remap8081", "remap8129", "remap8227", "remap8242",
+  "remap8281", "remap8282", "remap8283", "remap8287", "remap8291", "remap8300", "remap8336", "remap8348",
+  "remap8372", "remap8373", "remap8378", "remap8441", "remap8460", "remap8462", "remap8489", "remap8492",
+  "remap8511", "remap8589", "remap8590", "remap8597", "remap8598", "remap8607", "remap8608", "remap8609",
+  "remap8616", "remap8623", "remap8624", "remap8626", "remap8627", "remap8912", "remap9051", "remap9082",
+  "remap9093", "remap9148", "remap9173", "remap9185", "remap9186", "remap9188", "remap9265", "remap9271",
+  "remap9296", "remap9344", "remap9351", "remap9357", "remap9364", "remap9567", "remap9626", "remap9631",
+  "remap9662", "remap9674", "remap9681", "remap9682", "remap9695", "remap9696", "remap9724", "remap9726",
+  "remap9780", "remap9782", "remap9784", "remap9786", "remap9788", "remap9793", "remap9800"
+]
+reason = "kit update: banned cells are swapped or rebuilt in place and timing is repaired on the updated kit"
 
 # CORNERS
 # Liberty with the banned cells marked dont_use and extraction rules with M1-M4

@@ -1,0 +1,106 @@
+$(if $(SLICE_RESULTS),,$(error flow/eco.mk needs flow/flow.mk to be included first))
+
+ECO_KIT ?= $(OTM_ROOT)/build/kit
+ECO_CORES ?= 4
+SLICE_ECO := $(OTM_ROOT)/build/otm_slice_eco
+TOP_ECO := $(OTM_ROOT)/build/otm_top_eco
+SLICE_ECO_RESULTS := $(SLICE_ECO)/flow/results/asap7/otm_slice/eco
+TOP_ECO_RESULTS := $(TOP_ECO)/flow/results/asap7/otm_top/eco
+SLICE_ECO_VIEWS := $(SLICE_ECO)/views
+
+# The updated kit's Liberty, router RC and extraction rules stand in for the
+# platform's. The macros keep their views from the platform.
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ECO_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' OTM_ROOT=$(OTM_ROOT) FLOW_VARIANT=eco \
+  LIB_DIR=$(ECO_KIT)/lib/NLDM LAYER_PARASITICS_FILE=$(ECO_KIT)/setRC.tcl RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
+  ECO_BANNED=$(ECO_KIT)/banned_cells.tsv
+ORFS_SLICE_ECO = $(ORFS_ECO) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk WORK_HOME=$(SLICE_ECO)/flow \
+  ECO_START=$(SLICE_RESULTS)/6_final.odb
+ORFS_TOP_ECO = $(ORFS_ECO) DESIGN_CONFIG=$(FLOW_DIR)/otm_top/config.mk WORK_HOME=$(TOP_ECO)/flow \
+  ECO_START=$(TOP_RESULTS)/6_final.odb SLICE_VIEWS=$(SLICE_ECO_VIEWS)
+
+.PHONY: eco-slice eco-top eco-check eco-check-selftest
+
+# UPDATED KIT
+# The kit is written once both frozen levels are routed, from their layer mix.
+$(ECO_KIT)/banned_cells.tsv: $(OTM_ROOT)/scripts/kit_update.py
+	$(MAKE) --no-print-directory kit
+
+# SLICE
+# The frozen databases are not prerequisites, since make would rebuild them
+# from synthesis. Each rule checks that its start is there.
+ECO_SCRIPTS := $(FLOW_DIR)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/route_repair.tcl \
+  $(ECO_KIT)/banned_cells.tsv
+
+$(SLICE_ECO_RESULTS)/6_final.odb: $(ECO_SCRIPTS) $(FLOW_DIR)/otm_slice/config.mk
+	test -f $(SLICE_RESULTS)/6_final.odb
+	$(ORFS_SLICE_ECO) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(ORFS_SLICE_ECO) do-gds
+	cp $(SLICE_ECO_RESULTS)/6_final.def $(SLICE_ECO)/final.def
+	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO)/final.gds
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO)/final.v
+	cat $(SLICE_ECO)/flow/reports/asap7/otm_slice/eco/eco.rpt
+
+# Written as the frozen views are, one corner a session from the SDC without set_driving_cell.
+$(SLICE_ECO_VIEWS)/otm_slice.lef: $(SLICE_ECO_RESULTS)/6_final.odb $(FLOW_DIR)/views_slice.tcl
+	mkdir -p $(SLICE_ECO_VIEWS)
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_ECO_VIEWS)/otm_slice_views.sdc
+	for corner in slow typical fast; do \
+	  $(ORFS_SLICE_ECO) CORNERS=$$corner VIEW_DIR=$(SLICE_ECO_VIEWS) VIEW_SDC=$(SLICE_ECO_VIEWS)/otm_slice_views.sdc \
+	    RUN_SCRIPT=$(FLOW_DIR)/views_slice.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO_VIEWS)/otm_slice.gds
+
+eco-slice: $(SLICE_ECO_VIEWS)/otm_slice.lef
+
+# TOP
+# The top's database holds the slice's frozen abstract, so the rule stops
+# unless the ECO wrote the same abstract. The ECO's Liberty and GDS are read.
+$(TOP_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_VIEWS)/otm_slice.lef $(ECO_SCRIPTS) $(FLOW_DIR)/otm_top/config.mk
+	test -f $(TOP_RESULTS)/6_final.odb
+	cmp $(SLICE_VIEWS)/otm_slice.lef $(SLICE_ECO_VIEWS)/otm_slice.lef
+	$(ORFS_TOP_ECO) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(ORFS_TOP_ECO) do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO)/final.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO)/final.v
+	cat $(TOP_ECO)/flow/reports/asap7/otm_top/eco/eco.rpt
+
+eco-top: $(TOP_ECO_RESULTS)/6_final.odb
+
+# CHECK
+ECO_CHECK = python3 $(OTM_ROOT)/scripts/eco_check.py --banned $(ECO_KIT)/banned_cells.tsv
+SLICE_ECO_CHECK = $(ECO_CHECK) --frozen $(OTM_ROOT)/build/otm_slice/final.def --macro fakeram_256x128
+TOP_ECO_CHECK = $(ECO_CHECK) --frozen $(OTM_ROOT)/build/otm_top/final.def --macro fakeregfile_128x64 --macro otm_slice
+
+eco-check:
+	status=0; \
+	$(SLICE_ECO_CHECK) --eco $(SLICE_ECO)/final.def || status=1; \
+	$(TOP_ECO_CHECK) --eco $(TOP_ECO)/final.def || status=1; \
+	exit $$status
+
+# Each case is a layout that the check must refuse, with the reason it must give:
+# the frozen slice (banned cells), and the ECO's slice with one bank or one pin moved.
+ECO_SELFTEST := $(SLICE_ECO)/selftest
+
+define eco_must_fail
+if ! $(SLICE_ECO_CHECK) --eco $(ECO_SELFTEST)/$(1).def > $(ECO_SELFTEST)/$(1).log 2>&1 && \
+  grep "^ECO CHECK FAIL $(2)" $(ECO_SELFTEST)/$(1).log; then \
+  echo "SELFTEST PASS $(1)"; else echo "SELFTEST FAIL $(1)"; touch $(ECO_SELFTEST)/failed; fi
+endef
+
+eco-check-selftest:
+	rm -rf $(ECO_SELFTEST)
+	mkdir -p $(ECO_SELFTEST)
+	ln -s $(OTM_ROOT)/build/otm_slice/final.def $(ECO_SELFTEST)/frozen.def
+	$(call eco_must_fail,frozen,banned)
+	awk '!moved && / fakeram_256x128 \+ / {sub(/\( [0-9]+ /, "( 9720 "); moved = 1} {print}' \
+	  $(SLICE_ECO)/final.def > $(ECO_SELFTEST)/macro_moved.def
+	! cmp -s $(SLICE_ECO)/final.def $(ECO_SELFTEST)/macro_moved.def
+	$(call eco_must_fail,macro_moved,macro)
+	awk '/^PINS/ {pins = 1} pins && !moved && /\+ PLACED \(/ {sub(/\( [0-9-]+ /, "( 0 "); moved = 1} {print}' \
+	  $(SLICE_ECO)/final.def > $(ECO_SELFTEST)/pin_moved.def
+	! cmp -s $(SLICE_ECO)/final.def $(ECO_SELFTEST)/pin_moved.def
+	$(call eco_must_fail,pin_moved,pin)
+	test ! -e $(ECO_SELFTEST)/failed
