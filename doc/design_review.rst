@@ -111,7 +111,7 @@ Findings
      - medium
      - The slices' reset is the registered copy ANDed with the core reset synchronizer's output. It is asserted as soon as the core reset is, and still released one ``clk`` cycle after the core logic. The fix is one AND gate and no extra flop, because a reset synchronizer of its own for the slices at the band changed the top's placement so that it no longer routed (runs/, first full pass).
      - The top's gate-level runs from three random starts and from all ones, in the sign-off command's gate-level check, and the sign-off command's equivalence check at the top, both on a netlist with the gate.
-     - To be run. The last whole run at the top predates the gate, and its gate-level check stands as pending.
+     - Passes. The sign-off run at commit 3c01dbd passed every gate-level item at the top, from the random starts and from all ones, and proved the netlist with the gate equal to the RTL (runs/, closure of both levels).
 
 Other runs
 ----------

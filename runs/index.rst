@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. WNS, TNS and hold are at SS (hold also at FF) after the stage reached, with ideal clocks before the clock tree and with the sign-off command's extracted parasitics once routed. Overflow is the global placer's final overflow, and DRC the router's violations left.
+One row per run that decided something. WNS, TNS and hold are at SS (hold also at FF) after the stage reached, with ideal clocks before the clock tree and with the sign-off command's extracted parasitics once routed. Overflow is the global placer's final overflow, or the global router's total overflow where marked gr, and DRC the router's violations left. WNS marked f is the flow's own final report.
 
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 Run                  Level      Commit      Stage       WNS (ps)  TNS (ns)  Hold SS/FF     Overflow  DRC    Area
@@ -27,6 +27,13 @@ frozen outline       otm_slice  43ee848     sign-off    +38.6     0         +27.
 first grid           otm_top    60c8250     sign-off    +34.5     0         -- / +9.1      --        0      IR 5.1% / 6.1%
 wide supply straps   otm_top    0a4efb5     sign-off    +32.1     0         +27.0 / +7.0   --        0      IR 1.66% / 1.88%, DRC widths
 slice reset sync     otm_top    bd31d06     route       --        --        --             --        51, 1  not closed, taken back
+gated reset, straps  otm_top    6f152fb     route       -26.7 f   --        --             3,140 gr  3      band congested
+banks together       otm_top    3c01dbd     sign-off    +56.7     0         +23.0 / +3.7   1,231 gr  0      drop not judged
+M9 in one command    otm_top    0a8d646     sign-off    --        --        --             1,231 gr  0      IR 1.76% / 2.28%
+clean run            otm_slice  d8cf665     sign-off    +38.6     0         +27.7 / +6.6   --        0      SIGNOFF PASS
+clean run            otm_top    d8cf665     sign-off    +56.4     0         +23.0 / +3.8   1,231 gr  0      TOP_RESULT
+ECO, updated kit     otm_slice  2c9cf78     sign-off    +10.7     0         -- / +12.9     --        0      subset passed
+ECO, updated kit     otm_top    2c9cf78     sign-off    +24.9     0         -- / +10.4     --        0      subset passed
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 
 Records:
@@ -36,3 +43,5 @@ Records:
 - ``placement-closure.rst``: how the top reached positive slack, the synthesis margin, and what is left.
 - ``landing-checks.rst``: the sign-off command's lines from the landing checks on a clean clone.
 - ``first-full-pass.rst``: both levels to GDS and through the sign-off command, the register-file pins, the supply grid and the gate-level miss.
+- ``closure.rst``: the top's supply grid within the deck's widths, the gated slice reset, the band's routing margin, the mutant survivors and the clean ``make signoff`` run.
+- ``kit-update-eco.rst``: the updated kit, the first look at the frozen layouts on it, and the ECO at both levels.
