@@ -17,16 +17,16 @@ otm_slice,wire_length_um,274672
 otm_top,bench_cycles,34356
 otm_top,bench_dequeue_per_kcycle,1000
 otm_top,bench_enqueue_per_kcycle,1000
-otm_top,cell_area_um2,7903.56
+otm_top,cell_area_um2,7834.99
 otm_top,core_area_um2,110929
 otm_top,die_area_um2,113799
 otm_top,excepted_endpoints,2908
 otm_top,exceptions,14
-otm_top,hold_slack_ns,0.006969
+otm_top,hold_slack_ns,0.003811
 otm_top,max_delays_ns,1.25
 otm_top,period_ns,1.25
 otm_top,power_mw,238.742
-otm_top,setup_slack_ns,0.0321
-otm_top,synth_cells,44561
+otm_top,setup_slack_ns,0.056437
+otm_top,synth_cells,44783
 otm_top,timed_endpoints,35348
-otm_top,wire_length_um,805986
+otm_top,wire_length_um,774580
