@@ -4,12 +4,13 @@ Closure of both levels
 After the first full pass the slice gave SIGNOFF PASS and the top missed on two counts: its supply straps were wider than the DRC deck allows, and its gate-level runs failed at the first clock edge. These runs close both, give the band a routing margin, answer the mutant survivors, and end in one ``make signoff`` from a clean checkout.
 
 =====================================  ==========  ========  ========  ========  ==============  ==========  ==============================
-Run                                    Level       Commit    WNS (ps)  Hold (ps) GR overflow     Violations  Result
+Run                                    Level       Commit    WNS (ps)  Hold      GR overflow     Violations  Result
 =====================================  ==========  ========  ========  ========  ==============  ==========  ==============================
 first-pass layout, rebuilt             otm_top     5c1b1fc   --        --        2,350           0           reference for the band
 gated reset, narrow straps             otm_top     6f152fb   -26.7 f   --        3,140           3           band congested
 store banks together, calendar east    otm_top     3c01dbd   +56.7     +3.7      1,231           0           sign-off: drop not judged
 one command for each M9 set            otm_top     0a8d646   +40.9 f   --        1,231           0           drop 1.76% / 2.28%
+clean make signoff                     otm_top     d8cf665   +56.4     +3.8      1,231           0           30 passed, record failed
 =====================================  ==========  ========  ========  ========  ==============  ==========  ==============================
 
 WNS and hold are the sign-off command's (SS setup and FF hold, extracted, 5% OCV), except those marked f, which are the flow's own final report. GR overflow is the global router's total over all layers before detailed routing, and violations are those the router left at the end.
@@ -128,7 +129,7 @@ Change                                 Commit    otm_slice          otm_top     
 =====================================  ========  =================  =================  =================
 first full pass                        0a4efb5   +38.6 / +6.6       +32.1 / +7.0       +32.1 / +6.6
 gated reset, store banks together      3c01dbd   (unchanged)        +56.7 / +3.7       --
-clean run                              d8cf665   +38.6 / +6.6       +56.4 / +3.8       FLAT_FIGURES
+clean run                              d8cf665   +38.6 / +6.6       +56.4 / +3.8       +38.6 / +6.6
 =====================================  ========  =================  =================  =================
 
 The band's new order gave the top 24 ps of setup: its worst path is still ``deq_ready`` into the dequeue skid buffer. Hold at the top lost 3.2 ps, on the descriptor link's input paths into the ingress registers (``desc_data`` to ``u_ingress.handle0``), which the flow repairs against its own 10 ps margin and which sign-off reads 6 ps lower.
@@ -141,10 +142,23 @@ The case of review row R13 stays as it was: with every free store index in one b
 The clean run
 -------------
 
-``make signoff`` ran from a fresh clone of commit d8cf665 into an empty build folder, with eight threads for the flow and the sign-off command. It took RUN_MINUTES minutes: both levels to GDS in about 15, the slice's sign-off in 36, the top's in TOP_MINUTES (most of it in the DRC deck), and the project's checks. Its last lines::
+``make signoff`` ran from a fresh clone of commit d8cf665 into an empty build folder, with eight threads for the flow and the sign-off command. It took 176 minutes, beside the ECO's runs on other cores: both levels to GDS in about 15, the project's layout checks in 2, the slice's sign-off in 70, and the top's in 103, 50 of them in the DRC deck. Its last lines::
 
     SIGNOFF PASS otm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    TOP_VERDICT
+    SIGNOFF FAIL otm_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt
+
+The top passed every check of its layout, timing, function and power, DRC and LVS among them::
+
+    PASS  drc          3 of 3 items passed, 5503 s
+            note: 384344 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 2361 s
+            drop/VDD: 1.7634 % (at most 2.5), drop/VSS: 2.2817 % (at most 2.5)
+    PASS  gatesim      24 of 24 items passed, 2418 s
+    PASS  mutants      2 of 2 items passed, 3827 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail wire_length_um: 7.7458e+05, recorded as 8.0599e+05 (within 1.61e+04)
+
+The record check holds a run's main figures within 2% of ``runs/signoff.csv``, which still held the first full pass's wire length. The band's new order shortened the top's wiring by 3.9%, so the figure was out of date, not the layout. The figures of the placement, size, routing and slack checks were renewed from the same layouts with ``--record`` and committed. Because make stopped at the top's sign-off, flat timing and the clock report ran by hand on the same build right after it, with the lines below. The design is not signed off until one clean run passes whole at both levels.
 
 The project's own checks on the same layouts::
 
@@ -152,5 +166,12 @@ The project's own checks on the same layouts::
     XCHECK PASS
     targets of otm_slice: 3 passed (utilization 54.14%, SLVT 4.02%, layers)
     targets of otm_top: 3 passed (SLVT 8.01%, channels 10.962 um, layers)
-    FLAT_LINES
-    CLOCK_LINES
+    flat func   SS  setup +38.6 ps  hold +19.6 ps  (worst setup inside u_slice1's early drop)
+    flat func   FF  setup +205.9 ps hold +6.6 ps   (worst hold inside u_slice0's write queue)
+    flat shift  SS  setup +192.6 ps hold +19.9 ps
+    flat shift  FF  setup +729.0 ps hold +4.3 ps   (desc_data[113] to u_ingress.handle0[9])
+    CLOCK PASS otm_slice SS   clk registers 5287, mean 305.3 ps, skew 39.6 ps; port registers skew 35.1 ps
+    CLOCK PASS otm_top SS     clk registers 7444, mean 493.9 ps, skew 27.9 ps; port registers skew 20.5 ps;
+                              slice clock pins at 177.5 to 198.4 ps; mgmt_clk registers skew 2.0 ps
+
+The clock report's FF corner and its self-test were still running when this record was written.

@@ -67,6 +67,13 @@ The top's frozen check does not hold its logic, because the rebuilt gates are ne
 What is open
 ------------
 
-- The whole sign-off runs of both ECO configurations (ECO_RUNS).
+- The whole sign-off run of the top's ECO configuration. The slice's whole run (commit 2c9cf78, 53 minutes beside the clean run; DRC, LVS, IR drop, equivalence and gate-level runs all passed) passed every check but the record, which has no row for a new configuration until a run is made with ``--record``::
+
+      PASS  frozen       6 of 6 items passed, 254 s
+      PASS  gatesim      24 of 24 items passed, 2524 s
+      PASS  mutants      2 of 2 items passed, 2717 s
+      ERROR record       0 of 1 items passed, 0 s
+              error run: runs/signoff.csv has no row for otm_slice_eco: run once with --record, and commit it
+      SIGNOFF FAIL otm_slice_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
 - The slice keeps +10.7 ps of setup on the updated kit, from +38.6 ps: the SLVT scan flops on its worst paths became LVT.
 - ``make views`` for the frozen and ECO levels, the release run and ``signoff run --release``.
