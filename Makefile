@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
+-include flow/views.mk
 -include scripts/targets.mk
 -include tb/tb.mk
 -include tests/scan/scan.mk
@@ -20,6 +21,7 @@ SIGNOFF_JOBS ?= 8
 help:
 	@echo "make ci            checks run on every landing (about 20 minutes)"
 	@echo "make signoff       every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make views         hand-off views of each level, frozen and after the ECO, under build/views"
 	@echo "make model         the Murphi models of the register port and the slice pipeline"
 
 # FUNCTION

@@ -7,6 +7,7 @@ TOP_ECO := $(OTM_ROOT)/build/otm_top_eco
 SLICE_ECO_RESULTS := $(SLICE_ECO)/flow/results/asap7/otm_slice/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/flow/results/asap7/otm_top/eco
 SLICE_ECO_VIEWS := $(SLICE_ECO)/views
+TOP_ECO_VIEWS := $(TOP_ECO)/views
 
 # The updated kit's Liberty, router RC and extraction rules stand in for the
 # platform's. The macros keep their views from the platform.
@@ -43,14 +44,15 @@ $(SLICE_ECO_RESULTS)/6_final.odb: $(ECO_SCRIPTS) $(FLOW_DIR)/otm_slice/config.mk
 	cat $(SLICE_ECO)/flow/reports/asap7/otm_slice/eco/eco.rpt
 
 # Written as the frozen views are, one corner a session from the SDC without set_driving_cell.
-$(SLICE_ECO_VIEWS)/otm_slice.lef: $(SLICE_ECO_RESULTS)/6_final.odb $(FLOW_DIR)/views_slice.tcl
+$(SLICE_ECO_VIEWS)/otm_slice.lef: $(SLICE_ECO_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl
 	mkdir -p $(SLICE_ECO_VIEWS)
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_ECO_VIEWS)/otm_slice_views.sdc
 	for corner in slow typical fast; do \
 	  $(ORFS_SLICE_ECO) CORNERS=$$corner VIEW_DIR=$(SLICE_ECO_VIEWS) VIEW_SDC=$(SLICE_ECO_VIEWS)/otm_slice_views.sdc \
-	    RUN_SCRIPT=$(FLOW_DIR)/views_slice.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO_VIEWS)/otm_slice.gds
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO_VIEWS)/otm_slice.v
 
 eco-slice: $(SLICE_ECO_VIEWS)/otm_slice.lef
 
@@ -68,6 +70,16 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_VIEWS)/otm_slice.lef $(ECO_SCRIPTS) 
 	cat $(TOP_ECO)/flow/reports/asap7/otm_top/eco/eco.rpt
 
 eco-top: $(TOP_ECO_RESULTS)/6_final.odb
+
+$(TOP_ECO_VIEWS)/otm_top.lef: $(TOP_ECO_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl
+	mkdir -p $(TOP_ECO_VIEWS)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_ECO_VIEWS)/otm_top_views.sdc
+	for corner in slow typical fast; do \
+	  $(ORFS_TOP_ECO) CORNERS=$$corner VIEW_DIR=$(TOP_ECO_VIEWS) VIEW_SDC=$(TOP_ECO_VIEWS)/otm_top_views.sdc \
+	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_VIEWS)/otm_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_VIEWS)/otm_top.v
 
 # CHECK
 ECO_CHECK = python3 $(OTM_ROOT)/scripts/eco_check.py --banned $(ECO_KIT)/banned_cells.tsv

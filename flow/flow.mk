@@ -16,6 +16,7 @@ TOP_WORK := $(OTM_ROOT)/build/otm_top/flow
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/otm_slice/base
 TOP_RESULTS := $(TOP_WORK)/results/asap7/otm_top/base
 SLICE_VIEWS := $(OTM_ROOT)/build/otm_slice/views
+TOP_VIEWS := $(OTM_ROOT)/build/otm_top/views
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command
 # line. SDF* and ICG* stay usable: the scan swap brings SDFH cells in and the
@@ -38,7 +39,7 @@ SLICE_SCRIPTS := $(FLOW_DIR)/otm_slice/config.mk $(FLOW_DIR)/macros_slice.tcl $(
 TOP_SCRIPTS := $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/otm_top/config.mk $(FLOW_DIR)/macros_top.tcl $(FLOW_DIR)/regions_top.tcl \
   $(FLOW_DIR)/pins_top.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
 
-.PHONY: floorplan-slice place-slice detail-place-slice cts-slice grt-slice route-slice views-slice floorplan-top place-top \
+.PHONY: floorplan-slice place-slice detail-place-slice cts-slice grt-slice route-slice views-slice views-top floorplan-top place-top \
   cts-top grt-top route-top \
   pictures band-usage check-floorplan check-floorplan-selftest place-gate-selftest
 
@@ -96,14 +97,15 @@ route-slice: $(SLICE_RESULTS)/6_final.odb
 # SLICE VIEWS
 # One session a corner, from an SDC without set_driving_cell, so that each
 # timing view keeps its own clock-to-output and no driver cell is counted in.
-$(SLICE_VIEWS)/otm_slice.lef: $(SLICE_RESULTS)/6_final.odb $(FLOW_DIR)/views_slice.tcl
+$(SLICE_VIEWS)/otm_slice.lef: $(SLICE_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl
 	mkdir -p $(SLICE_VIEWS)
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/otm_slice_views.sdc
 	for corner in slow typical fast; do \
 	  $(ORFS_SLICE) CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_VIEWS)/otm_slice_views.sdc \
-	    RUN_SCRIPT=$(FLOW_DIR)/views_slice.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/otm_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/otm_slice.v
 
 views-slice: $(SLICE_VIEWS)/otm_slice.lef
 
@@ -138,6 +140,20 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_RESULTS)/6_final.def $(OTM_ROOT)/build/otm_top/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(OTM_ROOT)/build/otm_top/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(OTM_ROOT)/build/otm_top/final.v
+
+# TOP VIEWS
+# Written as the slice's are, for chip integration; nothing in the flow reads them.
+$(TOP_VIEWS)/otm_top.lef: $(TOP_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/otm_top_views.sdc
+	for corner in slow typical fast; do \
+	  $(ORFS_TOP) CORNERS=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SDC=$(TOP_VIEWS)/otm_top_views.sdc \
+	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/otm_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/otm_top.v
+
+views-top: $(TOP_VIEWS)/otm_top.lef
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 

@@ -21,6 +21,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
   $(SLICE_VIEWS)/otm_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(SLICE_VIEWS)/otm_slice_fast.lib
+# The typical corner serves only the top's own timing view for chip integration.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(SLICE_VIEWS)/otm_slice_typical.lib
 
 # FLOORPLAN
 # Width: four slices of 138.51 um, three channels of 10.962 um and margins of
