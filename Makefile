@@ -16,11 +16,12 @@ SIGNOFF_JOBS ?= 8
 -include scripts/kit.mk
 
 .PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top equiv-placed-slice early-slice early-top signoff-slice signoff-top signoff \
-  clock-report clock-report-selftest signoff-layout-checks signoff-eco
+  clock-report clock-report-selftest signoff-layout-checks signoff-eco \
+  signoff-frozen eco-layouts signoff-views
 
 help:
 	@echo "make ci            checks run on every landing (about 20 minutes)"
-	@echo "make signoff       every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make signoff       every level from a clean checkout to GDS, then the sign-off command, the kit-update ECO and its sign-off"
 	@echo "make views         hand-off views of each level, frozen and after the ECO, under build/views"
 	@echo "make model         the Murphi models of the register port and the slice pipeline"
 
@@ -94,7 +95,9 @@ clock-report-selftest:
 # SIGN-OFF
 # Each level is rebuilt to GDS first. The project's own checks that need only
 # the layouts run before the sign-off command, and those that read its
-# parasitics after it.
+# parasitics after it. Once both frozen levels are routed, the frozen sign-off,
+# the ECO with its sign-off, and the hand-off views run side by side, each
+# sign-off run on seven cores.
 signoff-slice: route-slice views-slice
 	signoff run signoff/otm_slice.toml -j $(SIGNOFF_JOBS)
 
@@ -105,18 +108,25 @@ signoff-layout-checks: route-slice route-top
 	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top scan-shift-selftest check-targets check-targets-selftest \
 	  xcheck xcheck-selftest
 
-signoff: signoff-layout-checks signoff-top
+signoff-frozen: signoff-layout-checks signoff-top
 	$(MAKE) --no-print-directory -j2 flat-timing
 	$(MAKE) --no-print-directory clock-report clock-report-selftest
-	$(MAKE) --no-print-directory signoff-eco
+
+signoff:
+	$(MAKE) --no-print-directory -j4 SIGNOFF_JOBS=7 signoff-frozen signoff-eco signoff-views
 
 # ECO
 # The kit update, applied by ECO to the frozen routed levels, and judged by
 # their own configurations on the updated kit.
-signoff-eco: route-slice route-top
+eco-layouts: route-slice route-top
 	$(MAKE) --no-print-directory eco-slice eco-top eco-check eco-check-selftest
+
+signoff-eco: eco-layouts
 	signoff run signoff/otm_slice_eco.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/otm_top_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-views: eco-layouts
+	$(MAKE) --no-print-directory views
 
 ci:
 	bash scripts/ci.sh

@@ -31,7 +31,7 @@ gated reset, straps  otm_top    6f152fb     route       -26.7 f   --        --  
 banks together       otm_top    3c01dbd     sign-off    +56.7     0         +23.0 / +3.7   1,231 gr  0      drop not judged
 M9 in one command    otm_top    0a8d646     sign-off    --        --        --             1,231 gr  0      IR 1.76% / 2.28%
 clean run            otm_slice  d8cf665     sign-off    +38.6     0         +27.7 / +6.6   --        0      SIGNOFF PASS
-clean run            otm_top    d8cf665     sign-off    +56.4     0         +23.0 / +3.8   1,231 gr  0      TOP_RESULT
+clean run            otm_top    d8cf665     sign-off    +56.4     0         +23.0 / +3.8   1,231 gr  0      record stale
 ECO, updated kit     otm_slice  2c9cf78     sign-off    +10.7     0         -- / +12.9     --        0      subset passed
 ECO, updated kit     otm_top    2c9cf78     sign-off    +24.9     0         -- / +10.4     --        0      subset passed
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
