@@ -14,6 +14,21 @@ otm_slice,setup_slack_ns,0.038623
 otm_slice,synth_cells,22546
 otm_slice,timed_endpoints,22540
 otm_slice,wire_length_um,274672
+otm_slice_eco,bench_cycles,34356
+otm_slice_eco,bench_dequeue_per_kcycle,1000
+otm_slice_eco,bench_enqueue_per_kcycle,1000
+otm_slice_eco,cell_area_um2,4417.23
+otm_slice_eco,core_area_um2,18554.5
+otm_slice_eco,die_area_um2,19446.8
+otm_slice_eco,excepted_endpoints,0
+otm_slice_eco,exceptions,2
+otm_slice_eco,hold_slack_ns,0.012943
+otm_slice_eco,period_ns,1.25
+otm_slice_eco,power_mw,32.8325
+otm_slice_eco,setup_slack_ns,0.010705
+otm_slice_eco,synth_cells,22546
+otm_slice_eco,timed_endpoints,22540
+otm_slice_eco,wire_length_um,275315
 otm_top,bench_cycles,34356
 otm_top,bench_dequeue_per_kcycle,1000
 otm_top,bench_enqueue_per_kcycle,1000
@@ -30,3 +45,19 @@ otm_top,setup_slack_ns,0.056437
 otm_top,synth_cells,44783
 otm_top,timed_endpoints,35348
 otm_top,wire_length_um,774580
+otm_top_eco,bench_cycles,34356
+otm_top_eco,bench_dequeue_per_kcycle,1000
+otm_top_eco,bench_enqueue_per_kcycle,1000
+otm_top_eco,cell_area_um2,7877.59
+otm_top_eco,core_area_um2,110929
+otm_top_eco,die_area_um2,113799
+otm_top_eco,excepted_endpoints,2908
+otm_top_eco,exceptions,14
+otm_top_eco,hold_slack_ns,0.010398
+otm_top_eco,max_delays_ns,1.25
+otm_top_eco,period_ns,1.25
+otm_top_eco,power_mw,238.911
+otm_top_eco,setup_slack_ns,0.024943
+otm_top_eco,synth_cells,44783
+otm_top_eco,timed_endpoints,35348
+otm_top_eco,wire_length_um,774598
