@@ -8,28 +8,53 @@ The ports, registers and behavior at the boundary are defined in the interface s
 Hand-off views
 --------------
 
-Both levels are delivered with the same set of views, at freeze and again after the kit-update ECO. The Makefile rebuilds them from a clean checkout. Today it writes the slice's LEF and its slow, typical and fast timing views from the routed database (``make views-slice``), one corner a session, which the top's synthesis, placement and sign-off read.
+Both levels are delivered with the same set of views, at freeze and again after the kit-update ECO. ``make views`` rebuilds all four sets from a clean checkout (it routes both levels and runs the ECO first if they are not built) and gathers them as below. ``make signoff`` builds them too.
 
-===================  =====================================  =====================================  ===================================================
-View                 ``otm_slice``                          ``otm_top``                            Made from
-===================  =====================================  =====================================  ===================================================
-GDS                  slice layout                           top layout with the slice merged in    final routed database, streamed and merged with the
-                                                                                                   kit's cell layouts
-LEF                  abstract, pins on the north edge, M5   abstract, pins on all four edges       final routed database, written by the router
-Liberty              slow and fast                          slow and fast                          final routed database with extracted parasitics,
-                                                                                                   one corner per session
-netlist              routed Verilog                         routed Verilog, slice as a module      final routed database
-SPEF                 one file per corner                    one file per corner, slice excluded    extraction of the final routed database
-SDC                  ``func`` and ``shift``                 ``func`` and ``shift``                 the committed constraints, unchanged
-===================  =====================================  =====================================  ===================================================
+::
 
-The corners are slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C). Setup is signed off at the slow corner and hold at both. Power and IR drop are analyzed at the typical corner (TT, 0.70 V, 0 C).
+    build/views/otm_slice/frozen/   the slice as signed off on the installed kit
+    build/views/otm_top/frozen/     the top as signed off on the installed kit
+    build/views/otm_slice/eco/      the slice after the kit-update ECO, timed on the updated kit
+    build/views/otm_top/eco/        the top after the ECO, built on the ECO slice's views
 
-Some points about the views need care:
+Each folder holds, for LEVEL ``otm_slice`` or ``otm_top``:
 
-- The Liberty models are written from the functional constraints without their driving-cell lines. Otherwise the model counts the port driver (about 25 ps) into every arc and hides hold misses at the next level.
-- The memories are the kit's abstract macros (``fakeram_256x128`` in the slice, ``fakeregfile_128x64`` at the top). They have a LEF, a typical-only timing view and a simulation model, but no layout. The GDS holds them as empty cells of the same name, which must be replaced with the real memories. Every figure that depends on their timing carries a 10% derate and is an estimate.
-- For flat timing, the slice's netlist and SPEF are read once for each of the four instances (``u_slice0`` to ``u_slice3``) by instance path. The kit's notes report hold inside a block 4 to 6 ps worse flat than alone, so the slice must be closed with that much hold margin.
+===========================  =====================================================================================
+File                         Contents and source
+===========================  =====================================================================================
+``LEVEL.gds``                the layout, streamed from the final routed database and merged with the kit's cell
+                             layouts (the top's with the slice merged in)
+``LEVEL.lef``                abstract written from the final routed database, occupied layers bloated
+``LEVEL_SS.lib``             timing model at SS, 0.63 V, 100 C
+``LEVEL_TT.lib``             timing model at TT, 0.70 V, 25 C
+``LEVEL_FF.lib``             timing model at FF, 0.77 V, 0 C
+``LEVEL.v``                  routed netlist, scan chains included; physical-only cells (taps, fill) left out
+``LEVEL_SS.spef`` ... FF     parasitics extracted from the final routed database
+``LEVEL_func.sdc``           the functional constraints, as signed off
+``LEVEL_shift.sdc``          the scan-shift constraints, as signed off
+===========================  =====================================================================================
+
+How the views are made, and what to take care of:
+
+- Each timing model and SPEF is written in a session of its own with one corner loaded. With several corners in one session the fast model took the slow corner's clock-to-output, which hides hold misses at the next level.
+- The timing models are written from the functional constraints without their driving-cell lines. Otherwise every arc counts the port driver (about 25 ps) and the level above reads hold about 23 ps better than flat timing does.
+- The models leave out path exceptions given with ``-through`` or ``-to``. At the top these are the bounds on the crossings between ``clk`` and ``mgmt_clk``, which lie inside the block and have no arc in its model. The slice's constraints have no exception of that form.
+- The kit's extraction rules hold one process corner, so the three SPEF files of a level come from the same rules and differ only in name. Corners differ in the cells' Liberty.
+- The ECO views are written with the updated kit: its Liberty (banned cells marked ``dont_use``) and its extraction rules with M1 to M4 capacitance raised by 10% (the specification, section Kit update). The ECO top reads the ECO slice's views. The slice's LEF is the same at freeze and after the ECO, since no pin or outline moved, and ``make`` checks that before it builds the ECO top.
+- The top's netlist instantiates ``otm_slice`` as a module. Flat timing and LVS of the top read the slice's netlist, SPEF and GDS once for each of the four instances (``u_slice0`` to ``u_slice3``). The kit's notes report hold inside a block 4 to 6 ps worse flat than alone, so the slice is closed with that much hold margin.
+
+The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C) for sign-off: setup is signed off at SS, hold at SS and FF. Power and IR drop are analyzed at TT.
+
+Figures that rest on the memories' typical-only models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories are the kit's abstract macros (``fakeram_256x128`` in the slice, ``fakeregfile_128x64`` at the top). Each has a LEF, one timing view and a simulation model, but no layout. The GDS holds them as empty cells of the same name, which must be replaced with the real memories. Their one timing view is typical, and the same view is read at every corner. The following figures therefore rest on it and are estimates until the real memories' views replace it:
+
+- Every setup and hold slack on a path that starts or ends at a memory pin, at each corner. These paths carry a derate of 10% on the macro's cell delay (the specification, section Timing budgets), in place of a slow or fast view.
+- The memories' share of power. In the slice, the banks take 29.2 of the 32.8 mW at TT (sign-off run of the ECO slice, power check), so the power figures and the static IR drop that follows from them are dominated by the typical model.
+- The clock latency that the top's tree balances against the slice's view, where the slice's clock reaches its banks.
+
+Figures that do not depend on the memories: area, wire length, DRC and LVS of the standard-cell logic, and timing between registers.
 
 Outline and pins
 ----------------
