@@ -5,6 +5,8 @@ SHELL := /bin/bash
 BUILD := build
 BENCH_JOBS ?= 8
 SIGNOFF_JOBS ?= 8
+# --release for a release run: the same checks, with nothing allowed to stay open.
+SIGNOFF_FLAGS ?=
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -17,11 +19,12 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top equiv-placed-slice early-slice early-top signoff-slice signoff-top signoff \
   clock-report clock-report-selftest signoff-layout-checks signoff-eco \
-  signoff-frozen eco-layouts signoff-views
+  signoff-frozen eco-layouts signoff-views release
 
 help:
 	@echo "make ci            checks run on every landing (about 20 minutes)"
 	@echo "make signoff       every level from a clean checkout to GDS, then the sign-off command, the kit-update ECO and its sign-off"
+	@echo "make release       make signoff with the sign-off command's release bars, for a release commit"
 	@echo "make views         hand-off views of each level, frozen and after the ECO, under build/views"
 	@echo "make model         the Murphi models of the register port and the slice pipeline"
 
@@ -99,10 +102,10 @@ clock-report-selftest:
 # the ECO with its sign-off, and the hand-off views run side by side, each
 # sign-off run on seven cores.
 signoff-slice: route-slice views-slice
-	signoff run signoff/otm_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/otm_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-slice route-top
-	signoff run signoff/otm_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/otm_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-layout-checks: route-slice route-top
 	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top scan-shift-selftest check-targets check-targets-selftest \
@@ -115,6 +118,9 @@ signoff-frozen: signoff-layout-checks signoff-top
 signoff:
 	$(MAKE) --no-print-directory -j4 SIGNOFF_JOBS=7 signoff-frozen signoff-eco signoff-views
 
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
 # ECO
 # The kit update, applied by ECO to the frozen routed levels, and judged by
 # their own configurations on the updated kit.
@@ -122,8 +128,8 @@ eco-layouts: route-slice route-top
 	$(MAKE) --no-print-directory eco-slice eco-top eco-check eco-check-selftest
 
 signoff-eco: eco-layouts
-	signoff run signoff/otm_slice_eco.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/otm_top_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/otm_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	signoff run signoff/otm_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-views: eco-layouts
 	$(MAKE) --no-print-directory views
