@@ -21,7 +21,7 @@ ORFS_SLICE_ECO = $(ORFS_ECO) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk WORK_
 ORFS_TOP_ECO = $(ORFS_ECO) DESIGN_CONFIG=$(FLOW_DIR)/otm_top/config.mk WORK_HOME=$(TOP_ECO)/flow \
   ECO_START=$(TOP_RESULTS)/6_final.odb SLICE_VIEWS=$(SLICE_ECO_VIEWS)
 
-.PHONY: eco-slice eco-top eco-check eco-check-selftest
+.PHONY: eco-slice eco-top eco-check eco-check-selftest pictures-eco
 
 # UPDATED KIT
 # The kit is written once both frozen levels are routed, from their layer mix.
@@ -116,3 +116,16 @@ eco-check-selftest:
 	! cmp -s $(SLICE_ECO)/final.def $(ECO_SELFTEST)/pin_moved.def
 	$(call eco_must_fail,pin_moved,pin)
 	test ! -e $(ECO_SELFTEST)/failed
+
+# PICTURES
+# Each ECO layout with the instances that the ECO added (red) or gave another
+# master (orange) marked over its frozen cells.
+ECO_PICTURE = python3 $(OTM_ROOT)/scripts/eco_picture.py
+
+pictures-eco: $(SLICE_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb
+	mkdir -p $(PICTURES)
+	$(ECO_PICTURE) --frozen $(OTM_ROOT)/build/otm_slice/final.def --eco $(SLICE_ECO)/final.def \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --width 900 --png $(PICTURES)/otm_slice_eco_changes.png
+	$(ECO_PICTURE) --frozen $(OTM_ROOT)/build/otm_top/final.def --eco $(TOP_ECO)/final.def \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --macro-lef $(SLICE_ECO_VIEWS)/otm_slice.lef \
+	  --width 2400 --png $(PICTURES)/otm_top_eco_changes.png

@@ -99,11 +99,31 @@ def check(args):
     if eco["die"] != frozen["die"]:
         failures.append(f"outline {eco['die']} against {frozen['die']}")
 
+    if args.changes:
+        write_changes(frozen, eco, args.changes)
+
     for failure in failures[:20]:
         print(f"ECO CHECK FAIL {failure}")
     if len(failures) > 20:
         print(f"ECO CHECK FAIL and {len(failures) - 20} more")
     return not failures
+
+
+# The instances that the ECO added or gave another master, one name a line,
+# for the picture that marks them.
+# Fill, decap and tap cells are left out: the router's fill is redone around every change.
+def write_changes(frozen, eco, path):
+    def logic(layout):
+        return {name: master for name, (master, place) in layout["components"].items()
+                if not any(word in master.upper() for word in ("FILL", "DECAP", "TAPCELL"))}
+    before, after = logic(frozen), logic(eco)
+    added = [name for name in after if name not in before]
+    swapped = [name for name, master in after.items() if name in before and before[name] != master]
+    removed = [name for name in before if name not in after]
+    with open(path, "w") as handle:
+        for name in sorted(added + swapped):
+            handle.write(name + "\n")
+    print(f"changes           {len(added)} added, {len(swapped)} with another master, {len(removed)} removed")
 
 
 def main():
@@ -112,6 +132,7 @@ def main():
     parser.add_argument("--eco", required=True, help="DEF of the layout after the ECO")
     parser.add_argument("--banned", required=True, help="banned_cells.tsv of the updated kit")
     parser.add_argument("--macro", action="append", required=True, help="master of a macro that must not move")
+    parser.add_argument("--changes", help="file to write the added and re-mastered instances to")
     args = parser.parse_args()
     if check(args):
         print(f"ECO CHECK PASS {args.eco}")
