@@ -108,12 +108,12 @@ signoff-top: signoff-slice route-top
 	signoff run signoff/otm_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-layout-checks: route-slice route-top
-	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top scan-shift-selftest check-targets check-targets-selftest \
+	$(MAKE) --no-print-directory -j1 scan-shift-slice scan-shift-top scan-shift-selftest check-targets check-targets-selftest \
 	  xcheck xcheck-selftest
 
 signoff-frozen: signoff-layout-checks signoff-top
 	$(MAKE) --no-print-directory -j2 flat-timing
-	$(MAKE) --no-print-directory clock-report clock-report-selftest
+	$(MAKE) --no-print-directory -j1 clock-report clock-report-selftest
 
 signoff:
 	$(MAKE) --no-print-directory -j4 SIGNOFF_JOBS=7 signoff-frozen signoff-eco signoff-views
@@ -125,14 +125,14 @@ release:
 # The kit update, applied by ECO to the frozen routed levels, and judged by
 # their own configurations on the updated kit.
 eco-layouts: route-slice route-top
-	$(MAKE) --no-print-directory eco-slice eco-top eco-check eco-check-selftest
+	$(MAKE) --no-print-directory -j1 eco-slice eco-top eco-check eco-check-selftest
 
 signoff-eco: eco-layouts
 	signoff run signoff/otm_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	signoff run signoff/otm_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-views: eco-layouts
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -j1 views
 
 ci:
 	bash scripts/ci.sh

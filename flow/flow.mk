@@ -26,7 +26,9 @@ TOP_VIEWS := $(OTM_ROOT)/build/otm_top/views
 FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* X*xp*_ASAP7* INVxp*_ASAP7* \
   HAxp*_ASAP7* MAJIxp*_ASAP7* DFFHQx4_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -j1: the flow's steps named on one command line run in order, also when
+# make signoff runs its branches side by side.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' OTM_ROOT=$(OTM_ROOT)
 ORFS_SLICE = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk WORK_HOME=$(SLICE_WORK) \
