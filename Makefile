@@ -116,7 +116,7 @@ signoff-frozen: signoff-layout-checks signoff-top
 	$(MAKE) --no-print-directory -j1 clock-report clock-report-selftest
 
 signoff:
-	$(MAKE) --no-print-directory -j4 SIGNOFF_JOBS=7 signoff-frozen signoff-eco signoff-views
+	$(MAKE) --no-print-directory -k -j4 SIGNOFF_JOBS=7 signoff-frozen signoff-eco signoff-views
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -127,9 +127,14 @@ release:
 eco-layouts: route-slice route-top
 	$(MAKE) --no-print-directory -j1 eco-slice eco-top eco-check eco-check-selftest
 
+# The top's ECO run reads the slice's, so it follows it; each verdict is
+# reached even if the other fails, and then the project's checks of the ECO.
 signoff-eco: eco-layouts
-	signoff run signoff/otm_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	signoff run signoff/otm_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	status=0; \
+	signoff run signoff/otm_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/otm_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-project-checks || status=1; \
+	exit $$status
 
 signoff-views: eco-layouts
 	$(MAKE) --no-print-directory -j1 views

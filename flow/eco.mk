@@ -21,7 +21,7 @@ ORFS_SLICE_ECO = $(ORFS_ECO) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk WORK_
 ORFS_TOP_ECO = $(ORFS_ECO) DESIGN_CONFIG=$(FLOW_DIR)/otm_top/config.mk WORK_HOME=$(TOP_ECO)/flow \
   ECO_START=$(TOP_RESULTS)/6_final.odb SLICE_VIEWS=$(SLICE_ECO_VIEWS)
 
-.PHONY: eco-slice eco-top eco-check eco-check-selftest pictures-eco
+.PHONY: eco-slice eco-top eco-check eco-check-selftest pictures-eco eco-project-checks
 
 # UPDATED KIT
 # The kit is written once both frozen levels are routed, from their layer mix.
@@ -129,3 +129,21 @@ pictures-eco: $(SLICE_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb
 	$(ECO_PICTURE) --frozen $(OTM_ROOT)/build/otm_top/final.def --eco $(TOP_ECO)/final.def \
 	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --macro-lef $(SLICE_ECO_VIEWS)/otm_slice.lef \
 	  --width 2400 --png $(PICTURES)/otm_top_eco_changes.png
+
+# PROJECT CHECKS ON THE ECO LEVELS
+# The targets check, scan shift and flat timing, run on the ECO layouts as on
+# the frozen ones, each in a folder of its own. Flat timing reads the updated
+# kit's Liberty and the parasitics and netlists of the ECO configurations'
+# sign-off runs, so it runs after them. The slice's abstract is the frozen one,
+# which the ECO keeps unchanged.
+ECO_SIGNOFF := $(OTM_ROOT)/build/signoff
+
+eco-project-checks:
+	$(MAKE) --no-print-directory -j1 check-targets SLICE_FINAL_DEF=$(SLICE_ECO)/final.def TOP_FINAL_DEF=$(TOP_ECO)/final.def \
+	  TARGETS_WORK=$(OTM_ROOT)/build/targets_eco
+	$(MAKE) --no-print-directory -j1 scan-shift-slice scan-shift-top SCAN_BUILD=$(OTM_ROOT)/build/scan_eco \
+	  SCAN_SLICE_NETLIST=$(SLICE_ECO)/final.v SCAN_TOP_NETLIST=$(TOP_ECO)/final.v
+	$(MAKE) --no-print-directory -j2 flat-timing TARGETS_PLATFORM=$(ECO_KIT) FLAT_WORK=$(OTM_ROOT)/build/flat_timing_eco \
+	  FLAT_SLICE_NETLIST=$(ECO_SIGNOFF)/otm_slice_eco/layout/final.v FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/otm_top_eco/layout/final.v \
+	  FLAT_SLICE_SPEF='$(ECO_SIGNOFF)/otm_slice_eco/parasitics/$$(flat_corner).spef' \
+	  FLAT_TOP_SPEF='$(ECO_SIGNOFF)/otm_top_eco/parasitics/$$(flat_corner).spef'
