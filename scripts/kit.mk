@@ -6,7 +6,7 @@ KIT_UPDATE = python3 scripts/kit_update.py --jobs 4
 # Four copies of the slice stand in the top, so its wires count four times in the layer mix.
 KIT_LAYOUTS := $(BUILD)/otm_slice/final.def:4 $(BUILD)/otm_top/final.def:1
 
-.PHONY: kit kit-selftest eco-first-look
+.PHONY: kit kit-selftest eco-first-look eco-after-look
 
 # UPDATED KIT
 # The averaged wire RC is weighted by the frozen layouts' layer mix, so the
@@ -86,23 +86,43 @@ LOOK_SDC_otm_slice_shift := constraints/otm_slice_shift.sdc
 LOOK_SDC_otm_top_func := constraints/otm_top.sdc
 LOOK_SDC_otm_top_shift := constraints/otm_top_shift.sdc
 
-$(LOOK)/%.spef: $(KIT_DIR)/summary.txt scripts/eco_first_look.tcl $(BUILD)/otm_slice/final.def $(BUILD)/otm_top/final.def
-	mkdir -p $(LOOK)
-	LOOK_STEP=extract LOOK_LEVEL=$(call look_word,1) LOOK_KIT=$(call look_word,2) LOOK_OUT=$(LOOK)/$* \
-	  LOOK_DEF=$(BUILD)/$(call look_word,1)/final.def LOOK_LEFS="$(LOOK_LEFS_$(call look_word,1))" \
+LOOK_LIB_DIR_eco := $(KIT_DIR)/lib/NLDM
+LOOK_EXTRACTED_eco := eco
+LOOK_RULES_eco := $(KIT_DIR)/rcx_patterns.rules
+LOOK_RC_eco := $(KIT_DIR)/setRC.tcl
+# The ECO levels stand in their own folders, and the top's ECO reads the ECO slice's views.
+LOOK_DEF_SUFFIX_eco := _eco
+LOOK_MACRO_LIBS_otm_top_SS_eco := $(KIT_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(BUILD)/otm_slice_eco/views/otm_slice_slow.lib
+LOOK_MACRO_LIBS_otm_top_FF_eco := $(KIT_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(BUILD)/otm_slice_eco/views/otm_slice_fast.lib
+look_def = $(BUILD)/$(call look_word,1)$(LOOK_DEF_SUFFIX_$(call look_word,2))/final.def
+look_macro_libs = $(or $(LOOK_MACRO_LIBS_$(call look_word,1)_$(call look_word,4)_$(call look_word,2)),$(LOOK_MACRO_LIBS_$(call look_word,1)_$(call look_word,4)))
+
+# look_extract FOLDER and look_time FOLDER, SPEF FOLDER: one session for the stem $*.
+define look_extract
+	mkdir -p $(1)
+	LOOK_STEP=extract LOOK_LEVEL=$(call look_word,1) LOOK_KIT=$(call look_word,2) LOOK_OUT=$(1)/$* \
+	  LOOK_DEF=$(look_def) LOOK_LEFS="$(LOOK_LEFS_$(call look_word,1))" \
 	  LOOK_RULES=$(LOOK_RULES_$(call look_word,2)) LOOK_RC=$(LOOK_RC_$(call look_word,2)) \
 	  LOOK_BANNED=$(KIT_DIR)/banned_cells.tsv \
-	  $(LOOK_RUN) > $(LOOK)/$*.extract.log 2>&1 || { tail -5 $(LOOK)/$*.extract.log; exit 1; }
+	  $(LOOK_RUN) > $(1)/$*.extract.log 2>&1 || { tail -5 $(1)/$*.extract.log; exit 1; }
+endef
+
+define look_time
+	LOOK_STEP=time LOOK_LEVEL=$(call look_word,1) LOOK_KIT=$(call look_word,2) LOOK_MODE=$(call look_word,3) \
+	  LOOK_CORNER=$(call look_word,4) LOOK_OUT=$(1)/$* LOOK_DEF=$(look_def) \
+	  LOOK_LEFS="$(LOOK_LEFS_$(call look_word,1))" LOOK_LIB_DIR=$(LOOK_LIB_DIR_$(call look_word,2)) \
+	  LOOK_MACRO_LIBS="$(look_macro_libs)" \
+	  LOOK_SDC=$(LOOK_SDC_$(call look_word,1)_$(call look_word,3)) \
+	  LOOK_SPEF=$(1)/$(call look_word,1)-$(LOOK_EXTRACTED_$(call look_word,2)).spef \
+	  LOOK_BANNED=$(KIT_DIR)/banned_cells.tsv LOOK_SWAP=$(if $(filter swapped,$(call look_word,2)),1,0) \
+	  $(LOOK_RUN) > $(1)/$*.log 2>&1 || { tail -5 $(1)/$*.log; exit 1; }
+endef
+
+$(LOOK)/%.spef: $(KIT_DIR)/summary.txt scripts/eco_first_look.tcl $(BUILD)/otm_slice/final.def $(BUILD)/otm_top/final.def
+	$(call look_extract,$(LOOK))
 
 $(LOOK)/%.txt: $(LOOK_SPEFS)
-	LOOK_STEP=time LOOK_LEVEL=$(call look_word,1) LOOK_KIT=$(call look_word,2) LOOK_MODE=$(call look_word,3) \
-	  LOOK_CORNER=$(call look_word,4) LOOK_OUT=$(LOOK)/$* LOOK_DEF=$(BUILD)/$(call look_word,1)/final.def \
-	  LOOK_LEFS="$(LOOK_LEFS_$(call look_word,1))" LOOK_LIB_DIR=$(LOOK_LIB_DIR_$(call look_word,2)) \
-	  LOOK_MACRO_LIBS="$(LOOK_MACRO_LIBS_$(call look_word,1)_$(call look_word,4))" \
-	  LOOK_SDC=$(LOOK_SDC_$(call look_word,1)_$(call look_word,3)) \
-	  LOOK_SPEF=$(LOOK)/$(call look_word,1)-$(LOOK_EXTRACTED_$(call look_word,2)).spef \
-	  LOOK_BANNED=$(KIT_DIR)/banned_cells.tsv LOOK_SWAP=$(if $(filter swapped,$(call look_word,2)),1,0) \
-	  $(LOOK_RUN) > $(LOOK)/$*.log 2>&1 || { tail -5 $(LOOK)/$*.log; exit 1; }
+	$(call look_time,$(LOOK))
 
 eco-first-look: $(KIT_DIR)/summary.txt
 	$(MAKE) --no-print-directory -j4 $(LOOK_SESSIONS)
@@ -111,3 +131,25 @@ eco-first-look: $(KIT_DIR)/summary.txt
 	  for file in $(LOOK_SESSIONS); do head -n 1 $$file; done; echo; \
 	  for file in $(LOOK_SESSIONS); do tail -n +2 $$file; done; } > $(LOOK)/summary.txt
 	cat $(LOOK)/summary.txt
+
+# THE SAME LOOK AFTER THE ECO
+# The ECO levels, extracted with the updated rules and timed on the updated
+# Liberty by the first look's script, so that the interfaces' slack compares
+# with the first look's.
+ECO_LOOK := $(BUILD)/eco-after-look
+ECO_LOOK_SPEFS := $(ECO_LOOK)/otm_slice-eco.spef $(ECO_LOOK)/otm_top-eco.spef
+ECO_LOOK_SESSIONS := $(foreach level,otm_slice otm_top,$(foreach mode,func shift, \
+  $(foreach corner,SS FF,$(ECO_LOOK)/$(level)-eco-$(mode)-$(corner).txt)))
+
+$(ECO_LOOK)/%.spef: $(KIT_DIR)/summary.txt scripts/eco_first_look.tcl $(BUILD)/otm_slice_eco/final.def $(BUILD)/otm_top_eco/final.def
+	$(call look_extract,$(ECO_LOOK))
+
+$(ECO_LOOK)/%.txt: $(ECO_LOOK_SPEFS)
+	$(call look_time,$(ECO_LOOK))
+
+eco-after-look: $(KIT_DIR)/summary.txt
+	$(MAKE) --no-print-directory -j4 $(ECO_LOOK_SESSIONS)
+	{ printf "%-9s %-9s %-5s %-2s %9s %10s %9s %10s\n" level kit mode "" "setup WNS" "setup TNS" "hold WNS" "hold TNS"; \
+	  for file in $(ECO_LOOK_SESSIONS); do head -n 1 $$file; done; echo; \
+	  for file in $(ECO_LOOK_SESSIONS); do tail -n +2 $$file; done; } > $(ECO_LOOK)/summary.txt
+	cat $(ECO_LOOK)/summary.txt
