@@ -51,7 +51,7 @@ Figures that rest on the memories' typical-only models
 The memories are the kit's abstract macros (``fakeram_256x128`` in the slice, ``fakeregfile_128x64`` at the top). Each has a LEF, one timing view and a simulation model, but no layout. The GDS holds them as empty cells of the same name, which must be replaced with the real memories. Their one timing view is typical, and the same view is read at every corner. The following figures therefore rest on it and are estimates until the real memories' views replace it:
 
 - Every setup and hold slack on a path that starts or ends at a memory pin, at each corner. These paths carry a derate of 10% on the macro's cell delay (the specification, section Timing budgets), in place of a slow or fast view.
-- The memories' share of power. In the slice, the banks take 29.2 of the 32.8 mW at TT (sign-off run of the ECO slice, power check), so the power figures and the static IR drop that follows from them are dominated by the typical model.
+- The memories' share of power. In the slice, the banks take 29.2 of the 32.8 mW at TT (power check of the release 1.0 run, frozen and ECO alike), so the power figures and the static IR drop that follows from them are dominated by the typical model.
 - The clock latency that the top's tree balances against the slice's view, where the slice's clock reaches its banks.
 
 Figures that do not depend on the memories: area, wire length, DRC and LVS of the standard-cell logic, and timing between registers.

@@ -34,6 +34,10 @@ clean run            otm_slice  d8cf665     sign-off    +38.6     0         +27.
 clean run            otm_top    d8cf665     sign-off    +56.4     0         +23.0 / +3.8   1,231 gr  0      record stale
 ECO, updated kit     otm_slice  2c9cf78     sign-off    +10.7     0         -- / +12.9     --        0      subset passed
 ECO, updated kit     otm_top    2c9cf78     sign-off    +24.9     0         -- / +10.4     --        0      subset passed
+release 1.0          otm_slice  21e20f0     sign-off    +38.6     0         +27.7 / +6.6   --        0      SIGNOFF PASS, release
+release 1.0          otm_top    21e20f0     sign-off    +56.4     0         +23.0 / +3.8   1,231 gr  0      SIGNOFF PASS, release
+release 1.0, ECO     otm_slice  21e20f0     sign-off    +10.7     0         +37.0 / +12.9  --        0      SIGNOFF PASS, release
+release 1.0, ECO     otm_top    21e20f0     sign-off    +24.9     0         +38.5 / +10.4  --        0      SIGNOFF PASS, release
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 
 Records:
@@ -45,3 +49,4 @@ Records:
 - ``first-full-pass.rst``: both levels to GDS and through the sign-off command, the register-file pins, the supply grid and the gate-level miss.
 - ``closure.rst``: the top's supply grid within the deck's widths, the gated slice reset, the band's routing margin, the mutant survivors and the clean ``make signoff`` run.
 - ``kit-update-eco.rst``: the updated kit, the first look at the frozen layouts on it, and the ECO at both levels.
+- ``release-1.0.rst``: the release run of both levels at freeze and after the ECO, its verdicts, the project's checks, the figures before and after the ECO, and the hand-off views.

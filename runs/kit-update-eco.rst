@@ -64,16 +64,7 @@ otm_top      +24.9 ps        +10.4 ps        ports, pins, pin order, outline, pl
 
 The top's frozen check does not hold its logic, because the rebuilt gates are neither sizes nor buffers and the check then names every register behind them (1,476). The equivalence check of the whole sign-off run judges the function instead.
 
-What is open
-------------
+What followed
+-------------
 
-- The whole sign-off run of the top's ECO configuration. The slice's whole run (commit 2c9cf78, 53 minutes beside the clean run; DRC, LVS, IR drop, equivalence and gate-level runs all passed) passed every check but the record, which has no row for a new configuration until a run is made with ``--record``::
-
-      PASS  frozen       6 of 6 items passed, 254 s
-      PASS  gatesim      24 of 24 items passed, 2524 s
-      PASS  mutants      2 of 2 items passed, 2717 s
-      ERROR record       0 of 1 items passed, 0 s
-              error run: runs/signoff.csv has no row for otm_slice_eco: run once with --record, and commit it
-      SIGNOFF FAIL otm_slice_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
-- The slice keeps +10.7 ps of setup on the updated kit, from +38.6 ps: the SLVT scan flops on its worst paths became LVT.
-- ``make views`` for the frozen and ECO levels, the release run and ``signoff run --release``.
+The whole sign-off runs of both ECO configurations, ``make views`` and the release run were made in the release run of commit 21e20f0, where all four configurations gave SIGNOFF PASS with the release bars (runs/, release 1.0). Before that run, the ECO configurations' record rows were written with ``--record`` from the ECO layouts of commit 2c9cf78, which the release run rebuilt byte for byte.
