@@ -43,16 +43,9 @@ $(SLICE_ECO_RESULTS)/6_final.odb: $(ECO_SCRIPTS) $(FLOW_DIR)/otm_slice/config.mk
 	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO)/final.v
 	cat $(SLICE_ECO)/flow/reports/asap7/otm_slice/eco/eco.rpt
 
-# Written as the frozen views are, one corner a session from the SDC without set_driving_cell.
+# Written as the frozen views are.
 $(SLICE_ECO_VIEWS)/otm_slice.lef: $(SLICE_ECO_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl
-	mkdir -p $(SLICE_ECO_VIEWS)
-	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_ECO_VIEWS)/otm_slice_views.sdc
-	for corner in slow typical fast; do \
-	  $(ORFS_SLICE_ECO) CORNERS=$$corner VIEW_DIR=$(SLICE_ECO_VIEWS) VIEW_SDC=$(SLICE_ECO_VIEWS)/otm_slice_views.sdc \
-	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	done
-	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO_VIEWS)/otm_slice.gds
-	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO_VIEWS)/otm_slice.v
+	$(call write_views,$(ORFS_SLICE_ECO),$(SLICE_ECO_VIEWS),otm_slice,$(SLICE_SDC),$(SLICE_ECO_RESULTS))
 
 eco-slice: $(SLICE_ECO_VIEWS)/otm_slice.lef
 
@@ -72,14 +65,7 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_VIEWS)/otm_slice.lef $(ECO_SCRIPTS) 
 eco-top: $(TOP_ECO_RESULTS)/6_final.odb
 
 $(TOP_ECO_VIEWS)/otm_top.lef: $(TOP_ECO_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl
-	mkdir -p $(TOP_ECO_VIEWS)
-	grep -v set_driving_cell $(TOP_SDC) > $(TOP_ECO_VIEWS)/otm_top_views.sdc
-	for corner in slow typical fast; do \
-	  $(ORFS_TOP_ECO) CORNERS=$$corner VIEW_DIR=$(TOP_ECO_VIEWS) VIEW_SDC=$(TOP_ECO_VIEWS)/otm_top_views.sdc \
-	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	done
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_VIEWS)/otm_top.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_VIEWS)/otm_top.v
+	$(call write_views,$(ORFS_TOP_ECO),$(TOP_ECO_VIEWS),otm_top,$(TOP_SDC),$(TOP_ECO_RESULTS))
 
 # CHECK
 ECO_CHECK = python3 $(OTM_ROOT)/scripts/eco_check.py --banned $(ECO_KIT)/banned_cells.tsv

@@ -96,18 +96,25 @@ grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
 
 route-slice: $(SLICE_RESULTS)/6_final.odb
 
-# SLICE VIEWS
-# One session a corner, from an SDC without set_driving_cell, so that each
-# timing view keeps its own clock-to-output and no driver cell is counted in.
-$(SLICE_VIEWS)/otm_slice.lef: $(SLICE_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl
-	mkdir -p $(SLICE_VIEWS)
-	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/otm_slice_views.sdc
+# VIEWS
+# write_views FLOW, FOLDER, DESIGN, SDC, RESULTS: the timing views, SPEF and
+# abstract of a routed level, one session a corner, from its SDC without
+# set_driving_cell, so that each timing view keeps its own clock-to-output and
+# no driver cell is counted in; then its GDS and routed netlist.
+define write_views
+	mkdir -p $(2)
+	grep -v set_driving_cell $(4) > $(2)/$(3)_views.sdc
 	for corner in slow typical fast; do \
-	  $(ORFS_SLICE) CORNERS=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_VIEWS)/otm_slice_views.sdc \
+	  $(1) CORNERS=$$corner VIEW_DIR=$(2) VIEW_SDC=$(2)/$(3)_views.sdc \
 	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/otm_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/otm_slice.v
+	cp $(5)/6_final.gds $(2)/$(3).gds
+	cp $(5)/6_final.v $(2)/$(3).v
+endef
+
+# SLICE VIEWS
+$(SLICE_VIEWS)/otm_slice.lef: $(SLICE_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl
+	$(call write_views,$(ORFS_SLICE),$(SLICE_VIEWS),otm_slice,$(SLICE_SDC),$(SLICE_RESULTS))
 
 views-slice: $(SLICE_VIEWS)/otm_slice.lef
 
@@ -146,14 +153,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_1_grt.odb
 # TOP VIEWS
 # Written as the slice's are, for chip integration; nothing in the flow reads them.
 $(TOP_VIEWS)/otm_top.lef: $(TOP_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl
-	mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/otm_top_views.sdc
-	for corner in slow typical fast; do \
-	  $(ORFS_TOP) CORNERS=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_SDC=$(TOP_VIEWS)/otm_top_views.sdc \
-	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/otm_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/otm_top.v
+	$(call write_views,$(ORFS_TOP),$(TOP_VIEWS),otm_top,$(TOP_SDC),$(TOP_RESULTS))
 
 views-top: $(TOP_VIEWS)/otm_top.lef
 
