@@ -116,3 +116,8 @@ Pictures
 --------
 
 ``make pictures-eco`` on this build drew ``runs/pictures/otm_slice_eco_changes.png`` and ``runs/pictures/otm_top_eco_changes.png``: each ECO layout with the cells that the ECO added in red and those it gave another master in orange, over the frozen cells in grey. The slice's additions are spread over its logic, and the top's changes over the band. The routed pictures of the frozen levels (``otm_slice_routed.png``, ``otm_top_routed.png``) are those of the clean run of d8cf665, whose layouts this run rebuilt byte for byte.
+
+Landing checks
+--------------
+
+``make ci`` from a fresh clone of commit bde6b0c, with an empty home folder, passed its ten steps in 1,156 s (19.3 min) on this machine, with its three lanes side by side. The landing before it took 1,209 s in CI.
