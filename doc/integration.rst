@@ -118,7 +118,7 @@ The block has one supply and one ground (VDD and VSS), with no power domains. It
 
 Inside the block, the top's M6 straps run across the slices and join each slice's M5 straps through vias where they cross. The slices have no supply pins above M5 and no grid of their own above it.
 
-The block's static IR drop limit of 3% per rail is split as 0.5% inside the slice and 2.5% at the top, as the specification derives (section Power grid). The chip's own package and bump drop comes on top of it.
+The block's static IR drop limit of 3% per rail is split as 0.3% inside the slice and 2.5% at the 4-class top (2.7% at the 16-class top), as the specification derives (section Power grid); release 1.0 was signed off with 0.5% and 2.5%, and the slice reads 0.27%. The chip's own package and bump drop comes on top of it.
 
 Scan
 ----

@@ -295,7 +295,9 @@ Power grid
 
 The slices use M1 to M5 and have their supply pins on M5. The top routes signals on M1 to M7 and keeps M8 and M9 for supplies. The top's M6 straps join each slice's M5 straps. Supplies enter from bumps on a 50 um pitch, and each bump is modeled as feed points across a 16 um pad on the M9 straps.
 
-The specification allows a static drop of 3% per rail, which is 21 mV of the 0.7 V supply. Because the drops of the two levels add, it is split as 0.5% (3.5 mV) inside the slice and 2.5% (17.5 mV) at the top. The macros alone dissipate 4 x 4 x 5 mW = 80 mW in the slices and 12 x 3 mW = 36 mW at the top, 116 mW in all (166 mA at 0.7 V) over about 0.1 mm2, which is 1.2 W/mm2 before any logic power. The sign-off notes for the kit give 2.7% of drop at 1.6 W/mm2 with one feed point per bump, against 1.3% with feed points across the pad, which is why the pad is modeled. The first split was 1% and 2%. With the routed slice at 0.27%, it was moved to the shares above at the RTL freeze.
+The specification allows a static drop of 3% per rail, which is 21 mV of the 0.7 V supply. Because the drops of the two levels add, it is split between the slice and the top. Release 1.0 was signed off with 0.5% (3.5 mV) inside the slice and 2.5% (17.5 mV) at the top. The macros alone dissipate 4 x 4 x 5 mW = 80 mW in the slices and 12 x 3 mW = 36 mW at the top, 116 mW in all (166 mA at 0.7 V) over about 0.1 mm2, which is 1.2 W/mm2 before any logic power. The sign-off notes for the kit give 2.7% of drop at 1.6 W/mm2 with one feed point per bump, against 1.3% with feed points across the pad, which is why the pad is modeled. The first split was 1% and 2%. With the routed slice at 0.27%, it was moved to 0.5% and 2.5% at the RTL freeze.
+
+After release 1.0 the slice's share is 0.3% (2.1 mV), its measured 0.27% frozen and after the kit-update ECO alike (release 1.0 run). The slice is reused unchanged, so the share that it does not use goes to the 16-class top ``otm_top16``, which may drop 2.7% (18.9 mV): the 4-class top reads 2.28% on VSS, and the larger class table adds cell power over the same grid (section Derivative: 16 classes). The 4-class top keeps its 2.5% as released, and 0.3% + 2.5% stays within 3%.
 
 Timing budgets
 --------------
