@@ -1,7 +1,16 @@
 // Oswestry-TM per-flow traffic manager top.
+// With OTM_TOP16 defined, the same source is the 16-class derivative otm_top16,
+// a module of its own name so that its hardened cell and views cannot be taken
+// for the 4-class otm_top.
+`ifdef OTM_TOP16
+module otm_top16 #(
+  parameter int CLASSES = 16            // 4 to 16
+) (
+`else
 module otm_top #(
   parameter int CLASSES = 4             // 4 to 16
 ) (
+`endif
   input  logic         clk,
   input  logic         rst_n,
   input  logic         mgmt_clk,

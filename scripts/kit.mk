@@ -6,7 +6,7 @@ KIT_UPDATE = python3 scripts/kit_update.py --jobs 4
 # Four copies of the slice stand in the top, so its wires count four times in the layer mix.
 KIT_LAYOUTS := $(BUILD)/otm_slice/final.def:4 $(BUILD)/otm_top/final.def:1
 
-.PHONY: kit kit-selftest eco-first-look eco-after-look
+.PHONY: kit kit-cells kit-selftest eco-first-look eco-after-look
 
 # UPDATED KIT
 # The averaged wire RC is weighted by the frozen layouts' layer mix, so the
@@ -16,6 +16,18 @@ kit: $(KIT_DIR)/summary.txt
 $(KIT_DIR)/summary.txt: scripts/kit_update.py $(foreach layout,$(KIT_LAYOUTS),$(firstword $(subst :, ,$(layout))))
 	mkdir -p $(KIT_DIR)
 	$(KIT_UPDATE) --platform $(KIT_PLATFORM) --out $(KIT_DIR) $(addprefix --mix ,$(KIT_LAYOUTS))
+
+# CELLS OF THE UPDATED KIT
+# The banned cells, the marked Liberty and the extraction rules do not depend
+# on the layer mix, so a level built on the updated kit from synthesis on
+# (otm_top16) reads them from here without waiting for the frozen layouts.
+KIT_CELLS_DIR := $(BUILD)/kit-cells
+
+kit-cells: $(KIT_CELLS_DIR)/summary.txt
+
+$(KIT_CELLS_DIR)/summary.txt: scripts/kit_update.py
+	mkdir -p $(KIT_CELLS_DIR)
+	$(KIT_UPDATE) --platform $(KIT_PLATFORM) --out $(KIT_CELLS_DIR)
 
 # SELF-TEST
 # Each case is a copy of the platform with one fault, and the script must stop

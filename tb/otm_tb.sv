@@ -34,7 +34,13 @@ module otm_tb;
   logic [4:0] scan_in;
   logic [4:0] scan_out;
 
+  // The 16-class derivative is the same design under its own name, chosen by
+  // the bench's define OTM_TOP16.
+`ifdef OTM_TOP16
+  otm_top16 dut (
+`else
   otm_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .mgmt_clk(mgmt_clk),
