@@ -7,10 +7,15 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
 # The first library sets the units, so a standard-cell view (ps, fF) goes before the macros (ns, pF).
+# A level built on the updated kit reads the standard cells from it (SYNTH_CELL_DIR).
+set cell_dir $platform/lib/NLDM
+if {[info exists ::env(SYNTH_CELL_DIR)] && $::env(SYNTH_CELL_DIR) ne ""} {
+    set cell_dir $::env(SYNTH_CELL_DIR)
+}
 foreach vt {LVT RVT SLVT} {
     foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
                    OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+        read_liberty $cell_dir/asap7sc7p5t_[format $group $vt]
     }
 }
 foreach macro $::env(SYNTH_MACROS) {
@@ -27,6 +32,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
 # The clock gate wrapper instantiates ICGx1. No other gate is inferred, since clock gating stays off.
 unset_dont_use ICGx1_ASAP7_75t_R
 
+# The updated kit's banned cells, one name a line, are never used.
+if {[info exists ::env(SYNTH_BANNED)] && $::env(SYNTH_BANNED) ne ""} {
+    set handle [open $::env(SYNTH_BANNED)]
+    set banned [split [string trim [read $handle]] "\n"]
+    close $handle
+    if {[llength $banned] == 0} {
+        error "no banned cell in $::env(SYNTH_BANNED)"
+    }
+    set_dont_use $banned
+}
+
 # WIRES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -35,12 +51,21 @@ foreach vt {L R SL} {
 foreach macro $::env(SYNTH_MACROS) {
     read_lef $platform/lef/$macro.lef
 }
-flow_source $platform/setRC.tcl
+if {[info exists ::env(SYNTH_RC)] && $::env(SYNTH_RC) ne ""} {
+    flow_source $::env(SYNTH_RC)
+} else {
+    flow_source $platform/setRC.tcl
+}
 
 # DESIGN
 set options {-ignore_assertions}
 if {[info exists ::env(CLASSES)] && $::env(CLASSES) ne ""} {
     lappend options -parameter CLASSES=$::env(CLASSES)
+}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend options -define $define
+    }
 }
 foreach module $::env(SYNTH_BLACKBOX) {
     lappend options -blackbox $module

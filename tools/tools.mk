@@ -56,6 +56,27 @@ $(TOP_NETLIST): $(SYNTH_RTL) $(TOOLS_ROOT)/constraints/otm_top.sdc $(TOOLS_ROOT)
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/reports/vt.rpt
 
+# 16-CLASS TOP
+# The derivative is the top's source under its own name (OTM_TOP16), synthesized
+# on the updated kit's cells: banned cells are never used, and wires are
+# estimated with the raised M1-M4 capacitance.
+TOP16_NETLIST := $(TOOLS_ROOT)/build/otm_top16/synth.v
+TOP16_KIT := $(TOOLS_ROOT)/build/kit-cells
+
+.PHONY: synth-top16
+
+synth-top16: $(TOP16_NETLIST)
+
+$(TOP16_NETLIST): $(SYNTH_RTL) $(TOOLS_ROOT)/constraints/otm_top.sdc $(TOOLS_ROOT)/tools/synth.tcl $(TOP16_KIT)/summary.txt
+	@mkdir -p $(@D)
+	rm -f $@
+	cd $(TOOLS_ROOT) && $(SYNTH_ENV) SYNTH_TOP=otm_top16 SYNTH_OUT=$(@D) SYNTH_DEFINES=OTM_TOP16 \
+	  SYNTH_CELL_DIR=$(TOP16_KIT)/lib/NLDM SYNTH_RC=$(TOP16_KIT)/setRC.tcl SYNTH_BANNED=$(TOP16_KIT)/banned_cells.txt \
+	  SYNTH_SDC=constraints/otm_top.sdc SYNTH_MACROS=fakeregfile_128x64 SYNTH_BLACKBOX=otm_slice SYNTH_BLACKBOX_LIB= \
+	  $(SYNTH) --run-record $(@D)/synth.run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@cat $(@D)/reports/vt.rpt
+
 # EQUIVALENCE
 # The checker refuses paths through the build link and inputs in its working folder, so each job runs
 # in the real folder with its inputs one level down. scan_out is 0 in the RTL and carries the chains
