@@ -226,7 +226,7 @@ Events:
 Visits. Visit k happens in cycle 2k after T0 and serves class ``k mod CLASSES``. A visit to class x in cycle v, using values in cycle v:
 
 - ``Q_x += (B_x - Q_x) >>> QAVG_SHIFT`` (arithmetic shift of the signed difference), visible from v+1.
-- ``R_x = max(1, R_x + ((A_x - R_x) >>> RAVG_SHIFT))``, visible from v+1. A_x then restarts with only the admission of cycle v, if there is one, since that admission is not yet in the A_x that the visit read.
+- ``R_x = max(1, R_x + ((a_x - R_x) >>> RAVG_SHIFT))``, visible from v+1, with ``a_x = (4 * A_x) / CLASSES`` rounded down. A_x holds the bytes of the 2 * ``CLASSES`` cycles since the last visit, so a_x and R_x are bytes per 8 cycles whatever ``CLASSES`` is, and at 4 classes a_x equals A_x. A_x then restarts with only the admission of cycle v, if there is one, since that admission is not yet in the A_x that the visit read.
 - ``F_x = later(F_x, now)``, visible from v+1. A class spacing update in the same cycle also applies.
 - ``P_x = min(4096, max(0, ((Q_x - MIN_TH_x) * INV_SPAN_x) >> 12))``, from Q_x of cycle v, visible from v+3.
 - ``S_x = min(2^24 - 1, (min(Q_x, QMAX) * INV_RATE_x) >> 8)`` ticks, from Q_x of cycle v, visible from v+4.
@@ -286,7 +286,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Class
    "0x100 + 16x + 10", "P_CLASS", "RO", "0", "[12:0] P_x"
    "0x100 + 16x + 11", "F_CLASS", "RO", "0", "[25:0] F_x"
 
-The averages are kept with these widths: Q_x and B_x 24 bits, A_x and R_x 16 bits (A_x saturates), N_x 13 bits, S_x 24 bits.
+The averages are kept with these widths: Q_x and B_x 24 bits, R_x 16 bits, N_x 13 bits, S_x 24 bits. A_x saturates at ``(65535 * CLASSES) / 4`` rounded down (16 bits at 4 classes, 18 bits at 16), so that a_x keeps the 16-bit range that it has at 4 classes.
 
 A write to ``FT_CMD`` issues a management table operation to the slice named in ``FT_ADDR``. The acknowledge of that write rises only once the operation has completed, so a read of ``FT_DATA_LO`` and ``FT_DATA_HI`` after it returns the entry. A table write replaces one way with ``FT_DATA_HI:FT_DATA_LO`` as given, the pinned bit included, and leaves the other way unchanged. A table operation is ordered with packets by its dispatch: descriptors accepted before the ``FT_CMD`` write is performed see the old entry, later ones the new entry.
 
