@@ -54,10 +54,14 @@ module otm_class #(
   localparam logic [12:0] P_ONE        = 13'd4096;
   localparam logic [23:0] S_LIMIT      = 24'hFF_FFFF;
 
+  // A_x saturates where a_x = (4 * A_x) / CLASSES reaches 16 bits.
+  localparam int          ADMIT_LIMIT  = (65535 * CLASSES) / 4;
+  localparam int          ADMIT_BITS   = $clog2(ADMIT_LIMIT + 1);
+
   // STATE
 
   logic [CLASSES-1:0][23:0] backlog;
-  logic [CLASSES-1:0][15:0] admitted;
+  logic [CLASSES-1:0][ADMIT_BITS-1:0] admitted;
   logic [CLASSES-1:0][23:0] qavg;
   logic [CLASSES-1:0][15:0] ravg;
   logic [CLASSES-1:0][12:0] flows;
@@ -118,7 +122,8 @@ module otm_class #(
     end
 
   logic [23:0] visit_backlog;
-  logic [15:0] visit_admitted;
+  logic [ADMIT_BITS-1:0] visit_admitted;
+  logic [15:0] visit_sample;           // a_x
   logic [23:0] visit_qavg;
   logic [15:0] visit_ravg;
   logic [25:0] visit_ftime;
@@ -148,6 +153,13 @@ module otm_class #(
       end
   end
 
+  // Bytes per 8 cycles
+  if (CLASSES > 4) begin : gen_sample_scaled
+    assign visit_sample = 16'((4 * 32'(visit_admitted)) / CLASSES);
+  end else begin : gen_sample_direct
+    assign visit_sample = visit_admitted;
+  end
+
   // ADDERS
 
   import otm_adder_pkg::*;
@@ -170,8 +182,8 @@ module otm_class #(
                                          ~32'(visit_qavg >> qavg_shift), !queue_borrow));
 
   assign rate_mask   = ~(16'hFFFF << ravg_shift);
-  assign rate_borrow = below32(32'(visit_admitted & rate_mask), 32'(visit_ravg & rate_mask));
-  assign rate_sum    = 16'(sum_of_three(32'(visit_ravg), 32'(visit_admitted >> ravg_shift),
+  assign rate_borrow = below32(32'(visit_sample & rate_mask), 32'(visit_ravg & rate_mask));
+  assign rate_sum    = 16'(sum_of_three(32'(visit_ravg), 32'(visit_sample >> ravg_shift),
                                         ~32'(visit_ravg >> ravg_shift), !rate_borrow));
   assign ravg_next   = (rate_sum == '0) ? 16'd1 : rate_sum;
 
@@ -308,8 +320,8 @@ module otm_class #(
     logic [23:0] backlog_after_both;
     logic [23:0] backlog_after_admit;
     logic [23:0] backlog_after_sent;
-    logic [16:0] admitted_sum;
-    logic [15:0] admitted_after_admit;
+    logic [ADMIT_BITS:0]   admitted_sum;
+    logic [ADMIT_BITS-1:0] admitted_after_admit;
 
     assign is_visit  = visit && visit_select[x];
     assign is_admit  = admit_valid && admit_class == 4'(x);
@@ -321,8 +333,14 @@ module otm_class #(
     assign backlog_after_both   = 24'(sum_of_three(32'(backlog[x]), 32'(admit_length), ~32'(sent_length), 1'b1));
     assign backlog_after_admit  = 24'(sum32(32'(backlog[x]), 32'(admit_length), 1'b0));
     assign backlog_after_sent   = 24'(sum32(32'(backlog[x]), ~32'(sent_length), 1'b1));
-    assign admitted_sum         = 17'(sum32(32'(admitted[x]), 32'(admit_length), 1'b0));
-    assign admitted_after_admit = admitted_sum[16] ? 16'hFFFF : admitted_sum[15:0];
+    assign admitted_sum         = (ADMIT_BITS + 1)'(sum32(32'(admitted[x]), 32'(admit_length), 1'b0));
+
+    if (CLASSES > 4) begin : gen_admit_limit
+      assign admitted_after_admit = (admitted_sum > (ADMIT_BITS + 1)'(ADMIT_LIMIT)) ? ADMIT_BITS'(ADMIT_LIMIT)
+                                                                                   : admitted_sum[ADMIT_BITS-1:0];
+    end else begin : gen_admit_full
+      assign admitted_after_admit = admitted_sum[16] ? 16'hFFFF : admitted_sum[15:0];
+    end
 
     // The send comes from the east edge of the top, so both counts and
     // both quota tests are formed before it picks one.
@@ -359,7 +377,7 @@ module otm_class #(
           backlog[x] <= backlog_after_sent;
 
         if (is_visit)
-          admitted[x] <= is_admit ? 16'(admit_length) : 16'd0;
+          admitted[x] <= is_admit ? ADMIT_BITS'(admit_length) : '0;
         else if (is_admit)
           admitted[x] <= admitted_after_admit;
 
