@@ -12,6 +12,7 @@ SIGNOFF_FLAGS ?=
 -include flow/flow.mk
 -include flow/eco.mk
 -include flow/views.mk
+-include flow/top16.mk
 -include scripts/targets.mk
 -include tb/tb.mk
 -include tests/scan/scan.mk

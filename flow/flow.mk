@@ -223,8 +223,14 @@ place-gate-selftest: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 
 # BAND USAGE
 # Global-route usage per layer in the top's band, from the route guides.
-band-usage: $(TOP_RESULTS)/5_1_grt.odb
+# band_usage RESULTS, PLACED DEF, PICTURE, BAND TOP, DIE HEIGHT: the band runs
+# from the slices' top edge (142.56 um) to the core's.
+define band_usage
 	mkdir -p $(PICTURES)
-	python3 $(OTM_ROOT)/scripts/band_usage.py $(TOP_RESULTS)/route.guide --def $(OTM_ROOT)/build/otm_top/placed.def \
-	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --band 142.56 191.16 --die 588.654 193.32 \
-	  --columns 30 --png $(PICTURES)/otm_top_band_usage.png
+	python3 $(OTM_ROOT)/scripts/band_usage.py $(1)/route.guide --def $(2) \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --band 142.56 $(4) --die 588.654 $(5) \
+	  --columns 30 --png $(PICTURES)/$(3)
+endef
+
+band-usage: $(TOP_RESULTS)/5_1_grt.odb
+	$(call band_usage,$(TOP_RESULTS),$(OTM_ROOT)/build/otm_top/placed.def,otm_top_band_usage.png,191.16,193.32)

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import sys
 
-# Die 588.654 x 193.32 um. Each rail's bumps stand on a 50 um grid, and each
-# bump is modeled as feed points on each of the four M9 straps under its 16 um
-# pad.
+# Die 588.654 um wide, 193.32 um high unless a height is given. Each rail's
+# bumps stand on a 50 um grid, and each bump is modeled as feed points on each
+# of the four M9 straps under its 16 um pad.
 DIE_X = 588.654
-DIE_Y = 193.32
+DIE_Y = float(sys.argv[2]) if len(sys.argv) > 2 else 193.32
 PAD = 16.0
 POINTS = 5
 STRAPS = (-4.5, -1.5, 1.5, 4.5)

@@ -3,9 +3,13 @@ design = "designs/otm_top16.json"
 
 # The 16-class derivative of the top, built on the updated kit from synthesis
 # on, around the released slice after its kit-update ECO.
+# The trial runs the drop check on the globally routed layout (-D layout=grt).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/otm_top16/synth.v"
-def = "build/otm_top16/final.def"
+def = "build/otm_top16/$layout.def"
 gds = "build/otm_top16/final.gds"
 
 # CORNERS
