@@ -18,7 +18,7 @@ SIGNOFF_FLAGS ?=
 -include tests/scan/scan.mk
 -include scripts/kit.mk
 
-.PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top equiv-placed-slice early-slice early-top signoff-slice signoff-top signoff \
+.PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top bench-top16 equiv-placed-slice early-slice early-top early-top16 signoff-slice signoff-top signoff \
   clock-report clock-report-selftest signoff-layout-checks signoff-eco \
   signoff-frozen eco-layouts signoff-views release
 
@@ -35,6 +35,10 @@ bench-slice:
 
 bench-top:
 	signoff run signoff/otm_top.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci-top -j $(BENCH_JOBS)
+
+# The twelve runs on the 16-class top.
+bench-top16: kit-cells
+	signoff run signoff/otm_top16.toml --only lock,design,bench --out $(BUILD)/signoff/ci-top16 -j $(BENCH_JOBS)
 
 # FOUR-STATE RESET CHECK
 XCHECK_FILES = $(shell cat tb/rtl.f 2>/dev/null) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
@@ -63,6 +67,9 @@ early-slice: place-slice
 
 early-top: synth-top
 	signoff run signoff/otm_top.toml --early $(BUILD)/otm_top/synth.v
+
+early-top16: synth-top16
+	signoff run signoff/otm_top16.toml --early $(BUILD)/otm_top16/synth.v --out $(BUILD)/signoff/early-top16
 
 # CLOCK TREES
 # Insertion delay and skew at the registers, the port registers and the macro

@@ -18,7 +18,7 @@ ORFS_TOP16 = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(TOP16_WORK) DESIGN_CONFIG=$(FLOW_DIR)/otm_top16/config.mk \
   CHECK_SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_ECO_VIEWS)
 
-.PHONY: floorplan-top16 place-top16 cts-top16 grt-top16
+.PHONY: floorplan-top16 place-top16 cts-top16 grt-top16 route-top16
 
 $(TOP16_RESULTS)/1_2_yosys.v: $(TOP16_NETLIST)
 	mkdir -p $(dir $@)
@@ -48,6 +48,13 @@ $(TOP16_RESULTS)/5_1_grt.odb: $(TOP16_RESULTS)/4_cts.odb $(FLOW_DIR)/grt_def.tcl
 	$(ORFS_TOP16) RUN_SCRIPT=$(FLOW_DIR)/grt_def.tcl RUN_LOG_NAME_STEM=5_1_grt_def run
 	cp $(TOP16_RESULTS)/5_1_grt.def $(TOP16_OUT)/grt.def
 
+# The sign-off drop check extracts routed wires, so the trial is also routed
+# in detail, without GDS.
+$(TOP16_RESULTS)/6_final.odb: $(TOP16_RESULTS)/5_1_grt.odb
+	$(ORFS_TOP16) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	cp $(TOP16_RESULTS)/6_final.def $(TOP16_OUT)/final.def
+	cp $(TOP16_RESULTS)/6_final.v $(TOP16_OUT)/final.v
+
 floorplan-top16: $(TOP16_RESULTS)/2_floorplan.odb
 
 place-top16: $(TOP16_RESULTS)/3_place.odb
@@ -55,6 +62,8 @@ place-top16: $(TOP16_RESULTS)/3_place.odb
 cts-top16: $(TOP16_RESULTS)/4_cts.odb
 
 grt-top16: $(TOP16_RESULTS)/5_1_grt.odb
+
+route-top16: $(TOP16_RESULTS)/6_final.odb
 
 # BAND USAGE AND PICTURE
 # The band's top edge and the die's height follow the outline in the level's
@@ -80,3 +89,34 @@ pictures-top16: $(TOP16_RESULTS)/3_place.odb
 	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --macro-lef $(SLICE_ECO_VIEWS)/otm_slice.lef \
 	  --unit u_class. --unit u_dispatch. --bumps $(OTM_ROOT)/signoff/otm_top.bumps.toml --width 1800 \
 	  --png $(PICTURES)/$(TOP16_PICTURE)_units.png
+
+# BANNED CELLS
+# No cell that the kit update bans may stand in the 16-class netlist. A copy
+# with one LVT flop made SLVT, a banned cell, must fail.
+BANNED_LIST = $(OTM_ROOT)/build/kit-cells/banned_cells.txt
+check_banned = test -s $(BANNED_LIST) && test -s $(1) && \
+  if grep -q -w -F -f $(BANNED_LIST) $(1); then \
+    echo "BANNED CHECK FAIL $(1): $$(grep -o -w -F -f $(BANNED_LIST) $(1) | wc -l) instances, such as $$(grep -o -m1 -w -F -f $(BANNED_LIST) $(1))"; false; \
+  else echo "BANNED CHECK PASS $(1): none of $$(wc -l < $(BANNED_LIST)) banned cells"; fi
+
+.PHONY: check-banned-top16 check-banned-selftest
+
+check-banned-top16: $(TOP16_NETLIST)
+	@$(call check_banned,$(TOP16_NETLIST))
+
+check-banned-selftest: $(TOP16_NETLIST)
+	sed '0,/DFFHQNx1_ASAP7_75t_L /s//DFFHQNx1_ASAP7_75t_SL /' $(TOP16_NETLIST) > $(TOP16_OUT)/banned_selftest.v
+	! cmp -s $(TOP16_NETLIST) $(TOP16_OUT)/banned_selftest.v
+	@! { $(call check_banned,$(TOP16_OUT)/banned_selftest.v); }
+
+# CLASS LOOPS
+# Worst setup slack at SS of the visit path and the cycle-10 class finish-time
+# update, placed and globally routed.
+.PHONY: loops-top16
+
+loops-top16: $(TOP16_RESULTS)/5_1_grt.odb $(FLOW_DIR)/report_loops.tcl
+	$(ORFS_TOP16) RUN_SCRIPT=$(FLOW_DIR)/report_loops.tcl RUN_LOG_NAME_STEM=loops_place \
+	  LOOP_ODB=3_place.odb LOOP_SDC=3_place.sdc LOOP_STAGE=place run
+	$(ORFS_TOP16) RUN_SCRIPT=$(FLOW_DIR)/report_loops.tcl RUN_LOG_NAME_STEM=loops_grt \
+	  LOOP_ODB=5_1_grt.odb LOOP_SDC=5_1_grt.sdc LOOP_STAGE=grt run
+	cat $(TOP16_WORK)/reports/asap7/otm_top16/base/class_loops_place.rpt $(TOP16_WORK)/reports/asap7/otm_top16/base/class_loops_grt.rpt

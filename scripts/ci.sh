@@ -5,10 +5,13 @@ cd "$(dirname "$0")/.."
 
 # LANES
 # The two benches take most of the time, so each has a lane, and the layout
-# steps run in the third. Threads: 5 + 3 for the benches, 8 for placement.
+# steps run in the third. The 16-class top's synthesis, banned-cell check,
+# early check and bench take the fourth. Threads: 5 + 3 for the benches, 8 for
+# placement, 2 for the 16-class top.
 lane_top=("bench-top")
 lane_slice=("bench-slice" "xcheck" "xcheck-selftest")
 lane_layout=("place-slice" "equiv-placed-slice" "early-slice" "early-top" "check-floorplan" "check-floorplan-selftest")
+lane_top16=("check-banned-top16" "check-banned-selftest" "early-top16" "bench-top16")
 
 mkdir -p build/ci
 rm -f build/ci/*.verdict
@@ -32,12 +35,13 @@ begin=$(date +%s)
 run_lane 5 "${lane_top[@]}" &
 run_lane 3 "${lane_slice[@]}" &
 run_lane 8 "${lane_layout[@]}" &
+run_lane 2 "${lane_top16[@]}" &
 wait
 
 # SUMMARY
 passed=0
 failed=0
-for step in "${lane_top[@]}" "${lane_slice[@]}" "${lane_layout[@]}"; do
+for step in "${lane_top[@]}" "${lane_slice[@]}" "${lane_layout[@]}" "${lane_top16[@]}"; do
   if [ -f "build/ci/$step.verdict" ]; then
     read -r verdict seconds < "build/ci/$step.verdict"
   else

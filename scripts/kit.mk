@@ -21,7 +21,7 @@ $(KIT_DIR)/summary.txt: scripts/kit_update.py $(foreach layout,$(KIT_LAYOUTS),$(
 # The banned cells, the marked Liberty and the extraction rules do not depend
 # on the layer mix, so a level built on the updated kit from synthesis on
 # (otm_top16) reads them from here without waiting for the frozen layouts.
-KIT_CELLS_DIR := $(BUILD)/kit-cells
+KIT_CELLS_DIR := $(abspath $(BUILD)/kit-cells)
 
 kit-cells: $(KIT_CELLS_DIR)/summary.txt
 
