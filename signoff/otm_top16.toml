@@ -1,4 +1,4 @@
-include = ["signoff/otm_top16.limits.toml", "signoff/otm_top.bumps.toml"]
+include = ["signoff/otm_top16.limits.toml", "signoff/otm_top16.bumps.toml"]
 design = "designs/otm_top16.json"
 
 # The 16-class derivative of the top, built on the updated kit from synthesis
