@@ -104,6 +104,8 @@ report_estimate -path_count 3 > $reports/estimate.rpt
 report_checks -path_count 3 -digits 1 > $reports/checks.rpt
 report_checks -path_count 3 -format end -digits 1 >> $reports/checks.rpt
 report_check_types > $reports/design_rules.rpt
+# Inputs toggle 0.1 times a period and there is no clock tree: a first estimate for the supply grid.
+report_power > $reports/power.rpt
 
 # Threshold mix, counted over standard cells only.
 set total 0
