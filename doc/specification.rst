@@ -370,6 +370,41 @@ The workload run prints two figures, and both must reach 1000:
 
 Only runs with sustained traffic print them. The workload run also gives the activity for power analysis.
 
+Derivative: 16 classes
+----------------------
+
+``otm_top16`` is the top with ``CLASSES`` at 16 for line cards that need more classes of service. It is the same source as ``otm_top`` compiled with the define ``OTM_TOP16``, which names the module ``otm_top16`` so that its hardened cell and views cannot be taken for the 4-class top. Ports, clocks, modes and port prefixes are those of ``otm_top``. The slice is the released ``otm_slice`` after its kit-update ECO, reused through the views that its sign-off judged, and is not implemented again. The derivative is built on the updated kit from synthesis on: synthesis reads the updated Liberty and never uses a banned cell, and placement, repair and routing use the updated Liberty, router RC and extraction rules of ``make kit``. Its limits are the top's, with a cell ceiling of 120,000 and a drop share of 2.7% (section Power grid).
+
+Every RTL change for the derivative is switched by ``CLASSES`` or by the define, and the 4-class netlists of ``otm_top`` and ``otm_slice`` synthesize byte for byte as at release 1.0. The class arithmetic keeps its units at 16 classes (sections Arithmetic and Class state).
+
+Size
+~~~~
+
+Synthesis on the updated kit gives 65,702 standard cells at the top, 10,570 of them registers, against the plan's 60,400 and the ceiling of 120,000. The 4-class top has 44,783, so each class above four adds about 1,740 cells, against about 1,300 in the first synthesis (section Size). SLVT cells are 8.2% of the cells. The synthesis power estimate (inputs toggling 0.1 times a period, no clock tree) rises from 69.8 to 76.7 mW, 9.9% more, against the plan's first guess of 35%.
+
+Band
+~~~~
+
+The floorplan is the 4-class top's: the same width and slice row, the register files along the band's north edge, and every pin on its side. Only the band's height was left to the trial. It was judged at global route by the band's usage per layer (``make band-usage-top16``), against the 4-class top, whose band routed with no violation at the first attempt. The band grows only in whole 2.16 um steps, so that the register files' M4 pins stay on their tracks.
+
+=============  ===========  ========  ====  ====  ====  ====  ====  ====
+Band           Level        Overflow  M2    M3    M4    M5    M6    M7
+=============  ===========  ========  ====  ====  ====  ====  ====  ====
+48.6 um        4 classes    1,231     33.5  35.1  41.1  18.4  34.3  11.2
+48.6 um        16 classes   14,765    50.4  59.9  59.7  37.8  49.8  25.0
+59.4 um (+5)   16 classes   7,400     42.1  47.1  49.6  28.1  41.7  18.1
+65.88 um (+8)  16 classes   1,557     34.6  36.7  41.5  18.9  33.9  11.4
+68.04 um (+9)  16 classes   870       31.7  32.8  38.3  15.9  30.5   9.3
+70.2 um (+10)  16 classes   1,498     30.5  32.3  36.7  16.1  28.8   9.6
+=============  ===========  ========  ====  ====  ====  ====  ====  ====
+
+Usage is in percent of the band's tracks, and overflow in tracks over the die. At 48.6 um the class table's selection logic crowds M2 to M4 over slice 1, where the worst column reached 106% on M3. Nine steps is the least growth at which every layer is at or below the 4-class figure, so the band is 68.04 um high. The placer puts the class table by the data flow over slice 1 and the west of slice 2 (its registers span x = 121 to 346 um, mean 218 um), between the VSS bumps of the band's south rows and the new row above it. Holding the class registers in a region did not help: in the south half of the band over slices 1 and 2 it parted them from their logic and the global route overflowed sevenfold, and over the full band height repair at placement stood at -8 ns when it was stopped.
+
+Outline and freeze
+~~~~~~~~~~~~~~~~~~
+
+``otm_top16`` is 588.654 x 212.76 um (125,242 um2): the slice row on its 2.16 um margin, the band of 68.04 um and 2.16 um above it. This outline is the derivative's goal on die area from its freeze on. The derivative's freeze is the RTL of this release line with the class arithmetic of section Class state, the outline above, and the band usage and placed timing of the trial (runs/, 16-class trial).
+
 Kit update
 ----------
 

@@ -12,6 +12,14 @@ set_case_analysis 0 [get_ports scan_en]
 # finish-time update at the class of cycle 10 and at the finish times that it
 # selects. Each line gives the worst path of a loop at the slow corner.
 set out [open $::env(REPORTS_DIR)/class_loops_$::env(LOOP_STAGE).rpt w]
+
+# WORST SLACK
+# Functional mode, each corner as the flow loads it.
+foreach corner $::env(CORNERS) {
+  puts $out [format "%-9s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
 foreach {loop starts} {
   visit    {u_class.visit_select*}
   finish10 {u_finish.class10* u_class.ftime*}

@@ -83,11 +83,11 @@ pictures-top16: $(TOP16_RESULTS)/3_place.odb
 	mkdir -p $(PICTURES)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(SLICE_ECO_VIEWS)/otm_slice.lef" \
-	  PICTURE_DEF=$(TOP16_OUT)/placed.def PICTURE_FILE=$(PICTURES)/$(TOP16_PICTURE)_placed.png PICTURE_WIDTH=2400 \
+	  PICTURE_DEF=$(TOP16_OUT)/placed.def PICTURE_FILE=$(PICTURES)/$(TOP16_PICTURE)_placed.png PICTURE_WIDTH=1200 \
 	  $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl
 	python3 $(OTM_ROOT)/scripts/unit_picture.py --def $(TOP16_OUT)/placed.def \
 	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --macro-lef $(SLICE_ECO_VIEWS)/otm_slice.lef \
-	  --unit u_class. --unit u_dispatch. --bumps $(OTM_ROOT)/signoff/otm_top.bumps.toml --width 1800 \
+	  --unit u_class. --unit u_dispatch. --bumps $(OTM_ROOT)/signoff/otm_top16.bumps.toml --width 1800 \
 	  --png $(PICTURES)/$(TOP16_PICTURE)_units.png
 
 # BANNED CELLS
