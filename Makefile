@@ -20,7 +20,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top bench-top16 equiv-placed-slice early-slice early-top early-top16 signoff-slice signoff-top signoff \
   clock-report clock-report-selftest signoff-layout-checks signoff-eco \
-  signoff-frozen eco-layouts signoff-views release
+  signoff-frozen eco-layouts signoff-views release layout-digests layout-digests-selftest
 
 help:
 	@echo "make ci            checks run on every landing (about 20 minutes)"
@@ -146,6 +146,26 @@ signoff-eco: eco-layouts
 
 signoff-views: eco-layouts
 	$(MAKE) --no-print-directory -j1 views
+
+# LAYOUT DIGESTS
+# The released levels must rebuild exactly. DEF files compare as they are; a
+# GDS file holds the time of its writing, which the digest sets to zero.
+RELEASED_LAYOUTS := $(foreach level,otm_slice otm_top otm_slice_eco otm_top_eco,$(BUILD)/$(level)/final)
+
+layout-digests: eco-layouts
+	sha256sum $(addsuffix .def,$(RELEASED_LAYOUTS))
+	python3 scripts/gds_digest.py $(addsuffix .gds,$(RELEASED_LAYOUTS))
+
+# A GDS file cut short must fail, and one changed byte must change the digest.
+layout-digests-selftest: route-slice
+	mkdir -p $(BUILD)/digest-selftest
+	head -c 100000 $(BUILD)/otm_slice/final.gds > $(BUILD)/digest-selftest/cut.gds
+	! python3 scripts/gds_digest.py $(BUILD)/digest-selftest/cut.gds
+	python3 -c "import sys; d = bytearray(open(sys.argv[1], 'rb').read()); d[-100] ^= 1; open(sys.argv[2], 'wb').write(d)" \
+	  $(BUILD)/otm_slice/final.gds $(BUILD)/digest-selftest/flipped.gds
+	python3 scripts/gds_digest.py $(BUILD)/otm_slice/final.gds | cut -d' ' -f1 > $(BUILD)/digest-selftest/good.txt
+	python3 scripts/gds_digest.py $(BUILD)/digest-selftest/flipped.gds | cut -d' ' -f1 > $(BUILD)/digest-selftest/flipped.txt
+	! cmp -s $(BUILD)/digest-selftest/good.txt $(BUILD)/digest-selftest/flipped.txt
 
 ci:
 	bash scripts/ci.sh
