@@ -87,8 +87,9 @@ EQUIV_NETLIST ?= $(SLICE_NETLIST)
 # The clock gate wrapper instantiates a library cell, which the reference needs to know.
 EQUIV_CLOCK_GATE_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 EQUIV_TOP_NETLIST ?= $(TOP_NETLIST)
+EQUIV_CELL_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(EQUIV_CELL_DIR)/asap7sc7p5t_$(group)))
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -121,7 +122,27 @@ eqcheck-top: $(EQUIV_TOP_NETLIST)
 	cd $$(realpath $(TOOLS_ROOT)/build/eqcheck/otm_top) && start=$$(date +%s) && \
 	  { $(EQUIV) --config job.yaml; status=$$?; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status; }
 
+# The 16-class top is proved as the top is, by its own name and define, with the updated kit's cells.
+EQUIV_TOP16_NETLIST ?= $(TOP16_NETLIST)
+
+.PHONY: eqcheck-top16
+
+eqcheck-top16: EQUIV_MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+eqcheck-top16: EQUIV_CELL_DIR = $(TOP16_KIT)/lib/NLDM
+eqcheck-top16: $(EQUIV_TOP16_NETLIST)
+	rm -rf $(TOOLS_ROOT)/build/eqcheck/otm_top16
+	mkdir -p $(TOOLS_ROOT)/build/eqcheck/otm_top16/in $(TOOLS_ROOT)/build/eqcheck/otm_top16/out
+	cd $(TOOLS_ROOT) && $(EQUIV_REF) --top otm_top16 -D OTM_TOP16 --lib $(EQUIV_MACRO_LIB) --lib $(EQUIV_CLOCK_GATE_LIB) \
+	  --blackbox otm_slice --remove-port scan_out --findings build/eqcheck/otm_top16/in/ref.findings \
+	  -o build/eqcheck/otm_top16/in/ref.v $(SYNTH_RTL)
+	tclsh $(TOOLS_ROOT)/tools/drop_ports.tcl $(EQUIV_TOP16_NETLIST) otm_top16 $(TOOLS_ROOT)/build/eqcheck/otm_top16/in/net.v scan_out
+	cp -r $(TOOLS_ROOT)/build/otm_top16/stages $(TOOLS_ROOT)/build/eqcheck/otm_top16/in/stages
+	$(EQUIV_JOB) $(TOOLS_ROOT)/tools/eqcheck/otm_top16.yaml > $(TOOLS_ROOT)/build/eqcheck/otm_top16/job.yaml
+	cd $$(realpath $(TOOLS_ROOT)/build/eqcheck/otm_top16) && start=$$(date +%s) && \
+	  { $(EQUIV) --config job.yaml; status=$$?; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status; }
+
 # Tool-neutral names for the equivalence targets.
-.PHONY: equiv-slice equiv-top
+.PHONY: equiv-slice equiv-top equiv-top16
 equiv-slice: eqcheck-slice
 equiv-top: eqcheck-top
+equiv-top16: eqcheck-top16
