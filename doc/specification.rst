@@ -400,6 +400,13 @@ Band           Level        Overflow  M2    M3    M4    M5    M6    M7
 
 Usage is in percent of the band's tracks, and overflow in tracks over the die. At 48.6 um the class table's selection logic crowds M2 to M4 over slice 1, where the worst column reached 106% on M3. Nine steps is the least growth at which every layer is at or below the 4-class figure, so the band is 68.04 um high. The placer puts the class table by the data flow over slice 1 and the west of slice 2 (its registers span x = 121 to 346 um, mean 218 um), between the VSS bumps of the band's south rows and the new row above it. Holding the class registers in a region did not help: in the south half of the band over slices 1 and 2 it parted them from their logic and the global route overflowed sevenfold, and over the full band height repair at placement stood at -8 ns when it was stopped.
 
+Supply grid and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the 4-class top's, with every strap already at the deck's widest (section Power grid). The taller die carries one more row of VSS bumps, at y = 200 um over the band, because each rail's bumps stand on a 50 um grid. On the routed trial the sign-off drop check reads 2.03% on VDD and 1.74% on VSS against 2.7%, with 76.4 mW in the top's own cells on the workload (71.4 mW at 4 classes). The register files now stand about 20 um from the VDD bumps at y = 175 um, which costs VDD 0.27 points, and the next VDD row at y = 225 um lies beyond the die. The class parameters' clocks are therefore not gated.
+
+The two one-cycle class loops meet at 16 classes without selecting their operands a cycle ahead: the visit path has +146.3 ps at placement and +27.8 ps at global route, and the cycle-10 finish-time update +103.9 and +38.0 ps. The trial's placement has +66.4 ps of setup at SS and +34.5 and +3.0 ps of hold at SS and FF, and on the routed trial the sign-off timing check passes with +27.3 ps of setup and +7.8 ps of hold (runs/, 16-class trial).
+
 Outline and freeze
 ~~~~~~~~~~~~~~~~~~
 

@@ -38,6 +38,10 @@ release 1.0          otm_slice  21e20f0     sign-off    +38.6     0         +27.
 release 1.0          otm_top    21e20f0     sign-off    +56.4     0         +23.0 / +3.8   1,231 gr  0      SIGNOFF PASS, release
 release 1.0, ECO     otm_slice  21e20f0     sign-off    +10.7     0         +37.0 / +12.9  --        0      SIGNOFF PASS, release
 release 1.0, ECO     otm_top    21e20f0     sign-off    +24.9     0         +38.5 / +10.4  --        0      SIGNOFF PASS, release
+16 cl., 48.6 um      otm_top16  4987bca     global rt.  -84.3 f   -10.35    --             14.8k gr  --     band congested
+16 cl., 68.04 um     otm_top16  640f56c     placement   +66.4     0         +34.5 / +3.0   --        --     34.1% of the band
+16 cl., 68.04 um     otm_top16  640f56c     global rt.  +14.7     0         +29.6 / +10.0  870 gr    --     band as at 4 classes
+16 cl., 68.04 um     otm_top16  640f56c     sign-off    +27.3     0         -- / +7.8      870 gr    0      IR 2.03% / 1.74%, trial
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 
 Records:
@@ -49,4 +53,5 @@ Records:
 - ``first-full-pass.rst``: both levels to GDS and through the sign-off command, the register-file pins, the supply grid and the gate-level miss.
 - ``closure.rst``: the top's supply grid within the deck's widths, the gated slice reset, the band's routing margin, the mutant survivors and the clean ``make signoff`` run.
 - ``kit-update-eco.rst``: the updated kit, the first look at the frozen layouts on it, and the ECO at both levels.
+- ``otm-top16-trial.rst``: the 16-class top on the updated kit through routing, the band trials, its outline, timing and supply drop.
 - ``release-1.0.rst``: the release run of both levels at freeze and after the ECO, its verdicts, the project's checks, the figures before and after the ECO, and the hand-off views.
