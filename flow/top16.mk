@@ -120,3 +120,12 @@ loops-top16: $(TOP16_RESULTS)/5_1_grt.odb $(FLOW_DIR)/report_loops.tcl
 	$(ORFS_TOP16) RUN_SCRIPT=$(FLOW_DIR)/report_loops.tcl RUN_LOG_NAME_STEM=loops_grt \
 	  LOOP_ODB=5_1_grt.odb LOOP_SDC=5_1_grt.sdc LOOP_STAGE=grt run
 	cat $(TOP16_WORK)/reports/asap7/otm_top16/base/class_loops_place.rpt $(TOP16_WORK)/reports/asap7/otm_top16/base/class_loops_grt.rpt
+
+.PHONY: pictures-top16-routed
+
+pictures-top16-routed: $(TOP16_RESULTS)/6_final.odb
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(SLICE_ECO_VIEWS)/otm_slice.lef" \
+	  PICTURE_DEF=$(TOP16_OUT)/final.def PICTURE_FILE=$(PICTURES)/$(TOP16_PICTURE)_routed.png PICTURE_WIDTH=1800 \
+	  $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl

@@ -59,6 +59,11 @@ Two regions that held the class registers over slices 1 and 2 were tried and dro
 
 Class registers in red, dispatch registers in green, other cells grey, and the VSS feed points in black.
 
+The routed trial (``make pictures-top16-routed``), with the band's wires on M6 and M7 over the slices' north edge and the register port's wires up the channel between slices 1 and 2:
+
+.. image:: pictures/otm_top16_routed.png
+   :width: 100%
+
 Timing
 ------
 
