@@ -427,35 +427,66 @@ The flow sets the clock estimate from M5 before the tree is built (``set_wire_rc
 Protocol models
 ---------------
 
-Two Murphi models are run by ``make model`` outside CI, in about two and a half minutes on two threads. Each model also runs with single design choices reverted, and each of those must give its own counterexample, which shows that the checks can fail.
+Two Murphi models are run by ``make model`` outside CI, in 2 min 26 s on at most two threads. Each model also runs with single design choices reverted, and each of those must give its own counterexample, which shows that the checks can fail.
 
-========================  ===========  ========  =================
-Model                     States       Time      Result
-========================  ===========  ========  =================
-Register port             280          < 1 s     no error
-Slice pipeline            1,534,242    132 s     no error
-========================  ===========  ========  =================
+========================  ===========  ===========  ========  =================
+Model                     States       Rules fired  Time      Result
+========================  ===========  ===========  ========  =================
+Register port             280          748          < 1 s     no error
+Slice pipeline            431,635      1,156,515    30 s      no error
+========================  ===========  ===========  ========  =================
+
+The variants run on one thread without optimization, which keeps their search order fixed and saves compile time, so their times are not comparable with those above.
+
+==========================================  ===============================================  =======  =====
+Choice reverted                             Counterexample                                   States   Time
+==========================================  ===============================================  =======  =====
+Port records ``reg_req`` low after reset    access started without a live request            259      < 1 s
+Management reset asynchronous in ``clk``    access started during the management reset       53       < 1 s
+``clk`` side of the port not on ``rst_n``   acknowledge dropped while the request is high    84       < 1 s
+Stage 4 captures stage 8                    stage 5 has no word                              4,948    1 s
+Stage 4 captures stage 9                    stage 5 has no word                              8,295    2 s
+Stage 6 takes the word two cycles ahead     stage 6 sees a stale word                        2,827    < 1 s
+Operations 1 and 2 ahead keep the read      read decided in stage 3 disagrees with stage 4   161      < 1 s
+Ager's term in the stage 3 read decision    read decided in stage 3 disagrees with stage 4   262      < 1 s
+Queue hold from stage 3                     read decided in stage 3 disagrees with stage 4   8,151    2 s
+Requests match the ager's entry             two queue entries for one set                    58       < 1 s
+Visit waits while its set is queued         two queue entries for one set                    25,870   9 s
+Visit waits while stage 4 reads the bank    two reads of the bank in one cycle               37       < 1 s
+Credit counts stages 3 and 4                write queue overflow                             7,344    3 s
+Injected visit waits for the credit         write queue overflow                             7,323    3 s
+==========================================  ===============================================  =======  =====
 
 Register port model
   The four-phase handshake as levels exchanged between ``mgmt_clk`` and ``clk`` with arbitrary delays, with accesses that finish at once and table operations that take several cycles, and each reset applied alone any number of times. It checks that an access completes at most once, that ``reg_ack`` rises only for a live request performed exactly once and never falls while ``reg_req`` is high, that no access starts while ``mgmt_rst_n`` is low, that no abandoned request is started, and that the port returns to idle and serves a request once resets stop.
 
 Slice pipeline model
-  Stages 3 to 9, an ager lane, one bank with two sets of two ways and a two-entry coalescing write queue, with packets and management writes on any set and way in any cycle. Each update is checked against the table state in dispatch order, which covers freshness, per-flow order and an ager that neither loses nor resurrects an entry, and after every cycle the newest copy of each set must equal that state. The queue head waits at most two cycles and the queue never overflows.
+  The slice RTL cycle by cycle through stages 3 to 9 and the ager's lane, on one bank with two sets. The write queue is the built one. Its 16 shared entries and the ager's own entry hold at most one entry for a set, and a later word replaces the earlier one. One entry drains a cycle into a bank that is not read, never while a request on its set is in stages 3 to 9, and the ager's entry goes first. ``enq_ready`` counts the entries in use, those that requests in stages 3 and 4 may still take and the request on the pins, and a request reaches the pins four cycles after ``enq_ready``. Stage 3 decides the read from the queue, stages 6 to 9 and the lane's stages 6 to 9. Stage 4 captures the words of stages 8 and 9, of the lane there and of the queue, stages 5 and 6 take the word of stage 8 or of the lane there, and stage 7 takes the word one cycle ahead.
+
+  Packets, table writes and the removals of an injected ager visit reach stage 7 on either set in any cycle that the credit allows. A lane visit starts in any cycle that the built start rule allows and may remove or refresh a valid way, and an overdue visit may enter stage 3 in any cycle that the pins cannot use while the credit leaves room. Requests to other sets of the bank fill the queue, each taking a new entry and reading the bank. They run only while the two sets have no request in flight and no pool entry, so that the fill and the words are not explored together. A pool drain of the two sets may be held back in any cycle, which stands for another set's entry that drains first.
+
+  Stages 5, 6 and 7 and the lane's stage 7 must see the table state in dispatch order, which covers freshness, per-flow order and an ager that neither loses nor resurrects an entry. Stage 5 sees the state after every operation at least three cycles ahead, as early drop needs, and stage 6 after those two ahead. After every cycle the newest copy of each set must equal that state. The read decided in stage 3 must equal the compare in stage 4, and stage 5 must always have a word. The bank takes one read a cycle, a set has at most one entry, a push finds its entry held and not being loaded by the ager, every entry in use holds a word or will receive one, and the pool never overflows. As a liveness property, ``enq_ready`` can always rise again. Every check was seen to fail once, in a variant or on a model changed by hand.
 
 The modelling settled these points:
 
-- Stage 4 must capture the word that stage 9 or the ager's lane pushes in the same cycle. Without it, a request five cycles behind another on its set suppresses its read and finds no word anywhere.
-- A push for the set whose queue entry drains in the same cycle must not coalesce into that entry, or the update is lost (a single flow at line rate loses every second update).
+- Operations one and two cycles ahead must leave the bank read on, since stage 5 needs the word from before them and nothing else brings it.
+- Stage 4 must capture the words of stages 8 and 9, and stage 6 must take the word two cycles ahead. Without any one of them, a packet four, five or two cycles behind another of its flow misses that update.
+- The queue must hold an entry from the request's stage 3. Otherwise the ager's word can drain between the read decision and the capture of a packet that follows the visit by six cycles.
+- Requests must match the ager's own entry, and a visit must wait while its set has a pool entry and while stage 4 reads the bank in the next cycle. Otherwise a set gets two entries or the bank two reads in one cycle.
+- The credit must count the entries that requests in stages 3 and 4 may still take, and an injected visit must pass the credit test as well. Without either, 17 requests to new sets of one bank at line rate overflow the 16 entries. With both, the pool fills to exactly 16.
+- The ager's term in the stage 3 read decision only saves a bank read, because stage 4 captures the lane's word anyway.
+- The start rule's compare with stages 5 to 9 never decides, because a request there holds its set's pool entry or the ager's entry, and either blocks the start. Without that compare the model reaches the same 431,635 states.
 - The register port records on ``mgmt_clk`` whether ``reg_req`` was low since ``mgmt_rst_n`` was asserted, and passes a request on only after that, so a request abandoned by a management reset is never performed.
 - The management reset is asserted asynchronously in the ``clk`` domain and released there after the port logic.
 - The ``clk`` side of the handshake is not reset by ``rst_n``. An access that completed before a core reset is still acknowledged, and its write is lost with the rest of the configuration, so the master must wait for ``STATUS.ready`` and write its settings again.
 
-The slice RTL reaches the first two points by its own route: stage 4 captures the words of stages 8 and 9 directly, and no queue entry drains while its set is in stages 3 to 9. The model follows the plan's per-bank queue and does not check that route. The testbench's forwarding run covers operations 1 to 6 cycles apart on one set.
-
 What the models leave out:
 
 - Register values and read data, both resets together, power-up, cycle counts and metastability beyond an arbitrary delay. The model assumes that every level of ``reg_req`` lasts at least one ``mgmt_clk`` period and that the ``clk`` side reacts to the management reset within one edge. These are timing facts for the crossing review.
-- In the slice model, more than three requests in stages 3 to 9 at once (cut for run time, after an uncut model passed 65 million states without finishing in 30 minutes), more than one version bit per way, drops, table reads, the pinned bit, the early-drop exception, the other banks and the credit arithmetic of a full queue. The ager may visit in any cycle in which its lane is empty, which covers any period of six cycles or more.
+- In the slice model, more than three requests on the two sets in stages 3 to 9 and a second way per set, both cut for run time. With two ways the words alone passed 1.3 million states in four minutes without finishing. It also leaves out more than one version bit per way, drops and table reads, which write the word back unchanged, the fields and their arithmetic, the other three banks and the table clear.
+- The ager's schedule, its request for an empty slot and its three-cycle pause after an injection. Visits and injections come in any cycle that the rules above allow instead.
+- The drain order by entry index. The model drains the older of the two sets' entries and lets any pool drain be held back instead, and requests to other sets never meet requests on the two sets.
+- The top's two empty cycles after a table operation. Table writes may come in any cycle instead, so the model also covers their absence.
 
 Each counterexample is a testbench case:
 
@@ -463,21 +494,34 @@ Each counterexample is a testbench case:
 Case   Stimulus (cycles from the request on the slice      Expected
        pins)
 =====  ==================================================  ==============================
-M1     Packets P1 and P2 of one flow at cycles 0 and 5,    P2 sees the finish time left
-       nothing else on the set                             by P1
-M2     Ager visit to a set, then a packet in that set      The packet sees the aged entry
-       whose stage 4 is five cycles later
-M3     Packets P1 and P2 of one flow at cycles 0 and 1,    A later packet of the flow
-       no other traffic                                    sees both updates
-M4     ``reg_req`` high, then ``mgmt_rst_n`` low for two   No register changes and
+M1     Packets P1 and P2 of one flow at cycles 0 and d,    P2 sees the finish time and
+       for d of 1, 2, 4 and 5, nothing else on the set     rate estimate left by P1
+M2     An ager visit to a set starts at cycle 0, and a     The packet sees the aged entry
+       packet in that set is on the pins at cycle 0        and pushes into the ager's
+                                                           entry
+M3     As M2 with the packet at cycle 2                    The packet sees the aged entry
+                                                           and the bank is not read for it
+M4     As M2 with the packet at cycle 6, nothing else in   The packet sees the aged entry
+       the bank
+M5     A packet in a set at cycle 0 whose word is still    The visit starts only after the
+       queued at cycle 8, when the set's visit is due      word has drained, and the visit
+       and a second packet of the flow arrives             and the second packet see the
+                                                           first packet's update
+M6     A request to another set of the bank at cycle 0,    The visit starts a cycle later,
+       and a visit due at cycle 1                          and the bank is read once a
+                                                           cycle
+M7     Requests to 17 or more new sets of one bank in      ``enq_ready`` falls so that at
+       consecutive cycles, with and without an overdue     most 16 entries are used, and
+       visit                                               every word reaches the bank
+M8     ``reg_req`` high, then ``mgmt_rst_n`` low for two   No register changes and
        ``mgmt_clk`` cycles, ``reg_req`` held high four     ``reg_ack`` stays low until the
        cycles after the release, then lowered              next request
-M5     ``mgmt_rst_n`` asserted at each ``clk`` phase       The write is performed before
+M9     ``mgmt_rst_n`` asserted at each ``clk`` phase       The write is performed before
        between ``reg_req`` rising and ``reg_ack``          ``mgmt_rst_n`` falls or never
        rising
-M6     ``rst_n`` asserted in the cycle after ``reg_ack``   ``reg_ack`` stays high until
+M10    ``rst_n`` asserted in the cycle after ``reg_ack``   ``reg_ack`` stays high until
        rises, with ``reg_req`` still high                  ``reg_req`` falls, and the
                                                            access is not repeated
 =====  ==================================================  ==============================
 
-M1 and M3 are covered by the forwarding run (distances 1 to 6). M2, M5 and M6 have no directed case yet; M4 is the management reset case of the resets run.
+M1 is covered by the forwarding run (distances 1 to 6), and M7 without a visit by the burst into one bank of the backpressure run. The eviction run sends packets that meet ager visits at several distances, but no case there is aimed at the cycles of M2 to M6. M9 and M10 have no directed case yet, and M8 is the management reset case of the resets run.
