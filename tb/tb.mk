@@ -1,4 +1,7 @@
-TB_BUILD := $(BUILD)/tb
+# TB_TOP16=1 runs the bench on the 16-class derivative, built in a folder of its own.
+TB_TOP16 ?=
+TB_BUILD := $(BUILD)/tb$(if $(TB_TOP16),16)
+TB_DEFINES := $(if $(TB_TOP16),+define+OTM_TOP16)
 TB_BINARY := $(TB_BUILD)/obj/otm_tb
 TB_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
 TB_SOURCES := $(shell cat tb/rtl.f) $(shell cat tb/otm_tb.f)
@@ -16,7 +19,7 @@ TB_ARGS_registers := +mgmt_phase_ps=3100
 .PHONY: tb-lint tb-build tb-run tb-fourstate $(TB_TESTS:%=tb-run-%) $(TB_TESTS:%=tb-fourstate-%)
 
 tb-lint:
-	verilator --lint-only --timing -Wno-fatal --top-module otm_tb $(TB_MODELS) $(TB_SOURCES)
+	verilator --lint-only --timing -Wno-fatal --top-module otm_tb $(TB_DEFINES) $(TB_MODELS) $(TB_SOURCES)
 
 tb-build: $(TB_BINARY)
 
@@ -24,7 +27,7 @@ tb-build: $(TB_BINARY)
 $(TB_BINARY): $(TB_MODELS) $(TB_SOURCES) tb/rtl.f tb/otm_tb.f
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module otm_tb \
-	  --x-initial unique --x-assign unique \
+	  --x-initial unique --x-assign unique $(TB_DEFINES) \
 	  -Mdir $(TB_BUILD)/obj -o otm_tb $(addprefix $(CURDIR)/,$(TB_MODELS) $(TB_SOURCES)) > $(TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 20 $(TB_BUILD)/build.log; exit 1; }
 
@@ -42,7 +45,7 @@ $(TB_TESTS:%=tb-run-%): tb-run-%: $(TB_BINARY)
 # Four-state runs in the simulator named in the tools include.
 $(TB_BUILD)/fourstate.f: $(TB_MODELS) tb/rtl.f tb/otm_tb.f
 	@mkdir -p $(TB_BUILD)
-	printf '%s\n' $(addprefix $(CURDIR)/,$(TB_MODELS) $(TB_SOURCES)) > $@
+	printf '%s\n' $(TB_DEFINES) $(addprefix $(CURDIR)/,$(TB_MODELS) $(TB_SOURCES)) > $@
 
 tb-fourstate: $(TB_TESTS:%=tb-fourstate-%)
 
