@@ -482,6 +482,10 @@ package otm_model_pkg;
       return int'(cfg_config[22:20]);
     endfunction
 
+    function longint admitted_limit();
+      return (longint'(65535) * classes) / 4;
+    endfunction
+
     function bit [135:0] hash_key();
       return {cfg_hash[4][7:0], cfg_hash[3], cfg_hash[2], cfg_hash[1], cfg_hash[0]};
     endfunction
@@ -951,7 +955,7 @@ package otm_model_pkg;
       longint product;
       diff = backlog[x] - q_avg[x];
       next_q = q_avg[x] + (diff >>> qavg_shift());
-      diff = admitted_bytes[x] - r_avg[x];
+      diff = (4 * admitted_bytes[x]) / classes - r_avg[x];
       next_r = r_avg[x] + (diff >>> ravg_shift());
       if (next_r < 1) next_r = 1;
       next_f = later(f_class[x], now_ticks());
@@ -1560,7 +1564,7 @@ package otm_model_pkg;
         sent_bytes[x] = removed_bytes[x];
         sum = admitted_bytes[x] + add_bytes[x];
         if (x == visit_class) sum = add_bytes[x];
-        admitted_bytes[x] = (sum > 65535) ? 65535 : sum;
+        admitted_bytes[x] = (sum > admitted_limit()) ? admitted_limit() : sum;
         if (x == visit_class) begin
           q_avg[x] = next_q & 64'hFFFFFF;
           r_avg[x] = next_r & 64'hFFFF;

@@ -1880,8 +1880,8 @@ module otm_tb;
         end
         wait_sent();
 
-        // a guaranteed burst of over 65535 bytes saturates R_x of class 2 for the next visit
-        for (int i = 0; i < 10; i++) send(make_desc(burst, 16383, 2, 1), 0);
+        // A guaranteed burst over a whole visit interval saturates A_x, and so R_x, of class 2.
+        for (int i = 0; i < 2 * classes + 2; i++) send(make_desc(burst, 16383, 2, 1), 0);
         for (int i = 0; i < 4; i++) send(make_desc(crowd[k], 64, 2, 0), 0);
         wait_sent();
         run_cycles(40);
