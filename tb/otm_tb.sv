@@ -1835,6 +1835,19 @@ module otm_tb;
     run_cycles(20);
   endtask
 
+  // Backlog only grows: class 1 holds one flow, class 2 many. The dequeue link is held for
+  // at most about 200 slots of 128 cycles, since a walk 512 slots behind would alias.
+  task automatic corners_setup(bit [103:0] single, bit [103:0] crowd[24]);
+    restart(config_word(7, 10, 0, 0, 0));
+    class_setup(1, 24'hFFFFFF, 4096, 0, 0, 1024);
+    class_setup(2, 24'hFFFFFF, 16, 0, recip(1, 0), 1024);
+    deq_mode = 2;
+    for (int i = 0; i < 4; i++) send(make_desc(single, 1500, 1, 0), 0);
+    foreach (crowd[f]) send(make_desc(crowd[f], 64, 2, 0), 0);
+    wait_sent();
+    run_cycles(LAG);
+  endtask
+
   task automatic early_drop_corners();
     bit [103:0] single;
     bit [103:0] burst;
@@ -1843,19 +1856,10 @@ module otm_tb;
     int aimed;
     int hits;
     bit on_time;
-    restart(config_word(7, 10, 0, 0, 0));
-    class_setup(1, 24'hFFFFFF, 4096, 0, 0, 1024);
-    class_setup(2, 24'hFFFFFF, 16, 0, recip(1, 0), 1024);
     single = random_tuple();
     burst = random_tuple();
     foreach (crowd[f]) crowd[f] = random_tuple();
-
-    // Backlog only grows: class 1 holds one flow, class 2 many.
-    deq_mode = 2;
-    for (int i = 0; i < 4; i++) send(make_desc(single, 1500, 1, 0), 0);
-    foreach (crowd[f]) send(make_desc(crowd[f], 64, 2, 0), 0);
-    wait_sent();
-    run_cycles(LAG);
+    corners_setup(single, crowd);
 
     aimed = 0;
     hits = 0;
@@ -1865,27 +1869,6 @@ module otm_tb;
       if (on_time) hits++;
     end
     $display("MEASURE early drop boundary probes: %0d of %0d accepted in the aimed cycle", hits, aimed);
-
-    // r at 0, 1, a middle value and 65535 against each P_x level, one flow and many
-    rates = '{0, 1, 300, 65535};
-    for (int level = 0; level < 3; level++)
-      for (int k = 0; k < 4; k++) begin
-        write_rate(single, 1, rates[k]);
-        write_rate(crowd[k], 2, rates[k]);
-        set_probability(1, level);
-        set_probability(2, level);
-        for (int i = 0; i < 3; i++) begin
-          send(make_desc(single, 64, 1, 0), 20);
-          send(make_desc(crowd[k], 64, 2, 0), 20);
-        end
-        wait_sent();
-
-        // A guaranteed burst over a whole visit interval saturates A_x, and so R_x, of class 2.
-        for (int i = 0; i < 2 * classes + 2; i++) send(make_desc(burst, 16383, 2, 1), 0);
-        for (int i = 0; i < 4; i++) send(make_desc(crowd[k], 64, 2, 0), 0);
-        wait_sent();
-        run_cycles(40);
-      end
 
     // A new flow in slice 2 next to a way of another class with a large r must see r = 0.
     set_probability(2, 1);
@@ -1918,10 +1901,156 @@ module otm_tb;
     run_cycles(200);
     deq_mode = 0;
     wait_drain(20000);
+
+    // r at 0, 1, a middle value and 65535 against each P_x level, one flow and many
+    corners_setup(single, crowd);
+    rates = '{0, 1, 300, 65535};
+    for (int level = 0; level < 3; level++)
+      for (int k = 0; k < 4; k++) begin
+        write_rate(single, 1, rates[k]);
+        write_rate(crowd[k], 2, rates[k]);
+        set_probability(1, level);
+        set_probability(2, level);
+        for (int i = 0; i < 3; i++) begin
+          send(make_desc(single, 64, 1, 0), 20);
+          send(make_desc(crowd[k], 64, 2, 0), 20);
+        end
+        wait_sent();
+
+        // A guaranteed burst over a whole visit interval saturates A_x, and so R_x, of class 2.
+        for (int i = 0; i < 2 * classes + 2; i++) send(make_desc(burst, 16383, 2, 1), 0);
+        for (int i = 0; i < 4; i++) send(make_desc(crowd[k], 64, 2, 0), 0);
+        wait_sent();
+        run_cycles(40);
+      end
+
+    run_cycles(200);
+    deq_mode = 0;
+    wait_drain(20000);
+  endtask
+
+  // SAME DECISIONS AT ANY CLASS COUNT
+
+  // R_x is in bytes per 8 cycles at any class count, so one class's traffic must be kept and
+  // dropped alike at 4 and 16 classes. A guaranteed stream of 64 bytes every 8 cycles holds R_x
+  // of class 1 at 64, and 18 descriptors parked 20,000 cycles ahead hold B_x near 295,000 bytes,
+  // so that P_x stays on one step of 4,096 bytes with INV_SPAN 1. Test packets come 96 cycles
+  // apart, so an admitted one falls outside the visit interval that gives the next one its R_x.
+  // With 57 best-effort flows at r = 128 besides the stream and the parked flows, N_x is 64: the
+  // design review's example, which the old rule dropped 99.2% at 4 classes and 50% at 16.
+  localparam int CLASS_TESTS = 57;
+  localparam bit [2 * CLASS_TESTS - 1:0] CLASS_DECISIONS = 114'h9489b1e7f0adf3ffffffffffffff;
+
+  task automatic early_drop_classes();
+    bit [103:0] flows[CLASS_TESTS];
+    bit [103:0] parked[6];
+    bit [103:0] stream;
+    bit [31:0] hash;
+    bit [31:0] backlog;
+    bit [31:0] value;
+    bit [159:0] items[$];
+    longint planned[$];
+    bit [2 * CLASS_TESTS - 1:0] decisions;
+    int dropped[2];
+    int late;
+    int test;
+    longint boundary;
+    longint start;
+    longint last;
+    case_begin(10, "early drop of the same traffic and settings at any class count");
+    restart(config_word(7, 10, 0, 0, 0));
+    class_setup(1, 24'hFFFFFF, 1, 0, recip(2496, 5), 1024);
+    foreach (flows[f]) flows[f] = tuple_in_fresh_set(hash);
+    foreach (parked[f]) parked[f] = tuple_in_fresh_set(hash);
+    stream = tuple_in_fresh_set(hash);
+
+    // 19.5 ticks a byte put the three descriptors of each parked flow 20,000 cycles apart.
+    for (int i = 0; i < 3; i++) foreach (parked[f]) send(make_desc(parked[f], 16383, 1, 1), 0);
+    wait_sent();
+    reg_write_word(class_addr(1, GRECIP), recip(2048, 1));
+
+    // Two packets in one window and a third in the next leave r = 128.
+    boundary = 1024 * ((cycle - t0_cycle + 1300) / 1024);
+    wait_until(boundary - 200);
+    foreach (flows[f]) begin
+      send(make_desc(flows[f], 128, 1, 0), 0);
+      send(make_desc(flows[f], 128, 1, 0), 0);
+    end
+    wait_sent();
+    if (cycle - t0_cycle >= boundary) bench_fail("set-up packets ran past the window boundary");
+    wait_until(boundary + 20);
+    foreach (flows[f]) send(make_desc(flows[f], 128, 1, 0), 0);
+    send(make_desc(stream, 64, 1, 1), 0);
+    wait_sent();
+    run_cycles(LAG);
+    reg_read_word(class_addr(1, BACKLOG), backlog);
+    reg_write_word(class_addr(1, MIN_TH), backlog - 32'(64 * 4096 + 2048));
+
+    // Period k of 8 cycles holds a stream packet, and test packets go 4 cycles into periods
+    // 16 + 12j (P_x = 64) and 760 + 12j (P_x = 16).
+    start = 8 * ((cycle - t0_cycle + 200) / 8);
+    for (int k = 0; k < 1452; k++) begin
+      planned.push_back(t0_cycle + start + 8 * k);
+      items.push_back(make_desc(stream, 64, 1, 1));
+      for (int group = 0; group < 2; group++)
+        if (k >= 16 + 744 * group && k < 16 + 744 * group + 12 * CLASS_TESTS && (k - 16 - 744 * group) % 12 == 0) begin
+          planned.push_back(t0_cycle + start + 8 * k + 4);
+          items.push_back(make_desc(flows[(k - 16 - 744 * group) / 12], 128, 1, 0));
+        end
+    end
+    record_accepts = 1;
+    wait_sent();
+    @(negedge clk);
+    while (cycle < planned[0] - 1) @(negedge clk);
+    last = planned[0] - 1;
+    foreach (items[i]) begin
+      send(items[i], int'(planned[i] - last - 1));
+      last = planned[i];
+    end
+
+    // P_x moves to 16 between the groups, while only the stream runs.
+    wait_until(start + 8 * 700);
+    reg_read_word(class_addr(1, R_AVG), value);
+    if (value != 64) bench_fail($sformatf("R_AVG of class 1 reads %0d beside a stream of 64 bytes every 8 cycles", value));
+    reg_read_word(class_addr(1, FLOWS), value);
+    if (value != 64) bench_fail($sformatf("FLOWS of class 1 reads %0d, expected 64", value));
+    reg_read_word(class_addr(1, BACKLOG), backlog);
+    reg_write_word(class_addr(1, MIN_TH), backlog - 32'(16 * 4096 + 2048));
+    if (cycle - t0_cycle > start + 8 * 740) bench_fail("P_x was not moved before the second group");
+    wait_sent();
+    run_cycles(LAG);
+
+    late = 0;
+    test = 0;
+    dropped = '{0, 0};
+    decisions = '0;
+    foreach (items[i]) begin
+      bit [23:0] handle;
+      handle = items[i][127:104];
+      if (!accept_cycle_of.exists(handle) || accept_cycle_of[handle] != planned[i]) late++;
+      if (items[i][146]) continue;
+      if (dropped_handles.exists(handle)) begin
+        decisions[test] = 1;
+        dropped[test / CLASS_TESTS]++;
+      end else if (!sent_handles.exists(handle)) begin
+        bench_fail($sformatf("test packet %06h neither sent nor dropped", handle));
+      end
+      test++;
+    end
+    record_accepts = 0;
+    accept_cycle_of.delete();
+    $display("MEASURE early drop at %0d classes: %0d of %0d dropped at P_x 64, %0d of %0d at P_x 16, decisions %0h",
+             classes, dropped[0], CLASS_TESTS, dropped[1], CLASS_TESTS, decisions);
+    if (late != 0) bench_fail($sformatf("%0d packets of the class count case not taken in their planned cycle", late));
+    else if (decisions != CLASS_DECISIONS)
+      bench_fail($sformatf("early-drop decisions %0h differ from the ones expected at every class count, %0h",
+                           decisions, CLASS_DECISIONS));
+    case_end();
   endtask
 
   task automatic test_early_drop();
     begin_test(CONFIG_RESET);
+    early_drop_classes();
     early_drop_round(0, 700);
     early_drop_round(7, 700);
     early_drop_round(3, 700);
