@@ -586,6 +586,12 @@ module otm_tb;
     return toeplitz(bench_key, tuple);
   endfunction
 
+  // Class for entries that a run parks in the table by writes alone: CLASSES where the class
+  // field has room for it, else class 15, which those runs send no traffic to.
+  function automatic int spare_class();
+    return (classes < 16) ? classes : 15;
+  endfunction
+
   // A tuple whose hash selects the given slice and set, with a tag not yet used there.
   function automatic bit [103:0] tuple_in_set(int slice, int set, ref bit [13:0] used_tags[$]);
     bit [103:0] tuple;
@@ -1054,8 +1060,7 @@ module otm_tb;
     bit [31:0] key_words[5];
     bit [135:0] key;
     int row;
-    bit [63:0] pinned;
-    bit [63:0] idle_entry;
+    bit [63:0] kept[2][4];
     bit [31:0] value;
     longint visit;
     begin_test(CONFIG_RESET);
@@ -1102,12 +1107,13 @@ module otm_tb;
     wait_drain(20000);
     for (int way = 0; way < 2; way++) table_read(slice, set, way, entry);
 
-    // A flow written with a class at CLASSES is evicted by a new flow and must leave every N_x alone.
+    // A flow parked by table writes on a class that the run sends nothing to is evicted by a
+    // new flow, which must leave N_x of every live class as the model has it.
     flow_a = random_tuple();
     hash = flow_hash(flow_a);
     entry = 0;
     entry[63] = 1;
-    entry[61:58] = 4'(classes);
+    entry[61:58] = 4'(spare_class());
     for (int way = 0; way < 2; way++) begin
       entry[57:44] = hash[25:12] ^ 14'(way + 1);
       table_write(int'(hash[1:0]), int'(hash[11:2]), way, entry);
@@ -1117,82 +1123,73 @@ module otm_tb;
     for (int x = 0; x < classes; x++) reg_read_word(class_addr(x, FLOWS), value);
 
     // The ager starts at row 0 of each bank when the clear ends and moves on one row every
-    // 512 cycles, so pinned idle ways placed a few rows ahead of it are visited soon.
+    // 512 cycles, so idle ways placed a few rows ahead of it are visited soon. Way 0 of the
+    // row's set in slices 1 and 2 holds a guaranteed flow of class 0 that management pins once
+    // it exists, and both ways in slice 0 hold best-effort flows of class 2 that go idle in the
+    // next window. All are created by packets, so FLOWS counts them.
     restart(CONFIG_RESET);
     reg_write_word(ADDR_IDLE, 1);
-    row = int'((cycle - t0_cycle) / 512) + 6;
-    pinned = 0;
-    pinned[63] = 1;
-    pinned[62] = 1;
-    pinned[43] = 1;
-    pinned[16:1] = recip(2048, 1);
-    for (int bank = 0; bank < 4; bank++) begin
-      pinned[57:44] = 14'(16'h1230 + bank);
-      table_write(1, 256 * bank + row, 0, pinned);
-      pinned[57:44] = 14'(16'h2460 + bank);
-      table_write(2, 256 * bank + row, 1, pinned);
-    end
-
-    // Idle ways that are not pinned, with a class above CLASSES so that no N_x moves.
-    idle_entry = 0;
-    idle_entry[63] = 1;
-    idle_entry[61:58] = 4'hF;
-    idle_entry[42:27] = 16'h5A5A;
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
+    row = int'((cycle - t0_cycle) / 512) + 10;
     for (int bank = 0; bank < 4; bank++)
-      for (int way = 0; way < 2; way++) begin
-        idle_entry[57:44] = 14'(16'h3690 + 2 * bank + way);
-        table_write(0, 256 * bank + row, way, idle_entry);
+      for (int k = 1; k <= 2; k++) begin
+        tags.delete();
+        send(make_desc(tuple_in_set(k, 256 * bank + row, tags), 64, 0, 1), 0);
       end
-    while (cycle - t0_cycle < 512 * (row + 1) + 256) @(posedge clk);
+    wait_sent();
+    run_cycles(LAG);
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 1; k <= 2; k++) begin
+        table_read(k, 256 * bank + row, 0, entry);
+        entry[43] = 1;
+        table_write(k, 256 * bank + row, 0, entry);
+        kept[k - 1][bank] = entry;
+      end
+    for (int bank = 0; bank < 4; bank++) begin
+      tags.delete();
+      for (int way = 0; way < 2; way++) send(make_desc(tuple_in_set(0, 256 * bank + row, tags), 100, 2, 0), 0);
+      model.schedule_age(0, 256 * bank + row, visit_cycle(row, bank));
+    end
+    wait_sent();
+    if (cycle - t0_cycle > 512 * row - 1024)
+      bench_fail("idle flows created less than a window before their visit");
+    run_cycles(LAG);
+    reg_read_word(class_addr(2, FLOWS), value);
+    if (value != 8) bench_fail($sformatf("FLOWS of class 2 reads %0d before the visits, expected 8", value));
+    wait_until(512 * (row + 1) + 256);
 
-    // An aged way reads back as zero.
+    // The unpinned flows are gone and read back as zero, and N_x falls by exactly their count.
     for (int bank = 0; bank < 4; bank++)
       for (int way = 0; way < 2; way++) begin
-        reg_write_word(ADDR_FT_ADDR, 32'(4096 * way + 256 * bank + row));
-        reg_write_word(ADDR_FT_CMD, 1);
-        reg_read_raw(ADDR_FT_DATA_LO, entry[31:0]);
-        reg_read_raw(ADDR_FT_DATA_HI, entry[63:32]);
+        table_read(0, 256 * bank + row, way, entry);
         if (entry != 0) bench_fail($sformatf("aged way %0d of slice 0 bank %0d reads %016h", way, bank, entry));
       end
+    reg_read_word(class_addr(2, FLOWS), value);
+    if (value != 0) bench_fail($sformatf("FLOWS of class 2 reads %0d after its eight idle flows aged", value));
+    reg_read_word(class_addr(0, FLOWS), value);
+    if (value != 8) bench_fail($sformatf("FLOWS of class 0 reads %0d after the visits, expected its 8 pinned flows", value));
 
     // Bank b is visited at phase 64b of the period, so the refreshed F tells the bank apart.
     // Nothing else runs, so every bank of every slice starts its visit the same number of
-    // cycles after it is due.
+    // cycles after it is due. The model does not follow a refresh, so these reads are raw.
     ager_phase = -1;
-    for (int bank = 0; bank < 4; bank++) begin
-      reg_write_word(ADDR_FT_ADDR, 32'(4096 + 2048 + 256 * bank + row));
-      reg_write_word(ADDR_FT_CMD, 1);
-      reg_read_raw(ADDR_FT_DATA_LO, entry[31:0]);
-      reg_read_raw(ADDR_FT_DATA_HI, entry[63:32]);
-      visit = longint'(entry[42:21]) - 512 * row - 64 * bank;
-      $display("MEASURE ager visit to slice 2 bank %0d row %0d at phase offset %0d", bank, row, visit);
-      if (entry[57:44] != 14'(16'h2460 + bank) || visit < 0 || visit >= 32)
-        bench_fail($sformatf("pinned way of slice 2 bank %0d refreshed at cycle %0d, not in the bank's visit",
-                             bank, entry[42:21]));
-      else if (ager_phase < 0)
-        ager_phase = int'(visit);
-      else if (visit != longint'(ager_phase))
-        bench_fail($sformatf("idle slice 2 visited bank %0d at phase offset %0d, bank 0 at %0d", bank, visit,
-                             ager_phase));
-    end
-
-    // The model does not follow the ager, so the entries are read past it.
-    for (int bank = 0; bank < 4; bank++) begin
-      pinned[57:44] = 14'(16'h1230 + bank);
-      reg_write_word(ADDR_FT_ADDR, 32'(1024 + 256 * bank + row));
-      reg_write_word(ADDR_FT_CMD, 1);
-      reg_read_raw(ADDR_FT_DATA_LO, entry[31:0]);
-      reg_read_raw(ADDR_FT_DATA_HI, entry[63:32]);
-      visit = longint'(entry[42:21]) - 512 * row - 64 * bank;
-      if (entry[63:43] != pinned[63:43] || entry[16:0] != pinned[16:0])
-        bench_fail($sformatf("idle pinned way of bank %0d reads %016h after the ager's visit", bank, entry));
-      else if (entry[42:17] < 26'(16 * 512 * row - 256) || entry[42:17] > 26'(16 * (cycle - t0_cycle)))
-        bench_fail($sformatf("idle pinned way of bank %0d has F %07h, not the time of the ager's visit to row %0d",
-                             bank, entry[42:17], row));
-      else if (visit != longint'(ager_phase))
-        bench_fail($sformatf("idle slice 1 visited bank %0d at phase offset %0d, slice 2 at %0d", bank, visit,
-                             ager_phase));
-    end
+    for (int k = 0; k < 2; k++)
+      for (int bank = 0; bank < 4; bank++) begin
+        read_way_raw(k + 1, 256 * bank + row, 0, entry);
+        visit = longint'(entry[42:21]) - 512 * row - 64 * bank;
+        $display("MEASURE ager visit to slice %0d bank %0d row %0d at phase offset %0d", k + 1, bank, row, visit);
+        if (entry[63:43] != kept[k][bank][63:43] || entry[16:0] != kept[k][bank][16:0])
+          bench_fail($sformatf("idle pinned way of slice %0d bank %0d reads %016h after the ager's visit", k + 1,
+                               bank, entry));
+        else if (visit < 0 || visit >= 32)
+          bench_fail($sformatf("idle pinned way of slice %0d bank %0d refreshed at cycle %0d, not in the bank's visit",
+                               k + 1, bank, entry[42:21]));
+        else if (ager_phase < 0)
+          ager_phase = int'(visit);
+        else if (visit != longint'(ager_phase))
+          bench_fail($sformatf("idle slice %0d visited bank %0d at phase offset %0d, slice 1 bank 0 at %0d", k + 1,
+                               bank, visit, ager_phase));
+      end
 
     ager_traffic(key);
     review_ager_live();
@@ -2715,11 +2712,11 @@ module otm_tb;
         if (k == place[bank]) flows[bank][k] = tuple_in_set(0, 256 * bank + row, tags);
         else flows[bank][k] = tuple_in_bank(0, bank, sets);
 
-    // Best effort with a window stamp 1,280 windows old, past the reset IDLE, and a class above
-    // CLASSES, so that its removal moves no N_x.
+    // Best effort with a window stamp 1,280 windows old, past the reset IDLE, on the spare class,
+    // so that its removal moves no live class's N_x.
     idle_entry = 0;
     idle_entry[63] = 1;
-    idle_entry[61:58] = 4'hF;
+    idle_entry[61:58] = 4'(spare_class());
     idle_entry[10:0] = 11'(((cycle - t0_cycle) >> 10) - 1280);
     for (int bank = 0; bank < 4; bank++) begin
       idle_entry[57:44] = 14'(16'h3690 + bank);
