@@ -144,6 +144,7 @@ module otm_tb;
   longint drop_count;
   bit [23:0] dropped_handles[bit [23:0]];
   bit [23:0] sent_handles[bit [23:0]];
+  longint sent_per_class[16];
   longint last_accept_cycle;
   bit [31:0] bench_lfsr;                      // LFSR value in the cycle last recorded
   int epoch;                                  // core resets so far
@@ -285,6 +286,7 @@ module otm_tb;
         if (!record_accepts) accept_cycle_of.delete(deq_data[23:0]);
       end
       sent_handles[deq_data[23:0]] = deq_data[23:0];
+      sent_per_class[deq_data[41:38]]++;
       if (handle_epoch.exists(deq_data[23:0])) begin
         epoch_sent[handle_epoch[deq_data[23:0]]]++;
         if (handle_epoch[deq_data[23:0]] != epoch && cycle != core_reset_cycle)
@@ -824,14 +826,19 @@ module otm_tb;
     int flow;
     int class_id;
     int length;
+    int share;
     begin_test(config_word(1, 7, 2, 2, 1));
     class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 1), 1024);
     class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
+
+    // Best effort spreads over classes 2 and up, so each class's thresholds, slopes and quota
+    // scale with its share of that traffic, as set for two such classes.
+    share = (classes - 2) / 2;
     for (int x = 2; x < classes; x++)
       case (x % 3)
-        0: class_setup(x, 24'hFFFFFF, 0, 64, 0, 1024);
-        1: class_setup(x, 1500, 400, 16, 0, 256);
-        default: class_setup(x, 3000, 2000, 0, 0, 48);
+        0: class_setup(x, 24'hFFFFFF, 0, 64 * share, 0, 1024);
+        1: class_setup(x, 1500 / share, 400 * share, 16 * share, 0, 256 / share);
+        default: class_setup(x, 3000 / share, 2000 * share, 0, 0, 48 / share);
       endcase
     foreach (guaranteed_flows[f]) guaranteed_flows[f] = random_tuple();
     foreach (effort_flows[f]) begin
@@ -867,6 +874,10 @@ module otm_tb;
     model.figure_to = cycle;
     wait_drain(40000);
     print_figures(1);
+    for (int x = 0; x < classes; x++) begin
+      $display("MEASURE workload class %0d: %0d sent", x, sent_per_class[x]);
+      if (sent_per_class[x] == 0) bench_fail($sformatf("the workload sent nothing of class %0d", x));
+    end
   endtask
 
   // SINGLE FLOW AT LINE RATE
@@ -2898,6 +2909,7 @@ module otm_tb;
     end
     deq_count = 0;
     drop_count = 0;
+    foreach (sent_per_class[x]) sent_per_class[x] = 0;
     bench_key = KEY_RESET;
     rst_n = 1'b1;
     mgmt_rst_n = 1'b1;
