@@ -1843,8 +1843,8 @@ module otm_tb;
     run_cycles(20);
   endtask
 
-  // Backlog only grows: class 1 holds one flow, class 2 many. The dequeue link is held for
-  // at most about 200 slots of 128 cycles, since a walk 512 slots behind would alias.
+  // Backlog only grows: class 1 holds one flow, class 2 many. The dequeue link is held in two
+  // spells, since the model takes a walk over 300 slots behind the time base for one ahead of it.
   task automatic corners_setup(bit [103:0] single, bit [103:0] crowd[24]);
     restart(config_word(7, 10, 0, 0, 0));
     class_setup(1, 24'hFFFFFF, 4096, 0, 0, 1024);
@@ -1945,7 +1945,8 @@ module otm_tb;
   // so that P_x stays on one step of 4,096 bytes with INV_SPAN 1. Test packets come 96 cycles
   // apart, so an admitted one falls outside the visit interval that gives the next one its R_x.
   // With 57 best-effort flows at r = 128 besides the stream and the parked flows, N_x is 64: the
-  // design review's example, which the old rule dropped 99.2% at 4 classes and 50% at 16.
+  // design review's example, which R_x over 2 x CLASSES cycles dropped 99.2% at 4 classes and 50%
+  // at 16. Bit i of the expected pattern is 1 when test packet i is dropped.
   localparam int CLASS_TESTS = 57;
   localparam bit [2 * CLASS_TESTS - 1:0] CLASS_DECISIONS = 114'h9489b1e7f0adf3ffffffffffffff;
 
@@ -2000,11 +2001,14 @@ module otm_tb;
     for (int k = 0; k < 1452; k++) begin
       planned.push_back(t0_cycle + start + 8 * k);
       items.push_back(make_desc(stream, 64, 1, 1));
-      for (int group = 0; group < 2; group++)
-        if (k >= 16 + 744 * group && k < 16 + 744 * group + 12 * CLASS_TESTS && (k - 16 - 744 * group) % 12 == 0) begin
+      for (int group = 0; group < 2; group++) begin
+        int j;
+        j = k - 16 - 744 * group;
+        if (j >= 0 && j < 12 * CLASS_TESTS && j % 12 == 0) begin
           planned.push_back(t0_cycle + start + 8 * k + 4);
-          items.push_back(make_desc(flows[(k - 16 - 744 * group) / 12], 128, 1, 0));
+          items.push_back(make_desc(flows[j / 12], 128, 1, 0));
         end
+      end
     end
     record_accepts = 1;
     wait_sent();
