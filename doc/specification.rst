@@ -173,6 +173,8 @@ Times are counted in ticks of 1/16 cycle (78.125 ps) modulo 2^26. Comparisons ar
 
 With the reset ``WIN_SHIFT`` of 10 a window is 1,024 cycles and a sweep is 128 windows, so ``IDLE`` must be at most 1,919. The reset value of ``IDLE`` is 1,024, which is within that bound. ``WIN_SHIFT`` below 7 makes a sweep longer than 1,024 windows and leaves no usable ``IDLE``. Above 10 the 2^21-cycle rule binds first. At ``WIN_SHIFT`` 15, for example, a window is 32,768 cycles and ``IDLE`` must stay below 60. The time base can be loaded through ``TIME``, so wrap-around can be reached in a short run.
 
+The testbench's reference model follows the ager by its visit schedule, not cycle by cycle. The bench tells the model when a row falls due (cycle 512r + 64b after T0 for row r of bank b), and the model then removes the idle unpinned ways of that set and lets N_x fall at any cycle from 4 to 400 after it. The bench therefore cannot see the exact cycle of a removal, the order of a visit against packets on the same set, or how long an overdue visit waits for its slot. Where traffic meets a visit, the bench keeps packets off the visited ways unless both orders leave the same entry, or it reads the entries raw and resets the core afterwards. A full sweep of 131,072 cycles is longer than the bench's time allows, so only rows that fall due within a few thousand cycles of T0 are tested. At the ports the bench checks that an idle unpinned flow is gone once its row has been visited and reads back as zero, that FLOWS falls by exactly the number of flows aged, that a pinned flow stays counted with F moved to the visit, and that in an idle slice every bank's visit starts at the same offset after it falls due.
+
 Horizon
 ~~~~~~~
 
