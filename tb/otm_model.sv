@@ -833,7 +833,7 @@ package otm_model_pkg;
         end else if (class_register(reads[i].addr, class_id, field) && class_id < classes && field == 7) begin
           if (flows_uncertain[class_id] || time_fuzzy) reads[i].matched = 1;
           if (int'(reads[i].data) >= n_lo[class_id] && int'(reads[i].data) <= n_hi[class_id]) reads[i].matched = 1;
-          if (n_lo[class_id] < int'(reads[i].seen_min)) reads[i].seen_min = n_lo[class_id];
+          if (longint'(n_lo[class_id]) < longint'(reads[i].seen_min)) reads[i].seen_min = n_lo[class_id];
           if (n_hi[class_id] > int'(reads[i].seen_max)) reads[i].seen_max = n_hi[class_id];
         end else begin
           bit [31:0] care;
