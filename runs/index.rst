@@ -55,3 +55,4 @@ Records:
 - ``kit-update-eco.rst``: the updated kit, the first look at the frozen layouts on it, and the ECO at both levels.
 - ``otm-top16-trial.rst``: the 16-class top on the updated kit through routing, the band trials, its outline, timing and supply drop.
 - ``release-1.0.rst``: the release run of both levels at freeze and after the ECO, its verdicts, the project's checks, the figures before and after the ECO, and the hand-off views.
+- ``testbench-16-classes.rst``: the bench and its model at 4 and 16 classes, the early-drop case that must decide alike at both, the aging checks at the ports, and the arguments for the two mutant survivors without a test.
