@@ -122,7 +122,6 @@ Top, free-list level (mutant 13, ``rtl/otm_free_list.sv:114``)
 Not done or still open
 ----------------------
 
-- The design check of ``otm_top16`` fails on this branch, since its flow settings (``flow/otm_top16/config.mk``) are not on it. Its bench check passes.
 - A full ager sweep takes 131,072 cycles, more than the bench's time allows, so the removal of idle flows is checked only in rows that fall due soon after T0.
 - The runs were not repeated on netlists, so the sign-off command's gate-level check of the new cases is still to come.
-- The protocol models' M2, M5 and M6 still have no directed case.
+- The protocol models' cases M9 and M10 still have no directed case, and none is aimed at the exact cycles of M2 to M6 (specification, section Protocol models).
