@@ -151,7 +151,7 @@ The plan of the 16-class top ``otm_top16`` was reviewed by reading, against the 
      - medium
      - Parked entries go on a class that the run leaves idle (``CLASSES`` where the field has room, else 15), so N_x of every class with traffic is checked exactly. Drop reason 1 cannot occur at 16 classes, as the specification states for coverage and mutants (section Testbench at 16 classes).
      - Every run at 16 classes (``make tb-run TB_TOP16=1`` and the bench check of ``otm_top16``), the eviction run's exact N_x checks, and the landing checks' bench lane at 16 classes.
-     - Passes: all twelve runs at 16 classes in both simulators, with both throughput figures at 1000 and the workload's flows over classes 2 to 15; the eviction run checks FLOWS of every class with traffic exactly, and a planted fault that removes pinned ways fails it at 16 classes (runs/, testbench at 16 classes).
+     - Passes: all twelve runs at 16 classes in both simulators, with both throughput figures at 1000 and the workload's flows over classes 2 to 15; the eviction run checks FLOWS of every class with traffic exactly, and a planted fault that removes pinned ways fails it on those counts (runs/, testbench at 16 classes).
    * - D5 the derivative's outline was not a locked goal
      - The requirements lock the outline at RTL freeze, and the derivative's limits had no goal on die area, so any band height would pass.
      - medium
