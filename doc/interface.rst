@@ -389,4 +389,4 @@ Pin                        Dir  Width  Function
 ``scan_out``               out  4      chain outputs; 0 in the RTL
 =========================  ===  =====  ============================================================
 
-``enq_ready`` is low from reset until the slice's table clear has finished (256 cycles), and whenever a bank's write queue might not take the requests already in flight.
+``enq_ready`` is low from reset until the slice's table clear has finished (256 cycles), and whenever the slice's write queue might not take the requests already in flight.
