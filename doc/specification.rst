@@ -160,6 +160,7 @@ The formulas are given in the interface specification, sections Guaranteed arith
 - Early drop follows equation (6) of *Quality-of-Service Mechanisms for Flow-Based Routers* (Ko et al.). Both branches are compared as cross products against the random number, so no divider is built. The ends are decided before the products (keep at P_x = 0, drop at P_x = 1), and R_x is held at one LSB or more.
 - A best-effort descriptor is tested against the horizon at the top in pipeline cycle 10, after the slice has updated its rate estimate.
 - Each class has a quota of store entries. A full store drops at pipeline cycle 0 instead of back-pressuring the port.
+- R_x counts bytes per 8 cycles at every class count. The visit scales A_x by 4 / ``CLASSES`` before the update, which is a shift when ``CLASSES`` is a power of two and a constant division otherwise. A_x saturates where the scaled value reaches 65,535, so R_x keeps its 16 bits and its LSB of one byte per 8 cycles.
 
 Time, wrap and aging
 --------------------
@@ -230,6 +231,23 @@ Class state
 -----------
 
 ``otm_class`` keeps the per-class values listed in the interface specification, section Class state. One shared multiplier updates P_x and S_x for one class on every visit, round-robin, and a visit comes every two cycles. N_x counts the created, evicted and aged events of all four slices. The class table is the only part of the design whose size grows with ``CLASSES`` (planned 8, accepted 4 to 16, set to 4), because the class parameters travel with each descriptor and the slice pins do not depend on it.
+
+Each class is visited every 2 x ``CLASSES`` cycles, which is every 8 cycles at 4 classes and every 32 cycles in ``otm_top16``. A_x gathers the bytes of one such period, so it is two bits wider at 16 classes, while its saturation per cycle, a_x and R_x keep the ranges they have at 4 classes. That saturation is far above the 62.5 bytes per cycle of a 400G port. F_x is refreshed once a period. An average that moves by 2^-k of its error at each visit follows a step to within 1/e in about 2^k visits, so its time constant grows with the period. With the reset ``QAVG_SHIFT`` and ``RAVG_SHIFT`` of 3 the ranges are these:
+
+========================================  ================  ================
+Quantity                                  4 classes         16 classes
+========================================  ================  ================
+visit period of a class                   8 cycles          32 cycles
+A_x width                                 16 bits           18 bits
+A_x saturation                            65,535 bytes      262,140 bytes
+A_x saturation per cycle of the period    8,191.9 bytes     8,191.9 bytes
+a_x                                       A_x               A_x / 4
+F_x refresh                               every 8 cycles    every 32 cycles
+Q_x time constant (``QAVG_SHIFT`` 3)      64 cycles         256 cycles
+R_x time constant (``RAVG_SHIFT`` 3)      64 cycles         256 cycles
+========================================  ================  ================
+
+At 16 classes both one-cycle class loops, the visit and the cycle-10 finish-time update, meet with their operands selected in the cycle of use, as at 4 classes (section Derivative: 16 classes).
 
 Clocks and resets
 -----------------
