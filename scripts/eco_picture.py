@@ -32,6 +32,40 @@ def location(place):
     return int(words[1]), int(words[2]), words[3]
 
 
+class Canvas:
+    """The die at a given width in pixels, painted in database units."""
+
+    def __init__(self, die, width, dbu):
+        box = [int(value) for value in re.findall(r"-?\d+", die)]
+        self.scale = width / (box[2] - box[0])
+        self.width = width
+        self.height = int((box[3] - box[1]) * self.scale) + 1
+        self.dbu = dbu
+        self.image = [[BACKGROUND] * width for _ in range(self.height)]
+
+    def paint(self, x0, y0, x1, y1, colour):
+        for y in range(max(0, int(y0 * self.scale)), min(self.height, int(y1 * self.scale) + 1)):
+            row = self.image[self.height - 1 - y]
+            for x in range(max(0, int(x0 * self.scale)), min(self.width, int(x1 * self.scale) + 1)):
+                row[x] = colour
+
+    def macro(self, x, y, orient, size):
+        width, height = size
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        self.paint(x, y, x + width * self.dbu, y + height * self.dbu, MACRO)
+
+    def point(self, x, y, colour):
+        self.image[self.height - 1 - int(y * self.scale)][min(self.width - 1, int(x * self.scale))] = colour
+
+    def mark(self, x, y, colour, pixels):
+        cx, cy = int(x * self.scale), int(y * self.scale)
+        for py in range(cy - (pixels - 1) // 2, cy + pixels // 2 + 1):
+            for px in range(cx - (pixels - 1) // 2, cx + pixels // 2 + 1):
+                if 0 <= py < self.height and 0 <= px < self.width:
+                    self.image[self.height - 1 - py][px] = colour
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frozen", required=True)
@@ -45,17 +79,7 @@ def main():
     frozen = read_def(args.frozen)
     eco = read_def(args.eco)
     sizes = macro_sizes(args.macro_lef)
-    box = [int(value) for value in re.findall(r"-?\d+", eco["die"])]
-    die_w, die_h = box[2] - box[0], box[3] - box[1]
-    scale = args.width / die_w
-    height = int(die_h * scale) + 1
-    image = [[BACKGROUND] * args.width for _ in range(height)]
-
-    def paint(x0, y0, x1, y1, colour):
-        for y in range(max(0, int(y0 * scale)), min(height, int(y1 * scale) + 1)):
-            row = image[height - 1 - y]
-            for x in range(max(0, int(x0 * scale)), min(args.width, int(x1 * scale) + 1)):
-                row[x] = colour
+    canvas = Canvas(eco["die"], args.width, args.dbu)
 
     def is_logic(master):
         return not any(word in master.upper() for word in ("FILL", "DECAP", "TAPCELL"))
@@ -67,10 +91,7 @@ def main():
             raise CheckError(f"{name} is not placed")
         x, y, orient = location(place)
         if master in sizes:
-            width, height_um = sizes[master]
-            if orient in ("E", "W", "FE", "FW"):
-                width, height_um = height_um, width
-            paint(x, y, x + width * args.dbu, y + height_um * args.dbu, MACRO)
+            canvas.macro(x, y, orient, sizes[master])
             continue
         if not is_logic(master):
             continue
@@ -82,15 +103,11 @@ def main():
             marks.append((x, y, SWAPPED))
             counts["swapped"] += 1
         else:
-            image[height - 1 - int(y * scale)][min(args.width - 1, int(x * scale))] = CELL
+            canvas.point(x, y, CELL)
     # Marks are drawn last and three pixels wide, so that they stand out at any width.
     for x, y, colour in marks:
-        cx, cy = int(x * scale), int(y * scale)
-        for py in range(cy - 1, cy + 2):
-            for px in range(cx - 1, cx + 2):
-                if 0 <= py < height and 0 <= px < args.width:
-                    image[height - 1 - py][px] = colour
-    write_png(args.png, image)
+        canvas.mark(x, y, colour, 3)
+    write_png(args.png, canvas.image)
     print(f"ECO PICTURE {args.png}: {counts['added']} added (red), {counts['swapped']} with another master (orange)")
     return 0
 

@@ -2,17 +2,14 @@
 """Draw a placed top with the cells of chosen units in colour over the rest,
 and the VSS feed points of the supply bumps."""
 import argparse
-import re
 import sys
 import tomllib
 
 from eco_check import CheckError, read_def
-from eco_picture import location, macro_sizes
+from eco_picture import Canvas, location, macro_sizes
 from png_image import write_png
 
-BACKGROUND = (255, 255, 255)
 CELL = (200, 200, 200)
-MACRO = (120, 140, 170)
 COLOURS = [(220, 30, 30), (30, 150, 40), (240, 150, 0), (130, 40, 200)]
 FEED = (0, 0, 0)
 
@@ -30,17 +27,7 @@ def main():
 
     layout = read_def(args.layout)
     sizes = macro_sizes(args.macro_lef)
-    box = [int(value) for value in re.findall(r"-?\d+", layout["die"])]
-    die_w, die_h = box[2] - box[0], box[3] - box[1]
-    scale = args.width / die_w
-    height = int(die_h * scale) + 1
-    image = [[BACKGROUND] * args.width for _ in range(height)]
-
-    def paint(x0, y0, x1, y1, colour):
-        for y in range(max(0, int(y0 * scale)), min(height, int(y1 * scale) + 1)):
-            row = image[height - 1 - y]
-            for x in range(max(0, int(x0 * scale)), min(args.width, int(x1 * scale) + 1)):
-                row[x] = colour
+    canvas = Canvas(layout["die"], args.width, args.dbu)
 
     counts = [0] * len(args.unit)
     marks = []
@@ -49,10 +36,7 @@ def main():
             raise CheckError(f"{name} is not placed")
         x, y, orient = location(place)
         if master in sizes:
-            width, height_um = sizes[master]
-            if orient in ("E", "W", "FE", "FW"):
-                width, height_um = height_um, width
-            paint(x, y, x + width * args.dbu, y + height_um * args.dbu, MACRO)
+            canvas.macro(x, y, orient, sizes[master])
             continue
         for index, prefix in enumerate(args.unit):
             if name.startswith(prefix):
@@ -60,23 +44,19 @@ def main():
                 counts[index] += 1
                 break
         else:
-            image[height - 1 - int(y * scale)][min(args.width - 1, int(x * scale))] = CELL
+            canvas.point(x, y, CELL)
 
     # Marks are drawn last and two pixels wide, and each feed point as a small square.
     for x, y, colour in marks:
-        cx, cy = int(x * scale), int(y * scale)
-        for py in (cy, cy + 1):
-            for px in (cx, cx + 1):
-                if 0 <= py < height and 0 <= px < args.width:
-                    image[height - 1 - py][px] = colour
+        canvas.mark(x, y, colour, 2)
     feeds = 0
     if args.bumps:
         with open(args.bumps, "rb") as handle:
             sources = tomllib.load(handle)["power"]["sources"]["VSS"]
         for _, fx, fy in sources:
-            paint(fx * args.dbu - 400, fy * args.dbu - 400, fx * args.dbu + 400, fy * args.dbu + 400, FEED)
+            canvas.paint(fx * args.dbu - 400, fy * args.dbu - 400, fx * args.dbu + 400, fy * args.dbu + 400, FEED)
             feeds += 1
-    write_png(args.png, image)
+    write_png(args.png, canvas.image)
     summary = ", ".join(f"{prefix} {count}" for prefix, count in zip(args.unit, counts))
     print(f"UNIT PICTURE {args.png}: {summary}; {feeds} VSS feed points")
     if not all(counts):
