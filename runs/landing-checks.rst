@@ -30,3 +30,20 @@ The mutant draw caught 27 of 30 over all modules and 17 of 20 in control logic a
 The other steps were the four-state reset check and its failure on a faulty design, the slice flow through global placement with its gate (35 s), the equivalence proof of the placed slice with its scan flops (13 s), and the floorplan and scan check of both placed levels with its failure on a moved pin.
 
 Not run in CI: the gate-level simulation (run once on the synthesized slice, all twelve runs passed from four starts), coverage (run once at commit 7b73e17: 99.4% of lines, 98.9% of branches), and every check that needs a routed layout.
+
+The 16-class top
+----------------
+
+The landing checks gained a fourth lane for ``otm_top16``: synthesis on the updated kit's cells, the banned-cell check and its self-test, the early check of the synthesized netlist and the twelve bench runs at 16 classes. On a clean clone of commit dcaf9fc, with the machine shared with other runs, all fourteen steps passed in 1,454 s::
+
+    PASS check-banned-top16 (94 s)
+    PASS check-banned-selftest (0 s)
+    PASS early-top16 (366 s)
+        PASS  exceptions   3 of 3, constrained 12 of 12, sdc 23 of 23
+        figures: exceptions=14 excepted_endpoints=6940 max_delays_ns=1.25
+    PASS bench-top16 (245 s)
+        PASS  bench        16 of 16 items passed, 240 s
+        figures: bench_enqueue_per_kcycle=1000 bench_dequeue_per_kcycle=1000 bench_cycles=40180
+    14 passed, 0 failed in 1454 s
+
+The two bench lanes took 1,396 s (top) and 1,453 s (slice), against 1,082 and 1,153 s at the release, because the twelve runs are longer and the machine was loaded. The slice's lane now has five threads, as the top's has.

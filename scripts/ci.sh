@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 # LANES
 # The two benches take most of the time, so each has a lane, and the layout
 # steps run in the third. The 16-class top's synthesis, banned-cell check,
-# early check and bench take the fourth. Threads: 5 + 3 for the benches, 8 for
-# placement, 2 for the 16-class top.
+# early check and bench take the fourth. Threads: 5 + 5 for the benches, 4 for
+# the layout lane's checks (placement keeps its own eight), 2 for the 16-class top.
 lane_top=("bench-top")
 lane_slice=("bench-slice" "xcheck" "xcheck-selftest")
 lane_layout=("place-slice" "equiv-placed-slice" "early-slice" "early-top" "check-floorplan" "check-floorplan-selftest")
@@ -33,8 +33,8 @@ run_lane() {
 
 begin=$(date +%s)
 run_lane 5 "${lane_top[@]}" &
-run_lane 3 "${lane_slice[@]}" &
-run_lane 8 "${lane_layout[@]}" &
+run_lane 5 "${lane_slice[@]}" &
+run_lane 4 "${lane_layout[@]}" &
 run_lane 2 "${lane_top16[@]}" &
 wait
 
