@@ -34,7 +34,7 @@ Not run in CI: the gate-level simulation (run once on the synthesized slice, all
 The 16-class top
 ----------------
 
-The landing checks gained a fourth lane for ``otm_top16``: synthesis on the updated kit's cells, the banned-cell check and its self-test, the early check of the synthesized netlist and the twelve bench runs at 16 classes. On a clean clone of commit dcaf9fc, with the machine shared with other runs, all fourteen steps passed in 1,454 s::
+The landing checks gained a fourth lane for ``otm_top16``: synthesis on the updated kit's cells, the banned-cell check and its self-test, the early check of the synthesized netlist and the twelve bench runs at 16 classes. On a clean clone of commit 2e26de8, with the machine shared with other runs, all fourteen steps passed in 1,454 s::
 
     PASS check-banned-top16 (94 s)
     PASS check-banned-selftest (0 s)
