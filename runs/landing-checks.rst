@@ -46,4 +46,4 @@ The landing checks gained a fourth lane for ``otm_top16``: synthesis on the upda
         figures: bench_enqueue_per_kcycle=1000 bench_dequeue_per_kcycle=1000 bench_cycles=40180
     14 passed, 0 failed in 1454 s
 
-The two bench lanes took 1,396 s (top) and 1,453 s (slice), against 1,082 and 1,153 s at the release, because the twelve runs are longer and the machine was loaded. The slice's lane now has five threads, as the top's has.
+The two bench lanes took 1,396 s (top) and 1,453 s (slice), against 1,082 and 1,153 s at the release, because the twelve runs are longer and the machine was loaded. With five threads for the slice's lane as for the top's, a clean clone of commit cd8221b on an idle machine passed the fourteen steps in 1,340 s, with the slice's bench lane at 880 s and the top's at 1,340 s. The top's lane now has seven threads.

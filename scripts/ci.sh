@@ -6,8 +6,9 @@ cd "$(dirname "$0")/.."
 # LANES
 # The two benches take most of the time, so each has a lane, and the layout
 # steps run in the third. The 16-class top's synthesis, banned-cell check,
-# early check and bench take the fourth. Threads: 5 + 5 for the benches, 4 for
-# the layout lane's checks (placement keeps its own eight), 2 for the 16-class top.
+# early check and bench take the fourth. Threads: 7 + 5 for the benches, since
+# the top's is the longest lane, 4 for the layout lane's checks (placement keeps
+# its own eight), 2 for the 16-class top.
 lane_top=("bench-top")
 lane_slice=("bench-slice" "xcheck" "xcheck-selftest")
 lane_layout=("place-slice" "equiv-placed-slice" "early-slice" "early-top" "check-floorplan" "check-floorplan-selftest")
@@ -32,7 +33,7 @@ run_lane() {
 }
 
 begin=$(date +%s)
-run_lane 5 "${lane_top[@]}" &
+run_lane 7 "${lane_top[@]}" &
 run_lane 5 "${lane_slice[@]}" &
 run_lane 4 "${lane_layout[@]}" &
 run_lane 2 "${lane_top16[@]}" &
