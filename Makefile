@@ -11,15 +11,15 @@ SIGNOFF_FLAGS ?=
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
--include flow/views.mk
--include flow/top16.mk
 -include scripts/targets.mk
 -include tb/tb.mk
 -include tests/scan/scan.mk
 -include scripts/kit.mk
+-include flow/top16.mk
+-include flow/views.mk
 
 .PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top bench-top16 equiv-placed-slice early-slice early-top early-top16 signoff-slice signoff-top signoff \
-  clock-report clock-report-selftest signoff-layout-checks signoff-eco \
+  clock-report clock-report-selftest signoff-layout-checks signoff-eco signoff-slice-eco layout-top16 signoff-top16 \
   signoff-frozen eco-layouts signoff-views release layout-digests layout-digests-selftest
 
 help:
@@ -124,7 +124,7 @@ signoff-frozen: signoff-layout-checks signoff-top
 	$(MAKE) --no-print-directory -j1 clock-report clock-report-selftest
 
 signoff:
-	$(MAKE) --no-print-directory -k -j4 SIGNOFF_JOBS=7 signoff-frozen signoff-eco signoff-views
+	$(MAKE) --no-print-directory -k -j5 SIGNOFF_JOBS=7 signoff-frozen signoff-eco signoff-views signoff-top16
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -135,26 +135,47 @@ release:
 eco-layouts: route-slice route-top
 	$(MAKE) --no-print-directory -j1 eco-slice eco-top eco-check eco-check-selftest
 
-# The top's ECO run reads the slice's, so it follows it; each verdict is
-# reached even if the other fails, and then the project's checks of the ECO.
-signoff-eco: eco-layouts
+# The top's ECO run and the 16-class top's run read the slice's report, so
+# they follow it; each verdict is reached even if the slice's fails, and then
+# the project's checks of the ECO.
+signoff-slice-eco: eco-layouts
+	rm -f $(BUILD)/signoff-slice-eco.failed
+	signoff run signoff/otm_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || touch $(BUILD)/signoff-slice-eco.failed
+
+signoff-eco: signoff-slice-eco
 	status=0; \
-	signoff run signoff/otm_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	test ! -e $(BUILD)/signoff-slice-eco.failed || status=1; \
 	signoff run signoff/otm_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -j1 eco-project-checks || status=1; \
 	exit $$status
 
-signoff-views: eco-layouts
+# THE 16-CLASS TOP
+# Laid out on four threads beside the released levels' sign-off, once the
+# slice's ECO views are written; then its own checks, the sign-off command
+# and the checks that read its parasitics.
+layout-top16: eco-layouts
+	$(MAKE) --no-print-directory -j1 route-top16 views-top16
+
+signoff-top16: signoff-slice-eco layout-top16
+	status=0; \
+	test ! -e $(BUILD)/signoff-slice-eco.failed || status=1; \
+	$(MAKE) --no-print-directory -j1 top16-layout-checks || status=1; \
+	signoff run signoff/otm_top16.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -j1 top16-signoff-checks || status=1; \
+	exit $$status
+
+signoff-views: eco-layouts layout-top16
 	$(MAKE) --no-print-directory -j1 views
 
 # LAYOUT DIGESTS
-# The released levels must rebuild exactly. DEF files compare as they are; a
-# GDS file holds the time of its writing, which the digest sets to zero.
+# The released levels must rebuild exactly, and the 16-class top's digests are
+# recorded with its release. DEF files compare as they are; a GDS file holds
+# the time of its writing, which the digest sets to zero.
 RELEASED_LAYOUTS := $(foreach level,otm_slice otm_top otm_slice_eco otm_top_eco,$(BUILD)/$(level)/final)
 
-layout-digests: eco-layouts
-	sha256sum $(addsuffix .def,$(RELEASED_LAYOUTS))
-	python3 scripts/gds_digest.py $(addsuffix .gds,$(RELEASED_LAYOUTS))
+layout-digests: eco-layouts layout-top16
+	sha256sum $(addsuffix .def,$(RELEASED_LAYOUTS) $(BUILD)/otm_top16/final)
+	python3 scripts/gds_digest.py $(addsuffix .gds,$(RELEASED_LAYOUTS) $(BUILD)/otm_top16/final)
 
 # A GDS file cut short must fail, and one changed byte must change the digest.
 layout-digests-selftest: route-slice

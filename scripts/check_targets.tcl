@@ -36,8 +36,17 @@ if {$level == "otm_slice"} {
   set channel_limit 12.0
   set signal_layer M7
   set supply_layer M9
+} elseif {$level == "otm_top16"} {
+  set slice_master otm_slice
+  set slice_count 4
+  set channel_limit 12.0
+  set channel_width 10.962
+  # the 4-class top's band, routed, at release 1.0
+  set band_limit 39.6
+  set signal_layer M7
+  set supply_layer M9
 } else {
-  error "TARGET_LEVEL is $level, not otm_slice or otm_top"
+  error "TARGET_LEVEL is $level, not otm_slice, otm_top or otm_top16"
 }
 set slvt_limit 25.0
 
@@ -167,6 +176,40 @@ if {$loaded && $logic_cells > 0 && [llength $unknown_vt] == 0} {
   judge ${level}_slvt 0 unknown $limit
 }
 
+# BAND UTILIZATION
+# The band runs from the slices' top edge to the core's. Cells, taps and the
+# register files count where their lower edge lies in it.
+if {[info exists band_limit]} {
+  set limit [format "<=%.1f%%" $band_limit]
+  set band_bottom 0
+  if {$loaded} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] == $slice_master} {
+        set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+      }
+    }
+  }
+  if {$loaded && $band_bottom > 0 && [set core [$block getCoreArea]] != "NULL" && [$core yMax] > $band_bottom} {
+    set band_area [expr {[um [$core dx]] * [um [expr {[$core yMax] - $band_bottom}]]}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getName] == $slice_master || [$master getType] == "CORE_SPACER" || [[$inst getBBox] yMin] < $band_bottom} {
+        continue
+      }
+      set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set band_utilization [expr {100.0 * $used / $band_area}]
+    puts [format "band %.3f to %.3f um, %.1f um2 used of %.1f um2" [um $band_bottom] [um [$core yMax]] $used $band_area]
+    judge ${level}_band [expr {$band_utilization <= $band_limit}] [format "%.2f%%" $band_utilization] $limit
+  } else {
+    if {$loaded} {
+      cannot_run "no $slice_master instance or no core above it, so the band is unknown"
+    }
+    judge ${level}_band 0 unknown $limit
+  }
+}
+
 # CHANNELS
 if {[info exists channel_limit]} {
   set limit [format "<=%.0fum,equal" $channel_limit]
@@ -190,6 +233,10 @@ if {[info exists channel_limit]} {
     set widest [um [tcl::mathfunc::max {*}$widths]]
     set equal [expr {[tcl::mathfunc::max {*}$widths] == [tcl::mathfunc::min {*}$widths]}]
     set figure [join [lmap width $widths {format %.3f [um $width]}] ,]um
+    if {[info exists channel_width]} {
+      set limit [format "=%.3fum" $channel_width]
+      set equal [expr {$equal && abs($widest - $channel_width) < 0.0005}]
+    }
     judge ${level}_channels [expr {$widest <= $channel_limit && $equal}] $figure $limit
   } else {
     if {$loaded} {

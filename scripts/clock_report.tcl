@@ -27,7 +27,14 @@ foreach lef $::env(CLOCK_LEFS) {
   read_lef [need $lef]
 }
 set suffix [dict get {SS SS FF FF TT TT} $corner]
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${suffix}_nldm_2*.lib*] {
+if {[info exists ::env(CLOCK_LIB_DIR)]} {
+  # An updated kit keeps a newer FF file beside the release that sign-off reads.
+  set cell_libs [glob [need $::env(CLOCK_LIB_DIR)]/asap7sc7p5t_*VT_${suffix}_nldm_211120.lib* \
+    $::env(CLOCK_LIB_DIR)/asap7sc7p5t_*VT_${suffix}_nldm_2201*.lib*]
+} else {
+  set cell_libs [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${suffix}_nldm_2*.lib*]
+}
+foreach lib $cell_libs {
   read_liberty $lib
 }
 foreach lib $::env(CLOCK_LIBS) {

@@ -95,6 +95,7 @@ FLAT_RUNS := $(addprefix flat-timing-,$(FLAT_SESSIONS))
 flat_mode = $(word 1,$(subst -, ,$*))
 flat_corner = $(word 2,$(subst -, ,$*))
 
+FLAT_DESIGN ?= otm_top
 FLAT_SDC_func := $(OTM_ROOT)/constraints/otm_top.sdc
 FLAT_SDC_shift := $(OTM_ROOT)/constraints/otm_top_shift.sdc
 FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/otm_slice/layout/final.v
@@ -107,7 +108,7 @@ FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/otm_top/parasitics/$(flat_corner).spef
 $(FLAT_RUNS): flat-timing-%:
 	mkdir -p $(FLAT_WORK)
 	rm -f $(FLAT_WORK)/$*.txt $(FLAT_WORK)/$*.rpt $(FLAT_WORK)/$*.status
-	PLATFORM_DIR=$(TARGETS_PLATFORM) FLAT_DESIGN=otm_top FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) \
+	PLATFORM_DIR=$(TARGETS_PLATFORM) FLAT_DESIGN=$(FLAT_DESIGN) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) \
 	  FLAT_MACROS="fakeram_256x128 fakeregfile_128x64" FLAT_SDC=$(FLAT_SDC_$(flat_mode)) \
 	  FLAT_NETLISTS="$(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_BLOCK_SPEFS="$(foreach slice,0 1 2 3,u_slice$(slice) $(FLAT_SLICE_SPEF))" FLAT_OUT=$(FLAT_WORK)/$* \
@@ -122,7 +123,7 @@ flat-timing: $(FLAT_RUNS)
 	    if [ -s $(FLAT_WORK)/$$run.txt ]; then head -n 1 $(FLAT_WORK)/$$run.txt; \
 	    else echo "$$run stopped before its result, see $$run.log"; fi; \
 	  done; \
-	  echo; echo "Slack in ps, otm_top with its four otm_slice instances flat, parasitics of both levels."; echo; \
+	  echo; echo "Slack in ps, $(FLAT_DESIGN) with its four otm_slice instances flat, parasitics of both levels."; echo; \
 	  for run in $(FLAT_SESSIONS); do tail -n +2 $(FLAT_WORK)/$$run.txt 2>/dev/null; done; \
 	} > $(FLAT_WORK)/summary.txt
 	cat $(FLAT_WORK)/summary.txt

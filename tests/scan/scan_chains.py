@@ -457,12 +457,10 @@ def report(module_name, chains, problems, non_scan):
     return "\n".join(lines) + "\n"
 
 
-def command_trace(arguments):
-    library = {}
-    for path in arguments.models:
-        parse_file(path, library, with_instances=False)
+def load_blocks(paths, library):
+    """Trace each hard macro's own chains, and add its module to the library."""
     blocks = {}
-    for path in arguments.block:
+    for path in paths:
         block_library = dict(library)
         parse_file(path, block_library, with_instances=True)
         for name, module in block_library.items():
@@ -474,6 +472,14 @@ def command_trace(arguments):
                     raise NetlistError("block %s has broken chains: %s" % (name, block_problems[0]))
                 blocks[name] = block_chains
                 library[name] = module
+    return blocks
+
+
+def command_trace(arguments):
+    library = {}
+    for path in arguments.models:
+        parse_file(path, library, with_instances=False)
+    blocks = load_blocks(arguments.block, library)
     parse_file(arguments.netlist, library, with_instances=True)
     module = library[arguments.top]
     design = Design(module, library)
@@ -497,10 +503,11 @@ def command_break(arguments):
     library = {}
     for path in arguments.models:
         parse_file(path, library, with_instances=False)
+    blocks = load_blocks(arguments.block, library)
     parse_file(arguments.netlist, library, with_instances=True)
     module = library[arguments.top]
     design = Design(module, library)
-    chains, problems = trace_chains(design, len(module.port_bits("scan_out")), {})
+    chains, problems = trace_chains(design, len(module.port_bits("scan_out")), blocks)
     if problems:
         raise NetlistError("the netlist to break is already broken: " + problems[0])
     order = chains[arguments.chain]["order"]
@@ -543,6 +550,7 @@ def main():
     broken.add_argument("netlist")
     broken.add_argument("--top", required=True)
     broken.add_argument("--models", nargs="+", default=[])
+    broken.add_argument("--block", action="append", default=[])
     broken.add_argument("--chain", type=int, required=True)
     broken.add_argument("--position", type=int, required=True)
     broken.add_argument("--mode", choices=("tie", "open", "skip"), required=True)

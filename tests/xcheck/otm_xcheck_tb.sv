@@ -32,7 +32,11 @@ module otm_xcheck_tb;
   logic [31:0]  reg_rdata;
   logic [4:0]   scan_out;
 
+`ifdef OTM_TOP16
+  otm_top16 dut (.*);
+`else
   otm_top dut (.*);
+`endif
 
   // CONTROL OUTPUTS
   int errors = 0;
