@@ -104,6 +104,19 @@ The exact rules are in the interface specification, section Resets. These are th
 - A register access during a core reset is held, not refused. Its acknowledge comes after the table clear, so the management processor must allow that latency.
 - A management reset alone leaves all traffic running. An access that is in progress loses its acknowledge, although it may already have been performed. After the reset ends, the master must lower ``reg_req`` before it starts again, and it should repeat the access, which is harmless because a repeated write gives the same result. A write to ``TIME`` is the exception, because a repeated load moves the time base again.
 
+Management software
+-------------------
+
+Erratum: flow counts after table writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As built, the block does not count management table writes in the per-class flow count N_x (register ``FLOWS``), but it still subtracts a written entry when that entry is later evicted or aged. The exact rule is in the interface specification, sections Flow table and Register map. For chip software this means:
+
+- ``FLOWS`` of a class is off by one for each valid entry of the class that a table write added or removed, until the next core reset. It wraps from 0 to 8191 when the block removes a written entry from a class whose count is 0.
+- The class's early-drop decisions use the count as it stands, so after a wrap its best-effort traffic is dropped far more often.
+- Software should write a flow that it adds pinned and remove it later by writing an invalid entry, and never unpin it. Rewriting a pinned entry with a valid entry of the same class, such as a new rate, keeps the count exact. Below 16 classes, an entry that only holds a way can be given a class field of ``CLASSES`` or more. With these rules ``FLOWS`` never wraps, although it reads one low for each added flow in the table.
+- Pinning or rewriting a live unpinned flow can meet its eviction or aging while traffic runs, and no register sequence rules that out. After such writes, software should not rely on ``FLOWS`` until a core reset has cleared the table and the counts.
+
 Port budgets
 ------------
 

@@ -176,6 +176,26 @@ A new guaranteed flow starts with F treated as equal to the arrival time and tak
 
 Aging. Each slice visits one set of each bank every 512 cycles (a full sweep takes 131,072 cycles) when that bank is not being read for a packet. A valid way is idle when, for a guaranteed flow, F is at least ``IDLE`` windows behind ``now``, or, for a best-effort flow, its stamp is at least ``IDLE`` windows behind the current window. An idle way that is not pinned is removed (all 64 bits of the way are cleared, so a table read returns 0) and reported as aged. An idle pinned way keeps its entry and has F set to ``now``. ``IDLE`` must stay below 2,048 minus the number of windows in a sweep (128 at the reset ``WIN_SHIFT`` of 10), and ``IDLE << WIN_SHIFT`` plus a sweep must stay below 2^21 cycles, the range of wrapped finish-time comparison. ``WIN_SHIFT`` from 7 to 10 leaves room for both. Aging is ordered with packet operations like any other table operation, but its exact cycle depends on traffic.
 
+Erratum: table writes and N_x
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As built, a table write is not counted in N_x. The entry that it writes is not added to N_x of its class, and the entry that it replaces is not subtracted. An eviction or an aging, however, subtracts 1 from N_x of the class in the removed entry's class field whether a packet or a table write made the entry, in the same cycle as for any other entry (section Class state). N_x has no floor and counts modulo 2^13.
+
+Every table write that adds a valid entry of class x to the table (into an invalid way or over an entry of another class) therefore leaves N_x one below the number of valid class-x entries, and every write that takes one away (an invalid entry or one of another class written over it) leaves N_x one above. Each difference lasts until a core reset, which clears the table and N_x. When the block evicts or ages a written entry while N_x of its class is 0, as it is when that entry is the class's only flow, N_x goes to 8191, and after k such removals FLOWS reads 8192 - k.
+
+The early-drop rule takes N_x as it stands. A wrapped count makes M very large, so while P_x is above 0 a best-effort descriptor of that class whose flow has a nonzero rate estimate is dropped far more often than the true flow count would give.
+
+Below 16 classes a class field of ``CLASSES`` or more names no class. Such an entry is never hit, and its eviction or aging changes no N_x. At 16 classes every value of the field is a class.
+
+These register sequences avoid the wrap:
+
+- A valid entry rewritten with a valid entry of the same class (a new rate or the pinned bit) leaves N_x exact.
+- An invalid entry written over an invalid way changes nothing. Written over a valid entry, it deletes that flow and leaves N_x one too high.
+- A flow that software adds is written pinned into an invalid way, so that the block never evicts or ages it, and is removed later by a table write of an invalid entry. N_x is one below the class's flows while the entry is in the table, and exact again after its removal. Such an entry must not be unpinned by a write, because the block could then remove it.
+- Below 16 classes, an entry that only has to hold a way can be written with a class field of ``CLASSES`` or more.
+
+A rewrite is a table read followed by a table write some register accesses later. An unpinned entry can be evicted or aged in between, and the write then replaces whatever has taken the way, which moves N_x of both classes as above. Only a pinned entry is safe from this, and pinning an unpinned flow is itself such a rewrite. No register sequence therefore rewrites or pins a live unpinned flow with N_x certain to stay exact while descriptors arrive. The correction is planned as a functional ECO.
+
 Guaranteed arithmetic
 ---------------------
 
@@ -214,13 +234,13 @@ Class spacing. A best-effort descriptor that the slice admits gets ``F_x = later
 Class state
 -----------
 
-Per class x the block keeps the backlog B_x (bytes of admitted descriptors not yet sent), the bytes admitted since the last visit A_x, the averages Q_x and R_x, the live flow count N_x, the store count, P_x, S_x and F_x.
+Per class x the block keeps the backlog B_x (bytes of admitted descriptors not yet sent), the bytes admitted since the last visit A_x, the averages Q_x and R_x, the flow count N_x, the store count, P_x, S_x and F_x.
 
 Events:
 
 - An admitted descriptor adds its length to B_x and A_x in pipeline cycle 10 (visible from pipeline cycle 11).
 - A dequeue transfer in cycle d subtracts its length from B_x (visible from cycle d+2, because the transfer is registered at the east edge before it reaches the class state).
-- A created flow adds 1 to N_x of its class and an evicted flow subtracts 1 from N_x of its own class, visible from the descriptor's pipeline cycle 10, after the result register in the band. An aged flow subtracts 1 from N_x of its class two cycles after the slice's ``res_aged`` pin reports it. A created flow is counted even when the top then drops the descriptor for the horizon.
+- A flow created by a packet adds 1 to N_x of its class, and the entry that the packet evicts subtracts 1 from N_x of the class in its class field, visible from the descriptor's pipeline cycle 10, after the result register in the band. An aged entry subtracts 1 from N_x of the class in its class field two cycles after the slice's ``res_aged`` pin reports it. Evicted and aged entries count whether a packet or a table write made them, and a table write itself changes no N_x (section Flow table, erratum). N_x counts modulo 2^13. A created flow is counted even when the top then drops the descriptor for the horizon.
 - The store count of a class rises in pipeline cycle 0 of each of its descriptors that gets a store index and falls when that index is freed: by a drop in pipeline cycle 12 (visible from pipeline cycle 13), or by a dequeue transfer in cycle d (visible from d+2).
 
 Visits. Visit k happens in cycle 2k after T0 and serves class ``k mod CLASSES``. A visit to class x in cycle v, using values in cycle v:
@@ -280,13 +300,15 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Class
    "0x100 + 16x + 4", "QUOTA", "RW", "0x00000400", "[10:0] store entries for best effort"
    "0x100 + 16x + 5", "Q_AVG", "RO", "0", "[23:0] Q_x"
    "0x100 + 16x + 6", "R_AVG", "RO", "1", "[15:0] R_x"
-   "0x100 + 16x + 7", "FLOWS", "RO", "0", "[12:0] N_x"
+   "0x100 + 16x + 7", "FLOWS", "RO", "0", "[12:0] N_x (erratum below)"
    "0x100 + 16x + 8", "BACKLOG", "RO", "0", "[23:0] B_x"
    "0x100 + 16x + 9", "STORED", "RO", "0", "[10:0] store count"
    "0x100 + 16x + 10", "P_CLASS", "RO", "0", "[12:0] P_x"
    "0x100 + 16x + 11", "F_CLASS", "RO", "0", "[25:0] F_x"
 
 The averages are kept with these widths: Q_x and B_x 24 bits, R_x 16 bits, N_x 13 bits, S_x 24 bits. A_x saturates at ``(65535 * CLASSES) / 4`` rounded down (16 bits at 4 classes, 18 bits at 16), so that a_x keeps the 16-bit range that it has at 4 classes.
+
+Erratum (FLOWS). Table writes are not counted in N_x, but a written entry that is later evicted or aged is subtracted like any other. FLOWS of a class therefore differs from the number of the class's flows by one for each valid entry of the class that a table write added or took away, and it wraps from 0 to 8191 when the block removes a written entry from a class whose count is 0. Section Flow table gives the exact rule and the register sequences that avoid the wrap.
 
 A write to ``FT_CMD`` issues a management table operation to the slice named in ``FT_ADDR``. The acknowledge of that write rises only once the operation has completed, so a read of ``FT_DATA_LO`` and ``FT_DATA_HI`` after it returns the entry. A table write replaces one way with ``FT_DATA_HI:FT_DATA_LO`` as given, the pinned bit included, and leaves the other way unchanged. A table operation is ordered with packets by its dispatch: descriptors accepted before the ``FT_CMD`` write is performed see the old entry, later ones the new entry.
 
