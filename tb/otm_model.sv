@@ -219,6 +219,7 @@ package otm_model_pkg;
   } age_visit_t;
 
   localparam int AGER_LATE = 400;           // a visit waits at most about 330 cycles
+  localparam int FLOWS_MOD = 8192;          // N_x is 13 bits and wraps
 
   class otm_model;
     string label;
@@ -285,7 +286,6 @@ package otm_model_pkg;
     longint r_avg[16];
     int n_lo[16];
     int n_hi[16];
-    bit flows_uncertain[16];
     longint stored[16];
     longint p_class[16];
     longint s_class[16];
@@ -423,7 +423,6 @@ package otm_model_pkg;
         r_avg[x] = 1;
         n_lo[x] = 0;
         n_hi[x] = 0;
-        flows_uncertain[x] = 0;
         stored[x] = 0;
         p_class[x] = 0;
         s_class[x] = 0;
@@ -661,12 +660,15 @@ package otm_model_pkg;
           flow_last_slot.delete();
 
           // A forward load can make every flow idle, and the ager may then remove
-          // any unpinned way unseen by the bench. A packet that finds such a flow
-          // gone creates it again, so the count never rises above the model's.
-          for (int x = 0; x < 16; x++) begin
-            n_lo[x] = 0;
-            flows_uncertain[x] = 1;
-          end
+          // any unpinned way unseen by the bench, which takes N_x down by up to its
+          // class's unpinned ways, through 0 if written entries are among them. A
+          // packet that finds such a flow gone creates it again, so the count never
+          // rises above the model's.
+          for (int s = 0; s < 4; s++)
+            for (int r = 0; r < 1024; r++)
+              for (int w = 0; w < 2; w++)
+                if (flow_table[s][r][w][63] && !flow_table[s][r][w][43])
+                  n_lo[flow_table[s][r][w][61:58]]--;
         end
         12'h008, 12'h009, 12'h00A, 12'h00B: cfg_hash[addr - 12'h008] = data;
         12'h00C: cfg_hash[4] = data & 32'hFF;
@@ -718,19 +720,10 @@ package otm_model_pkg;
         key = {2'(slice), 10'(set), old_entry[57:44], old_entry[61:58], old_entry[62]};
         flow_generation[key] = flow_generation.exists(key) ? flow_generation[key] + 1 : 1;
       end
+
+      // A table write counts no flow in or out. A written entry that is evicted or
+      // aged later still takes one from N_x of its class field, as packets' entries do.
       flow_table[slice][set][way] = new_entry;
-      // The interface note gives no flow count change for a table write.
-      if ((old_entry[63] || new_entry[63])
-          && !(old_entry[63] && new_entry[63] && old_entry[61:58] == new_entry[61:58])) begin
-        if (old_entry[63]) begin
-          flows_uncertain[old_entry[61:58]] = 1;
-          n_lo[old_entry[61:58]]--;
-        end
-        if (new_entry[63]) begin
-          flows_uncertain[new_entry[61:58]] = 1;
-          n_hi[new_entry[61:58]]++;
-        end
-      end
     endfunction
 
     // Register value in the cycle being stepped; has_range asks for a bounded check instead.
@@ -831,10 +824,16 @@ package otm_model_pkg;
           if (free_lo < reads[i].seen_min) reads[i].seen_min = 32'(free_lo);
           if (free_hi > reads[i].seen_max) reads[i].seen_max = 32'(free_hi);
         end else if (class_register(reads[i].addr, class_id, field) && class_id < classes && field == 7) begin
-          if (flows_uncertain[class_id] || time_fuzzy) reads[i].matched = 1;
-          if (int'(reads[i].data) >= n_lo[class_id] && int'(reads[i].data) <= n_hi[class_id]) reads[i].matched = 1;
-          if (longint'(n_lo[class_id]) < longint'(reads[i].seen_min)) reads[i].seen_min = n_lo[class_id];
-          if (n_hi[class_id] > int'(reads[i].seen_max)) reads[i].seen_max = n_hi[class_id];
+          int low;
+          int high;
+          flow_range(class_id, low, high);
+          if (time_fuzzy) reads[i].matched = 1;
+          if (reads[i].data < FLOWS_MOD
+              && (low <= high ? reads[i].data >= low && reads[i].data <= high
+                              : reads[i].data >= low || reads[i].data <= high))
+            reads[i].matched = 1;
+          if (low < reads[i].seen_min) reads[i].seen_min = low;
+          if (high > reads[i].seen_max) reads[i].seen_max = high;
         end else begin
           bit [31:0] care;
           if (time_fuzzy && (reads[i].addr == 12'h004
@@ -969,6 +968,17 @@ package otm_model_pkg;
       if (product > 16777215) product = 16777215;
       s_next[x] = product;
       s_when[x] = cycle + 4;
+    endfunction
+
+    // N_x as FLOWS reads it. The range wraps past 8191 to 0 when low is above high.
+    function void flow_range(int class_id, output int low, output int high);
+      if (n_hi[class_id] - n_lo[class_id] >= FLOWS_MOD - 1) begin
+        low = 0;
+        high = FLOWS_MOD - 1;
+      end else begin
+        low = n_lo[class_id] & (FLOWS_MOD - 1);
+        high = n_hi[class_id] & (FLOWS_MOD - 1);
+      end
     endfunction
 
     function void flow_event(longint cycle, int class_id, int delta, int bound = 0);
@@ -1190,8 +1200,11 @@ package otm_model_pkg;
           if (d.reason != 0) return;
           d.p_class = p_class[x];
           d.r_class = r_avg[x];
-          d.n_lo = n_lo[x];
-          d.n_hi = n_hi[x];
+          flow_range(x, d.n_lo, d.n_hi);
+          if (d.n_lo > d.n_hi) begin
+            d.n_lo = 0;
+            d.n_hi = FLOWS_MOD - 1;
+          end
           d.s_class = s_class[x];
           d.random = lfsr[11:0];
           d.grecip = cls_grecip[x][15:0];
@@ -1479,7 +1492,6 @@ package otm_model_pkg;
         if (flow_events[e].cycle == cycle) begin
           if (flow_events[e].bound != 2) n_lo[flow_events[e].class_id] += flow_events[e].delta;
           if (flow_events[e].bound != 1) n_hi[flow_events[e].class_id] += flow_events[e].delta;
-          if (n_lo[flow_events[e].class_id] < 0) n_lo[flow_events[e].class_id] = 0;
           flow_events.delete(e);
           e--;
         end
