@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LOOP_ODB) $::env(LOOP_SDC)
-if {[string match 3_* $::env(LOOP_ODB)]} {
+if {[info exists ::env(LOOP_SPEF)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(LOOP_SPEF)
+  }
+} elseif {[string match 3_* $::env(LOOP_ODB)]} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing

@@ -119,15 +119,17 @@ check-banned-selftest: $(TOP16_NETLIST)
 
 # CLASS LOOPS
 # Worst setup slack at SS of the visit path and the cycle-10 class finish-time
-# update, placed and globally routed.
+# update, placed, globally routed, and routed with the flow's extraction.
 .PHONY: loops-top16
 
-loops-top16: $(TOP16_RESULTS)/5_1_grt.odb $(FLOW_DIR)/report_loops.tcl
+loops-top16: $(TOP16_RESULTS)/6_final.odb $(FLOW_DIR)/report_loops.tcl
 	$(ORFS_TOP16) RUN_SCRIPT=$(FLOW_DIR)/report_loops.tcl RUN_LOG_NAME_STEM=loops_place \
 	  LOOP_ODB=3_place.odb LOOP_SDC=3_place.sdc LOOP_STAGE=place run
 	$(ORFS_TOP16) RUN_SCRIPT=$(FLOW_DIR)/report_loops.tcl RUN_LOG_NAME_STEM=loops_grt \
 	  LOOP_ODB=5_1_grt.odb LOOP_SDC=5_1_grt.sdc LOOP_STAGE=grt run
-	cat $(TOP16_WORK)/reports/asap7/otm_top16/base/class_loops_place.rpt $(TOP16_WORK)/reports/asap7/otm_top16/base/class_loops_grt.rpt
+	$(ORFS_TOP16) RUN_SCRIPT=$(FLOW_DIR)/report_loops.tcl RUN_LOG_NAME_STEM=loops_route \
+	  LOOP_ODB=6_final.odb LOOP_SDC=6_final.sdc LOOP_SPEF=$(TOP16_RESULTS)/6_final.spef LOOP_STAGE=route run
+	cd $(TOP16_WORK)/reports/asap7/otm_top16/base && cat class_loops_place.rpt class_loops_grt.rpt class_loops_route.rpt
 
 .PHONY: pictures-top16-routed
 
