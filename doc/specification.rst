@@ -586,7 +586,17 @@ M10    ``rst_n`` asserted in the cycle after ``reg_ack``   ``reg_ack`` stays hig
                                                            access is not repeated
 =====  ==================================================  ==============================
 
-M1 is covered by the forwarding run (distances 1 to 6), and M7 without a visit by the burst into one bank of the backpressure run. The eviction run sends packets that meet ager visits at several distances, but no case there is aimed at the cycles of M2 to M6. M9 and M10 have no directed case yet, and M8 is the management reset case of the resets run.
+M1 is covered by the forwarding run (distances 1 to 6), and M7 without a visit by the burst into one bank of the backpressure run. The eviction run sends packets that meet ager visits at several distances, but no case there is aimed at the cycles of M2 to M6. M8, M9 and M10 are cases of the resets run.
+
+For M9 the run raises a write to ``FT_DATA_HI`` with the ``mgmt_clk`` edge that takes it placed 0.1 to 0.3 ns after a ``clk`` edge. It then asserts ``mgmt_rst_n`` 0.37 of a ``clk`` period after one ``clk`` edge, counted from the rise of ``reg_req``, for each edge in turn until ``reg_ack`` rises. At ``mgmt_clk`` 5.03 ns these are edges 1 to 15. The request and the management reset each reach the core side through two ``clk`` flops, so the write is performed exactly when the reset comes after the first ``clk`` edge that samples the request (edge 5), and never when it comes before. The run checks ``FT_DATA_HI`` against that rule at every edge and checks that ``reg_ack`` stays low. Edges 1 to 4 leave the register at 0, and edges 5 to 15 leave the new value.
+
+For resets after edges 5 and 6 the write lands two and one ``clk`` edges after ``mgmt_rst_n`` has fallen, so the RTL does not meet M9 as the table states it. The interface allows this, since an access in progress may already have been performed and the master sees no acknowledge either way. The model leaves it out by assuming that the ``clk`` side reacts within one edge, and the two edges are a timing fact for the crossing review.
+
+For M10 the run asserts ``rst_n`` 0.37 of a ``clk`` period after the first ``clk`` edge that follows the rise of ``reg_ack``. It holds ``reg_req`` for 1, 4 and 16 ``mgmt_clk`` cycles, all within the clear. ``reg_ack`` must stay high at every sample until ``reg_req`` falls, then fall and not rise again, and ``FT_DATA_HI`` must read 0 after the clear, because the write is lost with the configuration.
+
+The RTL fails M10 when ``reg_req`` is held past the end of the clear (120 ``mgmt_clk`` cycles, with the plusarg ``+hold_past_clear`` on the resets run). The access state machine on ``clk`` and its request synchronizer are reset by ``rst_n``, so the request that is still high when the clear ends is performed a second time and ``FT_DATA_HI`` reads the written value. The port on ``mgmt_clk`` keeps ``reg_ack`` high, so the master still sees a single acknowledge. This contradicts the last point that the modelling settled above. The case is not in the sign-off runs, because the mutants and faults checks need every run to pass on the RTL and the bench already has the twelve runs that the bench check allows. It stays in the bench until the RTL is changed.
+
+Each new case was seen to fail once with a planted fault. M9 fails when the management reset reaches ``clk`` through a plain two-flop synchronizer, which performs the write for a reset between the ``mgmt_clk`` edge that takes the request and the first ``clk`` edge that samples it (edge 4). M10 fails when the port lowers ``reg_ack`` as the synchronized done falls, which happens three ``mgmt_clk`` cycles into the core reset.
 
 Testbench at 16 classes
 ~~~~~~~~~~~~~~~~~~~~~~~

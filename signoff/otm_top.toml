@@ -114,3 +114,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/walk_head_target.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mgmt_reset_plain_sync.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ack_follows_done.patch"
+fails = "bench"

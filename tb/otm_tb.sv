@@ -1340,6 +1340,163 @@ module otm_tb;
     end
   endtask
 
+  // Time since the last rising edge of clk, which rises at half a period and then every period.
+  function automatic real clk_phase(real at);
+    real since;
+    since = at - clk_period / 2.0;
+    return since - clk_period * $floor(since / clk_period);
+  endfunction
+
+  // Waits at drive points until the next mgmt_clk edge comes 0.1 to 0.3 ns after a clk edge, so
+  // that the edge taking reg_req, and the three after it, keep clear of clk and of a reset asserted
+  // 0.37 of a clk period after a clk edge. Returns the first clk edge after the one taking reg_req.
+  task automatic align_request(output real first_sample);
+    real taken;
+    do begin
+      mgmt_drive_point();
+      taken = $realtime + mgmt_period * 0.8;
+    end while (clk_phase(taken) < 0.1 || clk_phase(taken) >= 0.3);
+    first_sample = taken - clk_phase(taken) + clk_period;
+  endtask
+
+  // A write is cut by a management reset asserted 0.37 of a clk period after each clk edge from
+  // the rise of reg_req to that of reg_ack. The request and the reset both reach the core side
+  // through two flops on clk, so the write is performed exactly when the reset comes after the
+  // first clk edge that samples the request, and it is never acknowledged.
+  task automatic mgmt_reset_sweep();
+    real first_sample;
+    real raised;
+    real first_edge;
+    real reset_at;
+    int sampled;
+    bit [31:0] value;
+    bit [31:0] written;
+    bit acked;
+    bit expected;
+    int performed;
+    int cut;
+    performed = 0;
+    cut = 0;
+    value = 0;
+    for (int index = 1; index < 40; index++) begin
+      if (value != 0) reg_write_word(ADDR_FT_DATA_HI, 0);
+      align_request(first_sample);
+      written = 32'hC0DE0000 | 32'(index);
+      raise_request(ADDR_FT_DATA_HI, written);
+      raised = $realtime;
+      first_edge = raised + clk_period - clk_phase(raised);
+      sampled = 1 + $rtoi((first_sample - first_edge) / clk_period + 0.5);
+      reset_at = first_edge + (index - 1) * clk_period + 0.37 * clk_period;
+      expected = reset_at > first_sample;
+
+      // past the acknowledge the sweep ends with an uncut write
+      acked = 0;
+      while ($realtime + mgmt_period < reset_at && !acked) begin
+        mgmt_sample_point();
+        acked = reg_ack === 1'b1;
+      end
+      if (!acked) begin
+        if (reset_at > $realtime) #(reset_at - $realtime);
+        acked = reg_ack === 1'b1;
+      end
+      if (acked) begin
+        mgmt_drive_point();
+        reg_req = 1'b0;
+        wait_ack(1'b0, 40, acked);
+        reg_read_raw(ADDR_FT_DATA_HI, value);
+        if (value != written) bench_fail($sformatf("FT_DATA_HI reads %08h after an uncut write", value));
+        model.force_register(ADDR_FT_DATA_HI, value);
+        $display("MEASURE management reset sweep: %0d writes performed, %0d cut, acknowledge before edge %0d",
+                 performed, cut, index);
+        if (performed == 0 || cut == 0) bench_fail("the management reset sweep saw no performed or no cut write");
+        return;
+      end
+
+      mgmt_rst_n = 1'b0;
+      repeat (3) begin
+        mgmt_sample_point();
+        if (reg_ack !== 1'b0) bench_fail("reg_ack high during the management reset");
+      end
+      @(posedge mgmt_clk);
+      #(mgmt_period * 0.3);
+      mgmt_rst_n = 1'b1;
+      repeat (4) begin
+        mgmt_sample_point();
+        if (reg_ack !== 1'b0) bench_fail($sformatf("write cut at clk edge %0d of its request was acknowledged", index));
+      end
+      mgmt_drive_point();
+      reg_req = 1'b0;
+      repeat (4) mgmt_drive_point();
+      reg_read_raw(ADDR_FT_DATA_HI, value);
+      $display("MEASURE management reset after clk edge %0d of the request (sampled at edge %0d): FT_DATA_HI %08h",
+               index, sampled, value);
+      if (value == written) performed++;
+      else cut++;
+      if (expected && value != written)
+        bench_fail($sformatf("write lost, though the management reset came after its request was sampled (edge %0d)",
+                             index));
+      if (!expected && value != 0)
+        bench_fail($sformatf("write performed, though the management reset came before its request was sampled (edge %0d)",
+                             index));
+      model.force_register(ADDR_FT_DATA_HI, value);
+    end
+    bench_fail("the management reset sweep never reached the acknowledge");
+  endtask
+
+  // A core reset is asserted in the clk cycle after reg_ack rises, and reg_req stays high for hold
+  // mgmt_clk cycles. The write is lost with the configuration and must not be performed again.
+  task automatic core_reset_after_ack(int hold);
+    bit [31:0] value;
+    bit seen;
+    bit acked;
+    int rises;
+    real lead;
+    string held;
+    mgmt_drive_point();
+    raise_request(ADDR_FT_DATA_HI, 32'h5EC00000 | 32'(hold));
+    @(posedge reg_ack);
+    lead = clk_period * 0.9 - clk_phase($realtime);
+    if (lead > 0.0) #(lead);
+    core_reset_assert();
+    fork
+      begin
+        for (int i = 0; i < hold; i++) begin
+          mgmt_sample_point();
+          if (reg_ack !== 1'b1)
+            bench_fail($sformatf("reg_ack fell %0d mgmt_clk cycles into a core reset with reg_req high", i));
+        end
+        if (waiting_t0) held = "within";
+        else held = "past";
+        $display("MEASURE core reset after the acknowledge: reg_req held %0d mgmt_clk cycles, %s the clear", hold, held);
+        mgmt_drive_point();
+        reg_req = 1'b0;
+        wait_ack(1'b0, 40, seen);
+        if (!seen) bench_fail("reg_ack never fell after the core reset");
+      end
+      begin
+        run_cycles(12);
+        core_reset_release();
+      end
+    join
+    wait_t0();
+
+    // one acknowledge only, and the write not repeated after the clear
+    rises = 0;
+    acked = 0;
+    repeat (40) begin
+      mgmt_sample_point();
+      if (reg_ack === 1'b1 && !acked) rises++;
+      acked = reg_ack === 1'b1;
+    end
+    if (rises != 0) bench_fail("a write acknowledged before the core reset was acknowledged again");
+    reg_read_raw(ADDR_FT_DATA_HI, value);
+    $display("MEASURE core reset after the acknowledge: FT_DATA_HI %08h after the clear", value);
+    if (value != 0)
+      bench_fail($sformatf("a write acknowledged before the core reset was performed again (reg_req held %0d cycles)",
+                           hold));
+    model.force_register(ADDR_FT_DATA_HI, value);
+  endtask
+
   task automatic test_resets();
     bit [103:0] flows[16];
     bit [31:0] value;
@@ -1458,6 +1615,9 @@ module otm_tb;
     mgmt_reset_pulse(4);
     reg_write_word(ADDR_QMAX, 32'h00ABCDEF);
     reg_check(ADDR_QMAX, 32'h00ABCDEF);
+
+    // write cut by a management reset at every clk edge of its handshake
+    mgmt_reset_sweep();
     wait_drain(20000);
 
     // access in the first clk cycle after the core reset ends
@@ -1493,6 +1653,14 @@ module otm_tb;
     reg_check(ADDR_FT_DATA_HI, 0);
     for (int i = 0; i < 500; i++) send(make_desc(flows[random_below(16)], 64, 0, 1), 0);
     wait_drain(20000);
+
+    // Core reset just after an acknowledge, with reg_req lowered before the clear ends. With
+    // +hold_past_clear, reg_req is also held past the clear, which the RTL fails by performing
+    // the write again; no run of the sign-off list passes that plusarg.
+    core_reset_after_ack(1);
+    core_reset_after_ack(4);
+    core_reset_after_ack(16);
+    if ($test$plusargs("hold_past_clear")) core_reset_after_ack(120);
 
     // A write request that has crossed into clk while the core clears is cut by a long management
     // reset that arrives 0 to 8 cycles before T0, a third of a clk period after an edge. The reset
