@@ -607,4 +607,4 @@ At 16 classes every code of the 4-bit class field is a valid class, so drop reas
 
 Cases that park entries in the flow table by register writes, with no packet to count them, put them on a spare class: ``CLASSES`` where the field has room for it, and class 15 at 16 classes, which those runs send no traffic to. The model leaves N_x of a class unchecked after such a write, so N_x of every class with traffic stays exact.
 
-The early_drop run begins with one case that sends the same traffic at the same cycles after T0 at any class count. A guaranteed stream of 64 bytes every 8 cycles holds R_x of class 1 at 64, parked descriptors hold P_x at 64 and then at 16, and 57 best-effort flows at r = 128 with the stream and the parked flows give N_x = 64, the design review's example. The 114 keep and drop decisions must equal one pattern at 4 and 16 classes (57 and 30 of 57 dropped). With R_x taken from A_x over 2 x ``CLASSES`` cycles, the same case drops 25 and 5 of 57 at 16 classes and fails.
+The early_drop run begins with one case that sends the same traffic at the same cycles after T0 at any class count. A guaranteed stream of 64 bytes every 8 cycles holds R_x of class 1 at 64, parked descriptors hold P_x at 64 and then at 16, and 57 best-effort flows at r = 128 with the stream and the parked flows give N_x = 64, the design review's example. The window boundary that sets r and the start of the stream are fixed at 1,024 and 1,432 cycles after T0, so the latency of the register accesses before them does not move the traffic. The 114 keep and drop decisions must equal one pattern at 4 and 16 classes (57 and 30 of 57 dropped). With R_x taken from A_x over 2 x ``CLASSES`` cycles, the same case drops 25 and 5 of 57 at 16 classes and fails.

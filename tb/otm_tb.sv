@@ -408,7 +408,9 @@ module otm_tb;
         wait_count++;
       end while (reg_ack !== 1'b0 && wait_count < 4000);
       if (wait_count >= 4000) bench_fail($sformatf("acknowledge of register %03h never fell", port_addr));
-      mgmt_drive_point();
+
+      // The caller resumes at this sample point, and the next access raises reg_req at the
+      // following drive point. A caller drives the port's pins only after a drive point of its own.
       port_served++;
     end
   end
@@ -584,8 +586,32 @@ module otm_tb;
     send_gap.push_back(gap);
   endfunction
 
+  // The searches for a tuple in a given set hash thousands of tuples, so the bench hashes by
+  // table, with one row of 256 words for each byte of the tuple, built again when the key changes.
+  bit [31:0] hash_rows[13][256];
+  bit [135:0] hash_rows_key;
+  bit hash_rows_built;
+
+  function automatic void build_hash_rows();
+    int low;
+    for (int row = 0; row < 13; row++) begin
+      hash_rows[row][0] = 0;
+      for (int value = 1; value < 256; value++) begin
+        low = 0;
+        while (!value[low]) low++;
+        hash_rows[row][value] = hash_rows[row][value & (value - 1)] ^ bench_key[8 * row + low + 1 +: 32];
+      end
+    end
+    hash_rows_key = bench_key;
+    hash_rows_built = 1;
+  endfunction
+
   function automatic bit [31:0] flow_hash(bit [103:0] tuple);
-    return toeplitz(bench_key, tuple);
+    bit [31:0] hash;
+    if (!hash_rows_built || hash_rows_key != bench_key) build_hash_rows();
+    hash = 0;
+    for (int row = 0; row < 13; row++) hash ^= hash_rows[row][tuple[8 * row +: 8]];
+    return hash;
   endfunction
 
   // Class for entries that a run parks in the table by writes alone: CLASSES where the class
@@ -736,6 +762,12 @@ module otm_tb;
     entry[26:11] = 16'hFFF0;
     if (rate_update(entry, 64, 5) != {entry[63:43], 16'd100, 16'hFFFF, 11'd5}) failures++;
     if (window_of(26'(16 * 1024 * 3 + 5), 10) != 3) failures++;
+    value = 1;
+    for (int i = 0; i < 32; i++) begin
+      value = lfsr_next(value);
+      tuple = {value, ~value, value ^ 32'h5A5A5A5A, value[7:0]};
+      if (flow_hash(tuple) != toeplitz(bench_key, tuple)) failures++;
+    end
     if (failures != 0) bench_fail($sformatf("model self-test: %0d hand-computed values differ", failures));
   endtask
 
@@ -2146,8 +2178,10 @@ module otm_tb;
     wait_sent();
     reg_write_word(class_addr(1, GRECIP), recip(2048, 1));
 
-    // Two packets in one window and a third in the next leave r = 128.
-    boundary = 1024 * ((cycle - t0_cycle + 1300) / 1024);
+    // Two packets in one window and a third in the next leave r = 128. The u of a packet comes
+    // from the cycle it is taken in, so the window boundary and the stream's start are fixed in
+    // cycles after T0, where the set-up of either class count ends in time.
+    boundary = 1024;
     wait_until(boundary - 200);
     foreach (flows[f]) begin
       send(make_desc(flows[f], 128, 1, 0), 0);
@@ -2165,7 +2199,7 @@ module otm_tb;
 
     // Period k of 8 cycles holds a stream packet, and test packets go 4 cycles into periods
     // 16 + 12j (P_x = 64) and 760 + 12j (P_x = 16).
-    start = 8 * ((cycle - t0_cycle + 200) / 8);
+    start = boundary + 408;
     for (int k = 0; k < 1452; k++) begin
       planned.push_back(t0_cycle + start + 8 * k);
       items.push_back(make_desc(stream, 64, 1, 1));
@@ -3083,6 +3117,7 @@ module otm_tb;
     drop_count = 0;
     foreach (sent_per_class[x]) sent_per_class[x] = 0;
     bench_key = KEY_RESET;
+    hash_rows_built = 0;
     rst_n = 1'b1;
     mgmt_rst_n = 1'b1;
     desc_valid = 1'b0;
