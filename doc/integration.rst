@@ -8,7 +8,7 @@ The ports, registers and behavior at the boundary are defined in the interface s
 Hand-off views
 --------------
 
-Both levels are delivered with the same set of views, at freeze and again after the kit-update ECO. ``make views`` rebuilds all four sets from a clean checkout (it routes both levels and runs the ECO first if they are not built) and gathers them as below. ``make signoff`` builds them too.
+Both levels are delivered with the same set of views, at freeze and again after the kit-update ECO, and the 16-class top ``otm_top16`` has a set of its own (section The 16-class top). ``make views`` rebuilds all five sets from a clean checkout (it routes the levels and runs the ECO first if they are not built) and gathers them as below. ``make signoff`` builds them too.
 
 ::
 
@@ -16,8 +16,9 @@ Both levels are delivered with the same set of views, at freeze and again after 
     build/views/otm_top/frozen/     the top as signed off on the installed kit
     build/views/otm_slice/eco/      the slice after the kit-update ECO, timed on the updated kit
     build/views/otm_top/eco/        the top after the ECO, built on the ECO slice's views
+    build/views/otm_top16/final/    the 16-class top, built on the updated kit around the ECO slice
 
-Each folder holds, for LEVEL ``otm_slice`` or ``otm_top``:
+Each folder holds, for LEVEL ``otm_slice``, ``otm_top`` or ``otm_top16``:
 
 ===========================  =====================================================================================
 File                         Contents and source
@@ -30,7 +31,7 @@ File                         Contents and source
 ``LEVEL_FF.lib``             timing model at FF, 0.77 V, 0 C
 ``LEVEL.v``                  routed netlist, scan chains included; physical-only cells (taps, fill) left out
 ``LEVEL_SS.spef`` ... FF     parasitics extracted from the final routed database
-``LEVEL_func.sdc``           the functional constraints, as signed off
+``LEVEL_func.sdc``           the functional constraints, as signed off (``otm_top16`` has those of ``otm_top``)
 ``LEVEL_shift.sdc``          the scan-shift constraints, as signed off
 ===========================  =====================================================================================
 
@@ -102,6 +103,7 @@ The exact rules are in the interface specification, section Resets. These are th
 - A core reset alone drops ``desc_ready`` at once and ``deq_valid`` and ``drop_valid`` at the next ``clk`` edge. Descriptors in flight are lost and their buffer handles are not returned on the drop link, so the buffer manager must reclaim every handle it has sent since its last known state.
 - After a core reset, ``desc_ready`` rises only after the synchronizer and the table clear, which is more than 256 ``clk`` cycles. The configuration registers return to their reset values, so software must write them again.
 - A register access during a core reset is held, not refused. Its acknowledge comes after the table clear, so the management processor must allow that latency.
+- An access that was already acknowledged when the core reset came is performed again after the table clear if ``reg_req`` is still high then (interface specification, section Resets, erratum). The management processor avoids this by lowering ``reg_req`` within 300 ns of ``reg_ack``.
 - A management reset alone leaves all traffic running. An access that is in progress loses its acknowledge, although it may already have been performed. After the reset ends, the master must lower ``reg_req`` before it starts again, and it should repeat the access, which is harmless because a repeated write gives the same result. A write to ``TIME`` is the exception, because a repeated load moves the time base again.
 
 Management software
@@ -139,3 +141,38 @@ Scan
 There are five chains. Chains 0 to 3 are clocked by ``clk`` and each runs through the top's band and then through slices 0 to 3 in turn, with a lockup latch at every level boundary. Chain 4 holds the ``mgmt_clk`` flops. Scan flops are swapped in after the floorplan and stitched by location after global placement, so ``scan_out`` is 0 in the RTL and is connected only in the layout netlist. The stitched chain lengths are recorded in runs/.
 
 ``scan_en`` selects shift in every scan flop and is the test enable of every clock gate, so gated registers shift too. It must be 0 in functional mode. Only two modes are constrained, functional and scan shift at 10 ns, so capture is timed only by the functional mode.
+
+The 16-class top
+----------------
+
+``otm_top16`` is a second hardened block for line cards that need 16 classes of service. It is the source of ``otm_top`` built with the define ``OTM_TOP16``, and it contains the same four slices, reused as the slice after its kit-update ECO. Its ports, clocks, resets, modes, scan chains, supplies and port budgets are those of ``otm_top``, and the sections above apply to it unless this section says otherwise.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 588.654 x 212.76 um (125,242 um2). It is ``otm_top`` with the band of top logic grown from 48.6 to 68.04 um, so the die is 19.44 um taller, with the same width, slice row and channels of 10.962 um. Pins are on the same edges as at ``otm_top`` (section Outline and pins), and their positions along the edges are in the LEF. The grid is that of ``otm_top``, and the taller die carries one more row of VSS bumps, at y = 200 um. The static IR drop share at this top is 2.7% per rail.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports are identical. What differs is seen in the descriptor's class field and in the class registers:
+
+===============================  ===========================  ============================================
+Item                             ``otm_top``                  ``otm_top16``
+===============================  ===========================  ============================================
+valid class codes                0 to 3                       0 to 15
+drop reason 1 (class invalid)    class 4 to 15                never, its ``DROPS`` counter stays 0
+class registers                  0x100 to 0x13B               0x100 to 0x1FB
+visit period of a class          8 cycles                     32 cycles
+A_x saturation                   65,535 bytes                 262,140 bytes
+R_x unit (``R_AVG``)             bytes per 8 cycles           bytes per 8 cycles
+FLOWS                            erratum above                the same erratum, and every class field
+                                                              value is a class
+===============================  ===========================  ============================================
+
+The averages move once a visit, so with the same ``QAVG_SHIFT`` and ``RAVG_SHIFT`` their time constants are four times as long in cycles (the specification, section Class state). The early-drop decisions for the same traffic are the same at both class counts.
+
+Views and corners
+~~~~~~~~~~~~~~~~~
+
+The views are in ``build/views/otm_top16/final/``, with the files of section Hand-off views. The block is built on the updated kit from synthesis on, so its timing models and SPEF are written with the updated kit's Liberty and extraction rules, and it contains no cell that the kit update bans. Its netlist instantiates ``otm_slice``, and flat timing and LVS read the views of the slice after its ECO (``build/views/otm_slice/eco/``) for each of the four instances. The corners are those of ``otm_top``.

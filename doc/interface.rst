@@ -324,6 +324,7 @@ Core reset alone (``rst_n`` low, ``mgmt_rst_n`` high):
 - All core state returns to reset values: flow tables (cleared by a 256-cycle sweep after the release), calendar, store, free list, class state, counters and configuration registers. Descriptors in flight are lost, and their handles are not returned.
 - ``desc_ready`` rises at T0, after the sweep.
 - A register request that is pending, or arrives, while the core is in reset or clearing is performed once the sweep has ended, from its beginning, and then acknowledged. The register port itself is not reset.
+- Erratum. The core side of the register port is reset by ``rst_n``. A request whose access was performed and acknowledged before the core reset, and whose ``reg_req`` is still high when the sweep ends, is therefore performed a second time. ``reg_ack`` stays high throughout, so the master sees one acknowledge. A repeated write leaves the same value, except that a repeated ``TIME`` write moves the time base again and a repeated ``FT_CMD`` write issues its table operation again. The sweep alone takes 256 ``clk`` cycles (320 ns), so a master that lowers ``reg_req`` within 300 ns of ``reg_ack`` rising never meets this. The correction is planned as a functional ECO.
 
 Management reset alone (``mgmt_rst_n`` low, ``rst_n`` high):
 

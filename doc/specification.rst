@@ -540,7 +540,7 @@ The modelling settled these points:
 - The start rule's compare with stages 5 to 9 never decides, because a request there holds its set's pool entry or the ager's entry, and either blocks the start. Without that compare the model reaches the same 431,635 states.
 - The register port records on ``mgmt_clk`` whether ``reg_req`` was low since ``mgmt_rst_n`` was asserted, and passes a request on only after that, so a request abandoned by a management reset is never performed.
 - The management reset is asserted asynchronously in the ``clk`` domain and released there after the port logic.
-- The ``clk`` side of the handshake is not reset by ``rst_n``. An access that completed before a core reset is still acknowledged, and its write is lost with the rest of the configuration, so the master must wait for ``STATUS.ready`` and write its settings again.
+- The ``clk`` side of the handshake is not reset by ``rst_n``. An access that completed before a core reset is still acknowledged, and its write is lost with the rest of the configuration, so the master must wait for ``STATUS.ready`` and write its settings again. The RTL departs from this: its ``clk`` side is reset by ``rst_n``, so an acknowledged request that is still high when the table clear ends is performed again (the interface specification, section Resets, erratum).
 
 What the models leave out:
 
@@ -594,7 +594,7 @@ For resets after edges 5 and 6 the write lands two and one ``clk`` edges after `
 
 For M10 the run asserts ``rst_n`` 0.37 of a ``clk`` period after the first ``clk`` edge that follows the rise of ``reg_ack``. It holds ``reg_req`` for 1, 4 and 16 ``mgmt_clk`` cycles, all within the clear. ``reg_ack`` must stay high at every sample until ``reg_req`` falls, then fall and not rise again, and ``FT_DATA_HI`` must read 0 after the clear, because the write is lost with the configuration.
 
-The RTL fails M10 when ``reg_req`` is held past the end of the clear (120 ``mgmt_clk`` cycles, with the plusarg ``+hold_past_clear`` on the resets run). The access state machine on ``clk`` and its request synchronizer are reset by ``rst_n``, so the request that is still high when the clear ends is performed a second time and ``FT_DATA_HI`` reads the written value. The port on ``mgmt_clk`` keeps ``reg_ack`` high, so the master still sees a single acknowledge. This contradicts the last point that the modelling settled above. The case is not in the sign-off runs, because the mutants and faults checks need every run to pass on the RTL and the bench already has the twelve runs that the bench check allows. It stays in the bench until the RTL is changed.
+The RTL fails M10 when ``reg_req`` is held past the end of the clear (120 ``mgmt_clk`` cycles, with the plusarg ``+hold_past_clear`` on the resets run). The access state machine on ``clk`` and its request synchronizer are reset by ``rst_n``, so the request that is still high when the clear ends is performed a second time and ``FT_DATA_HI`` reads the written value. The port on ``mgmt_clk`` keeps ``reg_ack`` high, so the master still sees a single acknowledge. This departs from the last point that the modelling settled above, and the interface states it as an erratum (section Resets). The case is a known miss. It is not in the sign-off runs, because the mutants and faults checks need every run to pass on the RTL and the bench already has the twelve runs that the bench check allows, and it stays in the bench until a functional ECO corrects the RTL.
 
 Each new case was seen to fail once with a planted fault. M9 fails when the management reset reaches ``clk`` through a plain two-flop synchronizer, which performs the write for a reset between the ``mgmt_clk`` edge that takes the request and the first ``clk`` edge that samples it (edge 4). M10 fails when the port lowers ``reg_ack`` as the synchronized done falls, which happens three ``mgmt_clk`` cycles into the core reset.
 
