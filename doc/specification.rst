@@ -430,7 +430,12 @@ The two one-cycle class loops meet at 16 classes without selecting their operand
 Outline and freeze
 ~~~~~~~~~~~~~~~~~~
 
-``otm_top16`` is 588.654 x 212.76 um (125,242 um2): the slice row on its 2.16 um margin, the band of 68.04 um and 2.16 um above it. This outline is the derivative's goal on die area from its freeze on. The derivative's freeze is the RTL of this release line with the class arithmetic of section Class state, the outline above, and the band usage and placed timing of the trial (runs/, 16-class trial).
+``otm_top16`` is 588.654 x 212.76 um (125,242 um2): the slice row on its 2.16 um margin, the band of 68.04 um and 2.16 um above it. This outline is the derivative's goal on die area from its freeze on, and its locked limits hold it as ``die_area_um2`` at most 125,243 um2. The derivative's freeze is the RTL of this release line with the class arithmetic of section Class state, the outline above, and the band usage and placed timing of the trial (runs/, 16-class trial).
+
+Scan and band targets
+~~~~~~~~~~~~~~~~~~~~~
+
+The chains are those of ``otm_top``. At 16 classes the band holds 2,619 scan flops on each ``clk`` chain, so chains 0 to 3 hold 7,903 to 7,907 flops with the slices, and chain 4 holds the same 82 ``mgmt_clk`` flops. The band's utilization, cells, taps and register files over its area, must stay at or below the 4-class top's routed band, 39.6%, because the band's height was chosen to give its wires the 4-class top's room. The channels stay at 10.962 um.
 
 Kit update
 ----------

@@ -47,3 +47,20 @@ The landing checks gained a fourth lane for ``otm_top16``: synthesis on the upda
     14 passed, 0 failed in 1454 s
 
 The two bench lanes took 1,396 s (top) and 1,453 s (slice), against 1,082 and 1,153 s at the release, because the twelve runs are longer and the machine was loaded. With five threads for the slice's lane as for the top's, a clean clone of commit cd8221b on an idle machine passed the fourteen steps in 1,340 s, with the slice's bench lane at 880 s and the top's at 1,340 s. The top's lane now has seven threads.
+
+With the new bench cases
+------------------------
+
+The bench gained the protocol cases M9 and M10 and two planted faults at each top, and was made faster. On a clean clone of commit 1795117, with an empty home folder, ``.ci/run`` passed all fourteen steps in 1,543 s (1,553 s with the installs), while the 16-class top's sign-off run was checking DRC on four cores beside it::
+
+    PASS bench-top (1542 s)
+        PASS  bench        16 of 16 items passed, 352 s
+        PASS  mutants      2 of 2 items passed, 853 s
+        PASS  faults       9 of 9 items passed, 686 s
+    PASS bench-slice (1158 s)
+    PASS bench-top16 (337 s)
+        PASS  bench        16 of 16 items passed, 330 s
+        figures: bench_enqueue_per_kcycle=1000 bench_dequeue_per_kcycle=1000 bench_cycles=39411
+    14 passed, 0 failed in 1543 s
+
+The top's lane is the longest, because its faults check now runs nine planted faults. The twelve runs took 22.9 s together at the top, 25.3 s at the slice and 27.3 s at 16 classes (the bench check's ``rtl_simulation_s``), against the 40 s budget.

@@ -5,8 +5,9 @@ design = "designs/otm_top16.json"
 # on, around the released slice after its kit-update ECO.
 # The trial runs the drop check on the globally routed layout (-D layout=grt).
 # The twelve bench runs at 16 classes took 31.2 and 31.3 s together on a loaded
-# machine after the bench was made faster (35.6 to 41.6 s before), so less than
-# a quarter of the 40 s budget is left, and every time-out is taken 1.5 times.
+# machine after the bench was made faster (35.6 to 41.6 s before), and 27.3 s in
+# the landing checks beside a sign-off run. That leaves about a quarter of the
+# 40 s budget or less, so every time-out is taken 1.5 times.
 patience = 1.5
 
 [vars]
