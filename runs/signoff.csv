@@ -45,6 +45,22 @@ otm_top,setup_slack_ns,0.056437
 otm_top,synth_cells,44783
 otm_top,timed_endpoints,35348
 otm_top,wire_length_um,774580
+otm_top16,bench_cycles,39411
+otm_top16,bench_dequeue_per_kcycle,1000
+otm_top16,bench_enqueue_per_kcycle,1000
+otm_top16,cell_area_um2,11249.8
+otm_top16,core_area_um2,122339
+otm_top16,die_area_um2,125242
+otm_top16,excepted_endpoints,6940
+otm_top16,exceptions,14
+otm_top16,hold_slack_ns,0.007766
+otm_top16,max_delays_ns,1.25
+otm_top16,period_ns,1.25
+otm_top16,power_mw,244.004
+otm_top16,setup_slack_ns,0.027323
+otm_top16,synth_cells,65702
+otm_top16,timed_endpoints,47572
+otm_top16,wire_length_um,963654
 otm_top_eco,bench_cycles,34356
 otm_top_eco,bench_dequeue_per_kcycle,1000
 otm_top_eco,bench_enqueue_per_kcycle,1000
