@@ -19,7 +19,7 @@ SIGNOFF_FLAGS ?=
 -include flow/views.mk
 
 .PHONY: help ci model xcheck xcheck-selftest bench-slice bench-top bench-top16 equiv-placed-slice early-slice early-top early-top16 signoff-slice signoff-top signoff \
-  clock-report clock-report-selftest signoff-layout-checks signoff-eco signoff-slice-eco layout-top16 signoff-top16 \
+  clock-report clock-report-selftest signoff-layout-checks signoff-eco signoff-slice-eco layout-top16 signoff-top16-layout signoff-top16 \
   signoff-frozen eco-layouts signoff-views release layout-digests layout-digests-selftest
 
 help:
@@ -109,11 +109,20 @@ clock-report-selftest:
 # parasitics after it. Once both frozen levels are routed, the frozen sign-off,
 # the ECO with its sign-off, and the hand-off views run side by side, each
 # sign-off run on seven cores.
+#
+# The top's run at freeze and its run after the ECO take turns, holding one
+# lock file, and the 16-class top's run goes beside whichever holds it. Each
+# top-level run holds 8 to 9 GB in the sign-off command itself, and three at
+# once, with their tools, ran the 47 GB build machine out of memory (runs/,
+# release 1.1).
+TOP_RUN_LOCK := $(BUILD)/top-signoff.lock
+
 signoff-slice: route-slice views-slice
 	signoff run signoff/otm_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-slice route-top
-	signoff run signoff/otm_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	mkdir -p $(BUILD)
+	flock $(TOP_RUN_LOCK) signoff run signoff/otm_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-layout-checks: route-slice route-top
 	$(MAKE) --no-print-directory -j1 scan-shift-slice scan-shift-top scan-shift-selftest check-targets check-targets-selftest \
@@ -143,11 +152,12 @@ signoff-slice-eco: eco-layouts
 	signoff run signoff/otm_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || touch $(BUILD)/signoff-slice-eco.failed
 
 signoff-eco: signoff-slice-eco
-	status=0; \
-	test ! -e $(BUILD)/signoff-slice-eco.failed || status=1; \
-	signoff run signoff/otm_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -j1 eco-project-checks || status=1; \
-	exit $$status
+	rm -f $(BUILD)/signoff-eco.failed
+	test ! -e $(BUILD)/signoff-slice-eco.failed || touch $(BUILD)/signoff-eco.failed
+	flock $(TOP_RUN_LOCK) signoff run signoff/otm_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	  || touch $(BUILD)/signoff-eco.failed
+	$(MAKE) --no-print-directory -j1 eco-project-checks || touch $(BUILD)/signoff-eco.failed
+	test ! -e $(BUILD)/signoff-eco.failed
 
 # THE 16-CLASS TOP
 # Laid out on four threads beside the released levels' sign-off, once the
@@ -156,13 +166,19 @@ signoff-eco: signoff-slice-eco
 layout-top16: eco-layouts
 	$(MAKE) --no-print-directory -j1 route-top16 views-top16
 
-signoff-top16: signoff-slice-eco layout-top16
-	status=0; \
-	test ! -e $(BUILD)/signoff-slice-eco.failed || status=1; \
-	$(MAKE) --no-print-directory -j1 top16-layout-checks || status=1; \
-	signoff run signoff/otm_top16.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory -j1 top16-signoff-checks || status=1; \
-	exit $$status
+# Its checks of the layout run while the slice's ECO run ends; a failure is
+# marked and counted after the sign-off run.
+signoff-top16-layout: layout-top16
+	rm -f $(BUILD)/top16-layout-checks.failed
+	$(MAKE) --no-print-directory -j1 top16-layout-checks || touch $(BUILD)/top16-layout-checks.failed
+
+signoff-top16: signoff-slice-eco signoff-top16-layout
+	rm -f $(BUILD)/signoff-top16.failed
+	test ! -e $(BUILD)/signoff-slice-eco.failed || touch $(BUILD)/signoff-top16.failed
+	test ! -e $(BUILD)/top16-layout-checks.failed || touch $(BUILD)/signoff-top16.failed
+	signoff run signoff/otm_top16.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || touch $(BUILD)/signoff-top16.failed
+	$(MAKE) --no-print-directory -j1 top16-signoff-checks || touch $(BUILD)/signoff-top16.failed
+	test ! -e $(BUILD)/signoff-top16.failed
 
 signoff-views: eco-layouts layout-top16
 	$(MAKE) --no-print-directory -j1 views
