@@ -116,7 +116,7 @@ Findings
 Derivative review
 -----------------
 
-The plan of the 16-class top ``otm_top16`` was reviewed by reading, against the requirements, the released specification, the run records, the class RTL, the top's flow scripts and the derivative's limits. Nothing was run for it. It confirmed that the class registers end at 0x1FB within the 12-bit map, that about 60,400 cells sit under the 120,000 ceiling, and that the class record's path into dispatch keeps +275 ps. It found D1 to D5. D6 and D7 were found later, in the trial and in the full pass.
+The plan of the 16-class top ``otm_top16`` was reviewed by reading, against the requirements, the released specification, the run records, the class RTL, the top's flow scripts and the derivative's limits. Nothing was run for it. It confirmed that the class registers end at 0x1FB within the 12-bit map, that about 60,400 cells sit under the 120,000 ceiling, and that the class record's path into dispatch keeps +275 ps. It found D1 to D5. D6 and D7 were found later, in the trial and in the full pass. The sign-off run of ``otm_top16`` with the release bars, made in the build of release 1.1's first run, passed every check that the rows below name (the run records, release 1.1).
 
 .. list-table::
    :header-rows: 1

@@ -43,6 +43,7 @@ release 1.0, ECO     otm_top    21e20f0     sign-off    +24.9     0         +38.
 16 cl., 68.04 um     otm_top16  640f56c     global rt.  +14.7     0         +29.6 / +10.0  870 gr    --     band as at 4 classes
 16 cl., 68.04 um     otm_top16  640f56c     sign-off    +27.3     0         -- / +7.8      870 gr    0      IR 2.03% / 1.74%, trial
 16 cl. full pass     otm_top16  a71e2f8     sign-off    +27.3     0         +30.7 / +7.8   870 gr    0      27 passed, 4 judged again
+release 1.1, run 1   otm_top16  767d1e2     sign-off    +27.3     0         +30.7 / +7.8   870 gr    0      killed (memory); SIGNOFF PASS by hand
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 
 Records:
@@ -56,5 +57,6 @@ Records:
 - ``kit-update-eco.rst``: the updated kit, the first look at the frozen layouts on it, and the ECO at both levels.
 - ``otm-top16-trial.rst``: the 16-class top on the updated kit through routing, the band trials, its outline, timing and supply drop.
 - ``otm-top16-full-pass.rst``: the 16-class top's full pass at the frozen outline, its sign-off runs, the project's checks on it, its margins and the slice model's minimum period.
+- ``release-1.1.rst``: release 1.1's first run, which ran out of memory with three top-level sign-off runs at once, the change to ``make signoff`` that followed, and the two levels' sign-off runs made by hand in its build.
 - ``release-1.0.rst``: the release run of both levels at freeze and after the ECO, its verdicts, the project's checks, the figures before and after the ECO, and the hand-off views.
 - ``testbench-16-classes.rst``: the bench and its model at 4 and 16 classes, the early-drop case that must decide alike at both, the aging checks at the ports, and the arguments for the two mutant survivors without a test.

@@ -140,7 +140,7 @@ With that bench, at 16 classes: coverage 99.79% of lines (1,887 of 1,891) and 99
 Not run or open
 ---------------
 
-- A single complete sign-off run with SIGNOFF PASS, and with ``--release``. It is release 1.1's run.
-- The bench changes came after the first run. With the new bench, ``otm_top16``'s bench, coverage, mutants and faults (9 of 9, ``--only``) were run, and the landing checks ran the 4-class top's faults (9 of 9), but gate-level runs with the new bench were not.
+- A single complete sign-off run with SIGNOFF PASS, and with ``--release``. It is release 1.1's run. (Later: release 1.1's first run did not reach it, and a run by hand in that build with ``--release`` passed; runs/, release 1.1.)
+- The bench changes came after the first run. With the new bench, ``otm_top16``'s bench, coverage, mutants and faults (9 of 9, ``--only``) were run, and the landing checks ran the 4-class top's faults (9 of 9), but gate-level runs with the new bench were not. (Later: they passed, 24 of 24, in the run with ``--release`` of runs/, release 1.1.)
 - The two mutant survivors at 16 classes are the 4-class top's: a constant of the service-time clamp and the free-list level.
 - The band utilization limit is the 4-class top's routed band (39.62% at release 1.0, frozen), which this check sets; the specification gives no band figure of its own.
