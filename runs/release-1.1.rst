@@ -103,6 +103,19 @@ Its report has ``release`` set and nothing on the pending list. Its figures are 
 
 The bench at 16 classes, measured inside this run with ``otm_top``'s and then ``otm_top_eco``'s runs beside it, took 22.7 s for its twelve runs (the report's ``rtl_simulation_s``), against its time-out of 40 s: a margin of 43%. The killed run of the release passed the same check without a time note, which the command gives only over 40 s. ``otm_top16``'s configuration keeps ``patience = 1.5``.
 
-``otm_top_eco``'s run by hand started at 12:55:29 and had not ended when this record was first written.
+``otm_top_eco``'s run took 1 h 59 min (12:55:29 to 14:55:00) and ended::
+
+    SIGNOFF PASS otm_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+with the locked limits compared (``PASS lock``): setup +24.9 ps at SS, hold +10.4 ps, drop 2.28%, 239.0 mW, the bench 24.9 s of its time-out (``rtl_simulation_s``). Its DRC took 6,631 s, and its process peaked at 14.1 GB resident.
+
+After ``otm_top16``'s run, the project's checks that read its parasitics were run in the same clone and build (``make top16-signoff-checks``), and passed, each self-test failing as it must::
+
+    FLAT PASS otm_top16 func SS setup WNS 10.7 hold WNS 30.7 ps; func FF hold WNS 7.8 ps (setup 199.6)
+    FLAT PASS otm_top16 shift SS setup WNS 79.2 ps; shift FF hold WNS 7.8 ps (setup 651.3)
+    CLOCK PASS otm_top16 SS (clock mean 539.6 ps, skew 47.8 ps, port registers 36.7 ps) and FF (298.7, 32.9, 25.0)
+    the self-test's virtual clock is refused
+
+The flat timing of the ECO levels was not run again in this build.
 
 Memory, sampled every 15 s over the whole machine: with ``otm_top16``'s run starting beside ``otm_top``'s last hour, the peak was 32.9 GB in use (11:38:45); with ``otm_top_eco``'s starting beside ``otm_top16``'s and the release run's flat timing and clock reports, 35.7 GB (13:07:11). ``otm_top16``'s sign-off process peaked at 15.2 GB resident. Two top-level runs at once, the most that ``make signoff`` now starts, leave about 11 GB of the 47.
