@@ -64,3 +64,17 @@ The bench gained the protocol cases M9 and M10 and two planted faults at each to
     14 passed, 0 failed in 1543 s
 
 The top's lane is the longest, because its faults check now runs nine planted faults. The twelve runs took 22.9 s together at the top, 25.3 s at the slice and 27.3 s at 16 classes (the bench check's ``rtl_simulation_s``), against the 40 s budget.
+
+After release 1.1's schedule change
+-----------------------------------
+
+On a clean clone of commit a9d55cf, with an empty home folder, ``.ci/run`` passed all fourteen steps in 1,243 s (1,256 s with the installs), from 18:20:48 UTC on 2026-12-21, while release 1.1's run signed off ``otm_top_eco`` on seven threads beside it::
+
+    PASS bench-top (1243 s)
+    PASS bench-slice (930 s)
+    PASS check-floorplan (488 s)
+    PASS early-top16 (331 s)
+    PASS bench-top16 (201 s)
+    14 passed, 0 failed in 1243 s
+
+The twelve runs took 18.7 s together at the top, 19.6 s at the slice and 22.1 s at 16 classes (the bench check's ``rtl_simulation_s``), against the 40 s budget. The lock check was not applicable in these runs, since the clone had no copy of the specification's locked limits beside it.
