@@ -116,7 +116,7 @@ Findings
 Derivative review
 -----------------
 
-The plan of the 16-class top ``otm_top16`` was reviewed by reading, against the requirements, the released specification, the run records, the class RTL, the top's flow scripts and the derivative's limits. Nothing was run for it. It confirmed that the class registers end at 0x1FB within the 12-bit map, that about 60,400 cells sit under the 120,000 ceiling, and that the class record's path into dispatch keeps +275 ps. It found D1 to D5. D6 and D7 were found later, in the trial and in the full pass. The sign-off run of ``otm_top16`` with the release bars, made in the build of release 1.1's first run, passed every check that the rows below name (the run records, release 1.1).
+The plan of the 16-class top ``otm_top16`` was reviewed by reading, against the requirements, the released specification, the run records, the class RTL, the top's flow scripts and the derivative's limits. Nothing was run for it. It confirmed that the class registers end at 0x1FB within the 12-bit map, that about 60,400 cells sit under the 120,000 ceiling, and that the class record's path into dispatch keeps +275 ps. It found D1 to D5. D6 and D7 were found later, in the trial and in the full pass. Release 1.1, one ``make release`` of commit 360fa65, signed ``otm_top16`` off with the release bars beside the four released levels, and its run passed every check that the rows below name: power, drop, bench, gate-level runs, equivalence, slack and goals among them (the run records, release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -133,31 +133,31 @@ The plan of the 16-class top ``otm_top16`` was reviewed by reading, against the 
      - high
      - The split moves to 0.3% in the slice (measured 0.27%, reused unchanged) and 2.7% at ``otm_top16``. The grid is planned from the first 16-class synthesis's power, with the class table over the VSS feeds.
      - The synthesis power estimate (76.7 against 69.8 mW), and the sign-off power and drop checks on the first routed trial.
-     - Closed by the full pass: the sign-off power and drop checks pass with the 4-class grid and the row of VSS bumps that the taller die carries, 2.03% on VDD and 1.74% on VSS against 2.7% (runs/, 16-class full pass).
+     - Closed by the full pass: the sign-off power and drop checks pass with the 4-class grid and the row of VSS bumps that the taller die carries, 2.03% on VDD and 1.74% on VSS against 2.7% (runs/, 16-class full pass). Release 1.1's sign-off run passed the same power and drop checks with the release bars, at the same figures.
    * - D2 the timing risk is in the two class loops
      - The visit path (class selection to the averages) had +34.6 ps at the 4-class placement over 26 cells, and the cycle-10 finish-time update selects F_x by class inside a one-cycle loop. A 16:1 selection adds about two cells to each, about -55 ps before longer wires, and repair cannot retime a loop.
      - high
      - Select the operands a cycle ahead, with the writes of the cycle between forwarded, where a loop misses, leaving the 4-class netlist unchanged.
      - Placed and globally routed timing of ``otm_top16`` at SS (``make loops-top16``), and the bench and equivalence at 16 classes.
-     - Not needed, and closed by the full pass: the visit path has +146.3 ps placed, +27.8 ps at global route and +50.2 ps routed, the cycle-10 update +103.9, +38.0 and +49.9 ps, and the full pass's sign-off timing check passes (runs/, 16-class full pass). The loops keep their selection in the cycle of use.
+     - Not needed, and closed by the full pass: the visit path has +146.3 ps placed, +27.8 ps at global route and +50.2 ps routed, the cycle-10 update +103.9, +38.0 and +49.9 ps, and the full pass's sign-off timing check passes (runs/, 16-class full pass). The loops keep their selection in the cycle of use. Release 1.1's sign-off timing check passed on the same layout.
    * - D3 R_x changed unit with the class count
      - R_x averaged the bytes admitted between visits, 32 cycles apart at 16 classes instead of 8. With ``WIN_SHIFT`` 10, ``C1_SHIFT`` 0, 64 flows at 128 bytes a window and P_x = 64, 99.2% were dropped at 4 classes and 50% at 16. The per-visit accumulator also saturated at 2,048 bytes a cycle.
      - medium
      - R_x takes a_x = 4 x A_x / ``CLASSES``, bytes per 8 cycles at any class count, and A_x saturates at 65,535 x ``CLASSES`` / 4 (interface specification, section Class state). The 4-class netlists are unchanged.
      - The early_drop run's first case, which sends the same traffic at the same cycles at 4 and 16 classes and must give one pattern of 114 keep and drop decisions at both.
-     - Passes at 4 and 16 classes (57 and 30 of 57 dropped at P_x 64 and 16), in the bench check of the full pass's sign-off run too. With the old rule the same case drops 25 and 5 of 57 at 16 classes and fails.
+     - Passes at 4 and 16 classes (57 and 30 of 57 dropped at P_x 64 and 16), in the bench check of the full pass's sign-off run too. With the old rule the same case drops 25 and 5 of 57 at 16 classes and fails. Release 1.1's bench check at 16 classes passed too.
    * - D4 the testbench had no spare class code at 16
      - The eviction run parked entries on class ``4'(classes)`` and ``4'hF``, which at 16 are the valid classes 0 and 15, so N_0 and N_15 moved, and the run, which accepted any count after a table write, checked nothing.
      - medium
      - Parked entries go on a class that the run leaves idle (``CLASSES`` where the field has room, else 15), so N_x of every class with traffic is checked exactly. Drop reason 1 cannot occur at 16 classes, as the specification states for coverage and mutants (section Testbench at 16 classes).
      - Every run at 16 classes (``make tb-run TB_TOP16=1`` and the bench check of ``otm_top16``), the eviction run's exact N_x checks, and the landing checks' bench lane at 16 classes.
-     - Passes: all twelve runs at 16 classes in both simulators, with both throughput figures at 1000 and the workload's flows over classes 2 to 15, and the bench, gate-level and mutant checks of the full pass's sign-off run. The eviction run checks FLOWS of every class exactly, the spare class included since the model counts table writes as built (D6), and a planted fault that removes pinned ways fails it on those counts (runs/, testbench at 16 classes).
+     - Passes: all twelve runs at 16 classes in both simulators, with both throughput figures at 1000 and the workload's flows over classes 2 to 15, and the bench, gate-level and mutant checks of the full pass's sign-off run. The eviction run checks FLOWS of every class exactly, the spare class included since the model counts table writes as built (D6), and a planted fault that removes pinned ways fails it on those counts (runs/, testbench at 16 classes). Release 1.1's bench, gate-level and mutant checks of ``otm_top16`` passed.
    * - D5 the derivative's outline was not a locked goal
      - The requirements lock the outline at RTL freeze, and the derivative's limits had no goal on die area, so any band height would pass.
      - medium
      - The trial ends with the outline derived from the band's usage per layer and the cell count. It joins the locked limits as a goal on die area before the full pass, as at release 1.0.
      - The sign-off goals check of ``otm_top16`` in its full pass.
-     - Closed: the locked limits of ``otm_top16`` hold ``die_area_um2`` at most 125,243 um2, and the full pass's sign-off goals check passes on the 588.654 x 212.76 um outline (125,242 um2) (runs/, 16-class full pass).
+     - Closed: the locked limits of ``otm_top16`` hold ``die_area_um2`` at most 125,243 um2, and the full pass's sign-off goals check passes on the 588.654 x 212.76 um outline (125,242 um2) (runs/, 16-class full pass). Release 1.1's goals check passed on the same outline.
 
    * - D6 FLOWS wraps after a table write
      - A management table write is not counted in N_x, but the eviction or aging of a written entry subtracts 1 from its class, so FLOWS of that class wraps from 0 to 8191 and its early-drop decisions follow the wrapped count. Found in the 16-class trial, where the model left N_x unchecked after table writes.

@@ -176,3 +176,13 @@ Views and corners
 ~~~~~~~~~~~~~~~~~
 
 The views are in ``build/views/otm_top16/final/``, with the files of section Hand-off views. The block is built on the updated kit from synthesis on, so its timing models and SPEF are written with the updated kit's Liberty and extraction rules, and it contains no cell that the kit update bans. Its netlist instantiates ``otm_slice``, and flat timing and LVS read the views of the slice after its ECO (``build/views/otm_slice/eco/``) for each of the four instances. The corners are those of ``otm_top``.
+
+The slice's minimum period
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow timing model of ``otm_slice`` after its ECO gives the slice's clock pin ``clk`` a ``minimum_period`` arc of 1,249.35 ps (rise and fall), against the 1,250 ps clock. The model writer takes it from the slice's worst path between its own registers at SS, ``s6_rate[4]`` to ``u_early_drop.p_load[24]`` (the early-drop product), timed with the derates of the views' constraints (cells and nets 1.05 late and 0.95 early, the memories 1.10 and 0.90) and the 40 ps of setup uncertainty: the period less that path's slack. A tool that checks the period against this arc finds 0.65 ps of margin at ``otm_top16``, as at ``otm_top`` after the ECO (20.0 ps at freeze). The same path has +10.7 ps in flat timing at both tops, where the top's tree reaches the slice later. The released slice is not changed for it; a top that clocks the slice faster than 800 MHz, or with more setup uncertainty, needs the slice's paths timed again.
+
+Release
+~~~~~~~
+
+Release 1.1 is commit 360fa65: one ``make release`` that signed ``otm_top16`` off beside the four levels of release 1.0, whose layouts and views it rebuilt unchanged (the run records, release 1.1).

@@ -44,6 +44,11 @@ release 1.0, ECO     otm_top    21e20f0     sign-off    +24.9     0         +38.
 16 cl., 68.04 um     otm_top16  640f56c     sign-off    +27.3     0         -- / +7.8      870 gr    0      IR 2.03% / 1.74%, trial
 16 cl. full pass     otm_top16  a71e2f8     sign-off    +27.3     0         +30.7 / +7.8   870 gr    0      27 passed, 4 judged again
 release 1.1, run 1   otm_top16  767d1e2     sign-off    +27.3     0         +30.7 / +7.8   870 gr    0      killed (memory); SIGNOFF PASS by hand
+release 1.1          otm_slice  360fa65     sign-off    +38.6     0         +27.7 / +6.6   --        0      SIGNOFF PASS, release
+release 1.1          otm_top    360fa65     sign-off    +56.4     0         +23.0 / +3.8   1,231 gr  0      SIGNOFF PASS, release
+release 1.1, ECO     otm_slice  360fa65     sign-off    +10.7     0         +37.0 / +12.9  --        0      SIGNOFF PASS, release
+release 1.1, ECO     otm_top    360fa65     sign-off    +24.9     0         +38.5 / +10.4  --        0      SIGNOFF PASS, release
+release 1.1          otm_top16  360fa65     sign-off    +27.3     0         +30.7 / +7.8   870 gr    0      SIGNOFF PASS, release
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 
 Records:
@@ -57,6 +62,6 @@ Records:
 - ``kit-update-eco.rst``: the updated kit, the first look at the frozen layouts on it, and the ECO at both levels.
 - ``otm-top16-trial.rst``: the 16-class top on the updated kit through routing, the band trials, its outline, timing and supply drop.
 - ``otm-top16-full-pass.rst``: the 16-class top's full pass at the frozen outline, its sign-off runs, the project's checks on it, its margins and the slice model's minimum period.
-- ``release-1.1.rst``: release 1.1's first run, which ran out of memory with three top-level sign-off runs at once, the change to ``make signoff`` that followed, and the two levels' sign-off runs made by hand in its build.
+- ``release-1.1.rst``: release 1.1, one ``make release`` of commit 360fa65 with five SIGNOFF PASS verdicts, its figures, layouts and project checks; and its first run, which ran out of memory with three top-level sign-off runs at once, the change to ``make signoff`` that followed, and the two levels' sign-off runs made by hand in its build.
 - ``release-1.0.rst``: the release run of both levels at freeze and after the ECO, its verdicts, the project's checks, the figures before and after the ECO, and the hand-off views.
 - ``testbench-16-classes.rst``: the bench and its model at 4 and 16 classes, the early-drop case that must decide alike at both, the aging checks at the ports, and the arguments for the two mutant survivors without a test.
