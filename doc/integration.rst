@@ -93,7 +93,7 @@ Port            Period     Boundary
 
 In scan shift both clocks run at 10 ns and may come from one scan clock. No clock is divided or generated inside the block.
 
-Each reset needs its clock running, during the reset and for the release. The core reset also starts the 256-cycle table clear on ``clk``. The only timing paths from the reset pins are bounded by ``set_max_delay``, and ``rst_n`` reaches ``desc_ready`` through logic alone, because ``desc_ready`` must fall as soon as the reset is asserted. Chip timing must keep that path's bound.
+A reset need not span an edge of its clock. It is asserted at once and released at the second edge of its clock after it ends. The core reset also starts the 256-cycle table clear on ``clk``. The only timing paths from the reset pins are bounded by ``set_max_delay``, and ``rst_n`` reaches ``desc_ready`` through logic alone, because ``desc_ready`` must fall as soon as the reset is asserted. Chip timing must keep that path's bound.
 
 What a reset does at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,7 +21,7 @@ Clocks and resets
    :widths: 15, 10, 60
 
    ``clk``, 1.25 ns, "core clock, all links and the slices"
-   ``mgmt_clk``, 5 ns, "register port only, asynchronous to ``clk``"
+   ``mgmt_clk``, 5 ns or longer, "register port only, any ratio to ``clk``. It may stop while ``reg_req`` and ``reg_ack`` are low, and the core is unaffected."
    ``rst_n``, --, "core reset, active low, asserted asynchronously, released through a two-stage synchronizer on ``clk``"
    ``mgmt_rst_n``, --, "register port reset, active low, released through a two-stage synchronizer on ``mgmt_clk``"
 
@@ -121,7 +121,7 @@ Time base, slots and the walk
 
 The time base ``now`` counts cycles, so ``now`` in ticks is 16 times the cycle count, modulo 2^26. It is 0 in cycle T0 unless loaded through ``TIME``. ``SLOT_SHIFT`` (s, 0 to 7) sets the slot width to 2^s cycles. The slot of a time t is ``(t >> (4 + s)) mod 512``, and the start of a slot is that time with its low 4+s bits cleared.
 
-The walk serves one slot at a time, in order. It never passes real time: the start of the served slot is never ahead of ``now``. It leaves a slot once every descriptor in it has been sent, and jumps to the next occupied slot that has started, or to the slot of ``now`` if none has. One descriptor leaves per cycle while eligible descriptors wait and ``deq_ready`` is high, across slot boundaries too.
+The walk serves one slot at a time, in order. It never passes real time: the start of the served slot is never ahead of ``now``. It leaves a slot once every descriptor in it has been sent, and jumps to the next occupied slot that has started, or to the slot of ``now`` if none has. A descriptor is eligible once it is in the calendar and its slot has started. While one has been eligible for 2 cycles and ``deq_ready`` is high, one descriptor leaves per cycle, across slot boundaries too.
 
 The horizon is measured from W, the start time of the slot being served in pipeline cycle 0. The horizon span is ``511 << (4 + s)`` ticks. A departure time D is past the horizon if ``wrap(D - W)`` is at least the span.
 
@@ -174,7 +174,7 @@ Creation. On a miss the flow is created in the lowest-numbered invalid way. If b
 
 A new guaranteed flow starts with F treated as equal to the arrival time and takes its class's ``GRECIP``. A new best-effort flow starts with r = 0, bytes = 0 and the current window as its stamp. New entries are not pinned.
 
-Aging. Each slice visits one set of each bank every 512 cycles (a full sweep takes 131,072 cycles) when that bank is not being read for a packet. A valid way is idle when, for a guaranteed flow, F is at least ``IDLE`` windows behind ``now``, or, for a best-effort flow, its stamp is at least ``IDLE`` windows behind the current window. An idle way that is not pinned is removed (all 64 bits of the way are cleared, so a table read returns 0) and reported as aged. An idle pinned way keeps its entry and has F set to ``now``. ``IDLE`` must stay below 2,048 minus the number of windows in a sweep (128 at the reset ``WIN_SHIFT`` of 10), and ``IDLE << WIN_SHIFT`` plus a sweep must stay below 2^21 cycles, the range of wrapped finish-time comparison. ``WIN_SHIFT`` from 7 to 10 leaves room for both. Aging is ordered with packet operations like any other table operation, but its exact cycle depends on traffic.
+Aging. Each slice visits one set of each bank every 512 cycles (a full sweep takes 131,072 cycles) when that bank is not being read for a packet. A valid way is idle when, for a guaranteed flow, ``wrap(now - F)`` is below 2^25 and at least ``IDLE << (4 + WIN_SHIFT)`` ticks, or, for a best-effort flow, its stamp is at least ``IDLE`` windows behind the current window. An idle way that is not pinned is removed (all 64 bits of the way are cleared, so a table read returns 0) and reported as aged. An idle pinned guaranteed way has F set to ``now``. An idle pinned best-effort way is left unchanged. ``IDLE`` must stay below 2,048 minus the number of windows in a sweep (128 at the reset ``WIN_SHIFT`` of 10), and ``IDLE << WIN_SHIFT`` plus a sweep must stay below 2^21 cycles, the range of wrapped finish-time comparison. ``WIN_SHIFT`` from 7 to 10 leaves room for both. Aging is ordered with packet operations like any other table operation, but its exact cycle depends on traffic.
 
 Erratum: table writes and N_x
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +247,7 @@ Visits. Visit k happens in cycle 2k after T0 and serves class ``k mod CLASSES``.
 
 - ``Q_x += (B_x - Q_x) >>> QAVG_SHIFT`` (arithmetic shift of the signed difference), visible from v+1.
 - ``R_x = max(1, R_x + ((a_x - R_x) >>> RAVG_SHIFT))``, visible from v+1, with ``a_x = (4 * A_x) / CLASSES`` rounded down. A_x holds the bytes of the 2 * ``CLASSES`` cycles since the last visit, so a_x and R_x are bytes per 8 cycles whatever ``CLASSES`` is, and at 4 classes a_x equals A_x. A_x then restarts with only the admission of cycle v, if there is one, since that admission is not yet in the A_x that the visit read.
-- ``F_x = later(F_x, now)``, visible from v+1. A class spacing update in the same cycle also applies.
+- ``F_x = later(F_x, now)``, visible from v+1. A best-effort descriptor whose spacing update falls in the visit's cycle gets ``D = later(F_x, wrap(T + S_x))`` with F_x before the visit, and F_x becomes ``later(D, now)``.
 - ``P_x = min(4096, max(0, ((Q_x - MIN_TH_x) * INV_SPAN_x) >> 12))``, from Q_x of cycle v, visible from v+3.
 - ``S_x = min(2^24 - 1, (min(Q_x, QMAX) * INV_RATE_x) >> 8)`` ticks, from Q_x of cycle v, visible from v+4.
 
@@ -273,7 +273,7 @@ The port is a four-phase handshake on ``mgmt_clk``:
 Register map
 ------------
 
-Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Classes at or above ``CLASSES`` read 0 and ignore writes. RO registers ignore writes. Every register returns to its reset value on a core reset.
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Bits not listed read 0 and ignore writes. An ``FT_CMD`` value other than 1 and 2 does nothing. Classes at or above ``CLASSES`` read 0 and ignore writes. RO registers ignore writes. Every register returns to its reset value on a core reset.
 
 .. csv-table::
    :header: Address, Name, Mode, Reset, Fields
@@ -312,7 +312,9 @@ Erratum (FLOWS). Table writes are not counted in N_x, but a written entry that i
 
 A write to ``FT_CMD`` issues a management table operation to the slice named in ``FT_ADDR``. The acknowledge of that write rises only once the operation has completed, so a read of ``FT_DATA_LO`` and ``FT_DATA_HI`` after it returns the entry. A table write replaces one way with ``FT_DATA_HI:FT_DATA_LO`` as given, the pinned bit included, and leaves the other way unchanged. A table operation is ordered with packets by its dispatch: descriptors accepted before the ``FT_CMD`` write is performed see the old entry, later ones the new entry.
 
-A write to ``TIME`` moves the time base. Departure times already computed are kept, so a model should not judge exact slots across a load.
+A write to ``TIME`` moves the time base. Departure times already computed are kept, so a model should not judge exact slots across a load. After a load that moves the time base back, the walk stays in its slot until ``now`` reaches that slot, so queued descriptors wait up to the size of the step and arrivals past the horizon are dropped.
+
+Change ``WIN_SHIFT`` only while no best-effort flow is in the table. Stored window stamps are not converted, so otherwise the rate estimates and the aging of the flows already there are free until their stamps are renewed.
 
 Resets
 ------
@@ -329,7 +331,7 @@ Core reset alone (``rst_n`` low, ``mgmt_rst_n`` high):
 Management reset alone (``mgmt_rst_n`` low, ``rst_n`` high):
 
 - ``reg_ack`` falls at the first ``mgmt_clk`` edge with the reset seen.
-- The core side performs no access that has not started. An access already performed stays performed; its acknowledge is not given.
+- The core side performs no access that has not started. An access has started when the ``clk`` side has sampled its request before the management reset reaches it. An access already performed stays performed, and its acknowledge is not given.
 - The port takes a request after the release only if ``reg_req`` has been low at a ``mgmt_clk`` edge since the reset was asserted. A request that was high when the reset arrived, and stayed high through it, is therefore never taken until ``reg_req`` has fallen. A request raised while the reset is asserted, after ``reg_req`` was low at an edge in the reset, is performed after the release and acknowledged, because the port cannot tell it from a request raised in the first cycle after the release.
 - Descriptor, drop and dequeue traffic continue unaffected.
 

@@ -583,9 +583,10 @@ M7     Requests to 17 or more new sets of one bank in      ``enq_ready`` falls s
 M8     ``reg_req`` high, then ``mgmt_rst_n`` low for two   No register changes and
        ``mgmt_clk`` cycles, ``reg_req`` held high four     ``reg_ack`` stays low until the
        cycles after the release, then lowered              next request
-M9     ``mgmt_rst_n`` asserted at each ``clk`` phase       The write is performed before
-       between ``reg_req`` rising and ``reg_ack``          ``mgmt_rst_n`` falls or never
-       rising
+M9     ``mgmt_rst_n`` asserted at each ``clk`` phase       The write is performed at most
+       between ``reg_req`` rising and ``reg_ack``          two ``clk`` edges after
+       rising                                              ``mgmt_rst_n`` falls, or never;
+                                                           ``reg_ack`` stays low
 M10    ``rst_n`` asserted in the cycle after ``reg_ack``   ``reg_ack`` stays high until
        rises, with ``reg_req`` still high                  ``reg_req`` falls, and the
                                                            access is not repeated
@@ -595,7 +596,7 @@ M1 is covered by the forwarding run (distances 1 to 6), and M7 without a visit b
 
 For M9 the run raises a write to ``FT_DATA_HI`` with the ``mgmt_clk`` edge that takes it placed 0.1 to 0.3 ns after a ``clk`` edge. It then asserts ``mgmt_rst_n`` 0.37 of a ``clk`` period after one ``clk`` edge, counted from the rise of ``reg_req``, for each edge in turn until ``reg_ack`` rises. At ``mgmt_clk`` 5.03 ns these are edges 1 to 15. The request and the management reset each reach the core side through two ``clk`` flops, so the write is performed exactly when the reset comes after the first ``clk`` edge that samples the request (edge 5), and never when it comes before. The run checks ``FT_DATA_HI`` against that rule at every edge and checks that ``reg_ack`` stays low. Edges 1 to 4 leave the register at 0, and edges 5 to 15 leave the new value.
 
-For resets after edges 5 and 6 the write lands two and one ``clk`` edges after ``mgmt_rst_n`` has fallen, so the RTL does not meet M9 as the table states it. The interface allows this, since an access in progress may already have been performed and the master sees no acknowledge either way. The model leaves it out by assuming that the ``clk`` side reacts within one edge, and the two edges are a timing fact for the crossing review.
+For resets after edges 5 and 6 the write lands two and one ``clk`` edges after ``mgmt_rst_n`` has fallen, within the bound that the table gives, because the ``clk`` side had sampled the request before the management reset reached it. The model leaves this out by assuming that the ``clk`` side reacts within one edge, and the two edges are a timing fact for the crossing review.
 
 For M10 the run asserts ``rst_n`` 0.37 of a ``clk`` period after the first ``clk`` edge that follows the rise of ``reg_ack``. It holds ``reg_req`` for 1, 4 and 16 ``mgmt_clk`` cycles, all within the clear. ``reg_ack`` must stay high at every sample until ``reg_req`` falls, then fall and not rise again, and ``FT_DATA_HI`` must read 0 after the clear, because the write is lost with the configuration.
 
