@@ -60,7 +60,7 @@
       "+test=forwarding +mgmt_phase_ps=900",
       "+test=horizon",
       "+test=eviction",
-      "+test=resets +mgmt_period_ns=5.03",
+      "+test=resets +mgmt_period_ns=5.03 +hold_past_clear",
       "+test=wrap +mgmt_phase_ps=400",
       "+test=quota",
       "+test=early_drop",

@@ -7,7 +7,6 @@ module otm_calendar (
   input  logic [9:0]  append_index,
   input  logic [8:0]  append_slot,
   input  logic [8:0]  walk_slot,       // slot being served
-  input  logic [8:0]  stay_slot,       // served slot next cycle if the walk does not move
   input  logic [8:0]  now_offset,      // started slots past the walk
   input  logic        now_far,         // the walk lags by more than 510 slots
   input  logic [8:0]  origin_slot,     // slot served in the append's pipeline cycle 0
@@ -169,21 +168,19 @@ module otm_calendar (
   // walk's decision. A snap of the walk is left out, because it only
   // happens in a cycle without an append and the offset is then unused.
   // The served slot or the one after it lies 0 or 1 past the walk's new
-  // slot for a head, late or jump move.
+  // slot for every move, since the walk keeps its slot number across a
+  // change of slot width.
   logic [8:0]  new_slot    [4];
   logic [8:0]  move_offset [4];
-  logic [32:0] stay_sum;
   logic [32:0] append_sum [4];
 
-  assign new_slot[0] = stay_slot;
+  assign new_slot[0] = walk_slot;
   assign new_slot[1] = head_slot;
   assign new_slot[2] = late_slot;
   assign new_slot[3] = jump_slot;
 
   always_comb begin
-    stay_sum       = sum32(32'(at_now[0] ? walk_slot : walk_after), ~32'(stay_slot), 1'b1);
-    move_offset[0] = stay_sum[8:0];
-    for (int m = 1; m < 4; m++) begin
+    for (int m = 0; m < 4; m++) begin
       move_offset[m] = {8'b0, !at_now[m]};
     end
     for (int m = 0; m < 4; m++) begin
@@ -654,13 +651,22 @@ module otm_calendar (
 
   // INVARIANTS
 
-  logic fill_valid;
+  logic       fill_valid;
+  logic [8:0] entered_slot;            // slot of the list that the walk entered last
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid <= 1'b0;
+      fill_valid   <= 1'b0;
+      entered_slot <= '0;
     end else begin
-      fill_valid <= head_read;
+      fill_valid   <= head_read;
+      if (move_head) begin
+        entered_slot <= head_slot;
+      end else if (move_late) begin
+        entered_slot <= late_slot;
+      end else if (walk_ended && late_start && late_offset == 9'd0) begin
+        entered_slot <= walk_slot;
+      end
     end
   end
 
@@ -675,5 +681,10 @@ module otm_calendar (
   assert property (@(posedge clk) disable iff (!rst_n) !late_valid || late_new || late_tail_reading == (late_tail == reading_index));
   assert property (@(posedge clk) disable iff (!rst_n)
                    !append_valid || target_occupied == ((occupancy[target] && !(walk_end && target == walk_slot)) || target_bypass));
+
+  // The walk holds still for the search restart after a change of slot
+  // width, and it ends the list that it entered.
+  assert property (@(posedge clk) disable iff (!rst_n) !(restart && (move_head || move_late || move_jump)));
+  assert property (@(posedge clk) disable iff (!rst_n) !walk_end || walk_slot == entered_slot);
 
 endmodule

@@ -72,7 +72,6 @@ module otm_class #(
 
   logic [CLASSES-1:0][23:0] min_th;
   logic [CLASSES-1:0][15:0] inv_span;
-  logic [CLASSES-1:0][15:0] inv_rate;
   logic [CLASSES-1:0][15:0] grecip;
   logic [CLASSES-1:0][10:0] quota;
   logic [CLASSES-1:0]       over_quota;   // stored > quota, kept a cycle ahead
@@ -129,7 +128,6 @@ module otm_class #(
   logic [25:0] visit_ftime;
   logic [23:0] visit_min_th;
   logic [15:0] visit_inv_span;
-  logic [15:0] visit_inv_rate;
 
   always_comb begin
     visit_backlog  = '0;
@@ -139,7 +137,6 @@ module otm_class #(
     visit_ftime    = '0;
     visit_min_th   = '0;
     visit_inv_span = '0;
-    visit_inv_rate = '0;
     for (int x = 0; x < CLASSES; x++)
       if (visit_select[x]) begin
         visit_backlog  = backlog[x];
@@ -149,7 +146,6 @@ module otm_class #(
         visit_ftime    = ftime[x];
         visit_min_th   = min_th[x];
         visit_inv_span = inv_span[x];
-        visit_inv_rate = inv_rate[x];
       end
   end
 
@@ -198,18 +194,13 @@ module otm_class #(
   assign ftime_next  = (visit_ftime - now_ticks < 26'h200_0000) ? visit_ftime : now_ticks;
   assign spaced_next = (spacing_time - now_ticks < 26'h200_0000) ? spacing_time : now_ticks;
 
-  // SHARED MULTIPLIER
+  // DROP PROBABILITY MULTIPLIER
 
-  // Visit in cycle v: P operands in v+1 and S operands in v+2, each pair
-  // straight from flops. The first stage reduces the sixteen partial
-  // products to a sum and a carry word with no carry chain, and the second
-  // stage adds the two, so P is written in v+2 and S in v+3. Visits come
-  // every second cycle, so the two products never meet in either stage.
+  // Visit in cycle v: operands in v+1, straight from flops. The first stage
+  // reduces the sixteen partial products to a sum and a carry word with no
+  // carry chain, and the second stage adds the two, so P is written in v+2.
   logic        multiply_p;
   logic        multiply_s;
-  logic        write_s;
-  logic [23:0] s_operand;
-  logic [15:0] rate_operand;
   logic [3:0]  operand_class;
   logic [23:0] multiplicand;
   logic [15:0] multiplier;
@@ -222,29 +213,21 @@ module otm_class #(
   logic [31:0] product;             // full product without its low 8 bits
   logic [3:0]  product_class;
   logic [12:0] pclass_next;
-  logic [23:0] spacing_next;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       multiply_p <= 1'b0;
       multiply_s <= 1'b0;
-      write_s    <= 1'b0;
     end else begin
       multiply_p <= visit;
       multiply_s <= multiply_p;
-      write_s    <= multiply_s;
     end
 
   always_ff @(posedge clk)
     if (visit) begin
       multiplicand  <= (visit_qavg > visit_min_th) ? visit_qavg - visit_min_th : 24'd0;
       multiplier    <= visit_inv_span;
-      s_operand     <= (visit_qavg < qmax) ? visit_qavg : qmax;
-      rate_operand  <= visit_inv_rate;
       operand_class <= visit_class;
-    end else if (multiply_p) begin
-      multiplicand <= s_operand;
-      multiplier   <= rate_operand;
     end
 
   // Four words to a carry word and a sum word
@@ -285,7 +268,77 @@ module otm_class #(
   assign product_full = product_sum + product_carry;
   assign product      = product_full[39:8];
   assign pclass_next  = (product[31:4] > 28'(P_ONE)) ? P_ONE : product[16:4];
-  assign spacing_next = (product[31:24] != '0) ? S_LIMIT : product[23:0];
+
+  // SPACING DIVIDER
+
+  // S_x = min(Q_x, QMAX) * 128 / R_x ticks, since R_x counts bytes per 8
+  // cycles. One divider serves the classes in turn, two quotient bits a
+  // cycle: division j loads its operands in cycle 13j after T0 and writes
+  // S_x at the end of cycle 13j + 12. The quotient reaches 2^24 exactly when
+  // min(Q_x, QMAX) >> 17 is at least R_x, which is tested at the load.
+  localparam logic [3:0] DIVIDE_LAST = 4'd12;
+
+  logic [3:0]  divide_step;            // 0 loads the operands
+  logic [3:0]  divide_class;
+  logic [23:0] divide_backlog;         // min(Q_x, QMAX) of the class loaded
+  logic [15:0] divide_rate;
+  logic [15:0] divisor;
+  logic [16:0] remainder;
+  logic [23:0] dividend;               // bits still to shift in, then the quotient
+  logic        saturated;
+  logic        spacing_write_class;
+  logic [16:0] remainder_first;
+  logic [16:0] remainder_second;
+  logic [32:0] difference_first;
+  logic [32:0] difference_second;
+  logic        quotient_first;
+  logic        quotient_second;
+  logic [23:0] spacing_next;
+
+  always_comb begin
+    divide_backlog = '0;
+    divide_rate    = '0;
+    for (int x = 0; x < CLASSES; x++)
+      if (divide_class == 4'(x)) begin
+        divide_backlog = (qavg[x] < qmax) ? qavg[x] : qmax;
+        divide_rate    = ravg[x];
+      end
+  end
+
+  assign remainder_first   = {remainder[15:0], dividend[23]};
+  assign difference_first  = sum32(32'(remainder_first), ~32'(divisor), 1'b1);
+  assign quotient_first    = difference_first[32];
+  assign remainder_second  = {quotient_first ? difference_first[15:0] : remainder_first[15:0], dividend[22]};
+  assign difference_second = sum32(32'(remainder_second), ~32'(divisor), 1'b1);
+  assign quotient_second   = difference_second[32];
+  assign spacing_next      = saturated ? S_LIMIT : {dividend[21:0], quotient_first, quotient_second};
+  assign spacing_write_class = advance && divide_step == DIVIDE_LAST;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      divide_step  <= '0;
+      divide_class <= '0;
+    end else if (advance) begin
+      if (divide_step == DIVIDE_LAST) begin
+        divide_step  <= '0;
+        divide_class <= (divide_class == 4'(CLASSES - 1)) ? 4'd0 : divide_class + 4'd1;
+      end else begin
+        divide_step <= divide_step + 4'd1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      if (divide_step == '0) begin
+        divisor   <= divide_rate;
+        remainder <= 17'(divide_backlog[23:17]);
+        dividend  <= {divide_backlog[16:0], 7'd0};
+        saturated <= !below32(32'(divide_backlog[23:17]), 32'(divide_rate));
+      end else begin
+        remainder <= quotient_second ? difference_second[16:0] : remainder_second;
+        dividend  <= {dividend[21:0], quotient_first, quotient_second};
+      end
+    end
 
   // CLASS SELECTS
 
@@ -400,7 +453,7 @@ module otm_class #(
         if (multiply_s && product_class == 4'(x))
           pclass[x] <= pclass_next;
 
-        if (write_s && product_class == 4'(x))
+        if (spacing_write_class && divide_class == 4'(x))
           spacing[x] <= spacing_next;
       end
 
@@ -409,14 +462,12 @@ module otm_class #(
       if (!rst_n) begin
         min_th[x]   <= MIN_TH_RESET;
         inv_span[x] <= '0;
-        inv_rate[x] <= '0;
         grecip[x]   <= '0;
         quota[x]    <= QUOTA_RESET;
       end else if (reg_write && reg_class == 4'(x)) begin
         case (reg_field)
           4'd0: min_th[x]   <= reg_wdata[23:0];
           4'd1: inv_span[x] <= reg_wdata[15:0];
-          4'd2: inv_rate[x] <= reg_wdata[15:0];
           4'd3: grecip[x]   <= reg_wdata[15:0];
           4'd4: quota[x]    <= reg_wdata[10:0];
           default: ;
@@ -436,7 +487,6 @@ module otm_class #(
         case (reg_field)
           4'd0:  reg_rdata = 32'(min_th[x]);
           4'd1:  reg_rdata = 32'(inv_span[x]);
-          4'd2:  reg_rdata = 32'(inv_rate[x]);
           4'd3:  reg_rdata = 32'(grecip[x]);
           4'd4:  reg_rdata = 32'(quota[x]);
           4'd5:  reg_rdata = 32'(qavg[x]);

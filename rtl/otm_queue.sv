@@ -53,7 +53,6 @@ module otm_queue (
   // CALENDAR
 
   logic [8:0] walk_slot;
-  logic [8:0] stay_slot;
   logic [8:0] now_offset;
   logic       now_far;
   logic [8:0] origin_slot;
@@ -85,7 +84,6 @@ module otm_queue (
     .append_index   (append_index),
     .append_slot    (append_slot),
     .walk_slot      (walk_slot),
-    .stay_slot      (stay_slot),
     .now_offset     (now_offset),
     .now_far        (now_far),
     .origin_slot    (origin_slot),
@@ -134,7 +132,6 @@ module otm_queue (
     .slot_shift      (slot_shift),
     .walk_start      (walk_start),
     .walk_slot       (walk_slot),
-    .stay_slot       (stay_slot),
     .now_offset      (now_offset),
     .now_far         (now_far),
     .origin_slot     (origin_slot),

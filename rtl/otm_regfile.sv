@@ -3,6 +3,7 @@ module otm_regfile (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         mgmt_rst_n,
+  input  logic         handshake_rst_n,  // both resets asserted
   input  logic         running,
   input  logic         advance,
 
@@ -74,11 +75,15 @@ module otm_regfile (
 
   // REQUEST SYNCHRONIZER
 
+  // The clk side of the handshake is not on the core reset, so that an
+  // access performed before a core reset is acknowledged with its own data
+  // and a request held past the clear is not performed again.
+
   logic request_seen;
 
   otm_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (request),
     .q     (request_seen)
   );
@@ -110,30 +115,37 @@ module otm_regfile (
 
   // Accesses wait for the table clear after a core reset. During a management
   // reset no new access starts, and the next one needs request seen low.
-  assign start = state == IDLE && request_seen && mgmt_rst_n && running;
+  assign start = state == IDLE && request_seen && mgmt_rst_n && running && rst_n;
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
-      state       <= IDLE;
-      core_done   <= 1'b0;
+    if (!rst_n)
       table_start <= 1'b0;
+    else
+      table_start <= start && request_write && table_command;
+
+  // A core reset cuts off a table operation, which is then performed again
+  // from its beginning once the clear has ended.
+  always_ff @(posedge clk)
+    if (!handshake_rst_n) begin
+      state     <= IDLE;
+      core_done <= 1'b0;
     end else begin
-      table_start <= 1'b0;
       case (state)
         IDLE:
           if (!mgmt_rst_n)
             state <= WAIT_LOW;
           else if (start) begin
             if (request_write && table_command) begin
-              table_start <= 1'b1;
-              state       <= TABLE;
+              state <= TABLE;
             end else begin
               core_done <= 1'b1;
               state     <= DONE;
             end
           end
         TABLE:
-          if (table_done) begin
+          if (!rst_n)
+            state <= IDLE;
+          else if (table_done) begin
             core_done <= 1'b1;
             state     <= DONE;
           end
@@ -325,7 +337,7 @@ module otm_regfile (
   end
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!handshake_rst_n)
       core_rdata <= '0;
     else if (start)
       core_rdata <= request_write ? 32'd0 : read_data;

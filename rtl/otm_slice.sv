@@ -46,6 +46,7 @@ module otm_slice (
 );
 
   localparam int QUEUE_LIMIT = 11;   // 16 pool entries less five unseen requests
+  localparam logic [1:0] OP_PACKET = 2'd0;
   localparam logic [1:0] OP_AGE = 2'd3;
 
   assign scan_out = 4'd0;
@@ -66,6 +67,7 @@ module otm_slice (
   logic [9:0]   s8_set;
   logic [4:0]   s8_entry;
   logic [127:0] s8_word;
+  logic [15:0]  s8_recip;
   logic         s9_valid;
   logic [9:0]   s9_set;
   logic [4:0]   s9_entry;
@@ -500,6 +502,7 @@ module otm_slice (
   logic [26:0]  s6_margin_class;
   logic [25:0]  s6_to_walk;
   logic [127:0] s6_word;
+  logic         s6_created_same;      // the request two ahead is a packet of this flow
   logic         s6_clk;
 
   always_ff @(posedge clk) begin
@@ -593,11 +596,12 @@ module otm_slice (
   logic [25:0]  s7_walk;
   logic [15:0]  s7_recip;
   logic [10:0]  s7_window;
-  logic [25:0]  s7_service;
+  logic [25:0]  s7_service_changed;
+  logic [15:0]  s7_changed_recip;
   logic [25:0]  s7_service_way [2];
   logic [26:0]  s7_margin_way  [2];
   logic [15:0]  s7_recip_way   [2];
-  logic [26:0]  s7_margin_class;
+  logic [26:0]  s7_margin_changed;
   logic [25:0]  s7_to_walk;
   logic [25:0]  s7_new_finish;
   logic         s7_new_horizon;
@@ -605,6 +609,32 @@ module otm_slice (
   logic         s7_from_s8;
   logic         s7_from_ager;
   logic         s7_clk;
+
+  // STAGE 6 PRODUCT FOR A CHANGED WAY
+  // A way that the request one or two cycles ahead creates for this flow
+  // holds that request's reciprocal, which differs from this one's only
+  // across a GRECIP write. Stage 6 forms its product too, here below the
+  // stage-7 registers that it reads.
+  logic [15:0] s6_changed_recip;
+  logic [25:0] s6_changed_product;
+  logic [25:0] s6_service_changed;
+  logic [26:0] s6_margin_changed;
+
+  always_ff @(posedge s6_clk) begin
+    s6_created_same <= s7_valid & (s7_op == OP_PACKET) & (s7_set == s5_set) & (s7_tag == s5_tag)
+                     & (s7_class == s5_class) & (s7_guaranteed == s5_guaranteed);
+  end
+
+  assign s6_changed_recip   = (s6_created_same & res_created) ? s8_recip : s7_recip;
+  assign s6_changed_product = s6_length * s6_changed_recip[11:0];
+
+  otm_slice_service u_service_changed (
+    .product  (s6_changed_product),
+    .exponent (s6_changed_recip[15:12]),
+    .span     (span),
+    .service  (s6_service_changed),
+    .margin   (s6_margin_changed)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -635,12 +665,13 @@ module otm_slice (
     s7_walk <= s6_walk;
     s7_recip <= s6_recip;
     s7_window <= s6_window;
-    s7_service <= s6_service;
+    s7_service_changed <= s6_service_changed;
+    s7_changed_recip <= s6_changed_recip;
     s7_service_way <= s6_service_way;
     s7_margin_way <= s6_margin_way;
     s7_recip_way[0] <= s6_word[16:1];
     s7_recip_way[1] <= s6_word[80:65];
-    s7_margin_class <= s6_margin_class;
+    s7_margin_changed <= s6_margin_changed;
     s7_to_walk <= s6_to_walk;
     s7_new_finish <= s6_new_finish;
     s7_new_horizon <= s6_new_horizon;
@@ -668,6 +699,8 @@ module otm_slice (
   logic [2:0]   s7_reason;
   logic [25:0]  s7_finish;
   logic         s7_created;
+  logic [3:0]   s7_created_class;
+  logic         s7_recip_unknown;
   logic         s7_evicted;
   logic [3:0]   s7_evicted_class;
   logic [63:0]  s7_read_data;
@@ -688,9 +721,10 @@ module otm_slice (
     .class_recip     (s7_recip),
     .way_recip       (s7_recip_way),
     .service_way     (s7_service_way),
-    .service_class   (s7_service),
+    .changed_recip   (s7_changed_recip),
+    .service_changed (s7_service_changed),
     .margin_way      (s7_margin_way),
-    .margin_class    (s7_margin_class),
+    .margin_changed  (s7_margin_changed),
     .arrival_to_walk (s7_to_walk),
     .new_finish      (s7_new_finish),
     .new_horizon     (s7_new_horizon),
@@ -704,10 +738,12 @@ module otm_slice (
     .reason          (s7_reason),
     .finish          (s7_finish),
     .created         (s7_created),
+    .created_class   (s7_created_class),
     .evicted         (s7_evicted),
     .evicted_class   (s7_evicted_class),
     .read_data       (s7_read_data),
-    .aged            (s7_aged)
+    .aged            (s7_aged),
+    .recip_unknown   (s7_recip_unknown)
   );
 
   // STAGE 8
@@ -734,13 +770,14 @@ module otm_slice (
     res_drop <= s7_drop;
     res_reason <= s7_reason;
     res_finish <= s7_finish;
-    res_class <= s7_class;
+    res_class <= s7_created_class;
     res_length <= s7_length;
     res_guaranteed <= s7_guaranteed;
     res_evicted_class <= s7_evicted_class;
     res_rdata <= s7_read_data;
     s8_set <= s7_set;
     s8_entry <= s7_entry;
+    s8_recip <= s7_recip;
     s8_word <= s7_word_next;
   end
 
@@ -935,5 +972,8 @@ module otm_slice (
 
   bubble_lowers_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(ager_bubble) || !enq_ready);
+
+  changed_way_from_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(s7_valid && s7_recip_unknown));
 
 endmodule

@@ -17,9 +17,10 @@ module otm_slice_update (
   // Precomputed in stage 6
   input  logic [15:0]  way_recip [2],     // reciprocal of each way in stage 6
   input  logic [25:0]  service_way [2],   // P from way_recip
-  input  logic [25:0]  service_class,     // P from class_recip
+  input  logic [15:0]  changed_recip,     // reciprocal of a way created one or two cycles ahead
+  input  logic [25:0]  service_changed,   // P from changed_recip
   input  logic [26:0]  margin_way [2],    // span - service_way, signed
-  input  logic [26:0]  margin_class,      // span - service_class, signed
+  input  logic [26:0]  margin_changed,    // span - service_changed, signed
   input  logic [25:0]  arrival_to_walk,   // wrap(T - W)
   input  logic [25:0]  new_finish,        // wrap(T + service_class)
   input  logic         new_horizon,       // horizon drop of a new flow
@@ -36,10 +37,12 @@ module otm_slice_update (
   output logic [2:0]   reason,
   output logic [25:0]  finish,
   output logic         created,
+  output logic [3:0]   created_class,
   output logic         evicted,
   output logic [3:0]   evicted_class,
   output logic [63:0]  read_data,
-  output logic [1:0]   aged               // way removed by an ager visit
+  output logic [1:0]   aged,              // way removed by an ager visit
+  output logic         recip_unknown      // a hit way's reciprocal matches no product
 );
 
   localparam logic [1:0] OP_PACKET = 2'd0;
@@ -51,6 +54,7 @@ module otm_slice_update (
   logic [1:0]  hit;
   logic [1:0]  evictable;
   logic [1:0]  horizon;
+  logic [1:0]  changed;
   logic [25:0] way_finish [2];
   logic [63:0] way_entry  [2];
   logic [63:0] hit_entry  [2];
@@ -86,13 +90,15 @@ module otm_slice_update (
       evictable[w] = ~entry[43] & (~entry[62] | ~ahead);
 
       // The stage-6 product holds only while the way keeps the reciprocal it
-      // had then. A way that changed since was created with the class value.
-      if (entry[16:1] == way_recip[w]) begin
+      // had then. A way that changed since was created by a request of the
+      // same flow one or two cycles ahead, whose reciprocal stage 6 picked.
+      changed[w] = entry[16:1] != way_recip[w];
+      if (!changed[w]) begin
         service = service_way[w];
         margin = margin_way[w];
       end else begin
-        service = service_class;
-        margin = margin_class;
+        service = service_changed;
+        margin = margin_changed;
       end
       base_to_walk = keep_stored ? from_walk : arrival_to_walk;
       horizon[w] = margin[26] | (base_to_walk >= margin[25:0]);
@@ -187,10 +193,18 @@ module otm_slice_update (
     end
   end
 
+  // A table write counts as the creation of the entry it writes, when that
+  // is valid, and as the eviction of the entry it replaces.
+  logic write;
+
+  assign write = op == OP_WRITE;
   assign admit = packet & ~drop;
-  assign created = admit & ~any_hit;
-  assign evicted = created & valid[0] & valid[1];
-  assign evicted_class = way_entry[victim_way][61:58];
+  assign created = (admit & ~any_hit) | (write & write_data[63]);
+  assign created_class = write ? write_data[61:58] : class_id;
+  assign evicted = write ? valid[way] : admit & ~any_hit & valid[0] & valid[1];
+  assign evicted_class = write ? way_entry[way][61:58] : way_entry[victim_way][61:58];
+  assign recip_unknown = admit & guaranteed & any_hit & changed[hit_way]
+                       & (way_entry[hit_way][16:1] != changed_recip);
   assign finish = (admit && guaranteed) ? (any_hit ? way_finish[hit_way] : new_finish) : 26'd0;
   assign read_data = way_entry[way];
 
@@ -229,7 +243,7 @@ module otm_slice_update (
           word_next[64*w +: 64] = new_entry;
         end
       end
-    end else if (op == OP_WRITE) begin
+    end else if (write) begin
       for (int w = 0; w < 2; w++) begin
         if (way == 1'(w)) begin
           word_next[64*w +: 64] = write_data;

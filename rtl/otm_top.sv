@@ -46,6 +46,7 @@ module otm_top #(
   logic mgmt_port_rst_n;
   logic mgmt_rst_clk_n;
   logic mgmt_rst_seen_n;
+  logic handshake_rst_n;
   logic slice_rst_q_n;
   logic slice_rst_n;
 
@@ -77,6 +78,14 @@ module otm_top #(
     .rst_n (core_rst_n),
     .d     (mgmt_rst_clk_n),
     .q     (mgmt_rst_seen_n)
+  );
+
+  // The clk side of the register handshake is cleared only while both
+  // resets are asserted, as at power-up.
+  otm_reset_sync u_handshake_rst (
+    .clk       (clk),
+    .rst_in_n  (rst_n | mgmt_rst_n),
+    .rst_out_n (handshake_rst_n)
   );
 
   // The slices' reset is registered for its run to the slices, and is also
@@ -774,6 +783,7 @@ module otm_top #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .mgmt_rst_n      (mgmt_rst_seen_n),
+    .handshake_rst_n (handshake_rst_n),
     .running         (running),
     .advance         (advance),
     .request         (request),

@@ -6,7 +6,6 @@ module otm_walk (
   input  logic [2:0]  slot_shift,
   output logic [25:0] walk_start,
   output logic [8:0]  walk_slot,
-  output logic [8:0]  stay_slot,       // slot after this cycle without a move or snap
   output logic [8:0]  now_offset,      // started slots reach this far past the walk
   output logic        now_far,         // more than 510 slots have started past the walk
   output logic [8:0]  origin_slot,     // slot served eleven cycles ago
@@ -82,7 +81,9 @@ module otm_walk (
 
   // The started range is kept in a flop for the next cycle, taken from the
   // time base plus one and the walk's step, to keep the subtraction off the
-  // move decision. A load of the time base makes it wrong for one cycle.
+  // move decision. A load of the time base or a change of slot width makes
+  // it wrong for one cycle. The calendar allows no move in the cycle of a
+  // change or the one after it.
   // The range is formed for every step the walk can take and picked with
   // the move.
   logic [32:0] lag_next_sum;
@@ -266,9 +267,33 @@ module otm_walk (
     end
   end
 
-  // Renumbers after a change of slot width, equal to slot otherwise.
-  assign stay_slot  = 9'(start[25:4] >> slot_shift);
   assign snap_start = {now_slot_full << slot_shift, 4'b0};
+
+  // SLOT WIDTH CHANGES
+
+  // The calendar keeps every list, the served one included, under its slot
+  // number, so a change of slot width keeps the walk's slot number and moves
+  // its start instead. The start becomes the latest one at or before now
+  // whose slot number under the new width is the served slot, which leaves
+  // the walk up to 511 slots behind real time.
+  logic [2:0]  last_shift;             // width that slot and start were last set with
+  logic        resized;
+  logic [21:0] lap_mask;               // bits of now above the slot number
+  logic [21:0] slot_bits;              // the served slot number in place
+  logic [21:0] now_bits;               // now below lap_mask
+  logic        lap_back;               // the served slot lies past the slot of now
+  logic [32:0] back_sum;               // now, one lap of 512 slots back
+  logic [21:0] resize_start;           // start[25:4] after a change
+
+  // Both laps are formed beside the compare that picks one, from now with
+  // its slot bits replaced, to keep shifts and the compare out of series.
+  assign resized      = slot_shift != last_shift;
+  assign lap_mask     = 22'h3F_FFFF << (5'd9 + 5'(slot_shift));
+  assign slot_bits    = 22'(slot) << slot_shift;
+  assign now_bits     = now_cycles & ~lap_mask;
+  assign lap_back     = below32(32'(now_bits), 32'(slot_bits));
+  assign back_sum     = sum32(32'(now_cycles), ~32'(22'd512 << slot_shift), 1'b1);
+  assign resize_start = ((lap_back ? back_sum[21:0] : now_cycles) & lap_mask) | slot_bits;
 
   always_ff @(posedge clk) begin
     issued_index  <= issue_index;
@@ -278,17 +303,20 @@ module otm_walk (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot  <= '0;
-      start <= '0;
-    end else if (snap) begin
-      slot  <= now_slot_full[8:0];
-      start <= snap_start;
-    end else if (moving) begin
-      slot  <= slot_choice[move_choice];
-      start <= {start_choice[move_choice], 4'b0};
+      slot       <= '0;
+      start      <= '0;
+      last_shift <= '0;
     end else begin
-      slot  <= stay_slot;
-      start <= {(start[25:4] >> slot_shift) << slot_shift, 4'b0};
+      last_shift <= slot_shift;
+      if (snap) begin
+        slot  <= now_slot_full[8:0];
+        start <= snap_start;
+      end else if (moving) begin
+        slot  <= slot_choice[move_choice];
+        start <= {start_choice[move_choice], 4'b0};
+      end else if (resized) begin
+        start <= {resize_start, 4'b0};
+      end
     end
   end
 
@@ -300,6 +328,7 @@ module otm_walk (
   logic [32:0] advance_sum;
   logic [21:0] advance_cycles;
   logic [21:0] advance_slots;
+  logic [3:0]  settle;                 // cycles until the history is all under one width
 
   always_ff @(posedge clk) begin
     start_history[0] <= start[25:4];
@@ -308,11 +337,25 @@ module otm_walk (
     end
   end
 
+  // An append that reaches the calendar within eleven cycles after a change
+  // of slot width was given its slot, horizon and origin under mixed widths.
+  // Bit 9 of the advance is set for it, so that the calendar appends it to
+  // the served slot or the one after it, as for any append behind the walk.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (resized) begin
+      settle <= 4'd11;
+    end else if (settle != '0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
   assign origin_slot    = 9'(start_history[10] >> slot_shift);
   assign advance_sum    = sum32(32'(start[25:4]), ~32'(start_history[10]), 1'b1);
   assign advance_cycles = advance_sum[21:0];
   assign advance_slots  = advance_cycles >> slot_shift;
-  assign origin_advance = {advance_slots[21:9] != '0, advance_slots[8:0]};
+  assign origin_advance = {advance_slots[21:9] != '0 || resized || settle != '0, advance_slots[8:0]};
 
   // INVARIANTS
 
@@ -320,5 +363,11 @@ module otm_walk (
   assert property (@(posedge clk) disable iff (!rst_n) !new_here || ended);
   assert property (@(posedge clk) disable iff (!rst_n) !(link_here && (ended || drained)));
   assert property (@(posedge clk) disable iff (!rst_n) !((move_head || move_late) && have_next));
+
+  // The slot is set by a move or a snap only, and is the slot of the start
+  // under the width that both were last set with.
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && !$past(moving) && !$past(snap) |-> slot == $past(slot));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   slot == 9'(start[25:4] >> last_shift) && start == {(start[25:4] >> last_shift) << last_shift, 4'b0});
 
 endmodule

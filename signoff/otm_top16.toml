@@ -90,14 +90,14 @@ reason = "the register port's four-phase handshake: the request level into clk a
 [[crossing]]
 scheme = "reset"
 from = ["mgmt_rst_n"]
-to = ["u_mgmt_rst.rst_out_n", "u_mgmt_rst.stage_n", "u_mgmt_rst_clk.rst_out_n", "u_mgmt_rst_clk.stage_n"]
+to = ["u_mgmt_rst.rst_out_n", "u_mgmt_rst.stage_n", "u_mgmt_rst_clk.rst_out_n", "u_mgmt_rst_clk.stage_n", "u_handshake_rst.rst_out_n", "u_handshake_rst.stage_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through two-stage synchronizers on mgmt_clk and, for the core side, on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_rst.rst_out_n", "u_core_rst.stage_n"]
+to = ["u_core_rst.rst_out_n", "u_core_rst.stage_n", "u_handshake_rst.rst_out_n", "u_handshake_rst.stage_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a two-stage synchronizer on clk"
 

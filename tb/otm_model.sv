@@ -157,6 +157,13 @@ package otm_model_pkg;
     longint eligible_walk;
     longint noticed;
     bit drop_alone;
+    bit grecip_either;                      // a GRECIP write was pending in pipeline cycle 1
+    bit [15:0] grecip_other;
+    bit has_other;                          // flow created while that write was pending
+    bit [25:0] departure_other;
+    longint other_lo;
+    longint other_hi;
+    bit shift_loose;                        // queued or in flight across a SLOT_SHIFT change
     function new();
       state = IN_PIPE;
       reason = 0;
@@ -165,6 +172,9 @@ package otm_model_pkg;
       slot_checked = 1;
       noticed = -1;
       drop_alone = 0;
+      grecip_either = 0;
+      has_other = 0;
+      shift_loose = 0;
     endfunction
   endclass
 
@@ -220,6 +230,11 @@ package otm_model_pkg;
 
   localparam int AGER_LATE = 400;           // a visit waits at most about 330 cycles
   localparam int FLOWS_MOD = 8192;          // N_x is 13 bits and wraps
+  localparam int WRITE_COUNT_SPAN = 12;     // a table write reaches N_x within this many cycles
+  localparam int SPACING_PERIOD = 13;       // cycles per class of the spacing divider
+  localparam int SHIFT_SETTLE = 16;         // cycles after a SLOT_SHIFT change still judged loosely
+  localparam int SHIFT_QUIET = 128;         // cycles with no descriptor held before exact checks resume
+  localparam longint NEVER = 64'h7FFFFFFFFFFF;
 
   class otm_model;
     string label;
@@ -253,6 +268,7 @@ package otm_model_pkg;
     otm_desc drop_expect[$];
     int flow_queue[longint][$];
     int flow_generation[int];
+    bit [63:0] other_table[int];            // way as created by the other GRECIP value
 
     // resets
     bit running;
@@ -265,6 +281,10 @@ package otm_model_pkg;
     longint now_abs;
     longint time_offset;
     bit time_fuzzy;
+    bit shift_changing;                     // SLOT_SHIFT write requested, not yet settled
+    longint shift_settled;                  // last cycle judged loosely after the change
+    longint shift_busy;                     // last cycle with a descriptor held after the change
+    int shift_epoch;
     bit [31:0] lfsr;
     bit [31:0] cfg_config;
     bit [31:0] cfg_idle;
@@ -275,7 +295,6 @@ package otm_model_pkg;
     bit [31:0] ft_hi;
     bit [31:0] cls_min_th[16];
     bit [31:0] cls_inv_span[16];
-    bit [31:0] cls_inv_rate[16];
     bit [31:0] cls_grecip[16];
     bit [31:0] cls_quota[16];
 
@@ -414,7 +433,6 @@ package otm_model_pkg;
       for (int x = 0; x < 16; x++) begin
         cls_min_th[x] = 32'hFFFFFF;
         cls_inv_span[x] = 0;
-        cls_inv_rate[x] = 0;
         cls_grecip[x] = 0;
         cls_quota[x] = 32'h400;
         backlog[x] = 0;
@@ -457,6 +475,11 @@ package otm_model_pkg;
       pipe.delete();
       flow_queue.delete();
       flow_generation.delete();
+      other_table.delete();
+      shift_changing = 0;
+      shift_settled = -1;
+      shift_busy = -1;
+      shift_epoch = 0;
     endfunction
 
     // CONFIGURATION FIELDS
@@ -644,7 +667,20 @@ package otm_model_pkg;
       int class_id;
       int field;
       case (addr)
-        12'h001: cfg_config = data & 32'h007FFF07;
+        12'h001: begin
+          int old_shift;
+          old_shift = slot_shift();
+          cfg_config = data & 32'h007FFF07;
+          if (slot_shift() != old_shift) begin
+            loosen_queued(cycle);
+            walk_floor = (walk_floor << (4 + old_shift)) >>> (4 + slot_shift());
+            last_sent_slot = -1;
+            flow_last_slot.delete();
+            shift_epoch++;
+            shift_changing = 1;
+            shift_settled = cycle + SHIFT_SETTLE;
+          end
+        end
         12'h002: cfg_idle = data & 32'h7FF;
         12'h003: cfg_qmax = data & 32'hFFFFFF;
         12'h004: begin
@@ -661,9 +697,8 @@ package otm_model_pkg;
 
           // A forward load can make every flow idle, and the ager may then remove
           // any unpinned way unseen by the bench, which takes N_x down by up to its
-          // class's unpinned ways, through 0 if written entries are among them. A
-          // packet that finds such a flow gone creates it again, so the count never
-          // rises above the model's.
+          // class's unpinned ways. A packet that finds such a flow gone creates it
+          // again, so the count never rises above the model's.
           for (int s = 0; s < 4; s++)
             for (int r = 0; r < 1024; r++)
               for (int w = 0; w < 2; w++)
@@ -680,7 +715,6 @@ package otm_model_pkg;
             case (field)
               0: cls_min_th[class_id] = data & 32'hFFFFFF;
               1: cls_inv_span[class_id] = data & 32'hFFFF;
-              2: cls_inv_rate[class_id] = data & 32'hFFFF;
               3: cls_grecip[class_id] = data & 32'hFFFF;
               4: cls_quota[class_id] = data & 32'h7FF;
               default: ;
@@ -721,9 +755,17 @@ package otm_model_pkg;
         flow_generation[key] = flow_generation.exists(key) ? flow_generation[key] + 1 : 1;
       end
 
-      // A table write counts no flow in or out. A written entry that is evicted or
-      // aged later still takes one from N_x of its class field, as packets' entries do.
+      // The count moves somewhere between the operation's dispatch and its acknowledge.
+      if (old_entry[63] && int'(old_entry[61:58]) < classes) begin
+        flow_event(cycle + 1, int'(old_entry[61:58]), -1, 1);
+        flow_event(cycle + WRITE_COUNT_SPAN, int'(old_entry[61:58]), -1, 2);
+      end
+      if (new_entry[63] && int'(new_entry[61:58]) < classes) begin
+        flow_event(cycle + 1, int'(new_entry[61:58]), 1, 2);
+        flow_event(cycle + WRITE_COUNT_SPAN, int'(new_entry[61:58]), 1, 1);
+      end
       flow_table[slice][set][way] = new_entry;
+      other_table.delete(way_key(slice, set, way));
     endfunction
 
     // Register value in the cycle being stepped; has_range asks for a bounded check instead.
@@ -747,7 +789,6 @@ package otm_model_pkg;
         case (field)
           0: return cls_min_th[class_id];
           1: return cls_inv_span[class_id];
-          2: return cls_inv_rate[class_id];
           3: return cls_grecip[class_id];
           4: return cls_quota[class_id];
           5: return 32'(q_avg[class_id]);
@@ -876,6 +917,13 @@ package otm_model_pkg;
 
     function void apply_writes(longint cycle);
       for (int i = 0; i < writes.size(); i++) begin
+        if (writes[i].addr == 12'h001 && !writes[i].done && cycle >= writes[i].first
+            && writes[i].data[2:0] != cfg_config[2:0]) begin
+          writes[i].done = 1;
+          loosen_queued(cycle);
+          shift_changing = 1;
+          shift_settled = NEVER;
+        end
         if (writes[i].addr == 12'h013 && !writes[i].done && cycle >= writes[i].first) begin
           if (table_op_pending) continue;
           table_op_pending = 1;
@@ -897,6 +945,44 @@ package otm_model_pkg;
           i--;
         end
       end
+    endfunction
+
+    // The block may apply a new SLOT_SHIFT to any descriptor from the request on, so every
+    // descriptor queued or in flight then is only held to leaving once, with its own fields.
+    function void loosen_queued(longint cycle);
+      foreach (descs[s]) begin
+        otm_desc d;
+        d = descs[s];
+        if (d.shift_loose) continue;
+        d.shift_loose = 1;
+        if (d.state != QUEUED) continue;
+        if (d.slot_exact >= 0) begin
+          pend_exact[d.slot_exact]--;
+          if (pend_exact[d.slot_exact] == 0) pend_exact.delete(d.slot_exact);
+          pend_loose++;
+          d.slot_exact = -1;
+        end
+        d.slot_checked = 0;
+        if (d.eligible_walk <= cycle) walk_waiting--;
+        else walk_events[d.eligible_walk]--;
+        d.eligible_walk = NEVER;
+        walk_events[NEVER] = walk_events.exists(NEVER) ? walk_events[NEVER] + 1 : 1;
+      end
+    endfunction
+
+    function int way_key(int slice, int set, int way);
+      return int'({2'(slice), 10'(set), 1'(way)});
+    endfunction
+
+    // GRECIP of a class whose write is requested and not yet acknowledged.
+    function bit grecip_pending(int class_id, longint cycle, output bit [15:0] value);
+      foreach (writes[i])
+        if (writes[i].addr == 12'h103 + 16 * class_id && cycle >= writes[i].first
+            && (writes[i].last < 0 || cycle < writes[i].last)) begin
+          value = writes[i].data[15:0];
+          return 1;
+        end
+      return 0;
     endfunction
 
     // WALK BOUNDS
@@ -950,7 +1036,6 @@ package otm_model_pkg;
     function void visit(longint cycle, int x, ref longint next_q, ref longint next_r,
                         ref bit [25:0] next_f);
       longint diff;
-      longint q_used;
       longint product;
       diff = backlog[x] - q_avg[x];
       next_q = q_avg[x] + (diff >>> qavg_shift());
@@ -963,11 +1048,17 @@ package otm_model_pkg;
       if (product > 4096) product = 4096;
       p_next[x] = product;
       p_when[x] = cycle + 3;
+    endfunction
+
+    // Class spacing in ticks: the backlog, capped at QMAX, sent at the class's average rate.
+    function void divide(longint cycle, int x);
+      longint q_used;
+      longint quotient;
       q_used = (q_avg[x] < longint'(cfg_qmax)) ? q_avg[x] : longint'(cfg_qmax);
-      product = (q_used * longint'(cls_inv_rate[x])) >> 8;
-      if (product > 16777215) product = 16777215;
-      s_next[x] = product;
-      s_when[x] = cycle + 4;
+      quotient = (q_used * 128) / r_avg[x];
+      if (quotient > 16777215) quotient = 16777215;
+      s_next[x] = quotient;
+      s_when[x] = cycle + SPACING_PERIOD;
     endfunction
 
     // N_x as FLOWS reads it. The range wraps past 8191 to 0 when low is above high.
@@ -1030,12 +1121,15 @@ package otm_model_pkg;
           key = {2'(v.slice), 10'(v.set), entry[57:44], entry[61:58], entry[62]};
           flow_generation[key] = flow_generation.exists(key) ? flow_generation[key] + 1 : 1;
           flow_table[v.slice][v.set][w] = 0;
+          other_table.delete(way_key(v.slice, v.set, w));
           if (int'(entry[61:58]) < classes) begin
             flow_event(cycle + 4, int'(entry[61:58]), -1, 1);
             flow_event(cycle + AGER_LATE, int'(entry[61:58]), -1, 2);
           end
         end else if (entry[62]) begin
           flow_table[v.slice][v.set][w][42:17] = now_ticks();
+          if (other_table.exists(way_key(v.slice, v.set, w)))
+            other_table[way_key(v.slice, v.set, w)][42:17] = now_ticks();
         end
       end
     endfunction
@@ -1054,6 +1148,26 @@ package otm_model_pkg;
             && word[64 * w + 57 -: 14] == d.tag)
           return word[64 * w +: 64];
       return 0;
+    endfunction
+
+    // Horizon test of a guaranteed packet for one finish time and reciprocal; sets its departure.
+    function bit guaranteed_horizon(otm_desc d, bit [25:0] finish, bit [15:0] recip, output bit [25:0] departure);
+      bit [25:0] base;
+      longint product;
+      longint low_test;
+      longint high_test;
+      bit drop_low;
+      bit drop_high;
+      product = rate_product(d.length, recip);
+      base = later(finish, d.arrival);
+      departure = 26'(base + product);
+      low_test = longint'(26'(base - 26'(d.walk_hi << (4 + slot_shift())))) + product;
+      high_test = longint'(26'(base - 26'(d.walk_lo << (4 + slot_shift())))) + product;
+      drop_low = low_test >= span();
+      drop_high = high_test >= span();
+      if (d.shift_loose) return follow_dut(d, "guaranteed horizon across a SLOT_SHIFT change");
+      if (drop_low != drop_high) return follow_dut(d, "guaranteed horizon");
+      return drop_low;
     endfunction
 
     function void packet_op(otm_desc d, longint cycle);
@@ -1090,32 +1204,46 @@ package otm_model_pkg;
       h.word = {ways[1], ways[0]};
 
       if (d.guaranteed) begin
-        bit [25:0] finish;
         bit [15:0] recip;
-        bit [25:0] base;
-        longint product;
-        longint low_test;
-        longint high_test;
-        bit drop_low;
-        bit drop_high;
+        bit [15:0] recip_other;
+        bit [25:0] finish;
+        bit [25:0] finish_other;
+        bit drop;
+        bit drop_other;
+        bit two;
         finish = (hit >= 0) ? ways[hit][42:17] : d.arrival;
         recip = (hit >= 0) ? ways[hit][16:1] : d.grecip;
-        product = rate_product(d.length, recip);
-        base = later(finish, d.arrival);
-        low_test = longint'(26'(base - 26'(d.walk_hi << (4 + slot_shift())))) + product;
-        high_test = longint'(26'(base - 26'(d.walk_lo << (4 + slot_shift())))) + product;
-        drop_low = low_test >= span();
-        drop_high = high_test >= span();
-        if (drop_low != drop_high) begin
-          if (follow_dut(d, "guaranteed horizon")) begin
+
+        // A flow created while a GRECIP write is pending may hold either value, and its later
+        // packets keep whichever the creating packet took.
+        two = 0;
+        if (hit >= 0 && other_table.exists(way_key(d.slice, d.set, hit))) begin
+          two = 1;
+          finish_other = other_table[way_key(d.slice, d.set, hit)][42:17];
+          recip_other = other_table[way_key(d.slice, d.set, hit)][16:1];
+        end else if (hit < 0 && d.grecip_either && d.grecip_other != d.grecip) begin
+          two = 1;
+          finish_other = d.arrival;
+          recip_other = d.grecip_other;
+        end
+        drop = guaranteed_horizon(d, finish, recip, d.departure);
+        drop_other = two ? guaranteed_horizon(d, finish_other, recip_other, d.departure_other) : drop;
+        if (drop != drop_other) begin
+          if (follow_dut(d, "guaranteed horizon under either GRECIP")) begin
             d.reason = 6;
             return;
           end
-        end else if (drop_low) begin
+          if (drop) begin
+            d.departure = d.departure_other;
+            finish = finish_other;
+            recip = recip_other;
+          end
+          two = 0;
+        end else if (drop) begin
           d.reason = 6;
           return;
         end
-        d.departure = 26'(base + product);
+        d.has_other = two;
         d.departure_alt = d.departure;
         if (hit < 0) begin
           entry = 0;
@@ -1126,8 +1254,15 @@ package otm_model_pkg;
           entry[16:1] = recip;
         end else begin
           entry = ways[hit];
+          entry[16:1] = recip;
         end
         entry[42:17] = d.departure;
+        other_table.delete(way_key(d.slice, d.set, target));
+        if (two) begin
+          other_table[way_key(d.slice, d.set, target)] = entry;
+          other_table[way_key(d.slice, d.set, target)][16:1] = recip_other;
+          other_table[way_key(d.slice, d.set, target)][42:17] = d.departure_other;
+        end
       end else begin
         bit [63:0] seen_entry;
         bit drop_lo;
@@ -1157,6 +1292,7 @@ package otm_model_pkg;
           entry = ways[hit];
         end
         entry = rate_update(entry, d.length, window_of(d.arrival, win_shift()));
+        other_table.delete(way_key(d.slice, d.set, target));
       end
 
       // Creation and eviction reach N_x in pipeline cycle 10, eight cycles after dispatch.
@@ -1175,6 +1311,7 @@ package otm_model_pkg;
                         ref bit [25:0] spaced[16], ref bit spaced_valid[16]);
       int x;
       x = int'(d.class_id);
+      if (shift_changing) d.shift_loose = 1;
       case (k)
         0: begin
           d.arrival = now_ticks();
@@ -1208,6 +1345,7 @@ package otm_model_pkg;
           d.s_class = s_class[x];
           d.random = lfsr[11:0];
           d.grecip = cls_grecip[x][15:0];
+          d.grecip_either = grecip_pending(x, cycle, d.grecip_other);
           begin
             bit [31:0] hash;
             hash = toeplitz(hash_key(), d.data[103:0]);
@@ -1217,7 +1355,8 @@ package otm_model_pkg;
             begin
               int key;
               key = {d.slice[1:0], d.set[9:0], d.tag, d.class_id, d.guaranteed};
-              d.flow_key = {longint'(flow_generation.exists(key) ? flow_generation[key] : 0), key};
+              d.flow_key = {longint'(flow_generation.exists(key) ? flow_generation[key] : 0)
+                            + (longint'(shift_epoch) << 20), key};
             end
           end
           // the store count already holds this descriptor
@@ -1244,7 +1383,9 @@ package otm_model_pkg;
             high_test = longint'(26'(d.departure - 26'(d.walk_lo << (4 + slot_shift()))));
             drop_low = low_test >= span();
             drop_high = high_test >= span();
-            if (drop_low != drop_high) begin
+            if (d.shift_loose) begin
+              if (follow_dut(d, "best-effort horizon across a SLOT_SHIFT change")) d.reason = 6;
+            end else if (drop_low != drop_high) begin
               if (follow_dut(d, "best-effort horizon")) d.reason = 6;
             end else if (drop_low) begin
               d.reason = 6;
@@ -1259,6 +1400,24 @@ package otm_model_pkg;
         12: finish(d, cycle);
         default: ;
       endcase
+    endfunction
+
+    // A slot at or behind the walk in pipeline cycle 11 sends the descriptor
+    // to the slot being served at the slot of now, else to the one after it.
+    // Either target lies between the walk's last sent slot and the slot of now.
+    function void slot_bounds(longint slot_d, longint slot_alt, longint high, output longint exact,
+                              output longint low_slot, output longint high_slot);
+      longint slot_now;
+      slot_now = slot_of_abs((now_abs - 1) * 16);
+      if (slot_d > high) begin
+        exact = slot_d;
+        low_slot = slot_d;
+        high_slot = slot_alt;
+      end else begin
+        exact = -1;
+        low_slot = (last_sent_slot > slot_d) ? last_sent_slot : slot_d;
+        high_slot = (slot_now > slot_alt) ? slot_now : slot_alt;
+      end
     endfunction
 
     function void finish(otm_desc d, longint cycle);
@@ -1298,22 +1457,20 @@ package otm_model_pkg;
           slot_d = slot_alt;
           slot_alt = t;
         end
-        d.slot_checked = !time_fuzzy;
+        d.slot_checked = !time_fuzzy && !d.shift_loose;
         d.slot_served = last_sent_slot;
         d.slot_now = slot_of_abs((now_abs - 1) * 16);
+        slot_bounds(slot_d, slot_alt, high, d.slot_exact, d.slot_lo, d.slot_hi);
 
-        // A slot at or behind the walk in pipeline cycle 11 sends the descriptor
-        // to the slot being served at the slot of now, else to the one after it.
-        // Either target lies between the walk's last sent slot and the slot of now.
-        if (slot_d > high) begin
-          d.slot_exact = slot_d;
-          d.slot_lo = slot_d;
-          d.slot_hi = slot_alt;
-        end else begin
+        // Two worlds, one for each GRECIP value that may have created the flow: the descriptor
+        // must leave from a slot of either, and the walk is not held to it.
+        if (d.has_other) begin
+          longint other_exact;
+          slot_d = slot_of_abs(unwrap(d.departure_other));
+          slot_bounds(slot_d, slot_d, high, other_exact, d.other_lo, d.other_hi);
           d.slot_exact = -1;
-          d.slot_lo = (last_sent_slot > slot_d) ? last_sent_slot : slot_d;
-          d.slot_hi = (d.slot_now > slot_alt) ? d.slot_now : slot_alt;
         end
+        if (d.shift_loose) d.slot_exact = -1;
         if (d.slot_exact >= 0) pend_exact[d.slot_exact] = pend_exact.exists(d.slot_exact) ? pend_exact[d.slot_exact] + 1 : 1;
         else pend_loose++;
         d.appended = cycle;
@@ -1322,7 +1479,7 @@ package otm_model_pkg;
           d.eligible_figure = cycle_of_slot(d.slot_exact);
         d.eligible_walk = d.eligible_figure + WALK_SLACK;
         d.eligible_figure += FIGURE_LATENCY;
-        if (time_fuzzy) d.eligible_walk = 64'h7FFFFFFFFFFF;
+        if (time_fuzzy || d.shift_loose || d.has_other) d.eligible_walk = NEVER;
         figure_events[d.eligible_figure] = figure_events.exists(d.eligible_figure) ?
                                            figure_events[d.eligible_figure] + 1 : 1;
         walk_events[d.eligible_walk] = walk_events.exists(d.eligible_walk) ?
@@ -1358,36 +1515,43 @@ package otm_model_pkg;
                               word, d.length, d.class_id, d.guaranteed));
       slot_now = slot_of_abs(now_abs * 16);
       distance = 9'(slot_now) - word[51:43];
-      if (distance > 9'd300 && !time_fuzzy)
+      if (distance > 9'd300 && !time_fuzzy && !d.shift_loose)
         fail(cycle, $sformatf("handle %06h sent from slot %0d ahead of the time base slot %0d",
                               d.handle, word[51:43], 9'(slot_now)));
       sent_slot = slot_now - longint'(distance);
-      if (d.slot_checked && (sent_slot < d.slot_lo || sent_slot > d.slot_hi))
+      if (d.slot_checked && d.has_other && (sent_slot < d.slot_lo || sent_slot > d.slot_hi)
+          && (sent_slot < d.other_lo || sent_slot > d.other_hi))
+        fail(cycle, $sformatf("handle %06h (D=%07h or D=%07h by the other GRECIP) sent from slot %0d, expected slot %0d to %0d or %0d to %0d",
+                              d.handle, d.departure, d.departure_other, word[51:43], 9'(d.slot_lo), 9'(d.slot_hi),
+                              9'(d.other_lo), 9'(d.other_hi)));
+      if (d.slot_checked && !d.has_other && (sent_slot < d.slot_lo || sent_slot > d.slot_hi))
         fail(cycle, $sformatf("handle %06h (D=%07h, %s) sent from slot %0d, expected slot %0d to %0d",
                               d.handle, d.departure, d.guaranteed ? "guaranteed" : "best effort",
                               word[51:43], 9'(d.slot_lo), 9'(d.slot_hi)));
 
       // Its own slot was already reached by the walk, which lagged real time, so
       // the descriptor belonged in the slot after the one being served.
-      if (d.slot_checked && d.slot_exact < 0 && sent_slot == d.slot_served && sent_slot < d.slot_now
+      if (d.slot_checked && !d.has_other && d.slot_exact < 0 && sent_slot == d.slot_served && sent_slot < d.slot_now
           && sent_slot == slot_of_abs(unwrap(d.departure)))
         fail(cycle, $sformatf("handle %06h (D=%07h) appended late to slot %0d while the walk lagged real time (slot %0d)",
                               d.handle, d.departure, word[51:43], d.slot_now % 512));
 
       // The walk serves slots in order, and a flow's slots never go back.
-      if (!time_fuzzy && sent_slot < last_sent_slot)
+      if (!time_fuzzy && !d.shift_loose && sent_slot < last_sent_slot)
         fail(cycle, $sformatf("handle %06h sent from slot %0d after slot %0d", d.handle, word[51:43],
                               last_sent_slot % 512));
-      if (!time_fuzzy && flow_last_slot.exists(d.flow_key) && sent_slot < flow_last_slot[d.flow_key])
+      if (!time_fuzzy && !d.shift_loose && flow_last_slot.exists(d.flow_key) && sent_slot < flow_last_slot[d.flow_key])
         fail(cycle, $sformatf("handle %06h sent from slot %0d, behind slot %0d of its flow's previous descriptor",
                               d.handle, word[51:43], flow_last_slot[d.flow_key] % 512));
-      if (sent_slot > last_sent_slot) last_sent_slot = sent_slot;
-      flow_last_slot[d.flow_key] = sent_slot;
+      if (!d.shift_loose) begin
+        if (sent_slot > last_sent_slot) last_sent_slot = sent_slot;
+        flow_last_slot[d.flow_key] = sent_slot;
+      end
       if (d.slot_checked && d.slot_exact < 0) begin
         late_sent++;
         if (d.slot_served >= 0 && d.slot_served < d.slot_now) late_lagging++;
       end
-      if (flow_queue[d.flow_key].size() == 0 || flow_queue[d.flow_key][0] != d.seq) begin
+      if (!d.shift_loose && (flow_queue[d.flow_key].size() == 0 || flow_queue[d.flow_key][0] != d.seq)) begin
         otm_desc first;
         first = descs.exists(flow_queue[d.flow_key][0]) ? descs[flow_queue[d.flow_key][0]] : d;
         fail(cycle, $sformatf("handle %06h (%s class %0d, D=%07h, accepted T0+%0d) left from slot %0d ahead of %06h of its flow (D=%07h, accepted T0+%0d, appended to slot %0d to %0d)",
@@ -1401,7 +1565,7 @@ package otm_model_pkg;
           break;
         end
       if (flow_queue[d.flow_key].size() == 0) flow_queue.delete(d.flow_key);
-      if (sent_slot > walk_floor) walk_floor = sent_slot;
+      if (!d.shift_loose && sent_slot > walk_floor) walk_floor = sent_slot;
       if (d.slot_exact >= 0) begin
         pend_exact[d.slot_exact]--;
         if (pend_exact[d.slot_exact] == 0) pend_exact.delete(d.slot_exact);
@@ -1505,6 +1669,11 @@ package otm_model_pkg;
         walk_events.delete(cycle);
       end
       apply_writes(cycle);
+      // After a change the walk can lag real time by up to 511 slots, which moves the late
+      // appends and the horizon. It is back at the slot of now once the calendar has stayed
+      // empty while the look-ahead covers the lag.
+      if (descs.size() != 0 || pipe.size() != 0) shift_busy = cycle;
+      if (shift_changing && cycle > shift_settled && cycle - shift_busy > SHIFT_QUIET) shift_changing = 0;
       find_table_op(cycle);
       while (running && age_visits.size() > 0 && age_visits[0].cycle <= cycle) age_visit(age_visits.pop_front(), cycle);
 
@@ -1529,12 +1698,13 @@ package otm_model_pkg;
 
       check_reads(cycle);
 
-      // visits
+      // visits and spacing divisions
       visit_class = -1;
       if (((cycle - t0) % 2) == 0) begin
         visit_class = int'(((cycle - t0) / 2) % classes);
         visit(cycle, visit_class, next_q, next_r, next_f);
       end
+      if (((cycle - t0) % SPACING_PERIOD) == 0) divide(cycle, int'(((cycle - t0) / SPACING_PERIOD) % classes));
 
       // pipeline
       foreach (pipe[p]) stage(pipe[p], int'(cycle - pipe[p].accepted - 1), cycle, add_bytes, spaced,

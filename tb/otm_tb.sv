@@ -84,7 +84,7 @@ module otm_tb;
 
   localparam int MIN_TH = 0;
   localparam int INV_SPAN = 1;
-  localparam int INV_RATE = 2;
+  localparam int INV_RATE = 2;                // unlisted: reads 0 and ignores writes
   localparam int GRECIP = 3;
   localparam int QUOTA = 4;
   localparam int Q_AVG = 5;
@@ -165,6 +165,9 @@ module otm_tb;
   longint latency_limit;                      // 0 when unchecked
   longint accept_cycle_of[bit [23:0]];
   bit record_accepts;
+  bit watching;                               // record the slot that watch_handle leaves from
+  bit [23:0] watch_handle;
+  int watch_slot;
 
   function automatic void bench_fail(string text);
     bench_errors++;
@@ -286,6 +289,7 @@ module otm_tb;
         if (!record_accepts) accept_cycle_of.delete(deq_data[23:0]);
       end
       sent_handles[deq_data[23:0]] = deq_data[23:0];
+      if (watching && deq_data[23:0] == watch_handle) watch_slot = int'(deq_data[51:43]);
       sent_per_class[deq_data[41:38]]++;
       if (handle_epoch.exists(deq_data[23:0])) begin
         epoch_sent[handle_epoch[deq_data[23:0]]]++;
@@ -979,6 +983,8 @@ module otm_tb;
 
     review_late_append();
     review_full_rate();
+    slot_shift_in_service();
+    slot_shift_random();
   endtask
 
   // FORWARDING
@@ -1053,6 +1059,7 @@ module otm_tb;
     for (int way = 0; way < 2; way++) table_read(int'(hash[1:0]), int'(hash[11:2]), way, entry);
 
     review_way_choice();
+    grecip_write_race();
   endtask
 
   // HORIZON
@@ -1086,6 +1093,8 @@ module otm_tb;
     run_cycles(100);
     deq_mode = 0;
     wait_drain(20000);
+
+    spacing_from_rate();
   endtask
 
   // EVICTION
@@ -1477,7 +1486,7 @@ module otm_tb;
 
   // A core reset is asserted in the clk cycle after reg_ack rises, and reg_req stays high for hold
   // mgmt_clk cycles. The write is lost with the configuration and must not be performed again.
-  task automatic core_reset_after_ack(int hold);
+  task automatic core_reset_after_ack(int hold, bit [31:0] written);
     bit [31:0] value;
     bit seen;
     bit acked;
@@ -1485,7 +1494,7 @@ module otm_tb;
     real lead;
     string held;
     mgmt_drive_point();
-    raise_request(ADDR_FT_DATA_HI, 32'h5EC00000 | 32'(hold));
+    raise_request(ADDR_FT_DATA_HI, written);
     @(posedge reg_ack);
     lead = clk_period * 0.9 - clk_phase($realtime);
     if (lead > 0.0) #(lead);
@@ -1686,13 +1695,17 @@ module otm_tb;
     for (int i = 0; i < 500; i++) send(make_desc(flows[random_below(16)], 64, 0, 1), 0);
     wait_drain(20000);
 
-    // Core reset just after an acknowledge, with reg_req lowered before the clear ends. With
-    // +hold_past_clear, reg_req is also held past the clear, which the RTL fails by performing
-    // the write again; no run of the sign-off list passes that plusarg.
-    core_reset_after_ack(1);
-    core_reset_after_ack(4);
-    core_reset_after_ack(16);
-    if ($test$plusargs("hold_past_clear")) core_reset_after_ack(120);
+    // Core reset just after an acknowledge, with reg_req lowered before the clear ends and,
+    // with +hold_past_clear, held past it.
+    core_reset_after_ack(1, 32'h5EC00001);
+    core_reset_after_ack(4, 32'h5EC00004);
+    core_reset_after_ack(16, 32'h5EC00010);
+    if ($test$plusargs("hold_past_clear")) core_reset_after_ack(120, 32'h5EC00078);
+
+    case_begin(12, "register accesses that a core reset cuts after the clk side performed them");
+    for (int offset = 5; offset <= 10; offset++) read_across_core_reset(offset, 4 + offset % 4);
+    core_reset_after_ack(130, 32'h12345679);
+    case_end();
 
     // A write request that has crossed into clk while the core clears is cut by a long management
     // reset that arrives 0 to 8 cycles before T0, a third of a clk period after an edge. The reset
@@ -1892,6 +1905,7 @@ module otm_tb;
     int gap;
     int length;
     restart(config_word(7, 10, 0, 0, c1_shift));
+    reg_write_word(ADDR_QMAX, 32'd0);
     class_setup(1, 0, 0, 0, 0, 1024);
     class_setup(2, 0, 40, 0, 0, 1024);
     class_setup(3, 0, 16'hFFFF, 0, 0, 1024);
@@ -2047,6 +2061,7 @@ module otm_tb;
   // spells, since the model takes a walk over 300 slots behind the time base for one ahead of it.
   task automatic corners_setup(bit [103:0] single, bit [103:0] crowd[24]);
     restart(config_word(7, 10, 0, 0, 0));
+    reg_write_word(ADDR_QMAX, 32'd0);
     class_setup(1, 24'hFFFFFF, 4096, 0, 0, 1024);
     class_setup(2, 24'hFFFFFF, 16, 0, recip(1, 0), 1024);
     deq_mode = 2;
@@ -2168,6 +2183,7 @@ module otm_tb;
     longint last;
     case_begin(10, "early drop of the same traffic and settings at any class count");
     restart(config_word(7, 10, 0, 0, 0));
+    reg_write_word(ADDR_QMAX, 32'd0);
     class_setup(1, 24'hFFFFFF, 1, 0, recip(2496, 5), 1024);
     foreach (flows[f]) flows[f] = tuple_in_fresh_set(hash);
     foreach (parked[f]) parked[f] = tuple_in_fresh_set(hash);
@@ -2262,6 +2278,8 @@ module otm_tb;
     case_end();
   endtask
 
+  // The early-drop cases build backlogs that class spacing would turn into departures tens of
+  // thousands of cycles out, so each sets QMAX to 0, which turns spacing off.
   task automatic test_early_drop();
     begin_test(CONFIG_RESET);
     early_drop_classes();
@@ -2472,6 +2490,8 @@ module otm_tb;
     reg_read_raw(ADDR_TIME, value);
     if (value > 32'h3FFFFF || ((longint'(value) - 64'h3FFFFF) & 64'h3FFFFF) > 200)
       bench_fail($sformatf("TIME reads %08h just after loading all ones", value));
+
+    table_write_counts();
   endtask
 
   // REVIEW CASES
@@ -3080,6 +3100,285 @@ module otm_tb;
     case_end();
   endtask
 
+  // SLOT WIDTH CHANGED WHILE A SLOT IS SERVED
+
+  // Thirty guaranteed descriptors at their arrival fill slots 23 and 24 of 128 cycles, six
+  // leave, and SLOT_SHIFT then drops to 1 while the walk still serves slot 23.
+  task automatic slot_shift_in_service();
+    bit [103:0] flow;
+    longint sent_before;
+    case_begin(11, "descriptors queued at a SLOT_SHIFT change each leave exactly once");
+    restart(32'h00033A07);
+    flow = random_tuple();
+    deq_mode = 2;
+    @(negedge clk);
+    while (cycle - t0_cycle < 3048) @(negedge clk);
+    for (int i = 0; i < 30; i++) send(make_desc(flow, 64, 0, 1), 0);
+    wait_sent();
+    sent_before = deq_count;
+    deq_mode = 1;
+    deq_percent = 10;
+    while (deq_count < sent_before + 6) @(posedge clk);
+    deq_mode = 2;
+    $display("MEASURE SLOT_SHIFT change from 7 to 1 requested at T0+%0d, %0d of 30 sent", cycle - t0_cycle,
+             deq_count - sent_before);
+    reg_write_word(ADDR_CONFIG, 32'h00033A01);
+    deq_mode = 0;
+    wait_drain(20000);
+    if (deq_count != sent_before + 30)
+      bench_fail($sformatf("%0d of 30 descriptors sent across the SLOT_SHIFT change", deq_count - sent_before));
+    case_end();
+  endtask
+
+  // Mixed traffic with a back-pressured dequeue link while SLOT_SHIFT moves at random.
+  task automatic slot_shift_random();
+    bit [103:0] flows[12];
+    bit [31:0] hash;
+    longint sent_before;
+    longint dropped_before;
+    longint accepted_before;
+    int shift;
+    case_begin(16, "random SLOT_SHIFT changes under traffic, every descriptor leaving once");
+    restart(config_word(2, 10, 3, 3, 0));
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 2), 1024);
+    class_setup(1, 24'hFFFFFF, 0, 0, 0, 1024);
+    foreach (flows[f]) flows[f] = tuple_in_fresh_set(hash);
+    sent_before = deq_count;
+    dropped_before = drop_count;
+    accepted_before = model.next_seq;
+    deq_mode = 1;
+    deq_percent = 60;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 150; i++) begin
+        int f;
+        f = random_below(12);
+        send(make_desc(flows[f], 64 + random_below(400), f % 2, 1'(f < 6)), random_below(2));
+      end
+      run_cycles(80 + random_below(80));
+      shift = random_below(8);
+      reg_write_word(ADDR_CONFIG, config_word(shift, 10, 3, 3, 0));
+    end
+    wait_sent();
+    deq_mode = 0;
+    wait_drain(20000);
+    if (deq_count - sent_before + drop_count - dropped_before != model.next_seq - accepted_before)
+      bench_fail($sformatf("%0d accepted, %0d sent and %0d dropped across random SLOT_SHIFT changes",
+                           model.next_seq - accepted_before, deq_count - sent_before, drop_count - dropped_before));
+    case_end();
+  endtask
+
+  // REGISTER PORT ACROSS A CORE RESET
+
+  // A read of ID cut by a core reset offset clk cycles after reg_req rises is acknowledged once
+  // with the block identifier, whether the clk side performed it before the reset or performs it
+  // after the clear.
+  task automatic read_across_core_reset(int offset, int low_cycles);
+    bit seen;
+    bit acked;
+    int rises;
+    mgmt_drive_point();
+    reg_addr = ADDR_ID;
+    reg_write = 1'b0;
+    reg_wdata = 0;
+    reg_req = 1'b1;
+    run_cycles(offset - 1);
+    if (reg_ack !== 1'b0) bench_fail("reg_ack high before the core reset meant to cut the read");
+    core_reset_assert();
+    fork
+      begin
+        run_cycles(low_cycles);
+        core_reset_release();
+      end
+      begin
+        wait_ack(1'b1, 400, seen);
+        if (!seen)
+          bench_fail($sformatf("read of ID cut by a core reset at clk edge %0d of the request never acknowledged", offset));
+        else if (reg_rdata !== 32'h4F544D01)
+          bench_fail($sformatf("read of ID cut by a core reset at clk edge %0d of the request (%0d cycles low) returned %08h %s",
+                               offset, low_cycles, reg_rdata, waiting_t0 ? "before T0" : "after T0"));
+        mgmt_drive_point();
+        reg_req = 1'b0;
+        wait_ack(1'b0, 40, seen);
+        if (!seen) bench_fail("acknowledge of the read cut by a core reset never fell");
+      end
+    join
+    wait_t0();
+    rises = 0;
+    acked = 0;
+    repeat (40) begin
+      mgmt_sample_point();
+      if (reg_ack === 1'b1 && !acked) rises++;
+      acked = reg_ack === 1'b1;
+    end
+    if (rises != 0) bench_fail("read cut by a core reset acknowledged a second time");
+  endtask
+
+  // GRECIP WRITE AGAINST NEW FLOWS
+
+  // New guaranteed flows of class 3 are created while GRECIP of the class is written, each
+  // followed one or two cycles later by a packet of the same flow. Whichever value the creating
+  // packet took, the second must use the entry's reciprocal. The write lands at a fixed phase of
+  // mgmt_clk, so the stream starts at each of the four clk phases against it.
+  //
+  // A way whose reciprocal differs from the new entry's is needed to expose a wrong choice. For
+  // a write from 0 to 0x800 the new flow evicts an idle flow of class 1 with reciprocal 0x800 from
+  // way 0, and for a write from 0x800 to 0 it takes an empty way.
+  task automatic grecip_write_round(int phase, bit follow_next, bit rising);
+    bit [103:0] flows[64];
+    int first_length;
+    longint started;
+    longint requested;
+    foreach (flows[f]) flows[f] = random_tuple();
+    if (rising) begin
+      foreach (flows[f]) send(make_desc(flows[f], 64, 1, 1), 0);
+      foreach (flows[f]) send(make_desc(flows[f], 64, 2, 1), 0);
+      wait_drain(20000);
+    end
+    reg_write_word(class_addr(3, GRECIP), rising ? 32'd0 : 32'(recip(2048, 0)));
+    first_length = rising ? 99 : 4412;
+
+    mgmt_drive_point();
+    run_cycles(phase);
+    started = cycle;
+    for (int f = 0; f < 64; f += 2)
+      if (follow_next) begin
+        send(make_desc(flows[f], first_length, 3, 1), 0);
+        send(make_desc(flows[f], 4412, 3, 1), 0);
+        send(make_desc(flows[f + 1], first_length, 3, 1), 0);
+        send(make_desc(flows[f + 1], 4412, 3, 1), 0);
+      end else begin
+        send(make_desc(flows[f], first_length, 3, 1), 0);
+        send(make_desc(flows[f + 1], first_length, 3, 1), 0);
+        send(make_desc(flows[f], 4412, 3, 1), 0);
+        send(make_desc(flows[f + 1], 4412, 3, 1), 0);
+      end
+    run_cycles(16);
+    requested = cycle;
+    reg_write_word(class_addr(3, GRECIP), rising ? 32'(recip(2048, 0)) : 32'd0);
+    if (phase == 0 && follow_next == 0)
+      $display("MEASURE GRECIP write %s: requested %0d cycles into the stream, handshake %0d cycles",
+               rising ? "from 0 to 0x800" : "from 0x800 to 0", requested - started,
+               cycle - requested);
+    wait_drain(20000);
+  endtask
+
+  task automatic grecip_write_race();
+    case_begin(13, "packets behind a new flow created during a GRECIP write keep the entry's reciprocal");
+    restart(config_word(0, 7, 3, 3, 0));
+    class_setup(1, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
+    class_setup(2, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
+    for (int rising = 1; rising >= 0; rising--)
+      for (int follow_next = 0; follow_next < 2; follow_next++)
+        for (int phase = 0; phase < 4; phase++) grecip_write_round(phase, 1'(follow_next), 1'(rising));
+    case_end();
+  endtask
+
+  // TABLE WRITES IN THE FLOW COUNT
+
+  task automatic expect_flows(int class_id, int expected, string what);
+    bit [31:0] value;
+    reg_read_word(class_addr(class_id, FLOWS), value);
+    if (value != 32'(expected))
+      bench_fail($sformatf("FLOWS of class %0d reads %0d after %s, expected %0d", class_id, value, what, expected));
+  endtask
+
+  // Every written valid entry counts in N_x of its class field, and every valid entry that a
+  // write replaces or a packet evicts leaves it.
+  task automatic table_write_counts();
+    bit [103:0] tuple;
+    bit [31:0] hash;
+    bit [63:0] effort;
+    bit [63:0] pinned;
+    int slice;
+    int set;
+    case_begin(14, "table writes counted in FLOWS of the classes they add and replace");
+    restart(CONFIG_RESET);
+    tuple = tuple_in_fresh_set(hash);
+    slice = int'(hash[1:0]);
+    set = int'(hash[11:2]);
+    effort = 0;
+    effort[63] = 1;
+    effort[61:58] = 2;
+    effort[57:44] = hash[25:12] ^ 14'h0001;
+    effort[10:0] = window_of(now_ticks_bench(), 10);
+    table_write(slice, set, 0, effort);
+    expect_flows(2, 1, "a best-effort entry written into an empty set");
+
+    effort[61:58] = 1;
+    table_write(slice, set, 0, effort);
+    expect_flows(2, 0, "its entry was written over by one of class 1");
+    expect_flows(1, 1, "its entry was written over one of class 2");
+
+    table_write(slice, set, 0, 0);
+    expect_flows(1, 0, "an invalid entry was written over its entry");
+
+    // way 1 pinned, so the packet's new flow evicts the written entry in way 0
+    effort[61:58] = 2;
+    table_write(slice, set, 0, effort);
+    pinned = 0;
+    pinned[63] = 1;
+    pinned[62] = 1;
+    pinned[61:58] = 3;
+    pinned[57:44] = hash[25:12] ^ 14'h0002;
+    pinned[43] = 1;
+    pinned[42:17] = now_ticks_bench();
+    pinned[16:1] = recip(2048, 1);
+    table_write(slice, set, 1, pinned);
+    expect_flows(2, 1, "a best-effort entry written again");
+    expect_flows(3, 1, "a pinned guaranteed entry was written");
+    send(make_desc(tuple, 64, 0, 0), 0);
+    wait_drain(20000);
+    expect_flows(2, 0, "a packet evicted its written entry");
+    expect_flows(0, 1, "a packet created a flow");
+
+    table_write(slice, set, 0, 0);
+    table_write(slice, set, 1, 0);
+    expect_flows(0, 0, "an invalid entry was written over the packet's flow");
+    expect_flows(3, 0, "an invalid entry was written over its pinned entry");
+    case_end();
+  endtask
+
+  // CLASS SPACING FROM THE AVERAGE RATE
+
+  // With the dequeue link held, 256 bytes every 4 cycles set R_x to 512 bytes per 8 cycles
+  // and build Q_x to about 103,000 bytes, so one more descriptor is spaced by Q_x / R_x * 8
+  // cycles, about 100 slots of 16 cycles.
+  task automatic spacing_from_rate();
+    bit [103:0] flow;
+    bit [159:0] last;
+    bit [31:0] rate;
+    bit [31:0] average;
+    longint accepted;
+    case_begin(15, "best-effort spacing from the class's average backlog and rate");
+    restart(32'h00033A04);
+    flow = random_tuple();
+    deq_mode = 2;
+    for (int i = 0; i < 425; i++) send(make_desc(flow, 256, 1, 0), 3);
+    wait_sent();
+    reg_read_word(class_addr(1, R_AVG), rate);
+    reg_read_word(class_addr(1, Q_AVG), average);
+    $display("MEASURE class spacing: R_AVG %0d, Q_AVG %0d after the stream", rate, average);
+    last = make_desc(flow, 256, 1, 0);
+    watch_handle = last[127:104];
+    watch_slot = -1;
+    watching = 1;
+    send(last, 0);
+    wait_sent();
+    accepted = last_accept_cycle;
+    run_cycles(40);
+    deq_mode = 0;
+    wait_drain(20000);
+    if (watch_slot < 0) bench_fail("the spaced descriptor was not sent");
+    else begin
+      int slots;
+      slots = int'(9'(watch_slot - int'((accepted - t0_cycle) >> 4)));
+      $display("MEASURE class spacing: descriptor accepted at T0+%0d sent from slot %0d, %0d slots after its arrival",
+               accepted - t0_cycle, watch_slot, slots);
+      if (slots < 90) bench_fail($sformatf("best-effort descriptor behind a backlog sent %0d slots after its arrival", slots));
+    end
+    case_end();
+  endtask
+
   // MAIN
 
   initial begin
@@ -3104,6 +3403,7 @@ module otm_tb;
     dip_watch = 0;
     latency_limit = 0;
     record_accepts = 0;
+    watching = 0;
     held_handle = 0;
     held_accept_cycle = 0;
     ager_phase = -1;

@@ -11,7 +11,7 @@ TB_SEED ?= 1
 # RUNS
 TB_TESTS := workload single_flow calendar forwarding horizon eviction resets wrap quota early_drop backpressure registers
 TB_ARGS_forwarding := +mgmt_phase_ps=900
-TB_ARGS_resets := +mgmt_period_ns=5.03
+TB_ARGS_resets := +mgmt_period_ns=5.03 +hold_past_clear
 TB_ARGS_wrap := +mgmt_phase_ps=400
 TB_ARGS_backpressure := +seed=3 +mgmt_period_ns=4.97
 TB_ARGS_registers := +mgmt_phase_ps=3100
