@@ -103,21 +103,16 @@ The exact rules are in the interface specification, section Resets. These are th
 - A core reset alone drops ``desc_ready`` at once and ``deq_valid`` and ``drop_valid`` at the next ``clk`` edge. Descriptors in flight are lost and their buffer handles are not returned on the drop link, so the buffer manager must reclaim every handle it has sent since its last known state.
 - After a core reset, ``desc_ready`` rises only after the synchronizer and the table clear, which is more than 256 ``clk`` cycles. The configuration registers return to their reset values, so software must write them again.
 - A register access during a core reset is held, not refused. Its acknowledge comes after the table clear, so the management processor must allow that latency.
-- An access that was already acknowledged when the core reset came is performed again after the table clear if ``reg_req`` is still high then (interface specification, section Resets, erratum). The management processor avoids this by lowering ``reg_req`` within 300 ns of ``reg_ack``.
+- An access that the core side had performed when the core reset came is acknowledged with its own result and is not performed again, however long ``reg_req`` stays high. A table operation that the reset cuts off is performed again after the table clear. At power-up both resets must be asserted together.
 - A management reset alone leaves all traffic running. An access that is in progress loses its acknowledge, although it may already have been performed. After the reset ends, the master must lower ``reg_req`` before it starts again, and it should repeat the access, which is harmless because a repeated write gives the same result. A write to ``TIME`` is the exception, because a repeated load moves the time base again.
 
 Management software
 -------------------
 
-Erratum: flow counts after table writes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-As built, the block does not count management table writes in the per-class flow count N_x (register ``FLOWS``), but it still subtracts a written entry when that entry is later evicted or aged. The exact rule is in the interface specification, sections Flow table and Register map. For chip software this means:
-
-- ``FLOWS`` of a class is off by one for each valid entry of the class that a table write added or removed, until the next core reset. It wraps from 0 to 8191 when the block removes a written entry from a class whose count is 0.
-- The class's early-drop decisions use the count as it stands, so after a wrap its best-effort traffic is dropped far more often.
-- Software should write a flow that it adds pinned and remove it later by writing an invalid entry, and never unpin it. Rewriting a pinned entry with a valid entry of the same class, such as a new rate, keeps the count exact. Below 16 classes, an entry that only holds a way can be given a class field of ``CLASSES`` or more. With these rules ``FLOWS`` never wraps, although it reads one low for each added flow in the table.
-- Pinning or rewriting a live unpinned flow can meet its eviction or aging while traffic runs, and no register sequence rules that out. After such writes, software should not rely on ``FLOWS`` until a core reset has cleared the table and the counts.
+- A table write counts in ``FLOWS`` as a flow that a packet creates or evicts does, so software may add, rewrite and remove entries while traffic runs.
+- A change of ``SLOT_SHIFT`` keeps every queued descriptor, but it can leave the walk up to 511 slots behind real time, and the horizon seen from real time is shorter until the walk has caught up. Where horizon drops matter, software should change the slot width while the calendar holds little (interface specification, section Time base, slots and the walk).
+- ``WIN_SHIFT`` should change only while no best-effort flow is in the table (interface specification, section Register map).
+- Class spacing follows each class's average backlog and rate. ``QMAX`` caps the backlog that it uses, and a ``QMAX`` of 0 turns spacing off.
 
 Port budgets
 ------------
@@ -166,8 +161,8 @@ class registers                  0x100 to 0x13B               0x100 to 0x1FB
 visit period of a class          8 cycles                     32 cycles
 A_x saturation                   65,535 bytes                 262,140 bytes
 R_x unit (``R_AVG``)             bytes per 8 cycles           bytes per 8 cycles
-FLOWS                            erratum above                the same erratum, and every class field
-                                                              value is a class
+FLOWS                            class fields 4 to 15 count   every class field value is a class
+                                 in no class
 ===============================  ===========================  ============================================
 
 The averages move once a visit, so with the same ``QAVG_SHIFT`` and ``RAVG_SHIFT`` their time constants are four times as long in cycles (the specification, section Class state). The early-drop decisions for the same traffic are the same at both class counts.

@@ -123,6 +123,8 @@ The time base ``now`` counts cycles, so ``now`` in ticks is 16 times the cycle c
 
 The walk serves one slot at a time, in order. It never passes real time: the start of the served slot is never ahead of ``now``. It leaves a slot once every descriptor in it has been sent, and jumps to the next occupied slot that has started, or to the slot of ``now`` if none has. A descriptor is eligible once it is in the calendar and its slot has started. While one has been eligible for 2 cycles and ``deq_ready`` is high, one descriptor leaves per cycle, across slot boundaries too.
 
+A change of ``SLOT_SHIFT`` moves no queued descriptor and keeps the walk in its slot, whose start becomes the latest time at or before ``now`` that has the same slot number under the new width. The walk can therefore lag real time by up to 511 slots after a change. Descriptors already queued leave when the walk reaches their slot number, and those accepted from 12 cycles before ``reg_req`` rises until ``reg_ack`` rises may instead go to the slot being served or the one after it. Each descriptor is sent or dropped exactly once. Across a change a model should judge only that, and not the slot, the order against descriptors in other slots or a horizon drop, as for a load of ``TIME``.
+
 The horizon is measured from W, the start time of the slot being served in pipeline cycle 0. The horizon span is ``511 << (4 + s)`` ticks. A departure time D is past the horizon if ``wrap(D - W)`` is at least the span.
 
 A descriptor admitted with departure time D is appended to the tail of slot ``slot(D)`` in pipeline cycle 12. If in pipeline cycle 11 that slot is the slot being served or one that the walk has already passed, the descriptor is appended to the slot being served when the walk is at the slot of ``now``, and otherwise to the slot after the one being served. A flow's later descriptors therefore never land in an earlier slot than its earlier ones, and a stream of late descriptors cannot hold the walk in a slot behind real time. Within a slot, descriptors leave in append order. Two appends to one slot in consecutive cycles, an append to the slot being served and an append to a slot that has just been left are all kept: each descriptor leaves exactly once.
@@ -176,25 +178,7 @@ A new guaranteed flow starts with F treated as equal to the arrival time and tak
 
 Aging. Each slice visits one set of each bank every 512 cycles (a full sweep takes 131,072 cycles) when that bank is not being read for a packet. A valid way is idle when, for a guaranteed flow, ``wrap(now - F)`` is below 2^25 and at least ``IDLE << (4 + WIN_SHIFT)`` ticks, or, for a best-effort flow, its stamp is at least ``IDLE`` windows behind the current window. An idle way that is not pinned is removed (all 64 bits of the way are cleared, so a table read returns 0) and reported as aged. An idle pinned guaranteed way has F set to ``now``. An idle pinned best-effort way is left unchanged. ``IDLE`` must stay below 2,048 minus the number of windows in a sweep (128 at the reset ``WIN_SHIFT`` of 10), and ``IDLE << WIN_SHIFT`` plus a sweep must stay below 2^21 cycles, the range of wrapped finish-time comparison. ``WIN_SHIFT`` from 7 to 10 leaves room for both. Aging is ordered with packet operations like any other table operation, but its exact cycle depends on traffic.
 
-Erratum: table writes and N_x
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-As built, a table write is not counted in N_x. The entry that it writes is not added to N_x of its class, and the entry that it replaces is not subtracted. An eviction or an aging, however, subtracts 1 from N_x of the class in the removed entry's class field whether a packet or a table write made the entry, in the same cycle as for any other entry (section Class state). N_x has no floor and counts modulo 2^13.
-
-Every table write that adds a valid entry of class x to the table (into an invalid way or over an entry of another class) therefore leaves N_x one below the number of valid class-x entries, and every write that takes one away (an invalid entry or one of another class written over it) leaves N_x one above. Each difference lasts until a core reset, which clears the table and N_x. When the block evicts or ages a written entry while N_x of its class is 0, as it is when that entry is the class's only flow, N_x goes to 8191, and after k such removals FLOWS reads 8192 - k.
-
-The early-drop rule takes N_x as it stands. A wrapped count makes M very large, so while P_x is above 0 a best-effort descriptor of that class whose flow has a nonzero rate estimate is dropped far more often than the true flow count would give.
-
-Below 16 classes a class field of ``CLASSES`` or more names no class. Such an entry is never hit, and its eviction or aging changes no N_x. At 16 classes every value of the field is a class.
-
-These register sequences avoid the wrap:
-
-- A valid entry rewritten with a valid entry of the same class (a new rate or the pinned bit) leaves N_x exact.
-- An invalid entry written over an invalid way changes nothing. Written over a valid entry, it deletes that flow and leaves N_x one too high.
-- A flow that software adds is written pinned into an invalid way, so that the block never evicts or ages it, and is removed later by a table write of an invalid entry. N_x is one below the class's flows while the entry is in the table, and exact again after its removal. Such an entry must not be unpinned by a write, because the block could then remove it.
-- Below 16 classes, an entry that only has to hold a way can be written with a class field of ``CLASSES`` or more.
-
-A rewrite is a table read followed by a table write some register accesses later. An unpinned entry can be evicted or aged in between, and the write then replaces whatever has taken the way, which moves N_x of both classes as above. Only a pinned entry is safe from this, and pinning an unpinned flow is itself such a rewrite. No register sequence therefore rewrites or pins a live unpinned flow with N_x certain to stay exact while descriptors arrive. The correction is planned as a functional ECO.
+Table writes and N_x. A table write adds 1 to N_x of the class in the written entry's class field when that entry is valid, and subtracts 1 from N_x of the class in the replaced entry's class field when that entry was valid, before the acknowledge of the ``FT_CMD`` write. Below 16 classes a class field of ``CLASSES`` or more names no class, so such an entry is never hit and counts in no N_x. At 16 classes every value of the field is a class.
 
 Guaranteed arithmetic
 ---------------------
@@ -240,7 +224,7 @@ Events:
 
 - An admitted descriptor adds its length to B_x and A_x in pipeline cycle 10 (visible from pipeline cycle 11).
 - A dequeue transfer in cycle d subtracts its length from B_x (visible from cycle d+2, because the transfer is registered at the east edge before it reaches the class state).
-- A flow created by a packet adds 1 to N_x of its class, and the entry that the packet evicts subtracts 1 from N_x of the class in its class field, visible from the descriptor's pipeline cycle 10, after the result register in the band. An aged entry subtracts 1 from N_x of the class in its class field two cycles after the slice's ``res_aged`` pin reports it. Evicted and aged entries count whether a packet or a table write made them, and a table write itself changes no N_x (section Flow table, erratum). N_x counts modulo 2^13. A created flow is counted even when the top then drops the descriptor for the horizon.
+- A flow created by a packet adds 1 to N_x of its class, and the entry that the packet evicts subtracts 1 from N_x of the class in its class field, visible from the descriptor's pipeline cycle 10, after the result register in the band. An aged entry subtracts 1 from N_x of the class in its class field two cycles after the slice's ``res_aged`` pin reports it. Evicted and aged entries count whether a packet or a table write made them, and a table write counts as section Flow table gives. N_x counts modulo 2^13. A created flow is counted even when the top then drops the descriptor for the horizon.
 - The store count of a class rises in pipeline cycle 0 of each of its descriptors that gets a store index and falls when that index is freed: by a drop in pipeline cycle 12 (visible from pipeline cycle 13), or by a dequeue transfer in cycle d (visible from d+2).
 
 Visits. Visit k happens in cycle 2k after T0 and serves class ``k mod CLASSES``. A visit to class x in cycle v, using values in cycle v:
@@ -249,7 +233,8 @@ Visits. Visit k happens in cycle 2k after T0 and serves class ``k mod CLASSES``.
 - ``R_x = max(1, R_x + ((a_x - R_x) >>> RAVG_SHIFT))``, visible from v+1, with ``a_x = (4 * A_x) / CLASSES`` rounded down. A_x holds the bytes of the 2 * ``CLASSES`` cycles since the last visit, so a_x and R_x are bytes per 8 cycles whatever ``CLASSES`` is, and at 4 classes a_x equals A_x. A_x then restarts with only the admission of cycle v, if there is one, since that admission is not yet in the A_x that the visit read.
 - ``F_x = later(F_x, now)``, visible from v+1. A best-effort descriptor whose spacing update falls in the visit's cycle gets ``D = later(F_x, wrap(T + S_x))`` with F_x before the visit, and F_x becomes ``later(D, now)``.
 - ``P_x = min(4096, max(0, ((Q_x - MIN_TH_x) * INV_SPAN_x) >> 12))``, from Q_x of cycle v, visible from v+3.
-- ``S_x = min(2^24 - 1, (min(Q_x, QMAX) * INV_RATE_x) >> 8)`` ticks, from Q_x of cycle v, visible from v+4.
+
+Spacing. ``S_x = min(2^24 - 1, (min(Q_x, QMAX) * 128) / R_x)`` ticks, rounded down, which is the time to send Q_x at the class's average rate, since R_x counts bytes per 8 cycles. One divider forms S_x for the classes in turn. Division j starts in cycle 13j after T0 and serves class ``j mod CLASSES``, from Q_x, R_x and ``QMAX`` as they are in cycle 13j, and S_x holds its result from cycle 13j + 13.
 
 After a core reset B_x, A_x, Q_x, N_x, the store count, P_x, S_x and F_x are 0 and R_x is 1.
 
@@ -295,20 +280,17 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Bits 
    "0x031", "SENT", "RO", "0", "descriptors sent (wraps)"
    "0x100 + 16x + 0", "MIN_TH", "RW", "0x00FFFFFF", "[23:0] early-drop lower threshold in bytes"
    "0x100 + 16x + 1", "INV_SPAN", "RW", "0", "[15:0] 4096 * 4096 / (max_th - min_th)"
-   "0x100 + 16x + 2", "INV_RATE", "RW", "0", "[15:0] spacing ticks per byte of backlog, times 256"
    "0x100 + 16x + 3", "GRECIP", "RW", "0", "[15:0] reciprocal rate for new guaranteed flows"
    "0x100 + 16x + 4", "QUOTA", "RW", "0x00000400", "[10:0] store entries for best effort"
    "0x100 + 16x + 5", "Q_AVG", "RO", "0", "[23:0] Q_x"
    "0x100 + 16x + 6", "R_AVG", "RO", "1", "[15:0] R_x"
-   "0x100 + 16x + 7", "FLOWS", "RO", "0", "[12:0] N_x (erratum below)"
+   "0x100 + 16x + 7", "FLOWS", "RO", "0", "[12:0] N_x"
    "0x100 + 16x + 8", "BACKLOG", "RO", "0", "[23:0] B_x"
    "0x100 + 16x + 9", "STORED", "RO", "0", "[10:0] store count"
    "0x100 + 16x + 10", "P_CLASS", "RO", "0", "[12:0] P_x"
    "0x100 + 16x + 11", "F_CLASS", "RO", "0", "[25:0] F_x"
 
 The averages are kept with these widths: Q_x and B_x 24 bits, R_x 16 bits, N_x 13 bits, S_x 24 bits. A_x saturates at ``(65535 * CLASSES) / 4`` rounded down (16 bits at 4 classes, 18 bits at 16), so that a_x keeps the 16-bit range that it has at 4 classes.
-
-Erratum (FLOWS). Table writes are not counted in N_x, but a written entry that is later evicted or aged is subtracted like any other. FLOWS of a class therefore differs from the number of the class's flows by one for each valid entry of the class that a table write added or took away, and it wraps from 0 to 8191 when the block removes a written entry from a class whose count is 0. Section Flow table gives the exact rule and the register sequences that avoid the wrap.
 
 A write to ``FT_CMD`` issues a management table operation to the slice named in ``FT_ADDR``. The acknowledge of that write rises only once the operation has completed, so a read of ``FT_DATA_LO`` and ``FT_DATA_HI`` after it returns the entry. A table write replaces one way with ``FT_DATA_HI:FT_DATA_LO`` as given, the pinned bit included, and leaves the other way unchanged. A table operation is ordered with packets by its dispatch: descriptors accepted before the ``FT_CMD`` write is performed see the old entry, later ones the new entry.
 
@@ -319,14 +301,15 @@ Change ``WIN_SHIFT`` only while no best-effort flow is in the table. Stored wind
 Resets
 ------
 
+At power-up both resets must be asserted together, because the ``clk`` side of the register handshake is cleared only while both are.
+
 Core reset alone (``rst_n`` low, ``mgmt_rst_n`` high):
 
 - ``desc_ready`` falls at once. ``deq_valid`` and ``drop_valid`` fall at the first ``clk`` edge with the reset seen.
 - The slices are held in reset from the moment the core reset is asserted and take it at the same first edge, where their ``enq_ready``, ``res_valid`` and ``res_aged`` fall. At the release the core logic leaves reset first and the slices one ``clk`` cycle later, and the table clear starts in the slices from there.
 - All core state returns to reset values: flow tables (cleared by a 256-cycle sweep after the release), calendar, store, free list, class state, counters and configuration registers. Descriptors in flight are lost, and their handles are not returned.
 - ``desc_ready`` rises at T0, after the sweep.
-- A register request that is pending, or arrives, while the core is in reset or clearing is performed once the sweep has ended, from its beginning, and then acknowledged. The register port itself is not reset.
-- Erratum. The core side of the register port is reset by ``rst_n``. A request whose access was performed and acknowledged before the core reset, and whose ``reg_req`` is still high when the sweep ends, is therefore performed a second time. ``reg_ack`` stays high throughout, so the master sees one acknowledge. A repeated write leaves the same value, except that a repeated ``TIME`` write moves the time base again and a repeated ``FT_CMD`` write issues its table operation again. The sweep alone takes 256 ``clk`` cycles (320 ns), so a master that lowers ``reg_req`` within 300 ns of ``reg_ack`` rising never meets this. The correction is planned as a functional ECO.
+- A register request that is pending, or arrives, while the core is in reset or clearing is performed once the sweep has ended, from its beginning, and then acknowledged. The register port and the ``clk`` side of its handshake are not reset. An access performed before the core reset is acknowledged with the data that it read and is not performed again, and a table operation that the reset cut off is performed again once the sweep has ended.
 
 Management reset alone (``mgmt_rst_n`` low, ``rst_n`` high):
 
@@ -400,11 +383,14 @@ Pin                        Dir  Width  Function
 ``res_drop``               out  1      1 if dropped
 ``res_reason``             out  3      drop reason (5, 6 or 7)
 ``res_finish``             out  26     guaranteed: departure time D
-``res_class``              out  4      the request's class
+``res_class``              out  4      the request's class, for a table write the written
+                                       entry's class
 ``res_length``             out  14     the request's length
 ``res_guaranteed``         out  1      the request's flag
-``res_created``            out  1      a flow of ``res_class`` was created
-``res_evicted``            out  1      a flow was evicted
+``res_created``            out  1      a flow of ``res_class`` was created, or a table write
+                                       wrote a valid entry
+``res_evicted``            out  1      a flow was evicted, or a table write replaced a valid
+                                       entry
 ``res_evicted_class``      out  4      its class
 ``res_aged``               out  1      the ager removed a flow (independent of ``res_valid``)
 ``res_aged_class``         out  4      its class

@@ -35,7 +35,8 @@ Module                      Level       Contents
                                         horizon test, drop notices
 ``otm_queue``               top         calendar, descriptor store, free list, walk, dequeue skid buffer
 ``otm_drop_fifo``           top         32 drop notices, skid output, credit behind ``desc_ready``
-``otm_class``               top         per-class state and the shared multiplier
+``otm_class``               top         per-class state, the drop-probability multiplier and the
+                                        spacing divider
 ``otm_reg_port``            top         register port handshake on ``mgmt_clk``
 ``otm_regfile``             top         core-side registers, counters, time base, indirect table access
 ``otm_slice``               slice       flow table in four banks, pipeline cycles 3 to 8, write
@@ -131,10 +132,10 @@ Stage 5, newest-first select
   The word is taken from the operation 3 cycles ahead (stage 8 or the ager), then the word captured at stage 4, then the bank. Way compare, the rate estimate used for early drop (0 if the flow is absent) and the class service time are taken here.
 
 Stage 6, products
-  The word of the operation 2 cycles ahead is taken if it holds the set. The early-drop products, a service time and horizon margin for each way, and the new flow's finish time and horizon test are computed.
+  The word of the operation 2 cycles ahead is taken if it holds the set. The early-drop products, a service time and horizon margin for each way, and the new flow's finish time and horizon test are computed. One more service time and margin are formed from the reciprocal of the request that may create this flow's way one or two cycles ahead: the request 2 cycles ahead if it is a packet of the same flow and created it, and otherwise the request 1 cycle ahead.
 
 Stage 7, update
-  The word of the operation 1 cycle ahead is taken if it holds the set. Hit, victim choice, ``later()`` plus the service time with the horizon test beside it, the rate-estimate update, early drop and the verdict all complete in this cycle. A drop writes back the word unchanged. The early-drop products of stage 6 are not redone, which is why the early-drop rate estimate may miss the two most recent operations on the set (the interface specification, section Best-effort arithmetic). The service time computed in stage 6 is used only if the way still holds the same reciprocal; otherwise the request's class reciprocal is used.
+  The word of the operation 1 cycle ahead is taken if it holds the set. Hit, victim choice, ``later()`` plus the service time with the horizon test beside it, the rate-estimate update, early drop and the verdict all complete in this cycle. A drop writes back the word unchanged. The early-drop products of stage 6 are not redone, which is why the early-drop rate estimate may miss the two most recent operations on the set (the interface specification, section Best-effort arithmetic). The service time computed in stage 6 for a way is used only if the way still holds the reciprocal that it had then. A way that changed since was created by a request of the same flow one or two cycles ahead, and the service time from that request's reciprocal is used, so the descriptor's service follows the entry's reciprocal also across a ``GRECIP`` write.
 
 Stages 8 and 9, result and write-back
   Stage 8 drives the ``res_`` pins. Stage 9 pushes every word, changed or not, into the write queue.
@@ -180,6 +181,8 @@ Horizon
 ~~~~~~~
 
 The horizon is 511 slots past the slot being served, not past real time. With slot width 2^s cycles the span is 511 x 2^s cycles, from 511 cycles (0.64 us) at s = 0 to 65,408 cycles (81.8 us) at s = 7. In ticks the largest span is 511 x 2^11 = 1,046,528, about 1/32 of the 2^25 half range, so a departure time can never alias into a near slot. Because the span counts from the walk, a walk that lags behind real time (``deq_ready`` low) never sees a far slot wrap into a near one. Note that a lagging walk shortens the horizon as seen from real time, so a lag drops descriptors rather than reorders them.
+
+The calendar keeps every list under its slot number, so a change of slot width cannot renumber the slot being served without losing track of its list. The walk therefore keeps its slot number and moves its start to the latest time at or before ``now`` that has that number under the new width, which can leave it up to 511 slots behind real time. Appends that reach the calendar within eleven cycles after the change were given their slot, horizon and origin under mixed widths, so they are treated as appends behind the walk and go to the served slot or the one after it.
 
 Top memories
 ------------
@@ -230,7 +233,7 @@ One enqueue per cycle therefore holds as long as every choice of ``free_index`` 
 Class state
 -----------
 
-``otm_class`` keeps the per-class values listed in the interface specification, section Class state. One shared multiplier updates P_x and S_x for one class on every visit, round-robin, and a visit comes every two cycles. N_x counts the created, evicted and aged events of all four slices. The class table is the only part of the design whose size grows with ``CLASSES`` (planned 8, accepted 4 to 16, set to 4), because the class parameters travel with each descriptor and the slice pins do not depend on it.
+``otm_class`` keeps the per-class values listed in the interface specification, section Class state. A multiplier updates P_x for one class on every visit, round-robin, and a visit comes every two cycles. A divider forms S_x from Q_x and R_x two quotient bits a cycle, one class every 13 cycles in turn, so S_x of every class is renewed every 52 cycles at 4 classes and every 208 cycles at 16. N_x counts the created, evicted and aged events of all four slices. The class table is the only part of the design whose size grows with ``CLASSES`` (planned 8, accepted 4 to 16, set to 4), because the class parameters travel with each descriptor and the slice pins do not depend on it.
 
 Each class is visited every 2 x ``CLASSES`` cycles, which is every 8 cycles at 4 classes and every 32 cycles in ``otm_top16``. A_x gathers the bytes of one such period, so it is two bits wider at 16 classes, while its saturation per cycle, a_x and R_x keep the ranges they have at 4 classes. That saturation is far above the 62.5 bytes per cycle of a 400G port. F_x is refreshed once a period. An average that moves by 2^-k of its error at each visit follows a step to within 1/e in about 2^k visits, so its time constant grows with the period. With the reset ``QAVG_SHIFT`` and ``RAVG_SHIFT`` of 3 the ranges are these:
 
@@ -270,6 +273,7 @@ The outcome of each reset at the ports is given in the interface specification, 
 - The slices' reset falls with the core reset, so the slices are held in reset from the moment it is asserted and take it at the same ``clk`` edge as the core logic. At the release the core logic leaves reset first and the slices one cycle later, when the registered copy rises. The register alone would not do, because from a random or all-ones start with ``rst_n`` asserted from time 0 it can hold 1 at the first edge, and the slices would then leave reset before any reset edge and run on an undefined state (the design review, R16). The gate costs one AND and no flop. A synchronizer of its own for the slices at the band was tried first and left the top's route with violations (runs/, first full pass).
 - The table clear writes zeros to every row of all four banks of a slice in parallel, which takes 256 cycles. The calendar, store, free list and class state need no sweep.
 - A register request seen during the core reset or the clear is held until the clear ends and then performed from its beginning.
+- The ``clk`` side of the register handshake (request synchronizer, access state, done flag and read data) is reset by a synchronizer of its own that is asserted only while both resets are, as at power-up. A core reset alone therefore leaves an access that was already performed to be acknowledged with its own data, and a request still high after the clear is not performed again. A table operation that the core reset cuts off returns the access to idle, so it is performed again once the clear has ended.
 - The management reset clears only the port logic. Its synchronized state is carried into ``clk``, where the core side starts no access while it is asserted and returns to idle once it has ended and ``reg_req`` has been seen low.
 
 Test and clock gating
@@ -600,7 +604,7 @@ For resets after edges 5 and 6 the write lands two and one ``clk`` edges after `
 
 For M10 the run asserts ``rst_n`` 0.37 of a ``clk`` period after the first ``clk`` edge that follows the rise of ``reg_ack``. It holds ``reg_req`` for 1, 4 and 16 ``mgmt_clk`` cycles, all within the clear. ``reg_ack`` must stay high at every sample until ``reg_req`` falls, then fall and not rise again, and ``FT_DATA_HI`` must read 0 after the clear, because the write is lost with the configuration.
 
-The RTL fails M10 when ``reg_req`` is held past the end of the clear (120 ``mgmt_clk`` cycles, with the plusarg ``+hold_past_clear`` on the resets run). The access state machine on ``clk`` and its request synchronizer are reset by ``rst_n``, so the request that is still high when the clear ends is performed a second time and ``FT_DATA_HI`` reads the written value. The port on ``mgmt_clk`` keeps ``reg_ack`` high, so the master still sees a single acknowledge. This departs from the last point that the modelling settled above, and the interface states it as an erratum (section Resets). The case is a known miss. It is not in the sign-off runs, because the mutants and faults checks need every run to pass on the RTL and the bench already has the twelve runs that the bench check allows, and it stays in the bench until a functional ECO corrects the RTL.
+With the plusarg ``+hold_past_clear``, which the sign-off runs set, the resets run also holds ``reg_req`` 120 ``mgmt_clk`` cycles, past the end of the clear, and ``FT_DATA_HI`` must still read 0, because the ``clk`` side of the handshake is not reset by ``rst_n`` and the request is not performed again. A further case of the resets run repeats this with ``reg_req`` held 130 ``mgmt_clk`` cycles after ``reg_ack``, and cuts a read of ``ID`` by a core reset at each of several ``clk`` edges after ``reg_req`` rises, expecting one acknowledge with 0x4F544D01 whether the ``clk`` side performed the read before the reset or performs it after the clear.
 
 Each new case was seen to fail once with a planted fault. M9 fails when the management reset reaches ``clk`` through a plain two-flop synchronizer, which performs the write for a reset between the ``mgmt_clk`` edge that takes the request and the first ``clk`` edge that samples it (edge 4). M10 fails when the port lowers ``reg_ack`` as the synchronized done falls, which happens three ``mgmt_clk`` cycles into the core reset.
 
