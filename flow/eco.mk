@@ -16,8 +16,12 @@ ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' OTM_ROOT=$(OTM_ROOT) FLOW_VARIANT=eco \
   LIB_DIR=$(ECO_KIT)/lib/NLDM LAYER_PARASITICS_FILE=$(ECO_KIT)/setRC.tcl RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
   ECO_BANNED=$(ECO_KIT)/banned_cells.tsv
+# The slice's slow timing model gives its worst internal path as the clock
+# pin's minimum period, which the tops check against 1,250 ps. The slice's
+# repair after the edit therefore aims 40 ps inside the clock; without the
+# margin the finish-time loop ended 3.8 ps short in the model.
 ORFS_SLICE_ECO = $(ORFS_ECO) DESIGN_CONFIG=$(FLOW_DIR)/otm_slice/config.mk WORK_HOME=$(SLICE_ECO)/flow \
-  ECO_START=$(SLICE_RESULTS)/6_final.odb
+  ECO_START=$(SLICE_RESULTS)/6_final.odb SETUP_SLACK_MARGIN=40
 ORFS_TOP_ECO = $(ORFS_ECO) DESIGN_CONFIG=$(FLOW_DIR)/otm_top/config.mk WORK_HOME=$(TOP_ECO)/flow \
   ECO_START=$(TOP_RESULTS)/6_final.odb SLICE_VIEWS=$(SLICE_ECO_VIEWS)
 

@@ -61,6 +61,10 @@ export POST_GLOBAL_PLACE_TCL = $(OTM_ROOT)/flow/check_place.tcl
 export POST_DETAIL_PLACE_TCL = $(OTM_ROOT)/flow/repair_place.tcl
 # Flat timing reads hold inside a block a few ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 10
+# Hold repair after the tree stops 20 ps short of a setup miss. With no
+# margin it put two hold buffers on deq_ready's path into the dequeue skid
+# buffer, which then missed by 4.1 ps with routed wires.
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
