@@ -37,7 +37,7 @@ ORFS_TOP = $(ORFS) WORK_HOME=$(TOP_WORK) DESIGN_CONFIG=$(FLOW_DIR)/otm_top/confi
   CHECK_SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS)
 
 SLICE_SCRIPTS := $(FLOW_DIR)/otm_slice/config.mk $(FLOW_DIR)/macros_slice.tcl $(FLOW_DIR)/pins_slice.tcl \
-  $(FLOW_DIR)/pdn_slice.tcl $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
+  $(FLOW_DIR)/pdn_slice.tcl $(FLOW_DIR)/rails_slice.tcl $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
 TOP_SCRIPTS := $(FLOW_DIR)/check_sdc.tcl $(FLOW_DIR)/otm_top/config.mk $(FLOW_DIR)/macros_top.tcl $(FLOW_DIR)/regions_top.tcl \
   $(FLOW_DIR)/pins_top.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_place.tcl
 

@@ -36,6 +36,7 @@ export IO_CONSTRAINTS = $(OTM_ROOT)/flow/pins_slice.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PDN_TCL = $(OTM_ROOT)/flow/pdn_slice.tcl
+export POST_PDN_TCL = $(OTM_ROOT)/flow/rails_slice.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
