@@ -549,7 +549,7 @@ The modelling settled these points:
 - The start rule's compare with stages 5 to 9 never decides, because a request there holds its set's pool entry or the ager's entry, and either blocks the start. Without that compare the model reaches the same 431,635 states.
 - The register port records on ``mgmt_clk`` whether ``reg_req`` was low since ``mgmt_rst_n`` was asserted, and passes a request on only after that, so a request abandoned by a management reset is never performed.
 - The management reset is asserted asynchronously in the ``clk`` domain and released there after the port logic.
-- The ``clk`` side of the handshake is not reset by ``rst_n``. An access that completed before a core reset is still acknowledged, and its write is lost with the rest of the configuration, so the master must wait for ``STATUS.ready`` and write its settings again. The RTL departs from this: its ``clk`` side is reset by ``rst_n``, so an acknowledged request that is still high when the table clear ends is performed again (the interface specification, section Resets, erratum).
+- The ``clk`` side of the handshake is not reset by ``rst_n``. An access that completed before a core reset is still acknowledged, and its write is lost with the rest of the configuration, so the master must wait for ``STATUS.ready`` and write its settings again.
 
 What the models leave out:
 
@@ -615,6 +615,6 @@ The bench reads the class count from ``R_AVG`` at the start of each run, so the 
 
 At 16 classes every code of the 4-bit class field is a valid class, so drop reason 1 (class invalid) cannot occur and its ``DROPS`` counter stays 0. The ingress check ``class < CLASSES`` is then constant, and its drop arm can be reached only below 16 classes. The coverage check does not count that arm at 16 classes, because a constant switches it off, and the bench sends class-invalid descriptors only below 16 classes. A mutant inside that arm, such as a bit of the reason code it sets, changes no output at 16 classes, and the mutants check replaces it once a proof shows that. A mutant of the condition itself drops valid classes and is caught like any other. None of the 16-class draw fell in the check. Reasons 2 to 7 all occur in the runs at 16 classes (runs/, testbench at 16 classes).
 
-Cases that park entries in the flow table by register writes, with no packet to count them, put them on a spare class: ``CLASSES`` where the field has room for it, and class 15 at 16 classes, which those runs send no traffic to. The model counts table writes as the block does (the interface specification, section Flow table, erratum), so N_x of every class is checked exactly after them, wrap included. At 16 classes the eviction run's new flow evicts an entry parked on class 15, whose ``FLOWS`` then reads 8191, and at both class counts the wrap run ages an unpinned entry written on class 0 and reads that class's ``FLOWS`` at the end. ``FLOWS`` goes unchecked only after a load of ``TIME``, as before, because the ager may then remove flows that the model does not see.
+Cases that park entries in the flow table by register writes put them on a spare class: ``CLASSES`` where the field has room for it, and class 15 at 16 classes, which those runs send no traffic to. The model counts table writes as the interface specification gives (section Flow table), so N_x of every class is checked exactly after them. At 16 classes the eviction run's new flow evicts an entry parked on class 15, and at both class counts the wrap run ages an unpinned entry written on class 0 and reads that class's ``FLOWS`` at the end. ``FLOWS`` goes unchecked only after a load of ``TIME``, because the ager may then remove flows that the model does not see.
 
 The early_drop run begins with one case that sends the same traffic at the same cycles after T0 at any class count. A guaranteed stream of 64 bytes every 8 cycles holds R_x of class 1 at 64, parked descriptors hold P_x at 64 and then at 16, and 57 best-effort flows at r = 128 with the stream and the parked flows give N_x = 64, the design review's example. The window boundary that sets r and the start of the stream are fixed at 1,024 and 1,432 cycles after T0, so the latency of the register accesses before them does not move the traffic. The 114 keep and drop decisions must equal one pattern at 4 and 16 classes (57 and 30 of 57 dropped). With R_x taken from A_x over 2 x ``CLASSES`` cycles, the same case drops 25 and 5 of 57 at 16 classes and fails.

@@ -1095,6 +1095,7 @@ module otm_tb;
     wait_drain(20000);
 
     spacing_from_rate();
+    horizon_boundary();
   endtask
 
   // EVICTION
@@ -3376,6 +3377,90 @@ module otm_tb;
                accepted - t0_cycle, watch_slot, slots);
       if (slots < 90) bench_fail($sformatf("best-effort descriptor behind a backlog sent %0d slots after its arrival", slots));
     end
+    case_end();
+  endtask
+
+  // GUARANTEED HORIZON AT THE SPAN
+
+  // Twelve descriptors of a parked flow share the slot 40 cycles ahead, more than the dequeue's
+  // output buffer takes, so with deq_ready low the walk stays in that slot and W is known. A
+  // second flow starts offset cycles after the parked slot's start with a descriptor of 6,400
+  // ticks and follows with 64-byte ones of 32 ticks, one a cycle. For an odd offset some of them
+  // find wrap(base - W) + P exactly at the span, and those must be dropped. The first descriptor
+  // books the flow far ahead so that the walk lags real time by only about 120 slots when the
+  // dequeue link is released, which the model can follow.
+  task automatic boundary_round(int offset, ref int exact, ref int rounds);
+    bit [103:0] parked;
+    bit [103:0] flow;
+    bit [31:0] hash;
+    bit [159:0] d;
+    bit [23:0] handles[8];
+    bit [25:0] walk;
+    bit [25:0] arrival;
+    bit [25:0] base;
+    bit [25:0] finish;
+    longint target;
+    longint product;
+    longint test;
+    bit on_time;
+    bit drop;
+    int found;
+    parked = tuple_in_fresh_set(hash);
+    flow = tuple_in_fresh_set(hash);
+    deq_mode = 2;
+
+    // park the walk
+    target = cycle + 20;
+    send_at(make_desc(parked, 1280, 0, 1), target, on_time);
+    if (!on_time) bench_fail("first parked descriptor not taken in the planned cycle");
+    walk = 26'(16 * (target + 1 - t0_cycle) + 640);
+    for (int i = 0; i < 11; i++) send(make_desc(parked, 1, 0, 1), 0);
+    wait_sent();
+
+    // burst near the span
+    @(negedge clk);
+    while (cycle < target + 40 + offset - 1) @(negedge clk);
+    foreach (handles[k]) begin
+      d = make_desc(flow, (k == 0) ? 12800 : 64, 0, 1);
+      handles[k] = d[127:104];
+      send(d, 0);
+    end
+    wait_sent();
+    deq_mode = 0;
+    wait_drain(20000);
+
+    // decisions from the acceptance cycles
+    found = 0;
+    foreach (handles[k]) begin
+      arrival = 26'(16 * (accept_cycle_of[handles[k]] + 1 - t0_cycle));
+      base = (k == 0) ? arrival : later(finish, arrival);
+      product = (k == 0) ? 6400 : 32;
+      test = longint'(26'(base - walk)) + product;
+      drop = test >= 8176;
+      if (k > 0 && test == 8176) found++;
+      if (!drop) finish = 26'(base + product);
+      if (dropped_handles.exists(handles[k]) != drop)
+        bench_fail($sformatf("offset %0d: descriptor %0d of the flow %s with wrap(base - W) + P = %0d",
+                             offset, k, drop ? "admitted" : "dropped", test));
+    end
+    exact += found;
+    if (found > 0) rounds++;
+  endtask
+
+  task automatic horizon_boundary();
+    int exact;
+    int rounds;
+    case_begin(17, "guaranteed packets of an existing flow that reach exactly the horizon span");
+    restart(CONFIG_RESET);
+    class_setup(0, 24'hFFFFFF, 0, 0, recip(2048, 0), 1024);
+    record_accepts = 1;
+    exact = 0;
+    rounds = 0;
+    for (int offset = 100; offset <= 103; offset++) boundary_round(offset, exact, rounds);
+    record_accepts = 0;
+    $display("MEASURE horizon boundary: %0d descriptors of existing flows exactly at the span, in %0d of 4 rounds",
+             exact, rounds);
+    if (rounds < 2) bench_fail($sformatf("only %0d rounds reached the horizon span exactly", rounds));
     case_end();
   endtask
 
