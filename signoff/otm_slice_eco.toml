@@ -6,14 +6,29 @@ synth = "build/otm_slice/synth.v"
 def = "build/otm_slice_eco/final.def"
 gds = "build/otm_slice_eco/final.gds"
 
-# The ECO starts from the frozen routed slice. Every banned cell has an LVT twin
-# of the same size, so the swaps are made in place. The banned SLVT clock gates
-# are cells of the clock tree, and the frozen check counts their swap as a
-# change of the tree, so the tree is not held.
+# The ECO starts from the frozen routed slice. Its banned SLVT flops and clock
+# gates take their LVT twins in place, the weakest AOI and OAI drives take the
+# next drive or are rebuilt from AND or OR gates into a NOR or NAND under new
+# names, and the cells that had to move beside them, or that the route repair
+# moved, are listed below with the removed ones. The list is written by
+# scripts/frozen_except.py from the ECO's cell report. Logic is not held,
+# because the rebuilt gates are neither sizes nor buffers, and the equivalence
+# check with the synthesized netlist judges the function instead. The banned
+# SLVT clock gates are cells of the clock tree, so the tree is not held.
 [frozen]
 start = "build/otm_slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-reason = "kit update: banned cells are swapped in place and timing is repaired on the updated kit"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+  "_28162_", "_28689_", "_30800_", "_34906_", "_34928_", "_36388_", "_39434_", "_41082_",
+  "s7_margin_changed[10]$_DFF_P_", "remap2477", "remap2499", "remap2529", "remap2530", "remap2531", "remap2532", "remap2533",
+  "remap2539", "remap2549", "remap2550", "remap2552", "remap2554", "remap2555", "remap2558", "remap2563",
+  "remap2567", "remap2573", "remap2612", "remap2618", "remap2626", "remap2629", "remap2636", "remap2682",
+  "remap2695", "remap2814", "remap2823", "remap2842", "remap2850", "remap2857", "remap2899", "remap2929",
+  "remap2959", "remap2960", "remap2984", "remap2986", "remap3163", "remap5596", "remap2519", "remap2520",
+  "remap2577", "remap2591", "remap2607", "remap2619", "remap2703", "remap2749", "remap2787", "remap2796",
+  "remap2810", "remap2876", "remap2881", "remap2900", "remap2909", "remap2983", "remap3109", "remap3166",
+]
+reason = "kit update: banned cells are swapped, widened or rebuilt, and timing is repaired on the updated kit"
 
 # CORNERS
 # Liberty with the banned cells marked dont_use and extraction rules with M1-M4

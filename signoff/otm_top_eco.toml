@@ -8,31 +8,27 @@ gds = "build/otm_top_eco/final.gds"
 
 # The ECO starts from the frozen routed top, with the slices and register files
 # where they stand. The top has no clock gate, and a Vt swap of a register
-# leaves its tree unchanged, so the tree is held too. The 52 instances of AOI
-# and OAI functions that the kit offers at one drive only are rebuilt from AND
-# or OR gates into a NOR or NAND under new names, so their old names count as
-# removed, and 59 cells that took a wider next drive had to move. Logic is not
-# held, because the rebuilt gates are neither sizes nor buffers and the check
-# counts every register behind them (1,476). The equivalence check with the
-# synthesized netlist judges the function instead.
+# leaves its tree unchanged, so the tree is held too. The instances of AOI and
+# OAI functions that the kit offers at one drive only are rebuilt from AND or
+# OR gates into a NOR or NAND under new names, so their old names count as
+# removed, and the cells that took a wider next drive and had to move are
+# listed with them. The list is written by scripts/frozen_except.py from the
+# ECO's cell report. Logic is not held, because the rebuilt gates are neither
+# sizes nor buffers and the check counts every register behind them. The
+# equivalence check with the synthesized netlist judges the function instead.
 [frozen]
 start = "build/otm_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_058198_", "_059864_", "_060132_", "_082069_", "remap7580", "remap7583", "remap7592", "remap7646",
-  "remap7647", "remap7648", "remap7649", "remap7676", "remap7679", "remap7700", "remap7701", "remap7702",
-  "remap7767", "remap7773", "remap7798", "remap7802", "remap7815", "remap7821", "remap7847", "remap7848",
-  "remap7852", "remap7853", "remap7894", "remap7898", "remap7939", "remap7942", "remap7943", "remap7946",
-  "remap7947", "remap7951", "remap8000", "remap8001", "remap8002", "remap8019", "remap8033", "remap8034",
-  "remap8035", "remap8038", "remap8040", "remap8046", "remap8081", "remap8129", "remap8227", "remap8242",
-  "remap8281", "remap8282", "remap8283", "remap8287", "remap8291", "remap8300", "remap8336", "remap8348",
-  "remap8372", "remap8373", "remap8378", "remap8441", "remap8460", "remap8462", "remap8489", "remap8492",
-  "remap8511", "remap8589", "remap8590", "remap8597", "remap8598", "remap8607", "remap8608", "remap8609",
-  "remap8616", "remap8623", "remap8624", "remap8626", "remap8627", "remap8912", "remap9051", "remap9082",
-  "remap9093", "remap9148", "remap9173", "remap9185", "remap9186", "remap9188", "remap9265", "remap9271",
-  "remap9296", "remap9344", "remap9351", "remap9357", "remap9364", "remap9567", "remap9626", "remap9631",
-  "remap9662", "remap9674", "remap9681", "remap9682", "remap9695", "remap9696", "remap9724", "remap9726",
-  "remap9780", "remap9782", "remap9784", "remap9786", "remap9788", "remap9793", "remap9800"
+  "_067342_", "_071528_", "_073586_", "_077097_", "remap7856", "remap8014", "remap8016", "remap8021",
+  "remap8039", "remap8041", "remap8043", "remap8056", "remap8066", "remap8071", "remap8110", "remap8133",
+  "remap8137", "remap8143", "remap8145", "remap8155", "remap8156", "remap8157", "remap8173", "remap8190",
+  "remap8194", "remap8196", "remap8231", "remap8266", "remap8286", "remap8289", "remap8290", "remap8312",
+  "remap8313", "remap8376", "remap8403", "remap8447", "remap8481", "remap8494", "remap8502", "remap8522",
+  "remap8523", "remap8543", "remap8585", "remap8676", "remap8684", "remap8731", "remap8754", "remap8804",
+  "remap8833", "remap7847", "remap7982", "remap7984", "remap7993", "remap8067", "remap8085", "remap8118",
+  "remap8204", "remap8207", "remap8208", "remap8229", "remap8232", "remap8249", "remap8252", "remap8342",
+  "remap8406", "remap8500", "remap8569", "remap8586", "remap8595", "remap8600", "remap8686",
 ]
 reason = "kit update: banned cells are swapped or rebuilt in place and timing is repaired on the updated kit"
 
