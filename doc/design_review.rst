@@ -169,7 +169,7 @@ The plan of the 16-class top ``otm_top16`` was reviewed by reading, against the 
      - The protocol models' cases M9 (management reset between ``reg_req`` and ``reg_ack``) and M10 (core reset after ``reg_ack`` with ``reg_req`` high) were not reached by any bench case.
      - medium
      - Directed cases in the resets run (specification, section Protocol models). Writing them showed that the ``clk`` side of the register port was reset by ``rst_n``, which release 1.1 stated as an erratum and P2 below corrects.
-     - The resets run at both class counts: M9 at every ``clk`` edge from the request to the acknowledge, M10 with ``reg_req`` held 1, 4 and 16 ``mgmt_clk`` cycles and, with ``+hold_past_clear``, past the clear. Two planted faults (``mgmt_reset_plain_sync`` and ``ack_follows_done``), one per case, each fail it.
+     - The resets run at both class counts: M9 at every ``clk`` edge from the request to the acknowledge, M10 with ``reg_req`` held 1, 4 and 16 ``mgmt_clk`` cycles and, with ``+hold_past_clear``, past the clear. Two planted faults (``mgmt_reset_plain_sync`` and ``handshake_core_reset``), one per case, each fail it.
      - M9 passes, with the write landing up to two ``clk`` edges after ``mgmt_rst_n`` falls, as the table now states. M10 passes with ``reg_req`` held past the clear since P2.
 
 Port faults after release 1.1
@@ -192,31 +192,31 @@ Five faults of the released RTL were then found at the top's ports, at 4 and 16 
      - high
      - The walk keeps its slot number across a change and moves its start to the latest time at or before ``now`` with that number under the new width. Appends formed under mixed widths in the eleven cycles after a change go to the served slot or the one after it (specification, section Horizon; interface specification, section Time base, slots and the walk).
      - The calendar run's case 11 (the input above) and case 16 (random changes of ``SLOT_SHIFT`` under traffic with the dequeue link back-pressured, every descriptor leaving exactly once), with the RTL assertions that the slot changes only by a move or a snap and that a walk end ends the list last entered.
-     - Case 11 fails on the released RTL at the calendar's assertion ``walk_ended == !occupancy[walk_slot]``, and case 16 sends handles twice. Both pass on the mended RTL at 4 and 16 classes.
+     - Case 11 fails on the RTL of release 1.1 at the calendar's assertion ``walk_ended == !occupancy[walk_slot]``, and case 16 sends handles twice. Both pass on the mended RTL at 4 and 16 classes, in the bench checks of release 1.2 (runs/, release 1.2).
    * - P2 the core reset cleared the clk side of the register handshake
      - A read of ``ID`` that the ``clk`` side had performed when a core reset came was acknowledged with 0. A write of ``FT_DATA_HI`` acknowledged before a core reset, with ``reg_req`` held 130 ``mgmt_clk`` cycles past the clear, was performed again.
      - medium
      - The request synchronizer, the access state, the done flag and the read data are reset by a synchronizer of their own that is asserted only while both resets are. A table operation that a core reset cuts off returns the access to idle and is performed again after the clear (specification, section Reset behavior).
      - The resets run's case 12 (the read of ``ID`` cut at ``clk`` edges 5 to 10 after ``reg_req`` rises, and the held write) and ``+hold_past_clear``, both in the sign-off runs.
-     - Case 12 fails on the released RTL at edges 8 to 10 and on the held write, and ``+hold_past_clear`` fails there. Both pass on the mended RTL.
+     - Case 12 fails on the RTL of release 1.1 at edges 8 to 10 and on the held write, and ``+hold_past_clear`` fails there. Both pass on the mended RTL, in the bench checks of release 1.2.
    * - P3 a packet behind a new flow took the new GRECIP
      - A flow of class 3 created with reciprocal 0 while a write of 0x0800 to ``GRECIP`` was pending, and a packet of the flow two cycles later that saw 0x0800: the slice used the class value, because the way had changed since stage 6, and gave D = 43,390 ticks and the same F, where the entry's reciprocal gives 41,184.
      - medium
      - Stage 6 forms one more service time, from the reciprocal of the request that can have created the way one or two cycles ahead, and stage 7 uses it for a way that changed since stage 6 (specification, section Enqueue pipeline). An RTL assertion checks that such a way holds that reciprocal.
      - The forwarding run's case 13: new flows of class 3 created during ``GRECIP`` writes in both directions, each followed one or two cycles later by a packet of the flow, at four ``clk`` phases of the write.
-     - Fails on the released RTL with 12 mismatches and passes on the mended RTL.
+     - Fails on the RTL of release 1.1 with 12 mismatches and passes on the mended RTL, in the bench checks of release 1.2. Two mutants in the new stage-6 logic survive at the slice (README, section Closed and open).
    * - P4 a table write was not counted in N_x
      - A table write puts a valid best-effort entry of class 2 into an empty set. ``FLOWS`` of class 2 read 0, and 8191 once the block evicted the entry.
      - medium
      - The slice reports a table write as the creation of the entry it writes, when that is valid, and as the eviction of the entry it replaces, with the written entry's class (interface specification, section Flow table).
      - The registers run's case 14: that write, a write over a valid entry of another class and a write of an invalid entry over a valid one, with ``FLOWS`` of each class read after each. The reference model counts table writes this way in every run.
-     - Fails on the released RTL (0, then 8191) and passes on the mended RTL.
+     - Fails on the RTL of release 1.1 (0, then 8191) and passes on the mended RTL, in the bench checks of release 1.2.
    * - P5 class spacing used INV_RATE instead of the class's rate
      - With ``SLOT_SHIFT`` 4 and the dequeue link held, a stream of 256 bytes every 4 cycles of class 1 takes R_x to 512 and Q_x to about 103,000 bytes. One more descriptor of the class left from the slot of its arrival, because ``INV_RATE`` was 0, where Q_x / R_x x 8 gives about 1,612 cycles.
      - medium
      - S_x is formed from min(Q_x, ``QMAX``) and R_x by a divider that serves the classes in turn, one every 13 cycles, and ``INV_RATE`` is gone from the register map (interface specification, section Class state).
      - The horizon run's case 15 (the input above, the descriptor spaced by at least 90 slots of 16 cycles), and the reference model's S_x in every run. The early-drop cases set ``QMAX`` to 0, so that their parked backlogs do not space the test packets past the end of each case.
-     - Fails on the released RTL (6 slots) and passes on the mended RTL.
+     - Fails on the RTL of release 1.1 (6 slots) and passes on the mended RTL, in the bench checks of release 1.2.
 
 Other runs
 ----------

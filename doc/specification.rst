@@ -300,10 +300,12 @@ die                                      138.51 x 140.4 um (19,447 um2)
 core                                     136.35 x 136.08 um (2,525 sites by 504 rows)
 south margin                             2.16 um, which puts the banks' M4 pins on track
 ``fakeram_256x128``                      4, each 16.72 x 84.0 um
-routed cells, taps and banks             10,045 um2, 54.1% of the core
+routed cells, taps and banks             10,023 um2, 54.0% of the core
 =======================================  ==========================================
 
 S1 and S2 stand one site apart, because the 20 nm that the site grid leaves between them breaks the M4 spacing rule between the banks' rails.
+
+The rows beside the banks end at the banks' halos, and their M1 and M2 rails draw current only where an M5 strap crosses them. East of S2 the first strap lies 5.35 um into the rows, and a clock buffer at that rail end read 0.38% of static drop against the slice's 0.3%. Cells are therefore kept off every rail end that lies more than 3.7 um from a strap, which is the distance at the other bank edges. This keeps 1.35 um east of S2 free and costs 0.6% of the core.
 
 Top
 ~~~
@@ -606,7 +608,7 @@ For M10 the run asserts ``rst_n`` 0.37 of a ``clk`` period after the first ``clk
 
 With the plusarg ``+hold_past_clear``, which the sign-off runs set, the resets run also holds ``reg_req`` 120 ``mgmt_clk`` cycles, past the end of the clear, and ``FT_DATA_HI`` must still read 0, because the ``clk`` side of the handshake is not reset by ``rst_n`` and the request is not performed again. A further case of the resets run repeats this with ``reg_req`` held 130 ``mgmt_clk`` cycles after ``reg_ack``, and cuts a read of ``ID`` by a core reset at each of several ``clk`` edges after ``reg_req`` rises, expecting one acknowledge with 0x4F544D01 whether the ``clk`` side performed the read before the reset or performs it after the clear.
 
-Each new case was seen to fail once with a planted fault. M9 fails when the management reset reaches ``clk`` through a plain two-flop synchronizer, which performs the write for a reset between the ``mgmt_clk`` edge that takes the request and the first ``clk`` edge that samples it (edge 4). M10 fails when the port lowers ``reg_ack`` as the synchronized done falls, which happens three ``mgmt_clk`` cycles into the core reset.
+Each new case was seen to fail once with a planted fault. M9 fails when the management reset reaches ``clk`` through a plain two-flop synchronizer, which performs the write for a reset between the ``mgmt_clk`` edge that takes the request and the first ``clk`` edge that samples it (edge 4). M10 fails when the core reset clears the ``clk`` side of the handshake again, which performs the request still high after the clear a second time. A port that lowers ``reg_ack`` as the synchronized done falls, the fault planted for M10 before, changes no port since that side left the core reset, because done then falls only after ``reg_req`` has.
 
 Testbench at 16 classes
 ~~~~~~~~~~~~~~~~~~~~~~~

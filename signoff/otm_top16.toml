@@ -160,6 +160,10 @@ fails = "bench"
 patch = "tests/faults/mgmt_reset_plain_sync.patch"
 fails = "bench"
 
+# M10's planted fault is the core reset clearing the clk side of the register
+# handshake again. A port whose acknowledge falls with done, the fault planted
+# for M10 before, changes no port since that side left the core reset, because
+# done then falls only after reg_req has.
 [[fault]]
-patch = "tests/faults/ack_follows_done.patch"
+patch = "tests/faults/handshake_core_reset.patch"
 fails = "bench"
