@@ -52,7 +52,7 @@ Figures that rest on the memories' typical-only models
 The memories are the kit's abstract macros (``fakeram_256x128`` in the slice, ``fakeregfile_128x64`` at the top). Each has a LEF, one timing view and a simulation model, but no layout. The GDS holds them as empty cells of the same name, which must be replaced with the real memories. Their one timing view is typical, and the same view is read at every corner. The following figures therefore rest on it and are estimates until the real memories' views replace it:
 
 - Every setup and hold slack on a path that starts or ends at a memory pin, at each corner. These paths carry a derate of 10% on the macro's cell delay (the specification, section Timing budgets), in place of a slow or fast view.
-- The memories' share of power. In the slice, the banks take 29.2 of the 32.8 mW at TT (power check of the release 1.0 run, frozen and ECO alike), so the power figures and the static IR drop that follows from them are dominated by the typical model.
+- The memories' share of power. In the slice, the banks take 29.2 of the 32.7 mW at TT (power check of release 1.2), so the power figures and the static IR drop that follows from them are dominated by the typical model.
 - The clock latency that the top's tree balances against the slice's view, where the slice's clock reaches its banks.
 
 Figures that do not depend on the memories: area, wire length, DRC and LVS of the standard-cell logic, and timing between registers.
@@ -128,7 +128,7 @@ The block has one supply and one ground (VDD and VSS), with no power domains. It
 
 Inside the block, the top's M6 straps run across the slices and join each slice's M5 straps through vias where they cross. The slices have no supply pins above M5 and no grid of their own above it.
 
-The block's static IR drop limit of 3% per rail is split as 0.3% inside the slice and 2.5% at the 4-class top (2.7% at the 16-class top), as the specification derives (section Power grid); release 1.0 was signed off with 0.5% and 2.5%, and the slice reads 0.27%. The chip's own package and bump drop comes on top of it.
+The block's static IR drop limit of 3% per rail is split as 0.3% inside the slice and 2.5% at the 4-class top (2.7% at the 16-class top), as the specification derives (section Power grid); release 1.0 was signed off with 0.5% and 2.5%, and in release 1.2 the slice reads 0.19% on both rails. The chip's own package and bump drop comes on top of it.
 
 Scan
 ----
@@ -175,9 +175,9 @@ The views are in ``build/views/otm_top16/final/``, with the files of section Han
 The slice's minimum period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slow timing model of ``otm_slice`` after its ECO gives the slice's clock pin ``clk`` a ``minimum_period`` arc of 1,249.35 ps (rise and fall), against the 1,250 ps clock. The model writer takes it from the slice's worst path between its own registers at SS, ``s6_rate[4]`` to ``u_early_drop.p_load[24]`` (the early-drop product), timed with the derates of the views' constraints (cells and nets 1.05 late and 0.95 early, the memories 1.10 and 0.90) and the 40 ps of setup uncertainty: the period less that path's slack. A tool that checks the period against this arc finds 0.65 ps of margin at ``otm_top16``, as at ``otm_top`` after the ECO (20.0 ps at freeze). The same path has +10.7 ps in flat timing at both tops, where the top's tree reaches the slice later. The released slice is not changed for it; a top that clocks the slice faster than 800 MHz, or with more setup uncertainty, needs the slice's paths timed again.
+The slow timing model of ``otm_slice`` gives the slice's clock pin ``clk`` a ``minimum_period`` arc (rise and fall), against the 1,250 ps clock: 1,215.72 ps at freeze and 1,211.79 ps after the ECO. The model writer takes it from the slice's worst path between its own registers at SS, timed with the derates of the views' constraints (cells and nets 1.05 late and 0.95 early, the memories 1.10 and 0.90) and the 40 ps of setup uncertainty: the period less that path's slack. After the ECO that path is the finish-time loop of stage 7, from the write queue's forwarded word to ``res_finish``, and the ECO's timing repair aims 40 ps inside the clock for it, since without that margin the arc came to 1,253.83 ps. A top that clocks the slice faster than about 820 MHz, or with more setup uncertainty, needs the slice's paths timed again.
 
 Release
 ~~~~~~~
 
-Release 1.1 is commit 360fa65: one ``make release`` that signed ``otm_top16`` off beside the four levels of release 1.0, whose layouts and views it rebuilt unchanged (the run records, release 1.1).
+Release 1.2 lays all five levels out again from the mended RTL and signs each off with the release bars (the run records, release 1.2). Its views replace those of releases 1.0 and 1.1, whose RTL holds the five faults that the design review lists under Port faults after release 1.1.
