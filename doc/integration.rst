@@ -175,7 +175,7 @@ The views are in ``build/views/otm_top16/final/``, with the files of section Han
 The slice's minimum period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slow timing model of ``otm_slice`` gives the slice's clock pin ``clk`` a ``minimum_period`` arc (rise and fall), against the 1,250 ps clock: 1,215.72 ps at freeze and 1,211.79 ps after the ECO. The model writer takes it from the slice's worst path between its own registers at SS, timed with the derates of the views' constraints (cells and nets 1.05 late and 0.95 early, the memories 1.10 and 0.90) and the 40 ps of setup uncertainty: the period less that path's slack. After the ECO that path is the finish-time loop of stage 7, from the write queue's forwarded word to ``res_finish``, and the ECO's timing repair aims 40 ps inside the clock for it, since without that margin the arc came to 1,253.83 ps. A top that clocks the slice faster than about 820 MHz, or with more setup uncertainty, needs the slice's paths timed again.
+The slow timing model of ``otm_slice`` gives the slice's clock pin ``clk`` a ``minimum_period`` arc (rise and fall), against the 1,250 ps clock: 1,215.72 ps at freeze and 1,212.05 ps after the ECO. The model writer takes it from the slice's worst path between its own registers at SS, timed with the derates of the views' constraints (cells and nets 1.05 late and 0.95 early, the memories 1.10 and 0.90) and the 40 ps of setup uncertainty: the period less that path's slack. After the ECO that path is the finish-time loop of stage 7, from the write queue's forwarded word to ``res_finish``, and the ECO's timing repair aims 40 ps inside the clock for it, since without that margin the arc came to 1,253.83 ps. A top that clocks the slice faster than about 820 MHz, or with more setup uncertainty, needs the slice's paths timed again.
 
 Release
 ~~~~~~~

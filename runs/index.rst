@@ -56,10 +56,15 @@ repair margins       otm_top    53bfc31     sign-off    +60.2     0         -- /
 repair margins, ECO  otm_top    53bfc31     sign-off    +44.2     0         -- / +10.4     --        0      slack only
 rail ends            otm_slice  80f4cba     sign-off    +47.2     0         -- / +8.7      --        0      IR 0.186% / 0.187%
 rail ends, ECO       otm_slice  80f4cba     sign-off    --        --        --             --        4      EOL markers on M2, routing failed
-release 1.2, run 1   otm_top    515f4fe     sign-off    +33.9     0         -- / +8.8      --        0      faults failed (equivalent fault)
-release 1.2          otm_slice  515f4fe     sign-off    +47.2     0         +28.0 / +8.7   --        0      SIGNOFF PASS, release
-release 1.2, ECO     otm_slice  515f4fe     sign-off    +47.6     0         +37.0 / +11.7  --        0      SIGNOFF PASS, release
-release 1.2, ECO     otm_top    515f4fe     sign-off    +29.8     0         +40.3 / +11.7  --        0      SIGNOFF PASS, release
+working build, run 1 otm_top    515f4fe     sign-off    +33.9     0         -- / +8.8      --        0      faults failed (equivalent fault)
+working build        otm_slice  515f4fe     sign-off    +47.2     0         +28.0 / +8.7   --        0      PASS with release bars, lost
+working build, ECO   otm_slice  515f4fe     sign-off    +47.6     0         +37.0 / +11.7  --        0      PASS with release bars, lost
+working build, ECO   otm_top    515f4fe     sign-off    +29.8     0         +40.3 / +11.7  --        0      PASS with release bars, lost
+release 1.2          otm_slice  9dc9798     sign-off    +47.2     0         +28.0 / +8.7   --        0      SIGNOFF PASS, release
+release 1.2          otm_top    9dc9798     sign-off    +33.9     0         +26.7 / +8.8   --        0      SIGNOFF PASS, release
+release 1.2, ECO     otm_slice  9dc9798     sign-off    +47.6     0         +37.0 / +11.7  --        0      SIGNOFF PASS, release
+release 1.2, ECO     otm_top    9dc9798     sign-off    +29.8     0         +40.3 / +11.7  --        0      SIGNOFF PASS, release
+release 1.2          otm_top16  9dc9798     sign-off    +55.7     0         +24.3 / +10.0  --        0      SIGNOFF PASS, release
 ===================  =========  ==========  ==========  ========  ========  =============  ========  =====  ============================
 
 Records:
@@ -73,7 +78,7 @@ Records:
 - ``kit-update-eco.rst``: the updated kit, the first look at the frozen layouts on it, and the ECO at both levels.
 - ``otm-top16-trial.rst``: the 16-class top on the updated kit through routing, the band trials, its outline, timing and supply drop.
 - ``otm-top16-full-pass.rst``: the 16-class top's full pass at the frozen outline, its sign-off runs, the project's checks on it, its margins and the slice model's minimum period.
-- ``release-1.2.rst``: release 1.2, the five levels laid out again from the mended RTL and signed off with the release bars, the failures met on the way and their fixes, its figures and project checks.
+- ``release-1.2.rst``: release 1.2, one ``make release`` of commit 9dc9798 from a clean clone with five SIGNOFF PASS verdicts, the failures met on the way in an earlier working build and their fixes, its figures, project checks and layout digests.
 - ``release-1.1.rst``: release 1.1, one ``make release`` of commit 360fa65 with five SIGNOFF PASS verdicts, its figures, layouts and project checks; and its first run, which ran out of memory with three top-level sign-off runs at once, the change to ``make signoff`` that followed, and the two levels' sign-off runs made by hand in its build.
 - ``release-1.0.rst``: the release run of both levels at freeze and after the ECO, its verdicts, the project's checks, the figures before and after the ECO, and the hand-off views.
 - ``testbench-16-classes.rst``: the bench and its model at 4 and 16 classes, the early-drop case that must decide alike at both, the aging checks at the ports, and the arguments for the two mutant survivors without a test.

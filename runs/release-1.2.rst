@@ -1,15 +1,17 @@
 Release 1.2
 ===========
 
-Release 1.2 lays all five levels out again from the mended RTL of commit 8cdd62a (the design review, section Port faults after release 1.1) and signs each off with the sign-off command's release bars. The layouts are built from commit ccff93e in the working build (``make signoff-views`` at fixed thread counts), and the sign-off runs and project checks that ``make release`` would run were started by hand on that build, in the order that the levels need, with the three top-level runs side by side. A ``make release`` of a clean clone into an empty build folder was not run for this release. Its verdicts::
+Release 1.2 is commit 9dc9798. It lays all five levels out again from the mended RTL of commit 8cdd62a (the design review, section Port faults after release 1.1). One ``make release`` from a clean clone of that commit, into an empty build folder on a new build machine (15 cores, 47 GB, a 24 GB swap file added as a guard), started at 09:16:27 UTC on 2026-12-22 and exited 0 after 4 h 2 min 47 s (``/usr/bin/time``: 1,047% of a core on average). It built all five layouts, signed off each level with the sign-off command's release bars, ran every project check of the frozen levels, the ECO levels and ``otm_top16`` with its self-tests, and wrote the hand-off views of all five levels. The clone stood beside the specification's locked limits, so every run compared them (``PASS lock``). Its verdicts::
 
     SIGNOFF PASS otm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS otm_slice_eco: 31 passed; not applicable: antenna, rebuilt, levels
-    otm_top: release run still going at this commit
+    SIGNOFF PASS otm_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS otm_top16: 31 passed; not applicable: frozen, antenna, rebuilt
     SIGNOFF PASS otm_top_eco: 32 passed; not applicable: antenna, rebuilt
-    otm_top16: release run still going at this commit
 
-Each report has ``release`` set, nothing on its pending list and nothing not run.
+Each report has ``release`` set, nothing on its pending list and nothing not run. The commits after 9dc9798 add run records and documents only.
+
+The layouts had first been built and signed off in a working build on the machine before, from the same committed flow, and that machine was replaced before this record landed, with its build folder. ``otm_slice``, ``otm_top`` and ``otm_top_eco`` gave the same main sign-off figures there as here. ``otm_slice_eco`` did not quite (its model's minimum period was 1,211.79 ps there), nor did ``otm_top16`` (setup +53.2 ps, hold +9.3 ps and a latency of 446 ps there), so those two layouts there were not these. The failures below were met in that working build.
 
 What failed on the way
 ----------------------
@@ -31,52 +33,101 @@ The sign-off command refuses ``--record`` beside ``--release`` ("CI and releases
 What ran
 --------
 
-Times are UTC on 2026-12-22, from the logs and the reports' file times. The earlier release run of ``otm_top`` (05:32 to 06:44) passed 30 checks and failed the faults check alone, on a planted fault that the mended RTL makes invisible at the ports (commit 96b41f4); ``otm_top16``'s first run was stopped for the same reason, and both were started again.
+Times are UTC on 2026-12-22. Each sign-off run ends when its report is written.
 
-================================================================  ==========  ==========  ==============================
-Step                                                              Start       End         Result                        
-================================================================  ==========  ==========  ==============================
-Layouts of all five levels, views (``make -j5 signoff-views``)    05:18:13    05:27:14    every layout and view written, ECO checks pass
-Main figures recorded, slices and tops without power              05:00:27    05:45       ``--record`` runs, no failure
-``otm_slice`` release run                                         05:10:21    05:31:42    PASS otm_slice
-``otm_slice_eco`` release run                                     05:42:29    06:05:21    PASS otm_slice_eco
-``otm_top`` release run                                           06:48:45    running     running
-``otm_top_eco`` release run                                       06:06:29    07:12:46    PASS otm_top_eco
-``otm_top16`` release run                                         06:48:48    running     running
-================================================================  ==========  ==========  ==============================
+==========================================  ==========  ========================================
+Step                                        End         Result
+==========================================  ==========  ========================================
+``otm_slice`` sign-off                      09:57:06    SIGNOFF PASS
+``otm_slice_eco`` sign-off                  10:06:31    SIGNOFF PASS
+``otm_top`` sign-off                        11:21:55    SIGNOFF PASS
+``otm_top16`` sign-off                      12:02:00    SIGNOFF PASS
+``otm_top_eco`` sign-off                    12:50:51    SIGNOFF PASS
+Project checks of all levels, views         13:19:14    all pass, ``make release`` exits 0
+==========================================  ==========  ========================================
 
-The slices' runs took 21:26.04 and 22:57.97, and ``otm_top_eco``'s 1:06:36. The largest process of a run held 12.5 GiB (``otm_top_eco``). Memory over the whole machine, sampled every 15 s, peaked at 47,603 MiB in use and 2,721 MiB of swap at 06:12:01, with three top-level release runs and two record runs side by side. A 24 GB swap file was added at about 04:20 as a guard; at most 4,187 MiB of it was in use (06:40:19).
+``otm_top_eco``'s run waited on the lock for ``otm_top``'s to end, and ``otm_top16``'s went beside them, so at most two top-level runs went at once. The longest checks of ``otm_top``'s run were DRC (6,150 s), mutants (4,272 s) and ``rtl`` (1,714 s). Memory over the whole machine, sampled every 15 s (``free -m``), peaked at 41,360 MiB in use at 11:52:53, and at most 252 MiB of swap was used (12:01:54).
 
+``otm_top_eco``'s checks, from its report::
+
+    PASS  lock         1 of 1 items         PASS  placement    4 of 4 items
+    PASS  size         2 of 2 items         PASS  structure    7 of 7 items
+    PASS  grid         7 of 7 items         PASS  design       14 of 14 items
+    PASS  crossings    7 of 7 items         PASS  equiv        6 of 6 items
+    PASS  frozen       7 of 7 items         PASS  parasitics   3 of 3 items
+    PASS  electrical   13 of 13 items       PASS  slack        48 of 48 items
+    PASS  corners      17 of 17 items       PASS  bench        16 of 16 items
+    PASS  coverage     3 of 3 items         PASS  power        4 of 4 items
+    PASS  macros       11 of 11 items       PASS  lvs          7 of 7 items
+    PASS  rtl          7 of 7 items         PASS  routing      6 of 6 items
+    PASS  exceptions   3 of 3 items         PASS  constrained  19 of 19 items
+    PASS  clocks       16 of 16 items       PASS  sdc          23 of 23 items
+    PASS  gatesim      24 of 24 items       PASS  ir           2 of 2 items
+    PASS  mutants      2 of 2 items         PASS  drc          3 of 3 items
+    PASS  levels       1 of 1 items         PASS  goals        3 of 3 items
+    PASS  faults       7 of 7 items         PASS  record       18 of 18 items
+
+Lines of the reports::
+
+    otm_top    ir/drop/VDD: 1.765 % (at most 2.5), 12.4 mV at u_queue.u_calendar.u_heads.u_regfile (423.544, 172.464)
+    otm_top    ir/drop/VSS: 2.2851 % (at most 2.5), 16 mV at u_queue.u_store.g_bank[0].u_bank.u_regfile (291.568, 172.08)
+    otm_top    slack/min_period/func/SS: 0.034282 ns (at least 0), u_slice0/clk
+    otm_top16  ir/drop/VDD: 2.0309 % (at most 2.7), 14.2 mV at u_queue.u_calendar.u_heads.u_regfile (423.544, 191.904)
+    otm_top16  slack/min_period/func/SS: 0.03795 ns (at least 0), u_slice0/clk
+    otm_slice  mutants/all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    otm_slice  mutants/control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
 Figures
 -------
 
 ==================  ==========  ==========  ==============  ==========  ==========  ==========  ============
-Level               Setup SS    Hold        Drop            Power       Bench       DRC         Min. period 
+Level               Setup SS    Hold        Drop            Power       Bench       DRC         Min. period
 ==================  ==========  ==========  ==============  ==========  ==========  ==========  ============
-``otm_slice``       +47.2 ps    +8.7 ps     0.19%/0.19%     32.7 mW     11.9 s      0           --
-``otm_slice_eco``   +47.6 ps    +11.7 ps    0.18%/0.19%     32.7 mW     9.7 s       0           --
-``otm_top``         running
-``otm_top_eco``     +29.8 ps    +11.7 ps    1.77%/2.29%     238.7 mW    8.9 s       0           +37.9 ps
-``otm_top16``       running
+``otm_slice``       +47.2 ps    +8.7 ps     0.19%/0.19%     32.7 mW     17.8 s      0           --
+``otm_slice_eco``   +47.6 ps    +11.7 ps    0.18%/0.19%     32.7 mW     20.6 s      0           --
+``otm_top``         +33.9 ps    +8.8 ps     1.77%/2.29%     238.3 mW    20.6 s      0           +34.3 ps
+``otm_top_eco``     +29.8 ps    +11.7 ps    1.77%/2.29%     238.7 mW    18.1 s      0           +38.0 ps
+``otm_top16``       +55.7 ps    +10.0 ps    2.03%/1.74%     243.3 mW    18.6 s      0           +38.0 ps
 ==================  ==========  ==========  ==============  ==========  ==========  ==========  ============
 
-Setup is the worst at SS in the functional mode and hold the worst over both modes and all corners, drop VDD/VSS, power the sign-off command's figure at TT on the workload, bench its ``rtl_simulation_s`` for the twelve runs against 40 s, DRC the deck's markers in the sampled windows, and the minimum period the slack of the slice model's arc at ``u_slice0/clk``.
+Setup is the worst at SS in the functional mode and hold the worst over both modes and all corners, drop VDD/VSS, power the sign-off command's figure at TT on the workload, bench its ``rtl_simulation_s`` for the twelve runs against 40 s (longer than in the working build, with two runs beside each other on the machine), DRC the deck's markers in the sampled windows (42 of 210 at each slice level, 236 of 1,180 at each 4-class top, 260 of 1,298 at ``otm_top16``), and the minimum period the slack of the slice model's arc at ``u_slice0/clk``. The slice's slow timing model gives that arc 1,215.72 ps at freeze and 1,212.05 ps after the ECO. Clock latency at SS and skew over all and over the port registers: slice 284 ps, 38.2 and 20.4 ps; slice after the ECO 293 ps, 41.3 and 25.5 ps; top 487 ps, 26.0 and 10.4 ps; top after the ECO 491 ps, 25.9 and 10.4 ps; ``otm_top16`` 507 ps, 27.4 and 15.6 ps.
 
+The ECO's reports: the slice's ECO added 1,084 cells, removed 18, resized 483 and moved 46; the top's added 700, removed 22, resized 718, swapped 139 and moved 49, and left none of its 858 banned cells.
 
 Project checks
 --------------
 
-On the frozen levels (``make signoff-layout-checks``): scan shift through the routed netlists, four slice chains of 1,326 flops and four top chains of 7,150 and 7,151 flops and one of 82, with no mismatch or unknown bit, and its self-test; the targets check (slice utilization 54.02%, SLVT 6.66% and 11.13%, channels 10.962 um, signals to M5 and M7, supplies to M9) and its self-test; the four-state reset check and its self-test. All passed.
+On the frozen levels: scan shift through the routed netlists, four slice chains of 1,326 flops and four top chains of 7,150 and 7,151 flops and one of 82, with no mismatch or unknown bit, and its self-test; the targets check (slice utilization 54.02%, SLVT 6.66% and 11.13%, channels 10.962 um, signals to M5 and M7, supplies to M9) and its self-test; the four-state reset check and its self-test. Flat timing of the top with its four slices, from both levels' sign-off parasitics, in ps::
 
-On the ECO levels (``make eco-project-checks``): the same targets (54.39%, SLVT 6.27% and 10.80%) and scan shift through the ECO netlists, and flat timing with the ECO slices. The ECO check found no banned cell and no moved macro, pin or outline at either level, and its self-test refused the frozen slice (467 banned cells), a moved bank and a moved pin.
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS  result
+    func   SS           33.9        0.0       26.7        0.0  PASS
+    func   FF          200.9        0.0        8.7        0.0  PASS
+    shift  SS          184.4        0.0       26.7        0.0  PASS
+    shift  FF          716.1        0.0        8.8        0.0  PASS
 
-On ``otm_top16`` (``make top16-layout-checks``): the targets (band 37.83% of 39.6%, SLVT 15.75%, channels 10.962 um), no banned cell in the routed netlist, scan shift of four chains of 7,866 and 7,867 flops and one of 82, the four-state reset check, and the self-tests.
+The clock report (registers, all and port registers, at SS) read 527.7 ps of mean latency and 25.4 ps of skew at the top, and 305.8 ps and 41.0 ps in the slice, with its self-test refusing a virtual clock.
 
-The testbench passes all twelve runs at 4 and 16 classes in the two-state simulator and at 4 classes in the four-state one, and the protocol models pass (``make model``).
+On the ECO levels: the same targets (54.39%, SLVT 6.27% and 10.80%), scan shift through the ECO netlists, and flat timing with the ECO slices (func SS setup +22.5 ps, on ``deq_ready`` into ``u_queue.u_dequeue.count[1]``; func FF hold +11.7 ps). The ECO check found no banned cell and no moved macro, pin or outline at either level, and its self-test refused the frozen slice (467 banned cells), a moved bank and a moved pin.
+
+On ``otm_top16``: the targets (band 36.96% of 39.6%, SLVT 8.53%, channels 10.962 um, signals to M7, supplies to M9), no banned cell in the routed netlist (154 banned), scan shift of four chains of 7,866 and 7,867 flops and one of 82, the four-state reset check, flat timing (func SS setup +47.6 ps, func FF hold +9.2 ps), the clock report, and the self-tests. All passed.
+
+Layout digests (``make layout-digests``, the GDS with its time stamps zeroed)::
+
+    93549e0901985fea764aa389350169d95ca2164c2117905cb69823511600d07e  otm_slice/final.def
+    6baa2564f92542c9eba5e3f10f6f4d2b92a05bf2540669fa973f6b5b25dd8a6c  otm_top/final.def
+    57486d65f9fa78d945dbe2826270118a8f9eefae66bafa4061a022e8e08b15b1  otm_slice_eco/final.def
+    c15dbbdbc0e165c1974fb0f3f5af0b9b753c18311fa27d9f5459b99095bd6bbb  otm_top_eco/final.def
+    bd8416bea46a1ada3f8237c59587bb63dbe5d96762c3a3c9e4daaf15312a0601  otm_top16/final.def
+    ade737b26a37fb35a1379ea81e85e0b78ab842acc799b627509f33097ef1a517  otm_slice/final.gds
+    6b37fc6ba3b37220a0042f39c3b98edc38ced478152d462e87b2a5b6ee598af8  otm_top/final.gds
+    94d44add8601f2b6ef81f086950595374364540eab86cd97ce5cda1e795f971d  otm_slice_eco/final.gds
+    56b552a4de1ceb17c6f136b9cc0b70fc35476fb84ccabad62e035ddcf80d83da  otm_top_eco/final.gds
+    053578f52a87c3b3c0463cebaa813e9afc43ad1da5c98fb1061434abd69c31de  otm_top16/final.gds
+
+The pictures in ``runs/pictures/release-1.2/`` were drawn from this build (``make pictures pictures-eco pictures-top16-routed``). Those of the routed slice and top and of the top's ECO changes are byte for byte the pictures drawn from the working build; those of the slice's ECO changes and of ``otm_top16`` differ, as their figures do.
 
 Not run or open
 ---------------
 
-- A ``make release`` of a clean clone was not run, so this record does not show that the layouts rebuild byte for byte from an empty build folder. The layouts were built at the flow's fixed thread counts from committed files.
-- Flat timing and the clock report of the frozen levels read ``otm_top``'s sign-off parasitics, and ``otm_top16``'s flat timing and clock report read its own, so they wait for those runs.
+- The layouts of this run cannot be compared with those of the lost working build, and no second ``make release`` was run to show that they rebuild byte for byte.
+- Three mutants at the slice survive with no test that catches them (README, section Closed and open).
