@@ -79,4 +79,4 @@ On a clean clone of commit a9d55cf, with an empty home folder, ``.ci/run`` passe
 
 The twelve runs took 18.7 s together at the top, 19.6 s at the slice and 22.1 s at 16 classes (the bench check's ``rtl_simulation_s``), against the 40 s budget. The lock check was not applicable in these runs, since the clone had no copy of the specification's locked limits beside it.
 
-On the new build machine, a clean clone of commit a490d1f with an empty home folder passed all fourteen steps of ``.ci/run`` in 1,043 s (17 min 27 s with the installs), from 14:16:07 UTC on 2026-12-22, while the bench work of another branch ran beside it on four threads. The bench lanes took 774 s (slice) and 1043 s (top). An earlier start on this machine failed both bench lanes in 1 s ("holds files that signoff did not write"), because the run before it had been stopped and its clone removed while its sign-off processes were still writing; that run is not counted.
+On the new build machine, a clean clone of commit a490d1f with an empty home folder passed all fourteen steps of ``.ci/run`` in 1,043 s (17 min 27 s with the installs), from 14:16:07 UTC on 2026-12-22, while the bench work of another branch ran beside it on four threads. The bench lanes took 774 s (slice) and 1,043 s (top). An earlier start on this machine failed both bench lanes in 1 s ("holds files that signoff did not write"), because the run before it had been stopped and its clone removed while its sign-off processes were still writing; that run is not counted.
